@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the
+requirements and the plan and who worked concrete cases through it. Each
+fault below was shown with its failing case, and the plan now carries its fix.
+No requirement was eased. The test names are the testbench runs of the test
+plan (``+test=NAME``) and the runs recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Payload was freed in allocation order. A bearer that is never granted,
+       or a lane whose output is stalled, holds the oldest SDU, and ingress
+       stops for every bearer once the buffer wraps. Freeing also cost about
+       46 cycles an SDU, far below the read rate.
+     - high
+     - Payload in 256 linked blocks of 128 bytes with a free list. Each SDU's
+       chain is freed on its own once its pieces have retired, from a
+       32-entry retire table whose entries are checked independently.
+     - ``stall`` (one output low for 10,000 cycles, a bearer never granted),
+       ``workload`` ingress rate, protocol model
+   * - R2
+     - A zero-length piece (budget of 8 bytes or less, or a second same-cycle
+       grant that finds nothing left) is never read, so its lane never
+       retires it and freeing stops for good.
+     - high
+     - Lanes retire pieces in order and retire a piece without payload too.
+       See S2 for the rule that now applies.
+     - ``directed`` (same-cycle pair, second gets nothing, port then idles),
+       protocol model
+   * - R3
+     - A range ending 1 to H bytes into an SDU gave a segment of header only,
+       which is illegal and overran the budget by up to H.
+     - high
+     - Those bytes become padding, and the next range sends the SDU whole or
+       as its first segment with the full header.
+     - ``directed`` (range ends at every offset 0 to 8 of the header bytes,
+       both SN sizes), protocol model
+   * - R4
+     - One in-order segmenter waited on a lane whose job table was full, so
+       the other lanes starved behind one lane's large grants.
+     - high
+     - The segmenter serves the lanes' queue heads oldest first and passes
+       over a lane without job space. See S1 for the ordering rule.
+     - ``stall``, ``backpressure``
+   * - R5
+     - A core reset alone left stale cursor and ``avail`` values in the
+       context SRAM, and at power-up its rows were unknown.
+     - high
+     - After ``rst_n`` the spine sweeps all 256 rows in 256 cycles with
+       grants, ingress and configuration held off. Configuration does not
+       survive a core reset.
+     - ``resets`` (core reset in mid-traffic, access in the first cycle
+       after it and through the sweep), four-state reset simulation
+   * - R6
+     - A bearer released with SDUs queued, or reconfigured with SDUs queued,
+       or written over the ring while held in the bearer table, lost its
+       payload for good.
+     - high
+     - Flush command. LCID and SN size are written only for an empty,
+       unpinned bearer (refused otherwise). Configuration goes through the
+       bearer table. See S4.
+     - ``directed`` (flush with pieces in flight, configure refused and
+       accepted)
+   * - R7
+     - The stock models of three macros OR a write into the old word, and two
+       macros ship no model, so the second write of a row is corrupt in
+       simulation.
+     - medium
+     - Behavioural models of our own with a plain overwrite for all five
+       types, behind wrappers that hold read data.
+     - ``directed`` (payload wraps twice through all blocks, ninth SDU of a
+       bearer reuses slot 0)
+   * - R8
+     - ``avail`` was credited when ``tlast`` was accepted while refused bank
+       writes were still queued, so a lane could read the previous contents.
+     - medium
+     - Credit and descriptor write happen when the last beat's bank write is
+       granted.
+     - ``directed`` (grant in the cycle of ``tlast`` with ingress refused)
+   * - R9
+     - The descriptor list was over-subscribed (1.69 accesses a cycle with
+       64-byte SDUs), and the staging buffer could not read and write in one
+       cycle and was too narrow for framing.
+     - high
+     - Cursor SDU fields held in the bearer table, retire carries block
+       numbers, one write and one read a SDU. Staging buffer written only
+       while stalled and read only while draining, framing in flops. The
+       64-byte rate is reported as a limit.
+     - ``small`` (rate printed), ``backpressure``
+   * - R10
+     - About 1,230 SRAM input pins at the top each need 50 ps of hold at the
+       fast corner, which would take the hold buffers to 10 to 17% of cell
+       area.
+     - high
+     - SRAM clock pins about 40 ps ahead of the neighbouring register
+       leaves, inputs registered beside each macro, one write-data register
+       for all banks, lane-boundary hold repaired in the lane.
+     - hold-buffer share from the project's script after the first routed
+       pass (not run yet)
+   * - R11
+     - The throughput window included ramp and tail, and the IR split of 1%
+       in a lane and 2% at the top did not fit the bank power.
+     - high, medium
+     - Window is the cycles in which all four lanes hold work. IR split 0.5%
+       in a lane and 2.5% at the top, bumps at most 50 um apart over the
+       banks with several source points a bump.
+     - ``workload`` figures, static IR drop at both levels (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The R4 rule checked only skipped heads. With P (bearer A) ahead of Q
+       (bearer B) in a full lane, and R (bearer B, younger than Q) in another
+       lane, R was served first and Q later took bytes from the middle of
+       R's range. R then carried a second SO header, 8 bytes over its budget.
+     - high
+     - Every reservation carries the bearer's reservation number, kept in
+       flops beside the grant queue. A head is served only when its number
+       is the bearer's next, so ranges follow reservation order and stay
+       contiguous.
+     - ``directed`` (the P, Q, R case), protocol and pipeline models
+   * - S2
+     - A piece without payload was retired at admission while an earlier
+       piece of the same lane was still being read, and the spine, which
+       counts retirements in order, freed the earlier piece's blocks.
+     - high
+     - A lane retires in order, one a cycle, and a piece without payload
+       only when every earlier piece has retired.
+     - ``directed`` (empty piece behind a 94-beat piece), protocol model
+   * - S3
+     - A grant resuming inside a long SDU had to walk up to 70 links from the
+       SDU's first block before its first bank read, 26 cycles or more
+       against the 20-cycle latency.
+     - medium
+     - The bearer table keeps the cursor's current block, advanced in the
+       background through a second link read port after each partial
+       segment, and saved in the descriptor's spare bits on eviction.
+     - ``latency`` and ``directed`` (lone grant 1,300 bytes into a 1,500-byte
+       SDU)
+   * - S4
+     - A flush ignored a reservation still queued in a stalled lane, which
+       later read freed blocks. A bearer held in the bearer table could never
+       be reconfigured, because entries leave it only by eviction.
+     - high
+     - A flush waits until the bearer has no pending reservation and makes
+       new grants for it reserve nothing. Configuration updates an empty,
+       unpinned entry in place.
+     - ``directed`` (flush with a reservation in a stalled lane, then
+       reconfiguration without a core reset)
+   * - S5
+     - ``pdu_pad`` had four bits and the lane knew only L, so a grant larger
+       than the queue reported the wrong padding (8 instead of 3,591).
+     - medium
+     - ``pdu_pad`` is 16 bits and gives the budget minus the grant's bytes.
+       The budget travels with the reservation in flops beside the grant
+       queue, and the segmenter sends the padding with the last piece.
+     - ``directed`` (4,096-byte grant on a 500-byte queue)

@@ -1,0 +1,318 @@
+Montbretia-RLC plan
+===================
+
+Montbretia-RLC is the downlink RLC segmentation array of a 5G DU SoC, in
+ASAP7 at 1.0 GHz. A spine receives SDUs from the PDCP DMA and cell grants from
+the MAC scheduler, reserves for each grant a byte range of its bearer's queue,
+and cuts the range into pieces for four identical lane partitions. Each lane
+reads its pieces from the payload banks, prepends the MAC subheader and RLC
+header, and streams subPDUs out on its own 128-bit port. Configuration uses a
+16-bit register ring on its own 200 MHz clock. What is seen at the ports and
+registers is specified in the interface note; this note covers structure,
+floorplan, clocking, sizes and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cell estimate
+     - Memories
+   * - top, whose own logic is the spine
+     - ``rlc_array``
+     - 1
+     - 18,000
+     - 8 x ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_2048x39``
+   * - lane partition, hardened
+     - ``rlc_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 24,000
+     - 2 x ``fakeram7_128x64``, ``fakeram7_64x28``
+
+Clocks are ``clk`` (1.0 ns) and ``ring_clk`` (5.0 ns, asynchronous). Modes are
+``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with ``scan_en``
+and ``test_mode`` at 1. The two resets are synchronized once, in the spine's
+south band, and reach the lanes as synchronous resets.
+
+Data flow
+---------
+
+Payload is held in 256 blocks of 128 bytes. Block *b* is row *b* of all eight
+banks and beat *k* of a block lies in bank *k*, so a sequential read walks
+the banks in turn, across block boundaries too. An SDU starts on a block
+boundary and occupies a chain of whole blocks, linked in a 256 x 8-bit table
+in flops, and free blocks form a list through the same table. Each bearer
+owns a ring of eight descriptor slots at address {bearer, slot}, of which
+seven are usable.
+
+The spine units, in flow order:
+
+- ``grant_in`` registers the four grant ports at the north edge, with a
+  two-entry skid and ready from a flop.
+- ``resv_arbiter`` takes up to two grants a cycle, looks their bearers up in
+  the active-bearer table (``abt``) one stage ahead, and in one cycle computes
+  both lengths in order, writes ``avail`` back and forwards it to the next
+  cycle. Each reservation goes to its lane's grant queue with the bearer's
+  reservation number and an array-wide age stamp.
+- ``abt`` holds the 16 bearers in use with every field that changes. The
+  context table is its backing store, filled on a miss and written back on
+  eviction. An entry with pending reservations, an SDU being received or a
+  flush pending is pinned.
+- ``segmenter`` serves lane queue heads. A head is eligible when its lane has
+  a free job entry and its reservation number is its bearer's next, and the
+  oldest eligible head is served. It walks the bearer's SDUs from the cursor
+  and sends one piece per SDU or segment, and computes the padding that goes
+  with the grant's last piece.
+- ``ingress`` takes SDUs into free blocks and, when the last beat's bank
+  write is granted, writes the descriptor and credits ``avail``.
+- ``retire`` frees an SDU's chain with one link write once every lane that
+  got one of its pieces has retired all pieces sent to it up to the moment
+  the cursor passed the SDU.
+- ``link_table`` has one shared read port for the lanes and ingress, a second
+  for the segmenter's current-block walk, and writes for ingress and retire.
+- ``bank_arb`` gives each bank one access a cycle, lanes first with rotating
+  priority, ingress after four refusals in a row.
+- ``xbar`` selects each lane's read data in two registered stages, 4:1 in
+  each bank group and 2:1 at the lane's edge.
+- ``ring_stop`` and ``cfg`` hold the ring registers and carry bearer commands
+  to ``clk`` by a four-phase handshake with held data.
+
+The lane units: ``grant_queue`` (64 reservations in the 64x28 macro, with
+budget, reservation number and age in flops beside it), ``job_table``
+(``JOBS`` pieces), ``read_engine`` (one bank request a cycle in piece order,
+next-block lookup one block ahead), ``aligner`` and ``header_gen`` (byte
+rotate, header merge), ``out_port`` (registered ready), ``stage_buf`` (the two
+128x64 macros at one address, written only while the output is stalled and
+read only while draining, with framing in a flop FIFO) and ``ring_stop``.
+
+Ordering and ownership rules
+----------------------------
+
+These rules came out of the design review and the protocol models, and the
+RTL of both levels must keep them.
+
+- The ranges of one bearer are served in reservation order. The bearer table
+  numbers reservations per bearer (8 bits, enough because at most 256 can be
+  outstanding), and a head is served only when its number is next.
+- A lane retires its pieces in the order they were sent, one a cycle at most.
+  A piece with payload retires when its last beat has arrived, and a piece
+  without payload when every earlier piece has retired. Each retirement also
+  returns one job credit to the spine.
+- A block chain is freed only through the retire table, and only after the
+  cursor has passed the SDU.
+- The cursor's current block is kept with the bearer, so no grant walks a
+  chain before its first bank request.
+- A flush waits for the bearer's pending reservations, and grants for a
+  bearer with a flush pending reserve nothing.
+
+Access budgets
+--------------
+
+Each SDU costs one descriptor write (ingress) and one descriptor read
+(segmenter). Eviction of a bearer whose cursor lies inside an SDU adds one
+write, and a fill one read. At 0.9 beat a lane a cycle the lanes read 3.6
+beats a cycle, so with a mean SDU of *S* beats the list sees 7.2 / *S*
+accesses a cycle, which fits one a cycle for *S* of 7.2 beats (115 bytes) and
+more. With 64-byte SDUs alone the segmenter and the descriptor list bound the
+array to about 0.6 beat a lane a cycle, and the ``small`` run reports that
+figure.
+
+The eight banks give eight accesses a cycle. The lanes use 3.6 at full rate
+and ingress at most one, so the banks are about 58% busy, and a lane refused
+at a piece start loses about half a cycle. The link table's shared read port
+sees one lookup for every eight beats a lane reads and one free-list pop for
+every eight beats ingress writes, about 0.58 a cycle. The grant queue sees a
+write a reservation and a read a head, and the context table only fills and
+write-backs.
+
+Ingress takes at most one beat a cycle, so the lanes' 3.6 beats a cycle can
+only be a burst rate, served from the queues that were filled earlier in the
+slot. The 32 KB of payload hold the mixed workload's 24 KB with room for
+ingress to go on writing.
+
+Latency budget
+--------------
+
+From a lone grant's acceptance at the pin to its first output beat, in
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - grant port register
+     - 1
+   * - bearer table lookup (+2 on a miss)
+     - 1
+   * - reservation loop
+     - 1
+   * - grant queue bypass
+     - 2
+   * - segmenter
+     - 3
+   * - piece into the lane
+     - 1
+   * - bank request
+     - 1
+   * - SRAM
+     - 1
+   * - crossbar
+     - 2
+   * - align and header
+     - 2
+   * - output register
+     - 1
+   * - total (limit 20)
+     - 16, or 18 with a miss
+
+Floorplan
+---------
+
+The outline is square. The lanes sit two by two around a vertical spine:
+``u_lane0`` north-west and ``u_lane1`` south-west in R0, ``u_lane2`` north-east
+and ``u_lane3`` south-east mirrored (MY), so every lane's spine-side pins face
+the spine and its output pins face its die edge. Channels between lanes and
+spine, and between stacked lanes, are at most 12 um.
+
+- North band of the spine: grant and ingress registers under their pins,
+  ``resv_arbiter``, ``abt``, ``segmenter``, ``link_table`` and the context
+  SRAM.
+- The descriptor strip (20.3 x 166.6 um) on the spine's centre line below the
+  north band, pins facing the segmenter's side.
+- Banks in two groups of four, west and east of the strip. Each group is two
+  columns of two banks facing a shared channel with the bank registers and
+  the first crossbar stage. All fakeram pins lie on the macro's left edge,
+  so one column of each group is mirrored. The second crossbar stage sits at
+  the spine's west and east edges beside each lane's ``rd_`` pins.
+- South band: reset synchronizers, ring stop, scan and ring pins, and the
+  clock root.
+- In a lane: the staging buffers and grant queue on the spine side, aligner
+  and ``out_port`` toward the die edge.
+
+Macros keep orientations N, FN, S and FS. Grant and ingress pins are on the
+north edge over the spine, lane outputs on the west (lanes 0 and 1) and east
+(lanes 2 and 3) edges, ring and scan pins on the south edge. Lanes route
+signals on M1 to M5 with their supply straps on M5 as block pins. The top
+routes signals up to M7, and M8 and M9 carry the top's grid.
+
+Clocking
+--------
+
+A scripted H-tree on M6 and M7 runs from ``clk`` at the south centre to the
+die centre and ends in five taps, one at each lane's ``clk`` pin and one for
+the spine. The taps must arrive within 15 ps of each other, insertion delay
+is at most 595 ps and skew at most 100 ps, measured flat across both levels.
+SRAM clock pins join the register tree after clock tree synthesis, about
+40 ps ahead of the register leaves beside them, with address, enable and
+write data registered beside each macro. Hold across a lane boundary is
+repaired on the lane side. ``ring_clk`` gets an ordinary tree.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. Delays count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (``func``)
+     - Input, ns
+     - Output, ns
+   * - ``grant*``
+     - 0.65
+     - 0.65
+   * - ``sdu_*``
+     - 0.45
+     - 0.40
+   * - ``pdu*``
+     - 0.45
+     - 0.40
+   * - ``ring_in``, ``ring_out`` (on ``ring_clk``)
+     - 2.5
+     - 2.5
+
+In ``shift`` every data and scan port has 3.0 ns in and out. The grant ports
+leave about 300 ps from pin to the first flop, so grant ready comes from a
+flop at the pin.
+
+The lane's budgets follow from the top's and from where the lanes sit. A path
+between a spine flop and a lane flop gets 550 ps on the spine side and the
+rest, less uncertainty, in the lane. The bank and link arbiters answer a
+lane's request in the same cycle, so those requests leave the lane by 250 ps
+and the answers arrive 700 ps into the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports (``func``)
+     - Delay, ns
+     - Reason
+   * - inputs from spine flops (``resv_*``, ``head_pop``, ``job_*``,
+       ``rd_valid``, ``link_rsp_*``)
+     - 0.55 in
+     - flop to flop across the channel
+   * - ``rd_data``
+     - 0.45 in
+     - 2:1 crossbar stage at the lane's edge
+   * - ``rd_req_ready``, ``link_req_ready``
+     - 0.70 in
+     - combinational in the spine
+   * - ``head_*``, ``retire``
+     - 0.55 out
+     - into spine flops
+   * - ``rd_req_*``, ``link_req_valid``, ``link_req_block``
+     - 0.75 out
+     - answered in the same cycle
+   * - ``pdu_*``
+     - 0.45 out, 0.50 in (``pdu_ready``)
+     - top budget plus the wire to the die edge
+   * - ``rst_n``
+     - 0.50 in
+     - synchronous reset from the spine
+   * - ``ring_in``, ``ring_out``, ``ring_rst_n`` (on ``ring_clk``)
+     - 2.0
+     - node to node along the ring
+
+Power
+-----
+
+The static IR-drop limit of 3% is split into 0.5% in a lane and 2.5% at the
+top, because the levels' drops add. The estimates are 3 mW for each payload
+bank and 1.5 mW for every other macro. The banks alone draw about
+1.25 W/mm2 over their groups, so bumps on M9 sit at most 50 um apart over the
+bank columns, and each bump is listed as several source points along its pad.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - core clock at SS, 0.63 V, 100 C
+     - 1.0 GHz
+   * - uncertainty, setup and hold
+     - 30 ps, 10 ps
+   * - utilization of partitions and spine
+     - 54%
+   * - channels between partitions
+     - at most 12 um
+   * - SLVT share of cells
+     - at most 25%
+   * - insertion delay, skew, tap spread
+     - 595 ps, 100 ps, 15 ps
+   * - hold buffers
+     - under 8% of cell area in a lane, 10% at the top
+   * - static IR drop
+     - 0.5% in a lane, 2.5% at the top
+   * - grant to first output beat, no contention
+     - 20 cycles
+   * - mixed-workload rate
+     - 0.9 beat a lane a cycle
