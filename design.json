@@ -1,0 +1,26 @@
+{
+  "top": "rlc_array",
+  "files": ["rtl/rlc_pkg.sv", "rtl/lib/*.sv", "rtl/mem/*.sv", "rtl/lane/*.sv", "rtl/rlc_lane.sv", "rtl/spine/*.sv", "rtl/rlc_array.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rlc_array_tb",
+    "files": ["tb/rlc_array_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=stall", "+test=small", "+test=resets", "+test=directed"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rlc_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_2048x39", "fakeram7_128x64", "fakeram7_64x28", "rlc_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rlc_array/config.mk", "sdc": ["constraints/rlc_array.func.sdc", "constraints/rlc_array.shift.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
