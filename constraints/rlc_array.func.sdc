@@ -1,0 +1,70 @@
+# UNITS ps and fF, as in the ASAP7 Liberty
+
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Scan is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so their own delays get 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_2048x39}]
+
+# PORT TIMING
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# grants
+set grant_inputs [get_ports {grant*_valid grant*_data*}]
+set_input_delay {*}$outside -max 650 $grant_inputs
+set_input_delay {*}$outside -min 0 $grant_inputs
+set_output_delay {*}$outside -max 650 [get_ports grant*_ready]
+set_output_delay {*}$outside -min 0 [get_ports grant*_ready]
+
+# ingress
+set sdu_inputs [get_ports {sdu_tvalid sdu_tdata* sdu_tkeep* sdu_tlast sdu_tuser*}]
+set_input_delay {*}$outside -max 450 $sdu_inputs
+set_input_delay {*}$outside -min 0 $sdu_inputs
+set_output_delay {*}$outside -max 400 [get_ports sdu_tready]
+set_output_delay {*}$outside -min 0 [get_ports sdu_tready]
+
+# lane outputs
+set pdu_outputs [get_ports {pdu*_valid pdu*_data* pdu*_be* pdu*_first pdu*_last pdu*_eog pdu*_carrier* pdu*_pad*}]
+set_input_delay {*}$outside -max 450 [get_ports pdu*_ready]
+set_input_delay {*}$outside -min 0 [get_ports pdu*_ready]
+set_output_delay {*}$outside -max 400 $pdu_outputs
+set_output_delay {*}$outside -min 0 $pdu_outputs
+
+# configuration ring
+set_input_delay {*}$ring_outside -max 2500 [get_ports ring_in*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring_outside -max 2500 [get_ports ring_out*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
+
+# RESETS
+# Both resets are asynchronous at the pins and only reach their synchronizers' clear pins.
+# A bound of one core cycle keeps each pin-to-synchronizer wire short, and hold has no meaning there.
+set_max_delay 1000 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# Configuration commands cross by a request and acknowledge through two-flop synchronizers, with the data
+# held until the acknowledge returns. One core cycle bounds the skew between held data and its request.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
