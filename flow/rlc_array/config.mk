@@ -1,0 +1,17 @@
+# RUN
+export THREADS ?= 4
+
+# FLOORPLAN
+export MACRO_HALO = 1.08
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# POWER GRID
+export PDN_M5_PITCH = 10.8
+export PDN_TOP_PITCH = 10.8
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+export CELL_PAD = 0

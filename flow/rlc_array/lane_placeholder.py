@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Stand-in LEF and Liberty of rlc_lane, for placing the top before the lane is placed.
+
+The pins come from the lane's RTL ports, and the timing arcs from the lane's port budgets,
+so the top sees the same boundary that the placed lane will have to meet.
+"""
+import argparse
+import re
+from pathlib import Path
+
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[(\d+):(\d+)\])?\s*(\w+)", re.M)
+
+# PORT BUDGETS (ps)
+CORE_PERIOD = 1000
+RING_PERIOD = 5000
+UNCERTAINTY = 30
+CORE_INPUTS = [("rd_req_ready", 700), ("link_req_ready", 700), ("rd_data", 450),
+               ("pdu_ready", 500), ("rst_n", 500), ("scan_in", 0),
+               ("resv_", 550), ("head_pop", 550), ("job_", 550), ("rd_valid", 550), ("link_rsp_", 550)]
+CORE_OUTPUTS = [("rd_req_", 750), ("link_req_", 750), ("head_", 550), ("retire", 550),
+                ("pdu_", 450), ("scan_out", 0)]
+RING_INPUTS = [("ring_in", 2000), ("ring_rst_n", 2000)]
+RING_OUTPUTS = [("ring_out", 2000)]
+RING_SCAN_BIT = 2
+UNTIMED = {"scan_en", "test_mode"}
+
+PIN_PITCH = 0.288
+STRAP_PITCH = 10.8
+
+
+def read_ports(path):
+    ports = []
+    for direction, _, msb, lsb, name in PORT.findall(Path(path).read_text()):
+        bits = [None] if msb == "" else list(range(int(lsb), int(msb) + 1))
+        ports.append((direction, name, bits))
+    return ports
+
+
+def budget(name, table):
+    for prefix, delay in table:
+        if name.startswith(prefix):
+            return delay
+    return None
+
+
+def bit_name(name, bit):
+    return name if bit is None else f"{name}[{bit}]"
+
+
+def write_lef(ports, width, height, path):
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "MACRO rlc_lane",
+             "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", "  FOREIGN rlc_lane 0 0 ;",
+             f"  SIZE {width:.3f} BY {height:.3f} ;", "  SYMMETRY X Y ;"]
+    # Spine-side pins on the east edge, output port pins on the west edge (die side)
+    east = [(d, n, b) for d, n, bits in ports for b in bits if not n.startswith("pdu_")]
+    west = [(d, n, b) for d, n, bits in ports for b in bits if n.startswith("pdu_")]
+    for side, pins in (("east", east), ("west", west)):
+        span = len(pins) * PIN_PITCH
+        start = (height - span) / 2
+        for index, (direction, name, bit) in enumerate(pins):
+            y = round((start + index * PIN_PITCH) / 0.048) * 0.048
+            x0, x1 = (width - 0.24, width) if side == "east" else (0.0, 0.24)
+            lines += [f"  PIN {bit_name(name, bit)}", f"    DIRECTION {direction.upper()} ;",
+                      "    USE SIGNAL ;", "    PORT", "      LAYER M4 ;",
+                      f"        RECT {x0:.3f} {y:.3f} {x1:.3f} {y + 0.024:.3f} ;", "    END",
+                      f"  END {bit_name(name, bit)}"]
+    for index, net in enumerate(("VDD", "VSS")):
+        use = "POWER" if net == "VDD" else "GROUND"
+        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M5 ;"]
+        x = 2.0 + index * STRAP_PITCH / 2
+        while x + 0.12 < width - 2.0:
+            lines.append(f"        RECT {x:.3f} 1.000 {x + 0.12:.3f} {height - 1.0:.3f} ;")
+            x += STRAP_PITCH
+        lines += ["    END", f"  END {net}"]
+    lines += ["  OBS"] + [f"    LAYER M{layer} ;\n      RECT 0 0 {width:.3f} {height:.3f} ;"
+                          for layer in range(1, 6)]
+    lines += ["  END", "END rlc_lane", "END LIBRARY", ""]
+    Path(path).write_text("\n".join(lines))
+
+
+def write_lib(ports, width, height, path):
+    out = ["library (rlc_lane) {", "  delay_model : table_lookup ;", '  time_unit : "1ps" ;',
+           '  voltage_unit : "1V" ;', '  current_unit : "1mA" ;', '  pulling_resistance_unit : "1kohm" ;',
+           "  capacitive_load_unit (1, ff) ;", '  leakage_power_unit : "1nW" ;',
+           "  nom_process : 1.0 ;", "  nom_voltage : 0.63 ;", "  nom_temperature : 100 ;",
+           "  default_max_transition : 320 ;", "  input_threshold_pct_rise : 50 ;",
+           "  input_threshold_pct_fall : 50 ;", "  output_threshold_pct_rise : 50 ;",
+           "  output_threshold_pct_fall : 50 ;", "  slew_lower_threshold_pct_rise : 10 ;",
+           "  slew_lower_threshold_pct_fall : 10 ;", "  slew_upper_threshold_pct_rise : 90 ;",
+           "  slew_upper_threshold_pct_fall : 90 ;", "  slew_derate_from_library : 1.0 ;",
+           "  cell (rlc_lane) {", f"    area : {width * height:.1f} ;", "    is_macro_cell : true ;",
+           "    dont_touch : true ;", "    dont_use : true ;"]
+
+    def arc(related, kind, value):
+        if kind == "rising_edge":
+            body = [f"        cell_rise (scalar) {{ values (\"{value}\") ; }}",
+                    f"        cell_fall (scalar) {{ values (\"{value}\") ; }}",
+                    '        rise_transition (scalar) { values ("20") ; }',
+                    '        fall_transition (scalar) { values ("20") ; }']
+        else:
+            body = [f"        rise_constraint (scalar) {{ values (\"{value}\") ; }}",
+                    f"        fall_constraint (scalar) {{ values (\"{value}\") ; }}"]
+        return (["      timing () {", f'        related_pin : "{related}" ;', f"        timing_type : {kind} ;"]
+                + body + ["      }"])
+
+    for direction, name, bits in ports:
+        for bit in bits:
+            pin = bit_name(name, bit)
+            out += [f"    pin ({pin}) {{", f"      direction : {direction} ;"]
+            if name in ("clk", "ring_clk"):
+                out += ["      clock : true ;", "      capacitance : 2.0 ;", "    }"]
+                continue
+            ring = name.startswith("ring") or (name.startswith("scan_") and bit == RING_SCAN_BIT)
+            clock, period = ("ring_clk", RING_PERIOD) if ring else ("clk", CORE_PERIOD)
+            if direction == "input":
+                out.append("      capacitance : 1.0 ;")
+                delay = budget(name, RING_INPUTS if ring else CORE_INPUTS)
+                if name not in UNTIMED and delay is not None:
+                    out += arc(clock, "setup_rising", period - delay - UNCERTAINTY)
+                    out += arc(clock, "hold_rising", 0)
+            else:
+                out.append("      max_capacitance : 40 ;")
+                delay = budget(name, RING_OUTPUTS if ring else CORE_OUTPUTS)
+                if delay is not None:
+                    out += arc(clock, "rising_edge", period - delay - UNCERTAINTY)
+            out.append("    }")
+    out += ["  }", "}", ""]
+    Path(path).write_text("\n".join(out))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--width", type=float, default=63.0)
+    parser.add_argument("--height", type=float, default=130.0)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--lib", required=True)
+    args = parser.parse_args()
+    ports = read_ports(args.rtl)
+    write_lef(ports, args.width, args.height, args.lef)
+    write_lib(ports, args.width, args.height, args.lib)
+
+
+if __name__ == "__main__":
+    main()
