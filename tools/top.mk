@@ -1,0 +1,89 @@
+# TOP LEVEL: rlc_array with the lanes and the SRAMs as black boxes
+# make -f tools/top.mk top-place
+
+include flow/rlc_array/config.mk
+
+TOP_BUILD := build/top_flow
+export TOP_BUILD
+export TOP_SDC := constraints/rlc_array.func.sdc
+FLOW := flow/rlc_array
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PNR := laypnr
+SYNTH := gatesyn
+
+# LANE VIEWS
+# The placed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets.
+ifneq ($(wildcard build/lane_flow/views/rlc_lane.lef),)
+export LANE_LEF := build/lane_flow/views/rlc_lane.lef
+export LANE_LIB := build/lane_flow/views/rlc_lane_slow.lib
+else
+export LANE_LEF := $(TOP_BUILD)/lane/rlc_lane.lef
+export LANE_LIB := $(TOP_BUILD)/lane/rlc_lane.lib
+endif
+
+# CONTENT STAMPS
+# A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns
+# on a change of content and never on a change of date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+FORCE:
+.PHONY: FORCE top-synth top-place top-picture
+
+# PLACEHOLDER LANE
+$(TOP_BUILD)/lane/inputs.md5: rtl/rlc_lane.sv $(FLOW)/lane_placeholder.py FORCE ; $(stamp)
+$(TOP_BUILD)/lane/rlc_lane.lef: $(TOP_BUILD)/lane/inputs.md5
+	python3 $(FLOW)/lane_placeholder.py --rtl rtl/rlc_lane.sv --lef $@ --lib $(TOP_BUILD)/lane/rlc_lane.lib
+$(TOP_BUILD)/lane/rlc_lane.lib: $(TOP_BUILD)/lane/rlc_lane.lef
+
+# SYNTHESIS
+RTL := rtl/rlc_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/mem/*.sv) rtl/rlc_lane.sv \
+       $(wildcard rtl/spine/*.sv) rtl/rlc_array.sv
+BOXES := rlc_lane fakeram_256x128 fakeram_256x64 fakeram7_2048x39
+$(TOP_BUILD)/synth/inputs.md5: $(RTL) tools/synth.tcl $(TOP_SDC) $(LANE_LIB) FORCE ; $(stamp)
+$(TOP_BUILD)/synth/rlc_array.v: $(TOP_BUILD)/synth/inputs.md5
+	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
+	printf '%s\n' $(RTL) > $(TOP_BUILD)/synth/files.f
+	SYNTH_TOP=rlc_array SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_SDC=$(TOP_SDC) SYNTH_FILES=$(TOP_BUILD)/synth/files.f \
+	SYNTH_BLACKBOX="$(BOXES)" SYNTH_EXTRA_LIBS=$(LANE_LIB) SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1
+	cp $(TOP_BUILD)/synth/synth.v $@
+top-synth: $(TOP_BUILD)/synth/rlc_array.v
+
+# FLOORPLAN PLAN
+export NETLIST ?= $(TOP_BUILD)/synth/rlc_array.v
+PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef $(LANE_LEF)
+$(TOP_BUILD)/plan.md5: $(NETLIST) rtl/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) FORCE ; $(stamp)
+$(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
+	@mkdir -p $(TOP_BUILD)/logs
+	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl rtl/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) \
+	  --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl | tee $(TOP_BUILD)/logs/plan.log
+$(TOP_BUILD)/pins_plan.tcl: $(TOP_BUILD)/floorplan_plan.tcl
+
+# STAGES
+# Each stage reads the previous stage's database and writes its own database and DEF.
+COMMON := $(FLOW)/setup.tcl $(FLOW)/config.mk $(TOP_SDC) $(LANE_LIB)
+define stage
+$(TOP_BUILD)/$(1).md5: $(FLOW)/$(1).tcl $(COMMON) $(2) FORCE ; $$(stamp)
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
+	@mkdir -p $(TOP_BUILD)/logs
+	$(PNR) -exit $(FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+	@grep -h "^scan:\|^Design area\|^wns\|^tns\|^worst slack" $(TOP_BUILD)/logs/$(1).log || true
+endef
+$(eval $(call stage,1_floorplan,$(TOP_BUILD)/floorplan_plan.tcl $(NETLIST) $(LANE_LEF)))
+$(eval $(call stage,2_pins,$(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/pins_plan.tcl))
+$(eval $(call stage,3_pdn,$(TOP_BUILD)/2_pins.odb))
+$(eval $(call stage,4_scan,$(TOP_BUILD)/3_pdn.odb $(FLOW)/scan.tcl))
+$(eval $(call stage,5_global_place,$(TOP_BUILD)/4_scan.odb $(FLOW)/scan.tcl))
+$(eval $(call stage,6_detail_place,$(TOP_BUILD)/5_global_place.odb))
+top-place: $(TOP_BUILD)/6_detail_place.odb
+
+# PICTURE
+doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tcl
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) DEF=$(TOP_BUILD)/6_detail_place.def IMAGE=$@ \
+	  openroad -exit -no_init $(FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+top-picture: doc/img/rlc_array_placed.png
