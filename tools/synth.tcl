@@ -79,7 +79,7 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out/stages
 write_hints $out/hints
 
-write_netlist $out/synth.v
+write_netlist $out/$top.v
 write_reference -findings $out/reference.findings $out/reference.v
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt

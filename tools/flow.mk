@@ -1,0 +1,160 @@
+LANE_FLOW := flow/rlc_lane
+include $(LANE_FLOW)/config.mk
+
+LANE_BUILD ?= build/lane_flow
+LANE_REAL := $(realpath $(dir $(LANE_BUILD)))/$(notdir $(LANE_BUILD))
+export FLOW_HOME ?= /opt/orfs/flow
+export LANE_THREADS ?= 8
+PYTHON ?= python3
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(foreach vt,LVT SLVT,$(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+LANE_MACROS := $(STAGING_MACRO) $(QUEUE_MACRO)
+MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+LANE_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(LANE_MACROS),$(KIT)/lef/$(macro).lef)
+
+LANE_DESIGN ?= designs/rlc_lane.json
+LANE_SDC := constraints/rlc_lane.func.sdc
+SYNTH := $(LANE_BUILD)/synth
+FLOORPLAN := $(LANE_BUILD)/floorplan
+PLACE := $(LANE_BUILD)/place
+EQ := $(LANE_BUILD)/eq
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
+
+# CONTENT STAMPS
+# A stage reruns when the hashes of its inputs change, not their dates: the
+# stamp is rewritten only when its content differs. $(1) is the stamp, $(2)
+# the inputs as shell words.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Writes a generated file only when its content changes.
+define settle
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+$(SYNTH)/files.f: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/file_list.py $(LANE_DESIGN) > $@.new
+	$(call settle,$@)
+
+$(SYNTH)/inputs.sha: $(SYNTH)/files.f FORCE
+	$(call stamp,$@,tools/synth.tcl $(LANE_SDC) $(LANE_FLOW)/config.mk $(SYNTH)/files.f $$(cat $(SYNTH)/files.f))
+
+$(SYNTH)/rlc_lane.v: $(SYNTH)/inputs.sha
+	SYNTH_TOP=rlc_lane SYNTH_FILES=$(SYNTH)/files.f SYNTH_SDC=$(LANE_SDC) \
+	SYNTH_BLACKBOX="$(LANE_MACROS)" SYNTH_OUT=$(SYNTH) SYNTH_THREADS=$(LANE_THREADS) \
+	  gatesyn tools/synth.tcl > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@if grep -E '\[SDC-00[23]\]' $(SYNTH)/synth.log; then echo "synthesis: the constraints did not all apply"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(SYNTH)/synth.log
+
+lane-synth: $(SYNTH)/rlc_lane.v
+
+# FLOORPLAN
+$(FLOORPLAN)/inputs.sha: $(SYNTH)/rlc_lane.v FORCE
+	$(call stamp,$@,$(SYNTH)/rlc_lane.v $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.py \
+	  $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/load.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/scan_swap.tcl)
+
+$(FLOORPLAN)/rlc_lane.odb: $(FLOORPLAN)/inputs.sha
+	$(PYTHON) $(LANE_FLOW)/floorplan.py --netlist $(SYNTH)/rlc_lane.v --config $(LANE_FLOW)/config.mk \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef)) --out $(FLOORPLAN)/outline.tcl
+	LANE_NETLIST=$(SYNTH)/rlc_lane.v LANE_SDC=$(LANE_SDC) LANE_FLOORPLAN_TCL=$(FLOORPLAN)/outline.tcl \
+	LANE_STAGE_OUT=$(FLOORPLAN)/rlc_lane \
+	  laypnr -exit $(LANE_FLOW)/floorplan.tcl > $(FLOORPLAN)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN)/floorplan.log; exit 1; }
+	@$(call unmatched,$(FLOORPLAN)/floorplan.log)
+
+lane-floorplan: $(FLOORPLAN)/rlc_lane.odb
+
+# A constraint that names nothing only warns in the router's timer, so the
+# stage logs are searched for those warnings.
+define unmatched
+if grep -E '\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)' $(1); then \
+  echo "constraints: some name matches nothing"; exit 1; fi
+endef
+
+# PLACEMENT
+$(PLACE)/inputs.sha: $(FLOORPLAN)/rlc_lane.odb FORCE
+	$(call stamp,$@,$(FLOORPLAN)/rlc_lane.def $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/load.tcl \
+	  $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl)
+
+$(PLACE)/rlc_lane.odb: $(PLACE)/inputs.sha
+	LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(FLOORPLAN)/rlc_lane LANE_STAGE_OUT=$(PLACE)/rlc_lane \
+	  laypnr -exit $(LANE_FLOW)/place.tcl > $(PLACE)/place.log 2>&1 || { tail -20 $(PLACE)/place.log; exit 1; }
+	@$(call unmatched,$(PLACE)/place.log)
+	@grep -E '^(worst slack|tns|Design area)' $(PLACE)/place.log
+
+lane-place: $(PLACE)/rlc_lane.odb
+
+# FLOORPLAN AND SCAN TARGETS
+lane-check: $(PLACE)/rlc_lane.odb
+	$(PYTHON) flow/check_floorplan.py --def $(PLACE)/rlc_lane.def --config $(LANE_FLOW)/config.mk \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef))
+
+# EQUIVALENCE
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real build folder with its inputs one folder below. Scan is
+# held off, and the scan outputs leave both sides.
+$(EQ)/in/ref.v: $(SYNTH)/rlc_lane.v
+	@mkdir -p $(@D)
+	gatesyn ref --top rlc_lane $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(LANE_MACROS),--blackbox $(macro)) --remove-port scan_out \
+	  --findings $(EQ)/in/ref.findings -o $@ $$(cat $(SYNTH)/files.f) > $(EQ)/ref.log 2>&1 || { tail $(EQ)/ref.log; exit 1; }
+
+$(EQ)/result.json: $(EQ)/in/ref.v $(PLACE)/rlc_lane.odb
+	$(PYTHON) flow/drop_ports.py $(PLACE)/rlc_lane.v $(EQ)/in/net.v --top rlc_lane --port scan_out
+	rm -rf $(EQ)/in/stages $(EQ)/in/hints
+	cp -r $(SYNTH)/stages $(SYNTH)/hints $(EQ)/in/
+	{ echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"; \
+	  echo "verilog_design1_top: 'rlc_lane'"; \
+	  echo "verilog_design2_top: 'rlc_lane'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages', 'in/hints']"; \
+	  echo "threads: $(LANE_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'result.json.new'"; } > $(EQ)/job.yaml
+	cd $(LANE_REAL)/eq && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status"; exit 1; fi
+	mv $(EQ)/result.json.new $@
+
+lane-eqcheck: $(EQ)/result.json
+
+comma := ,
+
+# EARLY SIGN-OFF
+lane-early: $(PLACE)/rlc_lane.odb
+	signoff run signoff/rlc_lane.toml --early $(PLACE)/rlc_lane.def --out $(LANE_BUILD)/signoff_early
+
+lane-ci: lane-place lane-check lane-eqcheck lane-early
+
+# SPINE COUNT
+# The spine is synthesized with the lanes as boxes to count its own cells.
+SPINE := $(LANE_BUILD)/spine_synth
+$(SPINE)/files.f: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/file_list.py design.json --drop 'rtl/mem/models/*' > $@.new
+	$(call settle,$@)
+
+$(SPINE)/inputs.sha: $(SPINE)/files.f FORCE
+	$(call stamp,$@,tools/synth.tcl constraints/rlc_array.func.sdc $(SPINE)/files.f $$(cat $(SPINE)/files.f))
+
+$(SPINE)/rlc_array.v: $(SPINE)/inputs.sha
+	SYNTH_TOP=rlc_array SYNTH_FILES=$(SPINE)/files.f SYNTH_SDC=constraints/rlc_array.func.sdc \
+	SYNTH_BLACKBOX="rlc_lane fakeram_256x128 fakeram_256x64 fakeram7_2048x39" SYNTH_OUT=$(SPINE) \
+	SYNTH_THREADS=$(LANE_THREADS) gatesyn tools/synth.tcl > $(SPINE)/synth.log 2>&1 || { tail -20 $(SPINE)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SPINE)/synth.log
+
+spine-synth: $(SPINE)/rlc_array.v
