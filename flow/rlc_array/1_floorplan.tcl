@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 # PHYSICAL LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
@@ -10,4 +10,4 @@ read_lef $::env(LANE_LEF)
 read_def $::env(DEF)
 
 # Supply straps hide the cells at this size, so the picture leaves the grid out.
-save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -3,7 +3,8 @@ set build $::env(TOP_BUILD)
 set_thread_count $::env(THREADS)
 
 # TIMING LIBRARIES
-# Synthesis maps to LVT and SLVT. The RVT buffer library is read only for the port driver that the SDC names.
+# Synthesis maps to LVT and SLVT. The RVT buffers come for the port driver that the SDC names, and repairs
+# leave them out.
 set kit $platform/lib/NLDM
 foreach vt {LVT SLVT} {
   read_liberty $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
