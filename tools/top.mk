@@ -39,22 +39,25 @@ $(TOP_BUILD)/lane/rlc_lane.lef: $(TOP_BUILD)/lane/inputs.md5
 $(TOP_BUILD)/lane/rlc_lane.lib: $(TOP_BUILD)/lane/rlc_lane.lef
 
 # SYNTHESIS
-RTL := rtl/rlc_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/mem/*.sv) rtl/rlc_lane.sv \
-       $(wildcard rtl/spine/*.sv) rtl/rlc_array.sv
+RTL := rtl/rlc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) rtl/rlc_lane.sv \
+       $(sort $(wildcard rtl/spine/*.sv)) rtl/rlc_array.sv
 BOXES := rlc_lane fakeram_256x128 fakeram_256x64 fakeram7_2048x39
+# The RVT buffers are read for the port driver that the constraints name.
+DRIVER_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 $(TOP_BUILD)/synth/inputs.md5: $(RTL) tools/synth.tcl $(TOP_SDC) $(LANE_LIB) FORCE ; $(stamp)
 $(TOP_BUILD)/synth/rlc_array.v: $(TOP_BUILD)/synth/inputs.md5
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	printf '%s\n' $(RTL) > $(TOP_BUILD)/synth/files.f
 	SYNTH_TOP=rlc_array SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_SDC=$(TOP_SDC) SYNTH_FILES=$(TOP_BUILD)/synth/files.f \
-	SYNTH_BLACKBOX="$(BOXES)" SYNTH_EXTRA_LIBS=$(LANE_LIB) SYNTH_THREADS=$(THREADS) \
-	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1
-	cp $(TOP_BUILD)/synth/synth.v $@
+	SYNTH_BLACKBOX="$(BOXES)" SYNTH_EXTRA_LIBS="$(DRIVER_LIB) $(LANE_LIB)" SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@if grep -E '\[SDC-00[23]\]' $(TOP_BUILD)/logs/synth.log; then echo "synthesis: the constraints did not all apply"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(TOP_BUILD)/logs/synth.log
 top-synth: $(TOP_BUILD)/synth/rlc_array.v
 
 # FLOORPLAN PLAN
 export NETLIST ?= $(TOP_BUILD)/synth/rlc_array.v
-PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef $(LANE_LEF)
 $(TOP_BUILD)/plan.md5: $(NETLIST) rtl/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) FORCE ; $(stamp)
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
@@ -82,8 +85,9 @@ $(eval $(call stage,6_detail_place,$(TOP_BUILD)/5_global_place.odb))
 top-place: $(TOP_BUILD)/6_detail_place.odb
 
 # PICTURE
-doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tcl
+doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) DEF=$(TOP_BUILD)/6_detail_place.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) DEF=$(TOP_BUILD)/6_detail_place.def IMAGE=$(TOP_BUILD)/placed_full.png \
 	  openroad -exit -no_init $(FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/placed_full.png $@ 900
 top-picture: doc/img/rlc_array_placed.png
