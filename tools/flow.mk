@@ -112,7 +112,9 @@ $(EQ)/result.json: $(EQ)/in/ref.v $(PLACE)/rlc_lane.odb
 	$(PYTHON) flow/drop_ports.py $(PLACE)/rlc_lane.v $(EQ)/in/net.v --top rlc_lane --port scan_out
 	rm -rf $(EQ)/in/stages $(EQ)/in/hints
 	cp -r $(SYNTH)/stages $(SYNTH)/hints $(EQ)/in/
-	{ echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'rlc_lane'"; \
 	  echo "verilog_design2_top: 'rlc_lane'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
