@@ -7,9 +7,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Scan is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan and the reset bypass are off in functional mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -55,16 +54,19 @@ set_output_delay {*}$ring_outside -max 2500 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 
 # RESETS
-# Both resets are asynchronous at the pins and only reach their synchronizers' clear pins.
-# A bound of one core cycle keeps each pin-to-synchronizer wire short, and hold has no meaning there.
-set_max_delay 1000 -from [get_ports {rst_n ring_rst_n}]
+# Both resets are asynchronous at the pins and reach only their synchronizers' clear pins. One core
+# cycle bounds each pin-to-synchronizer wire.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # Configuration commands cross by a request and acknowledge through two-flop synchronizers, with the data
 # held until the acknowledge returns. One core cycle bounds the skew between held data and its request.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound holds for the acknowledge and read data coming back.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Nor in the other direction.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -8,10 +8,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
 # Shift holds scan enable and test mode high, and both resets released, so the chains only shift.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports rst_n]
-set_case_analysis 1 [get_ports ring_rst_n]
+set_case_analysis 1 [get_ports {scan_en test_mode rst_n ring_rst_n}]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,7 +60,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # The tester runs both clocks at 10 ns without a fixed phase, and no chain crosses between them. Paths that
 # do cross are the functional handshake, which only matters in capture, so one shift cycle bounds them.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound holds in the other direction.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Nor in the other direction.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
