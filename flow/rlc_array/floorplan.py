@@ -15,6 +15,8 @@ STRIP_GAP = 3.0          # between the descriptor strip and each bank group
 EDGE_STRIP = 4.0         # at least this much at the spine's edges for the second crossbar stage
 NORTH_BAND = 75.0
 SEGMENTER_SIDE = "west"  # the descriptor's and the context table's pins face this side
+PIN_TRACKS = 2           # M4 tracks kept below a south lane for each pin on its south edge
+M4_PITCH = 0.048
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
@@ -25,6 +27,7 @@ LANE = "rlc_lane"
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 SIZE = re.compile(r"^MACRO\s+(\S+)(.*?)^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.M | re.S)
+PIN_RECT = re.compile(r"^\s*PIN\s+(\S+)(?:(?!^\s*END).)*?RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", re.M | re.S)
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:\[\d+:\d+\])?\s*(\w+)", re.M)
 
 
@@ -38,6 +41,13 @@ def read_sizes(lefs):
         for name, _, width, height in SIZE.findall(Path(lef).read_text()):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def south_pins(lef, master):
+    text = Path(lef).read_text()
+    body = text[text.index(f"MACRO {master}"):]
+    return sum(1 for name, x0, y0, x1, y1 in PIN_RECT.findall(body)
+               if name not in ("VDD", "VSS") and float(y0) <= 0.0)
 
 
 def read_instances(netlist):
@@ -54,7 +64,7 @@ def index_of(name):
     return int(numbers[-1]) if numbers else 0
 
 
-def plan(instances, sizes):
+def plan(instances, sizes, lane_south_pins):
     by_master = {}
     for master, name in instances:
         by_master.setdefault(master, []).append(name)
@@ -80,7 +90,9 @@ def plan(instances, sizes):
     macro_span = 2 * group_w + 2 * STRIP_GAP + strip_w
     macro_area = sum((w + 2 * HALO) * (h + 2 * HALO) for w, h in
                      [sizes[BANK]] * 8 + [sizes[CONTEXT], sizes[DESCRIPTOR]])
-    core_h = 2 * lane_h + CHANNEL
+    # A south lane's own south-edge pins are reached below it, between the lane and the die edge
+    south_room = math.ceil(lane_south_pins * PIN_TRACKS * M4_PITCH / ROW_HEIGHT) * ROW_HEIGHT
+    core_h = 2 * lane_h + CHANNEL + south_room
     spine_area = macro_area + cell_area / UTILIZATION
     spine_w = max(spine_area / core_h, macro_span + 2 * EDGE_STRIP)
     core_w = 2 * (lane_w + CHANNEL) + spine_w
@@ -97,8 +109,8 @@ def plan(instances, sizes):
     placed = []
 
     # LANES
-    lane_gap = min(CHANNEL, core_h - 2 * lane_h)
-    lane_south = core_y0 + (core_h - 2 * lane_h - lane_gap) / 2
+    lane_gap = min(CHANNEL, core_h - 2 * lane_h - south_room)
+    lane_south = core_y0 + south_room + (core_h - 2 * lane_h - lane_gap - south_room) / 2
     lane_north = lane_south + lane_h + lane_gap
     corners = [(core_x0, lane_north, "R0"), (core_x0, lane_south, "R0"),
                (core_x1 - lane_w, lane_north, "MY"), (core_x1 - lane_w, lane_south, "MY")]
@@ -182,10 +194,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--pins", required=True)
     args = parser.parse_args()
-    design = plan(read_instances(args.netlist), read_sizes(args.lef))
+    design = plan(read_instances(args.netlist), read_sizes(args.lef + [args.lane_lef]),
+                  south_pins(args.lane_lef, LANE))
     write_floorplan(design, args.floorplan)
     write_pins(design, args.rtl, args.pins)
     print(f"die {design['side']:.2f} um, spine {design['spine'][1] - design['spine'][0]:.2f} um wide, "

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Stand-in LEF and Liberty of rlc_lane, for placing the top before the lane is placed.
-
-The pins come from the lane's RTL ports, and the timing arcs from the lane's port budgets,
-so the top sees the same boundary that the placed lane will have to meet.
-"""
 import argparse
 import re
 from pathlib import Path
@@ -24,8 +19,11 @@ RING_OUTPUTS = [("ring_out", 2000)]
 RING_SCAN_BIT = 2
 UNTIMED = {"scan_en", "test_mode"}
 
+# PIN SIDES, as the lane places them in its own R0 frame
+SOUTH = ("ring_", "scan_", "rst_n", "test_mode")
+WEST = ("pdu_",)
 PIN_PITCH = 0.288
-STRAP_PITCH = 10.8
+STRAP_PITCH = 5.4
 
 
 def read_ports(path):
@@ -51,18 +49,24 @@ def write_lef(ports, width, height, path):
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "MACRO rlc_lane",
              "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", "  FOREIGN rlc_lane 0 0 ;",
              f"  SIZE {width:.3f} BY {height:.3f} ;", "  SYMMETRY X Y ;"]
-    # Spine-side pins on the east edge, output port pins on the west edge (die side)
-    east = [(d, n, b) for d, n, bits in ports for b in bits if not n.startswith("pdu_")]
-    west = [(d, n, b) for d, n, bits in ports for b in bits if n.startswith("pdu_")]
-    for side, pins in (("east", east), ("west", west)):
-        span = len(pins) * PIN_PITCH
-        start = (height - span) / 2
+    sides = {"east": [], "west": [], "south": []}
+    for direction, name, bits in ports:
+        side = "south" if name.startswith(SOUTH) else "west" if name.startswith(WEST) else "east"
+        sides[side] += [(direction, name, bit) for bit in bits]
+    for side, pins in sides.items():
+        length = width if side == "south" else height
+        start = (length - len(pins) * PIN_PITCH) / 2
         for index, (direction, name, bit) in enumerate(pins):
-            y = round((start + index * PIN_PITCH) / 0.048) * 0.048
-            x0, x1 = (width - 0.24, width) if side == "east" else (0.0, 0.24)
+            at = round((start + index * PIN_PITCH) / 0.048) * 0.048
+            if side == "south":
+                layer, rect = "M5", (at, 0.0, at + 0.024, 0.24)
+            elif side == "east":
+                layer, rect = "M4", (width - 0.24, at, width, at + 0.024)
+            else:
+                layer, rect = "M4", (0.0, at, 0.24, at + 0.024)
             lines += [f"  PIN {bit_name(name, bit)}", f"    DIRECTION {direction.upper()} ;",
-                      "    USE SIGNAL ;", "    PORT", "      LAYER M4 ;",
-                      f"        RECT {x0:.3f} {y:.3f} {x1:.3f} {y + 0.024:.3f} ;", "    END",
+                      "    USE SIGNAL ;", "    PORT", f"      LAYER {layer} ;",
+                      "        RECT {:.3f} {:.3f} {:.3f} {:.3f} ;".format(*rect), "    END",
                       f"  END {bit_name(name, bit)}"]
     for index, net in enumerate(("VDD", "VSS")):
         use = "POWER" if net == "VDD" else "GROUND"
