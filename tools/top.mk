@@ -58,11 +58,11 @@ top-synth: $(TOP_BUILD)/synth/rlc_array.v
 # FLOORPLAN PLAN
 export NETLIST ?= $(TOP_BUILD)/synth/rlc_array.v
 PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-             $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef $(LANE_LEF)
+             $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef
 $(TOP_BUILD)/plan.md5: $(NETLIST) rtl/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) FORCE ; $(stamp)
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
 	@mkdir -p $(TOP_BUILD)/logs
-	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl rtl/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) \
+	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl rtl/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) --lane-lef $(LANE_LEF) \
 	  --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl | tee $(TOP_BUILD)/logs/plan.log
 $(TOP_BUILD)/pins_plan.tcl: $(TOP_BUILD)/floorplan_plan.tcl
 
