@@ -1,0 +1,656 @@
+// Active bearer table: the 16 bearers in use, backed by the context table.
+module abt
+  import rlc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  output logic                          sweeping,
+
+  // ENTRY STATE
+  output logic [ABT_ENTRIES-1:0]        entry_valid,
+  output logic [ABT_ENTRIES-1:0][7:0]   entry_bearer,
+  output logic [ABT_ENTRIES-1:0][5:0]   entry_lcid,
+  output logic [ABT_ENTRIES-1:0]        entry_sn18,
+  output logic [ABT_ENTRIES-1:0][2:0]   entry_cursor,
+  output logic [ABT_ENTRIES-1:0][2:0]   entry_tail,
+  output logic [ABT_ENTRIES-1:0][13:0]  entry_offset,
+  output logic [ABT_ENTRIES-1:0][17:0]  entry_sn,
+  output logic [ABT_ENTRIES-1:0][15:0]  entry_avail,
+  output logic [ABT_ENTRIES-1:0]        entry_loaded,
+  output logic [ABT_ENTRIES-1:0][7:0]   entry_first,
+  output logic [ABT_ENTRIES-1:0][7:0]   entry_last,
+  output logic [ABT_ENTRIES-1:0][13:0]  entry_length,
+  output logic [ABT_ENTRIES-1:0][7:0]   entry_block,
+  output logic [ABT_ENTRIES-1:0][3:0]   entry_lanes,
+  output logic [ABT_ENTRIES-1:0][8:0]   entry_next_resv,
+  output logic [ABT_ENTRIES-1:0][8:0]   entry_next_serve,
+  output logic [ABT_ENTRIES-1:0][8:0]   entry_pending,
+  output logic [ABT_ENTRIES-1:0]        entry_open,
+  output logic [ABT_ENTRIES-1:0]        entry_flush,
+  output logic [ABT_ENTRIES-1:0][6:0]   entry_walk,
+  output logic [ABT_ENTRIES-1:0]        loader_entry,   // descriptor load in flight
+
+  // ARBITER
+  input  logic [ABT_ENTRIES-1:0]        avail_we,
+  input  logic [ABT_ENTRIES-1:0][15:0]  avail_wdata,
+  input  logic [ABT_ENTRIES-1:0][1:0]   resv_count,
+  input  logic [ABT_ENTRIES-1:0][1:0]   data_count,
+  input  logic [ABT_ENTRIES-1:0]        arb_refs,
+  input  logic                          arb_fill_req,
+  input  logic [7:0]                    arb_fill_bearer,
+
+  // SEGMENTER
+  input  logic                          seg_we,
+  input  logic [ABT_ENTRIES-1:0]        seg_entry,
+  input  logic [2:0]                    seg_cursor,
+  input  logic [13:0]                   seg_offset,
+  input  logic [17:0]                   seg_sn,
+  input  logic                          seg_loaded,
+  input  logic [7:0]                    seg_first,
+  input  logic [7:0]                    seg_last,
+  input  logic [13:0]                   seg_length,
+  input  logic [7:0]                    seg_block,
+  input  logic [3:0]                    seg_lanes,
+  input  logic [6:0]                    seg_walk,
+  input  logic                          seg_served,
+  input  logic                          seg_served_data,
+  input  logic                          seg_flush_done,
+  input  logic [ABT_ENTRIES-1:0]        seg_refs,
+
+  // INGRESS
+  input  logic                          ing_open,
+  input  logic [ABT_ENTRIES-1:0]        ing_open_entry,
+  input  logic                          ing_close,
+  input  logic [ABT_ENTRIES-1:0]        ing_close_entry,
+  input  logic [ABT_ENTRIES-1:0]        ing_refs,
+  input  logic                          ing_fill_req,
+  input  logic [7:0]                    ing_fill_bearer,
+
+  // BLOCK WALKER
+  input  logic                          walk_done,
+  input  logic [ABT_ENTRIES-1:0]        walk_entry,
+  input  logic [7:0]                    walk_block,
+
+  // DESCRIPTOR LIST
+  output logic                          evict_desc_req,
+  output logic [10:0]                   evict_desc_addr,
+  output logic [38:0]                   evict_desc_wdata,
+  output logic                          load_desc_req,
+  output logic [10:0]                   load_desc_addr,
+  input  logic                          load_desc_grant,
+  input  logic [38:0]                   desc_rdata,
+
+  // CONFIGURATION COMMANDS
+  input  logic                          cmd_start,
+  input  logic [1:0]                    cmd_op,
+  input  logic [7:0]                    cmd_bearer,
+  input  logic [5:0]                    cmd_lcid,
+  input  logic                          cmd_sn18,
+  output logic                          cmd_done,
+  output logic                          cmd_refused,
+  output logic [10:0]                   cmd_state,      // BEARER register bits
+  output logic [15:0]                   cmd_avail,
+  output logic [17:0]                   cmd_sn
+);
+
+  localparam int E = ABT_ENTRIES;
+  localparam logic [1:0] OP_CONFIGURE = 2'd1;
+  localparam logic [1:0] OP_FLUSH = 2'd2;
+  localparam logic [1:0] OP_READ = 2'd3;
+
+  // ENTRY REGISTERS
+  logic [E-1:0]       valid_q;
+  logic [E-1:0][7:0]  bearer_q;
+  logic [E-1:0][5:0]  lcid_q;
+  logic [E-1:0]       sn18_q;
+  logic [E-1:0][2:0]  cursor_q;
+  logic [E-1:0][2:0]  tail_q;
+  logic [E-1:0][13:0] offset_q;
+  logic [E-1:0][17:0] sn_q;
+  logic [E-1:0][15:0] avail_q;
+  logic [E-1:0]       loaded_q;
+  logic [E-1:0][7:0]  first_q;
+  logic [E-1:0][7:0]  last_q;
+  logic [E-1:0][13:0] length_q;
+  logic [E-1:0][7:0]  block_q;
+  logic [E-1:0][3:0]  lanes_q;
+  logic [E-1:0][8:0]  next_resv_q;
+  logic [E-1:0][8:0]  next_serve_q;
+  logic [E-1:0][8:0]  pending_q;
+  logic [E-1:0]       open_q;
+  logic [E-1:0]       flush_q;
+  logic [E-1:0][6:0]  walk_q;
+
+  assign entry_valid = valid_q;
+  assign entry_bearer = bearer_q;
+  assign entry_lcid = lcid_q;
+  assign entry_sn18 = sn18_q;
+  assign entry_cursor = cursor_q;
+  assign entry_tail = tail_q;
+  assign entry_offset = offset_q;
+  assign entry_sn = sn_q;
+  assign entry_avail = avail_q;
+  assign entry_loaded = loaded_q;
+  assign entry_first = first_q;
+  assign entry_last = last_q;
+  assign entry_length = length_q;
+  assign entry_block = block_q;
+  assign entry_lanes = lanes_q;
+  assign entry_next_resv = next_resv_q;
+  assign entry_next_serve = next_serve_q;
+  assign entry_pending = pending_q;
+  assign entry_open = open_q;
+  assign entry_flush = flush_q;
+  assign entry_walk = walk_q;
+
+  // CONTEXT TABLE
+  logic        ctx_ce;
+  logic        ctx_we;
+  logic [7:0]  ctx_addr;
+  logic [63:0] ctx_wdata;
+  logic [63:0] ctx_rdata;
+
+  mem_context u_context (
+    .clk   (clk),
+    .ce    (ctx_ce),
+    .we    (ctx_we),
+    .addr  (ctx_addr),
+    .wdata (ctx_wdata),
+    .rdata (ctx_rdata)
+  );
+
+  // Row: LCID, SN size, cursor, tail, cursor offset, cursor SN, avail, lanes 0 to 2
+  logic [5:0]  row_lcid;
+  logic        row_sn18;
+  logic [2:0]  row_cursor;
+  logic [2:0]  row_tail;
+  logic [13:0] row_offset;
+  logic [17:0] row_sn;
+  logic [15:0] row_avail;
+  logic [2:0]  row_lanes;
+
+  assign {row_lcid, row_sn18, row_cursor, row_tail, row_offset, row_sn, row_avail, row_lanes} = ctx_rdata;
+
+  // SWEEP
+  logic [8:0] sweep_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else if (sweep_count != 9'(SWEEP_CYCLES)) begin
+      sweep_count <= sweep_count + 9'd1;
+    end
+  end
+
+  assign sweeping = (sweep_count != 9'(SWEEP_CYCLES));
+
+  // PINS AND VICTIM
+  logic [E-1:0] pinned;
+  logic [E-1:0] refs;
+  logic [E-1:0] cfg_refs;
+  logic [E-1:0] candidate;
+  logic [E-1:0] invalid_one;
+  logic [E-1:0] unpinned_one;
+  logic [E-1:0] victim;
+  logic         victim_found;
+  logic [3:0]   victim_pointer;
+
+  for (genvar e = 0; e < E; e++) begin : g_pin
+    assign pinned[e] = (next_resv_q[e] != next_serve_q[e]) || (pending_q[e] != 9'd0)
+                    || open_q[e] || flush_q[e] || (walk_q[e] != 7'd0);
+  end
+
+  assign refs = arb_refs | ing_refs | seg_refs | loader_entry | cfg_refs;
+  assign candidate = valid_q & ~pinned & ~refs;
+
+  always_comb begin
+    invalid_one = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      if (!valid_q[e]) begin
+        invalid_one = '0;
+        invalid_one[e] = 1'b1;
+      end
+    end
+    unpinned_one = '0;
+    for (int k = E - 1; k >= 0; k--) begin
+      if (candidate[4'(k) + victim_pointer]) begin
+        unpinned_one = '0;
+        unpinned_one[4'(k) + victim_pointer] = 1'b1;
+      end
+    end
+    victim = (invalid_one != '0) ? invalid_one : unpinned_one;
+    victim_found = (victim != '0);
+  end
+
+  // FILL ENGINE
+  typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_DATA, F_CONF_WRITE} fill_state_t;
+  localparam logic [1:0] JOB_FILL = 2'd0;
+  localparam logic [1:0] JOB_PEEK = 2'd1;
+  localparam logic [1:0] JOB_CONF = 2'd2;
+
+  fill_state_t  fill_state;
+  logic [1:0]   fill_job;
+  logic [7:0]   fill_bearer;
+  logic         fill_flush;
+  logic [E-1:0] fill_target;
+  logic         fill_take;
+  logic [1:0]   take_job;
+  logic [7:0]   take_bearer;
+  logic         take_flush;
+  logic         take_needs_victim;
+  logic         cfg_engine_req;
+  logic [1:0]   cfg_engine_job;
+  logic         engine_done;
+  logic         install;
+  logic         conf_ok;
+  logic [E-1:0] victim_q;
+  logic         victim_desc;     // the victim's cursor lies inside its SDU
+
+  always_comb begin
+    take_job = JOB_FILL;
+    take_bearer = arb_fill_bearer;
+    take_flush = 1'b0;
+    if (arb_fill_req) begin
+      take_bearer = arb_fill_bearer;
+    end else if (ing_fill_req) begin
+      take_bearer = ing_fill_bearer;
+    end else begin
+      take_bearer = cmd_bearer_q;
+      take_job = cfg_engine_job;
+      take_flush = (cfg_engine_job == JOB_FILL);
+    end
+    take_needs_victim = (take_job == JOB_FILL);
+    fill_take = (fill_state == F_IDLE) && !sweeping
+             && (arb_fill_req || ing_fill_req || cfg_engine_req)
+             && (victim_found || !take_needs_victim);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state <= F_IDLE;
+    end else begin
+      case (fill_state)
+        F_IDLE: begin
+          if (fill_take) begin
+            if (take_needs_victim && (invalid_one == '0)) begin
+              fill_state <= F_READ;
+            end else begin
+              fill_state <= F_WAIT;
+            end
+          end
+        end
+        F_READ: fill_state <= F_WAIT;
+        F_WAIT: fill_state <= F_DATA;
+        F_DATA: begin
+          if (fill_job == JOB_CONF && conf_ok) begin
+            fill_state <= F_CONF_WRITE;
+          end else begin
+            fill_state <= F_IDLE;
+          end
+        end
+        default: fill_state <= F_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      fill_job <= take_job;
+      fill_bearer <= take_bearer;
+      fill_flush <= take_flush;
+      victim_q <= victim;
+    end
+  end
+
+  assign fill_target = victim_q;
+  assign install = (fill_state == F_DATA) && (fill_job == JOB_FILL);
+  assign conf_ok = (row_cursor == row_tail);
+  assign engine_done = ((fill_state == F_DATA) && !(fill_job == JOB_CONF && conf_ok))
+                    || (fill_state == F_CONF_WRITE);
+
+  // Eviction data of the chosen victim, taken in the cycle it is chosen
+  logic [63:0] victim_row;
+  logic [38:0] victim_descriptor;
+  logic [10:0] victim_desc_addr;
+
+  always_comb begin
+    victim_row = '0;
+    victim_descriptor = '0;
+    victim_desc_addr = '0;
+    victim_desc = 1'b0;
+    for (int e = 0; e < E; e++) begin
+      if (victim[e]) begin
+        victim_row = {lcid_q[e], sn18_q[e], cursor_q[e], tail_q[e], offset_q[e], sn_q[e], avail_q[e], lanes_q[e][2:0]};
+        victim_descriptor = {first_q[e], last_q[e], length_q[e], lanes_q[e][3], block_q[e]};
+        victim_desc_addr = {bearer_q[e], cursor_q[e]};
+        victim_desc = loaded_q[e] && (offset_q[e] != 14'd0);
+      end
+    end
+  end
+
+  // Evictions write the descriptor at once; this port has the top priority.
+  logic evicting;
+
+  assign evicting = fill_take && take_needs_victim && (invalid_one == '0);
+  assign evict_desc_req = evicting && victim_desc;
+  assign evict_desc_addr = victim_desc_addr;
+  assign evict_desc_wdata = victim_descriptor;
+
+  // CONTEXT PORT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_ce <= 1'b0;
+      ctx_we <= 1'b0;
+      ctx_addr <= '0;
+      ctx_wdata <= '0;
+    end else if (sweeping) begin
+      ctx_ce <= 1'b1;
+      ctx_we <= 1'b1;
+      ctx_addr <= sweep_count[7:0];
+      ctx_wdata <= '0;
+    end else if (evicting) begin
+      ctx_ce <= 1'b1;
+      ctx_we <= 1'b1;
+      ctx_addr <= victim_desc_addr[10:3];
+      ctx_wdata <= victim_row;
+    end else if (fill_take || fill_state == F_READ) begin
+      ctx_ce <= 1'b1;
+      ctx_we <= 1'b0;
+      ctx_addr <= fill_take ? take_bearer : fill_bearer;
+    end else if (fill_state == F_DATA && fill_job == JOB_CONF && conf_ok) begin
+      ctx_ce <= 1'b1;
+      ctx_we <= 1'b1;
+      ctx_wdata <= {cmd_lcid_q, cmd_sn18_q, row_cursor, row_tail, row_offset, 18'd0, row_avail, row_lanes};
+    end else begin
+      ctx_ce <= 1'b0;
+      ctx_we <= 1'b0;
+    end
+  end
+
+  // DESCRIPTOR LOADER
+  typedef enum logic [1:0] {L_IDLE, L_ASK, L_WAIT, L_DATA} load_state_t;
+
+  load_state_t  load_state;
+  logic [E-1:0] load_need;
+  logic [E-1:0] load_pick;
+  logic [E-1:0] load_target;
+  logic [10:0]  load_addr_pick;
+
+  for (genvar e = 0; e < E; e++) begin : g_load_need
+    assign load_need[e] = valid_q[e] && !loaded_q[e] && (cursor_q[e] != tail_q[e])
+                       && !seg_refs[e] && !flush_q[e] && (walk_q[e] == 7'd0)
+                       && !(fill_state != F_IDLE && victim_q[e]);
+  end
+
+  always_comb begin
+    load_pick = '0;
+    load_addr_pick = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      if (load_need[e]) begin
+        load_pick = '0;
+        load_pick[e] = 1'b1;
+        load_addr_pick = {bearer_q[e], cursor_q[e]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_state <= L_IDLE;
+      load_target <= '0;
+    end else begin
+      case (load_state)
+        L_IDLE: begin
+          if (load_pick != '0 && !sweeping) begin
+            load_state <= L_ASK;
+            load_target <= load_pick;
+            load_desc_addr <= load_addr_pick;
+          end
+        end
+        L_ASK: begin
+          if (load_desc_grant) begin
+            load_state <= L_WAIT;
+          end
+        end
+        L_WAIT: load_state <= L_DATA;
+        default: begin
+          load_state <= L_IDLE;
+          load_target <= '0;
+        end
+      endcase
+    end
+  end
+
+  assign load_desc_req = (load_state == L_ASK);
+  assign loader_entry = load_target;
+
+  // CONFIGURATION COMMANDS
+  typedef enum logic [1:0] {C_IDLE, C_LOOK, C_ENGINE} cmd_state_t;
+
+  cmd_state_t   cmd_fsm;
+  logic [1:0]   cmd_op_q;
+  logic [7:0]   cmd_bearer_q;
+  logic [5:0]   cmd_lcid_q;
+  logic         cmd_sn18_q;
+  logic [E-1:0] cmd_match;
+  logic         cmd_hit;
+  logic         cmd_conf_ok;
+  logic [5:0]   hit_lcid;
+  logic         hit_sn18;
+  logic         hit_empty;
+  logic         hit_flush;
+  logic [15:0]  hit_avail;
+  logic [17:0]  hit_sn;
+  logic         hit_idle;
+
+  for (genvar e = 0; e < E; e++) begin : g_cmd_match
+    assign cmd_match[e] = valid_q[e] && (bearer_q[e] == cmd_bearer_q);
+  end
+
+  assign cmd_hit = (cmd_match != '0);
+  assign cfg_refs = (cmd_fsm == C_LOOK) ? cmd_match : '0;
+
+  always_comb begin
+    hit_lcid = '0;
+    hit_sn18 = 1'b0;
+    hit_empty = 1'b0;
+    hit_flush = 1'b0;
+    hit_avail = '0;
+    hit_sn = '0;
+    hit_idle = 1'b0;
+    for (int e = 0; e < E; e++) begin
+      if (cmd_match[e]) begin
+        hit_lcid = lcid_q[e];
+        hit_sn18 = sn18_q[e];
+        hit_empty = (cursor_q[e] == tail_q[e]);
+        hit_flush = flush_q[e];
+        hit_avail = avail_q[e];
+        hit_sn = sn_q[e];
+        hit_idle = !pinned[e] && !seg_refs[e];
+      end
+    end
+  end
+
+  assign cmd_conf_ok = hit_empty && hit_idle;
+  assign cfg_engine_req = (cmd_fsm == C_LOOK) && !cmd_hit && (cmd_op_q != 2'd0);
+  assign cfg_engine_job = (cmd_op_q == OP_FLUSH) ? JOB_FILL : ((cmd_op_q == OP_READ) ? JOB_PEEK : JOB_CONF);
+
+  logic cmd_engine_taken;
+
+  assign cmd_engine_taken = fill_take && !arb_fill_req && !ing_fill_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_fsm <= C_IDLE;
+      cmd_done <= 1'b0;
+    end else begin
+      cmd_done <= 1'b0;
+      case (cmd_fsm)
+        C_IDLE: begin
+          if (cmd_start) begin
+            cmd_fsm <= C_LOOK;
+          end
+        end
+        C_LOOK: begin
+          if (!sweeping && (cmd_hit || cmd_op_q == 2'd0)) begin
+            cmd_fsm <= C_IDLE;
+            cmd_done <= 1'b1;
+          end else if (cmd_engine_taken) begin
+            cmd_fsm <= C_ENGINE;
+          end
+        end
+        default: begin
+          if (engine_done) begin
+            cmd_fsm <= C_IDLE;
+            cmd_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_fsm == C_IDLE && cmd_start) begin
+      cmd_op_q <= cmd_op;
+      cmd_bearer_q <= cmd_bearer;
+      cmd_lcid_q <= cmd_lcid;
+      cmd_sn18_q <= cmd_sn18;
+    end
+  end
+
+  // Command results
+  always_ff @(posedge clk) begin
+    if (cmd_fsm == C_LOOK && !sweeping && cmd_hit) begin
+      cmd_refused <= (cmd_op_q == OP_CONFIGURE) && !cmd_conf_ok;
+      if (cmd_op_q == OP_READ) begin
+        cmd_state <= {hit_flush, 1'b1, hit_empty, 1'b0, hit_sn18, hit_lcid};
+        cmd_avail <= hit_avail;
+        cmd_sn <= hit_sn;
+      end
+    end else if (cmd_fsm == C_LOOK && cmd_op_q == 2'd0) begin
+      cmd_refused <= 1'b0;
+    end else if (cmd_fsm == C_ENGINE && engine_done) begin
+      cmd_refused <= (cmd_op_q == OP_CONFIGURE) && !conf_ok;
+      if (cmd_op_q == OP_READ) begin
+        cmd_state <= {1'b0, 1'b0, (row_cursor == row_tail), 1'b0, row_sn18, row_lcid};
+        cmd_avail <= row_avail;
+        cmd_sn <= row_sn;
+      end
+    end
+  end
+
+  logic cmd_apply;
+
+  assign cmd_apply = (cmd_fsm == C_LOOK) && !sweeping && cmd_hit;
+
+  // ENTRY UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      open_q <= '0;
+      flush_q <= '0;
+      walk_q <= '0;
+      loaded_q <= '0;
+      next_resv_q <= '0;
+      next_serve_q <= '0;
+      pending_q <= '0;
+    end else begin
+      for (int e = 0; e < E; e++) begin
+        // arbiter
+        if (avail_we[e]) begin
+          avail_q[e] <= avail_wdata[e];
+        end
+        next_resv_q[e] <= next_resv_q[e] + {7'd0, resv_count[e]};
+        next_serve_q[e] <= next_serve_q[e] + {8'd0, seg_served && seg_entry[e]};
+        pending_q[e] <= pending_q[e] + {7'd0, data_count[e]} - {8'd0, seg_served_data && seg_entry[e]};
+
+        // segmenter
+        if (seg_we && seg_entry[e]) begin
+          cursor_q[e] <= seg_cursor;
+          offset_q[e] <= seg_offset;
+          sn_q[e] <= seg_sn;
+          loaded_q[e] <= seg_loaded;
+          first_q[e] <= seg_first;
+          last_q[e] <= seg_last;
+          length_q[e] <= seg_length;
+          block_q[e] <= seg_block;
+          lanes_q[e] <= seg_lanes;
+          walk_q[e] <= seg_walk;
+        end
+        if (seg_flush_done && seg_entry[e]) begin
+          flush_q[e] <= 1'b0;
+        end
+
+        // ingress
+        if (ing_open && ing_open_entry[e]) begin
+          open_q[e] <= 1'b1;
+        end
+        if (ing_close && ing_close_entry[e]) begin
+          open_q[e] <= 1'b0;
+          tail_q[e] <= tail_q[e] + 3'd1;
+        end
+
+        // block walker
+        if (walk_done && walk_entry[e]) begin
+          block_q[e] <= walk_block;
+          walk_q[e] <= '0;
+        end
+
+        // descriptor loader
+        if (load_state == L_DATA && load_target[e]) begin
+          loaded_q[e] <= 1'b1;
+          first_q[e] <= desc_rdata[38:31];
+          last_q[e] <= desc_rdata[30:23];
+          length_q[e] <= desc_rdata[22:9];
+          block_q[e] <= desc_rdata[7:0];
+          lanes_q[e][3] <= lanes_q[e][3] | desc_rdata[8];
+        end
+
+        // configuration in place
+        if (cmd_apply && cmd_match[e]) begin
+          if (cmd_op_q == OP_FLUSH) begin
+            flush_q[e] <= 1'b1;
+          end
+          if (cmd_op_q == OP_CONFIGURE && cmd_conf_ok) begin
+            lcid_q[e] <= cmd_lcid_q;
+            sn18_q[e] <= cmd_sn18_q;
+            sn_q[e] <= '0;
+          end
+        end
+
+        // eviction and fill
+        if (evicting && victim[e]) begin
+          valid_q[e] <= 1'b0;
+        end
+        if (install && fill_target[e]) begin
+          valid_q[e] <= 1'b1;
+          bearer_q[e] <= fill_bearer;
+          lcid_q[e] <= row_lcid;
+          sn18_q[e] <= row_sn18;
+          cursor_q[e] <= row_cursor;
+          tail_q[e] <= row_tail;
+          offset_q[e] <= row_offset;
+          sn_q[e] <= row_sn;
+          avail_q[e] <= row_avail;
+          lanes_q[e] <= {1'b0, row_lanes};
+          loaded_q[e] <= 1'b0;
+          next_resv_q[e] <= '0;
+          next_serve_q[e] <= '0;
+          pending_q[e] <= '0;
+          open_q[e] <= 1'b0;
+          flush_q[e] <= fill_flush;
+          walk_q[e] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_pointer <= '0;
+    end else if (install) begin
+      victim_pointer <= victim_pointer + 4'd1;
+    end
+  end
+
+endmodule

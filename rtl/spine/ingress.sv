@@ -1,0 +1,303 @@
+// Ingress: writes SDUs from the stream into free blocks and queues them on their bearer.
+module ingress
+  import rlc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          hold,
+
+  // STREAM
+  input  logic                          sdu_tvalid,
+  output logic                          sdu_tready,
+  input  logic [127:0]                  sdu_tdata,
+  input  logic [15:0]                   sdu_tkeep,
+  input  logic                          sdu_tlast,
+  input  logic [7:0]                    sdu_tuser,
+
+  // BEARER TABLE
+  input  logic [ABT_ENTRIES-1:0]        entry_valid,
+  input  logic [ABT_ENTRIES-1:0][7:0]   entry_bearer,
+  input  logic [ABT_ENTRIES-1:0]        entry_sn18,
+  input  logic [ABT_ENTRIES-1:0][2:0]   entry_cursor,
+  input  logic [ABT_ENTRIES-1:0][2:0]   entry_tail,
+  input  logic [ABT_ENTRIES-1:0]        flush_entry,
+  output logic                          fill_req,
+  output logic [7:0]                    fill_bearer,
+  output logic [ABT_ENTRIES-1:0]        entry_refs,
+  output logic                          open,
+  output logic [ABT_ENTRIES-1:0]        open_entry,
+  output logic                          close,
+  output logic [ABT_ENTRIES-1:0]        close_entry,
+
+  // CREDIT TO THE ARBITER
+  output logic                          credit_valid,
+  output logic [15:0]                   credit_value,
+
+  // FREE LIST
+  output logic                          pop_req,
+  input  logic                          pop_grant,
+  input  logic [7:0]                    pop_block,
+
+  // BANK WRITE
+  output logic                          wr_req,
+  output logic [2:0]                    wr_bank,
+  output logic [7:0]                    wr_row,
+  output logic [127:0]                  wr_data,
+  input  logic                          wr_grant,
+
+  // DESCRIPTOR WRITE
+  output logic                          desc_req,
+  output logic [10:0]                   desc_addr,
+  output logic [38:0]                   desc_wdata,
+  input  logic                          desc_grant
+);
+
+  localparam int E = ABT_ENTRIES;
+  localparam int W = 128 + 16 + 1 + 8;
+
+  // PIN REGISTER AND SKID
+  logic         pin_valid;
+  logic [W-1:0] pin_beat;
+  logic [W-1:0] skid [2];
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic         accept;
+  logic         ready_q;
+  logic         take;
+  logic         push;
+  logic         pop;
+  logic         beat_valid;
+  logic [W-1:0] beat;
+
+  assign accept = sdu_tvalid && ready_q;
+  assign sdu_tready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pin_beat <= {sdu_tuser, sdu_tlast, sdu_tkeep, sdu_tdata};
+    end
+  end
+
+  assign beat_valid = pin_valid || (skid_count != 2'd0);
+  assign beat = (skid_count != 2'd0) ? skid[0] : pin_beat;
+  assign pop = take && (skid_count != 2'd0);
+  assign push = pin_valid && !(take && (skid_count == 2'd0));
+  assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      ready_q <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      ready_q <= !hold && (({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (push && (skid_count == 2'd1)) begin
+        skid[0] <= pin_beat;
+      end else begin
+        skid[0] <= skid[1];
+      end
+      if (push && (skid_count == 2'd2)) begin
+        skid[1] <= pin_beat;
+      end
+    end else if (push) begin
+      if (skid_count == 2'd0) begin
+        skid[0] <= pin_beat;
+      end else begin
+        skid[1] <= pin_beat;
+      end
+    end
+  end
+
+  logic [127:0] beat_data;
+  logic [15:0]  beat_keep;
+  logic         beat_last;
+  logic [7:0]   beat_user;
+
+  assign {beat_user, beat_last, beat_keep, beat_data} = beat;
+
+  // SDU STATE
+  logic         w_valid;
+  logic         in_sdu;
+  logic         closing;          // descriptor write and credit still to come
+  logic [E-1:0] sdu_entry;
+  logic [7:0]   sdu_bearer;
+  logic [2:0]   sdu_header;
+  logic [9:0]   sdu_beat;
+  logic [7:0]   sdu_block;
+  logic [7:0]   sdu_first;
+  logic [13:0]  sdu_length;
+
+  // OPENING LOOKUP
+  logic [E-1:0] match;
+  logic         hit;
+  logic [2:0]   queued;
+  logic         match_sn18;
+  logic         open_ok;
+
+  always_comb begin
+    queued = '0;
+    match_sn18 = 1'b0;
+    for (int e = 0; e < E; e++) begin
+      match[e] = entry_valid[e] && (entry_bearer[e] == beat_user);
+      if (match[e]) begin
+        queued = entry_tail[e] - entry_cursor[e];
+        match_sn18 = entry_sn18[e];
+      end
+    end
+  end
+
+  assign hit = (match != '0);
+  assign open_ok = hit && (queued != 3'(SLOTS - 1)) && ((match & flush_entry) == '0);
+
+  logic first_beat;
+  logic need_block;
+  logic write_free;               // the write stage can take a beat
+  logic spare_valid;              // a block taken ahead from the free list
+  logic [7:0] spare_block;
+  logic may_go;
+
+  // The next block is taken from the free list a cycle ahead of its beat,
+  // so the free-list port never waits on the bank arbiter.
+  assign first_beat = beat_valid && !in_sdu && !w_valid && !closing && !credit_valid;
+  assign need_block = first_beat || (in_sdu && (sdu_beat[2:0] == 3'd0));
+  assign may_go = in_sdu || (first_beat && open_ok);
+  assign pop_req = beat_valid && may_go && need_block && !spare_valid;
+  assign take = beat_valid && may_go && write_free && (!need_block || spare_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (pop_grant) begin
+      spare_valid <= 1'b1;
+    end else if (take && need_block) begin
+      spare_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_grant) begin
+      spare_block <= pop_block;
+    end
+  end
+
+  assign fill_req = first_beat && !hit && !hold;
+  assign fill_bearer = beat_user;
+  assign entry_refs = first_beat ? match : '0;
+  assign open = take && first_beat;
+  assign open_entry = match;
+
+  // BEAT COUNT
+  logic [4:0] keep_bytes;
+
+  always_comb begin
+    keep_bytes = '0;
+    for (int i = 0; i < 16; i++) begin
+      keep_bytes = keep_bytes + {4'd0, beat_keep[i]};
+    end
+  end
+
+  // WRITE STAGE
+  logic [2:0]   w_bank;
+  logic [7:0]   w_row;
+  logic [127:0] w_data;
+  logic         w_last;
+  logic [13:0]  w_length;
+
+  assign write_free = (!w_valid || wr_grant) && !closing;
+  assign wr_req = w_valid;
+  assign wr_bank = w_bank;
+  assign wr_row = w_row;
+  assign wr_data = w_data;
+
+  logic [7:0]  block_now;
+  logic [13:0] length_now;
+
+  assign block_now = need_block ? spare_block : sdu_block;
+  assign length_now = (first_beat ? 14'd0 : sdu_length) + {9'd0, keep_bytes};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      in_sdu <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      if (take) begin
+        w_valid <= 1'b1;
+        in_sdu <= !beat_last;
+      end else if (wr_grant) begin
+        w_valid <= 1'b0;
+      end
+      if (wr_grant && w_last) begin
+        closing <= 1'b1;
+      end else if (desc_grant) begin
+        closing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      w_bank <= first_beat ? 3'd0 : sdu_beat[2:0];
+      w_row <= block_now;
+      w_data <= beat_data;
+      w_last <= beat_last;
+      w_length <= length_now;
+      sdu_block <= block_now;
+      sdu_length <= length_now;
+      sdu_beat <= first_beat ? 10'd1 : (sdu_beat + 10'd1);
+      if (first_beat) begin
+        sdu_entry <= match;
+        sdu_bearer <= beat_user;
+        sdu_header <= match_sn18 ? 3'd6 : 3'd5;
+        sdu_first <= spare_block;
+      end
+    end
+  end
+
+  // DESCRIPTOR AND CREDIT
+  logic [2:0] sdu_tail;
+
+  always_comb begin
+    sdu_tail = '0;
+    for (int e = 0; e < E; e++) begin
+      if (sdu_entry[e]) begin
+        sdu_tail = entry_tail[e];
+      end
+    end
+  end
+
+  assign desc_req = closing;
+  assign desc_addr = {sdu_bearer, sdu_tail};
+  assign desc_wdata = {sdu_first, sdu_block, w_length, 1'b0, sdu_first};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_valid <= 1'b0;
+    end else begin
+      credit_valid <= closing && desc_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (closing && desc_grant) begin
+      credit_value <= {2'b00, w_length} + {13'd0, sdu_header};
+    end
+  end
+
+  assign close = credit_valid;
+  assign close_entry = sdu_entry;
+
+endmodule

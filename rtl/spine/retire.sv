@@ -1,0 +1,133 @@
+// Retire table: frees an SDU's block chain once its lanes have retired its pieces.
+module retire
+  import rlc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // PUSH FROM THE SEGMENTER
+  input  logic                  push,
+  input  logic [7:0]            push_first,
+  input  logic [7:0]            push_last,
+  input  logic [6:0]            push_blocks,
+  input  logic [LANES-1:0]      push_lanes,
+  output logic                  push_ready,
+
+  // PIECE COUNTS
+  input  logic [LANES-1:0]      piece_sent,
+  input  logic [LANES-1:0]      lane_retire,
+
+  // FREE TO THE LINK TABLE
+  output logic                  free_valid,
+  output logic [7:0]            free_first,
+  output logic [7:0]            free_last,
+  output logic [6:0]            free_blocks
+);
+
+  localparam int N = 32;
+
+  logic [LANES-1:0]      retire_q;
+  logic [LANES-1:0][7:0] sent_count;
+  logic [LANES-1:0][7:0] retired_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_q <= '0;
+      sent_count <= '0;
+      retired_count <= '0;
+    end else begin
+      retire_q <= lane_retire;
+      for (int p = 0; p < LANES; p++) begin
+        sent_count[p] <= sent_count[p] + {7'd0, piece_sent[p]};
+        retired_count[p] <= retired_count[p] + {7'd0, retire_q[p]};
+      end
+    end
+  end
+
+  // TABLE
+  logic [N-1:0]                 used;
+  logic [N-1:0][7:0]            first_q;
+  logic [N-1:0][7:0]            last_q;
+  logic [N-1:0][6:0]            blocks_q;
+  logic [N-1:0][LANES-1:0]      done_q;
+  logic [N-1:0][LANES-1:0][7:0] count_q;
+  logic [N-1:0][LANES-1:0]      reached;
+  logic [N-1:0]                 free_ready;
+  logic [N-1:0]                 slot_pick;
+  logic [N-1:0]                 free_pick;
+
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    for (genvar p = 0; p < LANES; p++) begin : g_lane
+      logic [7:0] distance;
+      assign distance = retired_count[p] - count_q[i][p];
+      assign reached[i][p] = done_q[i][p] || !distance[7];
+      logic unused_distance;
+      assign unused_distance = ^distance[6:0];
+    end
+    assign free_ready[i] = used[i] && (&reached[i]);
+  end
+
+  always_comb begin
+    slot_pick = '0;
+    free_pick = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (!used[i]) begin
+        slot_pick = '0;
+        slot_pick[i] = 1'b1;
+      end
+      if (free_ready[i]) begin
+        free_pick = '0;
+        free_pick[i] = 1'b1;
+      end
+    end
+  end
+
+  assign push_ready = (slot_pick != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      done_q <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        if (free_pick[i]) begin
+          used[i] <= 1'b0;
+        end else if (push && slot_pick[i]) begin
+          used[i] <= 1'b1;
+          done_q[i] <= ~push_lanes;
+        end else if (used[i]) begin
+          done_q[i] <= reached[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (push && slot_pick[i]) begin
+        first_q[i] <= push_first;
+        last_q[i] <= push_last;
+        blocks_q[i] <= push_blocks;
+        for (int p = 0; p < LANES; p++) begin
+          count_q[i][p] <= sent_count[p] + {7'd0, piece_sent[p]};
+        end
+      end
+    end
+  end
+
+  // FREE
+  always_comb begin
+    free_valid = (free_pick != '0);
+    free_first = '0;
+    free_last = '0;
+    free_blocks = '0;
+    for (int i = 0; i < N; i++) begin
+      if (free_pick[i]) begin
+        free_first = first_q[i];
+        free_last = last_q[i];
+        free_blocks = blocks_q[i];
+      end
+    end
+  end
+
+endmodule
