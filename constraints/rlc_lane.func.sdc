@@ -6,6 +6,20 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# CLOCK CROSSINGS
+# PDU_COUNT reaches ring_clk by a four-phase handshake: request and
+# acknowledge each pass a two-flop synchronizer, and the held count is
+# sampled two ring_clk edges after its request.
+# Held count and request into ring_clk, bounded to one clk period so that
+# the count settles well before the synchronized request is seen.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
+# Acknowledge back into its clk synchronizer, bounded alike.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
+# The clocks are unrelated, so no hold check applies across them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The clocks are unrelated, so no hold check applies across them.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -20,7 +34,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # PORT ELECTRICALS
 # Every lane port faces a spine cell across a channel of at most 12 um.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
