@@ -101,7 +101,13 @@ def main():
     unknown = sorted({master for master, _ in instances if master not in sizes})
     if unknown:
         sys.exit(f"floorplan: no LEF size for {', '.join(unknown[:5])}")
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if m not in macro_masters)
+    # Every flop becomes its scan twin after the floorplan, so the core is
+    # sized for the scan flops.
+    def placed_size(master):
+        twin = re.sub(r"^DFFHQN(x\d+)_", r"SDFH\1_", master)
+        return sizes.get(twin, sizes[master])
+
+    cell_area = sum(placed_size(m)[0] * placed_size(m)[1] for m, _ in instances if m not in macro_masters)
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if m in macro_masters)
     rows = int(height_goal / ROW_HEIGHT)
     height = round(rows * ROW_HEIGHT, 4)

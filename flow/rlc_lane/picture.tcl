@@ -9,5 +9,5 @@ foreach macro [list $::env(STAGING_MACRO) $::env(QUEUE_MACRO)] {
 read_def $::env(LANE_PICTURE_DEF)
 
 # Supply straps and rails hide the cells at this size, so they are left out.
-save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} $::env(LANE_PICTURE)

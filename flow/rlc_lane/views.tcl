@@ -1,0 +1,21 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $::env(LANE_STAGE_IN).odb
+
+# The top drives the lane's pins with its own cells, so the views leave out
+# the SDC's driving cells, which would count twice in every arc.
+set original [open $::env(LANE_SDC)]
+set trimmed [open $::env(LANE_VIEWS)/constraints.sdc w]
+foreach line [split [read $original] "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $trimmed $line
+  }
+}
+close $original
+close $trimmed
+read_sdc $::env(LANE_VIEWS)/constraints.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/$::env(DESIGN_NAME).lef
+write_timing_model -library_name $::env(DESIGN_NAME)_slow $::env(LANE_VIEWS)/$::env(DESIGN_NAME)_slow.lib
