@@ -16,6 +16,9 @@ LANE_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_2
   $(foreach macro,$(LANE_MACROS),$(KIT)/lef/$(macro).lef)
 
 LANE_DESIGN ?= designs/rlc_lane.json
+# Sources are read from this folder; a copy of a commit there keeps a run
+# apart from edits in the working tree.
+LANE_SOURCE ?= .
 LANE_SDC := constraints/rlc_lane.func.sdc
 SYNTH := $(LANE_BUILD)/synth
 FLOORPLAN := $(LANE_BUILD)/floorplan
@@ -23,7 +26,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
+.PHONY: FORCE lane-views lane-picture lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -43,11 +46,17 @@ endef
 # SYNTHESIS
 $(SYNTH)/files.f: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/file_list.py $(LANE_DESIGN) > $@.new
+	@$(PYTHON) flow/file_list.py $(LANE_DESIGN) --root $(LANE_SOURCE) > $@.new
 	$(call settle,$@)
 
 $(SYNTH)/inputs.sha: $(SYNTH)/files.f FORCE
 	$(call stamp,$@,tools/synth.tcl $(LANE_SDC) $(LANE_FLOW)/config.mk $(SYNTH)/files.f $$(cat $(SYNTH)/files.f))
+
+# A copy of the committed sources, for runs beside work in progress.
+lane-source:
+	rm -rf $(LANE_BUILD)/source && mkdir -p $(LANE_BUILD)/source
+	git archive HEAD rtl | tar -x -C $(LANE_BUILD)/source
+	git rev-parse --short HEAD > $(LANE_BUILD)/source/COMMIT
 
 $(SYNTH)/rlc_lane.v: $(SYNTH)/inputs.sha
 	SYNTH_TOP=rlc_lane SYNTH_FILES=$(SYNTH)/files.f SYNTH_SDC=$(LANE_SDC) \
@@ -138,7 +147,7 @@ comma := ,
 
 # EARLY SIGN-OFF
 lane-early: $(PLACE)/rlc_lane.odb
-	signoff run signoff/rlc_lane.toml --early $(PLACE)/rlc_lane.def --out $(LANE_BUILD)/signoff_early
+	signoff run signoff/rlc_lane.toml -j $(LANE_THREADS) --early $(PLACE)/rlc_lane.def --out $(LANE_BUILD)/signoff_early
 
 lane-ci: lane-place lane-check lane-eqcheck lane-early
 
@@ -147,7 +156,7 @@ lane-ci: lane-place lane-check lane-eqcheck lane-early
 SPINE := $(LANE_BUILD)/spine_synth
 $(SPINE)/files.f: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/file_list.py design.json --drop 'rtl/mem/models/*' > $@.new
+	@$(PYTHON) flow/file_list.py design.json --root $(LANE_SOURCE) --drop 'rtl/mem/models/*' > $@.new
 	$(call settle,$@)
 
 $(SPINE)/inputs.sha: $(SPINE)/files.f FORCE
@@ -160,3 +169,20 @@ $(SPINE)/rlc_array.v: $(SPINE)/inputs.sha
 	@grep -E 'FLOW-04[0-2]' $(SPINE)/synth.log
 
 spine-synth: $(SPINE)/rlc_array.v
+
+# ABSTRACT
+# The top reads the placed lane through these until the lane is routed.
+VIEWS := $(LANE_BUILD)/views
+$(VIEWS)/rlc_lane.lef: $(PLACE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
+	@mkdir -p $(@D)
+	LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(PLACE)/rlc_lane LANE_VIEWS=$(VIEWS) \
+	  laypnr -exit $(LANE_FLOW)/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -20 $(VIEWS)/views.log; exit 1; }
+
+lane-views: $(VIEWS)/rlc_lane.lef
+
+# PICTURE
+lane-picture: $(PLACE)/rlc_lane.odb
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen LANE_PICTURE_DEF=$(PLACE)/rlc_lane.def LANE_PICTURE=doc/img/rlc_lane_placed.png \
+	  openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(PLACE)/picture.log 2>&1
+	@ls -l doc/img/rlc_lane_placed.png
