@@ -105,7 +105,10 @@ module rlc_lane (
   logic        issue_valid;
   logic [7:0]  issue_block;
   logic [2:0]  issue_beat;
-  logic [10:0] issue_beats;
+  logic [10:0] issue_more;
+  logic        issue_single;
+  logic        issue_crosses;
+  logic        issue_empty;
   logic [3:0]  issue_rot;
   logic        issue_flush;
   logic        issue_take;
@@ -141,7 +144,10 @@ module rlc_lane (
     .issue_valid    (issue_valid),
     .issue_block    (issue_block),
     .issue_beat     (issue_beat),
-    .issue_beats    (issue_beats),
+    .issue_more     (issue_more),
+    .issue_single   (issue_single),
+    .issue_crosses  (issue_crosses),
+    .issue_empty    (issue_empty),
     .issue_rot      (issue_rot),
     .issue_flush    (issue_flush),
     .issue_take     (issue_take),
@@ -176,7 +182,10 @@ module rlc_lane (
     .issue_valid    (issue_valid),
     .issue_block    (issue_block),
     .issue_beat     (issue_beat),
-    .issue_beats    (issue_beats),
+    .issue_more     (issue_more),
+    .issue_single   (issue_single),
+    .issue_crosses  (issue_crosses),
+    .issue_empty    (issue_empty),
     .issue_rot      (issue_rot),
     .issue_flush    (issue_flush),
     .issue_take     (issue_take),

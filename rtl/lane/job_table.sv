@@ -23,7 +23,10 @@ module job_table #(
   output logic         issue_valid,
   output logic [7:0]   issue_block,
   output logic [2:0]   issue_beat,
-  output logic [10:0]  issue_beats,   // bank beats to read, 0 for an empty piece
+  output logic [10:0]  issue_more,    // bank beats after the first one
+  output logic         issue_single,  // one bank beat
+  output logic         issue_crosses, // the piece goes on past its first block
+  output logic         issue_empty,
   output logic [3:0]   issue_rot,
   output logic         issue_flush,
   input  logic         issue_take,
@@ -47,7 +50,10 @@ module job_table #(
   typedef struct packed {
     logic [7:0]  block;
     logic [2:0]  beat;
-    logic [10:0] beats;
+    logic [10:0] more;
+    logic        single;
+    logic        crosses;
+    logic        empty;
     logic [3:0]  rot;
     logic        flush;
   } issue_t;
@@ -113,7 +119,7 @@ module job_table #(
   logic [3:0]  header_bytes;
   logic signed [5:0] start_shift;
   logic [3:0]  last_low;        // byte of the last output beat that ends the subPDU
-  logic [10:0] read_beats;
+  logic [14:0] read_end;
   logic signed [6:0] tail_sum;
   issue_t      admitted_issue;
   context_t    admitted_context;
@@ -121,13 +127,16 @@ module job_table #(
   assign header_bytes = 4'd5 + {3'd0, in_sn18} + {2'd0, in_si[1], 1'b0};
   assign start_shift = $signed({2'b00, in_offset[3:0]}) - $signed({2'b00, header_bytes});
   assign last_low = in_len[3:0] + header_bytes - 4'd1;
-  assign read_beats = 11'(({1'b0, in_len} + {11'd0, in_offset[3:0]} - 15'd1) >> 4) + 11'd1;
+  assign read_end = {1'b0, in_len} + {11'd0, in_offset[3:0]};
   assign tail_sum = $signed({3'b000, last_low}) + $signed({start_shift[5], start_shift});
 
   always_comb begin
     admitted_issue.block = in_block;
     admitted_issue.beat = in_offset[6:4];
-    admitted_issue.beats = (in_len == 14'd0) ? 11'd0 : read_beats;
+    admitted_issue.more = 11'((read_end - 15'd1) >> 4);
+    admitted_issue.single = (read_end <= 15'd16);
+    admitted_issue.crosses = ({1'b0, in_len} + {8'd0, in_offset}) > 15'd128;
+    admitted_issue.empty = (in_len == 14'd0);
     admitted_issue.rot = start_shift[3:0];
     if (start_shift <= 0) begin
       admitted_issue.flush = (tail_sum < 0);
@@ -198,7 +207,10 @@ module job_table #(
   assign issue_valid = (unissued != 5'd0) || in_valid;
   assign issue_block = issue_entry.block;
   assign issue_beat = issue_entry.beat;
-  assign issue_beats = issue_entry.beats;
+  assign issue_more = issue_entry.more;
+  assign issue_single = issue_entry.single;
+  assign issue_crosses = issue_entry.crosses;
+  assign issue_empty = issue_entry.empty;
   assign issue_rot = issue_entry.rot;
   assign issue_flush = issue_entry.flush;
 

@@ -7,7 +7,10 @@ module read_engine (
   input  logic         issue_valid,
   input  logic [7:0]   issue_block,
   input  logic [2:0]   issue_beat,
-  input  logic [10:0]  issue_beats,
+  input  logic [10:0]  issue_more,
+  input  logic         issue_single,
+  input  logic         issue_crosses,
+  input  logic         issue_empty,
   input  logic [3:0]   issue_rot,
   input  logic         issue_flush,
   output logic         issue_take,
@@ -52,6 +55,7 @@ module read_engine (
   logic [7:0]  link_next;
   logic        link_wait1;
   logic        link_wait2;
+  logic        prefetched;    // the lookup belongs to the next piece's first block
 
   // REQUEST REGISTER
   logic        req_first;
@@ -65,23 +69,18 @@ module read_engine (
   logic        cand_req;
   logic        cand_gap;
   logic        cand_new;
-  logic        cand_empty;
   logic [7:0]  cand_block;
   logic [2:0]  cand_beat;
   logic        cand_first;
   logic        cand_last;
   logic [3:0]  cand_rot;
   logic        cand_flush;
-  logic        accepted;
-  logic        load;
-  logic        advance;
 
   always_comb begin
     cand_req = 1'b0;
     cand_gap = 1'b0;
     cand_new = 1'b0;
-    cand_empty = 1'b0;
-    cand_block = pos_block;
+    cand_block = pos_known ? pos_block : link_next;
     cand_beat = pos_beat;
     cand_first = 1'b0;
     cand_last = (left == 11'd1);
@@ -89,7 +88,7 @@ module read_engine (
     cand_flush = flush;
     if (!stop) begin
       if (busy) begin
-        cand_req = pos_known;
+        cand_req = pos_known || link_have;
       end else if (gap_pending) begin
         cand_gap = 1'b1;
       end else if (issue_valid) begin
@@ -97,20 +96,20 @@ module read_engine (
         cand_block = issue_block;
         cand_beat = issue_beat;
         cand_first = 1'b1;
-        cand_last = (issue_beats == 11'd1);
+        cand_last = issue_single;
         cand_rot = issue_rot;
         cand_flush = issue_flush;
-        if (issue_beats == 11'd0) begin
-          cand_gap = 1'b1;
-          cand_empty = 1'b1;
-        end else begin
-          cand_req = 1'b1;
-        end
+        cand_gap = issue_empty;
+        cand_req = !issue_empty;
       end
     end
   end
 
-  // Only these few enables see rd_req_ready, which arrives late in the cycle.
+  // Only these enables see rd_req_ready, which arrives late in the cycle.
+  logic accepted;
+  logic load;
+  logic advance;
+
   assign accepted = rd_req_valid && rd_req_ready;
   assign load = !rd_req_valid || rd_req_ready;
   assign advance = load && (cand_req || cand_gap);
@@ -136,20 +135,23 @@ module read_engine (
       req_rot <= cand_rot;
       req_flush <= cand_flush;
       gap_now <= cand_gap;
-      gap_empty <= cand_empty;
+      gap_empty <= cand_new;
     end
   end
 
   // PIECE STATE
-  logic        need_link;
-  logic        start_link;
-  logic        crossing;
+  logic link_busy;
+  logic links_done;     // the current piece needs no further lookup
+  logic need_link;
+  logic start_link;
+  logic prefetch_link;
 
-  assign crossing = (cand_beat == 3'd7);
-  assign need_link = busy && pos_known && !link_have && !link_req_valid && !link_wait1 && !link_wait2
-                     && (left > (11'd8 - {8'd0, pos_beat}));
-  assign start_link = advance && cand_new && cand_req
-                      && (issue_beats > (11'd8 - {8'd0, issue_beat}));
+  assign link_busy = link_req_valid || link_wait1 || link_wait2;
+  assign links_done = !busy || (pos_known && (left <= (11'd8 - {8'd0, pos_beat})));
+  assign need_link = busy && pos_known && !link_have && !link_busy && !links_done;
+  assign start_link = issue_take && cand_req && issue_crosses && !prefetched;
+  assign prefetch_link = !prefetched && !link_have && !link_busy && links_done && !issue_take
+                         && issue_valid && !issue_empty && issue_crosses;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,38 +165,39 @@ module read_engine (
       gap_pending <= 1'b0;
       link_have <= 1'b0;
       link_next <= '0;
+      prefetched <= 1'b0;
     end else begin
       if (link_wait2 && link_rsp_valid) begin
         link_next <= link_rsp_next;
         link_have <= 1'b1;
       end
 
-      if (busy && !pos_known && link_have) begin
-        pos_block <= link_next;
-        pos_known <= 1'b1;
-        link_have <= 1'b0;
+      if (prefetch_link) begin
+        prefetched <= 1'b1;
       end
 
       if (advance && cand_new) begin
         rot <= issue_rot;
         flush <= issue_flush;
-        if (!cand_empty) begin
-          busy <= (issue_beats != 11'd1);
-          left <= issue_beats - 11'd1;
+        prefetched <= 1'b0;
+        if (cand_req) begin
+          busy <= !issue_single;
+          left <= issue_more;
           pos_block <= issue_block;
           pos_beat <= issue_beat + 3'd1;
-          pos_known <= !crossing;
-          gap_pending <= issue_flush && (issue_beats == 11'd1);
+          pos_known <= (issue_beat != 3'd7);
+          gap_pending <= issue_flush && issue_single;
         end
       end else if (advance && cand_gap) begin
         gap_pending <= 1'b0;
       end else if (advance && cand_req) begin
         left <= left - 11'd1;
         pos_beat <= pos_beat + 3'd1;
-        if (left == 11'd1) begin
-          busy <= 1'b0;
-          gap_pending <= flush;
-        end else if (crossing) begin
+        if (!pos_known) begin
+          pos_block <= link_next;
+          pos_known <= 1'b1;
+          link_have <= 1'b0;
+        end else if (left != 11'd1 && pos_beat == 3'd7) begin
           if (link_have) begin
             pos_block <= link_next;
             link_have <= 1'b0;
@@ -202,6 +205,14 @@ module read_engine (
             pos_known <= 1'b0;
           end
         end
+        if (left == 11'd1) begin
+          busy <= 1'b0;
+          gap_pending <= flush;
+        end
+      end else if (busy && !pos_known && link_have) begin
+        pos_block <= link_next;
+        pos_known <= 1'b1;
+        link_have <= 1'b0;
       end
     end
   end
@@ -216,7 +227,7 @@ module read_engine (
     end else begin
       link_wait1 <= link_req_valid && link_req_ready;
       link_wait2 <= link_wait1;
-      if (start_link) begin
+      if (start_link || prefetch_link) begin
         link_req_valid <= 1'b1;
         link_req_block <= issue_block;
       end else if (need_link) begin
@@ -275,6 +286,7 @@ module read_engine (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(gap_now && rd_req_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) issue_crosses && issue_valid |-> !issue_single);
   assert property (@(posedge clk) disable iff (!rst_n) link_wait2 |-> link_rsp_valid);
   assert property (@(posedge clk) disable iff (!rst_n) rd_req_valid && !rd_req_ready |=> rd_req_valid && $stable(rd_req_block) && $stable(rd_req_beat));
 
