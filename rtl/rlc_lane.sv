@@ -121,6 +121,7 @@ module rlc_lane (
   logic [15:0] ctx_length;
   logic [3:0]  ctx_header;
   logic        ctx_lead;
+  logic        ctx_flush;
   logic [4:0]  ctx_last_bytes;
   logic        ctx_eog;
   logic [15:0] ctx_pad;
@@ -160,6 +161,7 @@ module rlc_lane (
     .ctx_length     (ctx_length),
     .ctx_header     (ctx_header),
     .ctx_lead       (ctx_lead),
+    .ctx_flush      (ctx_flush),
     .ctx_last_bytes (ctx_last_bytes),
     .ctx_eog        (ctx_eog),
     .ctx_pad        (ctx_pad),
@@ -173,7 +175,6 @@ module rlc_lane (
   logic       token_first;
   logic       token_last;
   logic       token_empty;
-  logic       token_flush;
   logic [3:0] token_rot;
 
   read_engine u_read_engine (
@@ -204,7 +205,6 @@ module rlc_lane (
     .token_first    (token_first),
     .token_last     (token_last),
     .token_empty    (token_empty),
-    .token_flush    (token_flush),
     .token_rot      (token_rot)
   );
 
@@ -240,7 +240,6 @@ module rlc_lane (
     .token_first      (token_first),
     .token_last       (token_last),
     .token_empty      (token_empty),
-    .token_flush      (token_flush),
     .token_rot        (token_rot),
     .ctx_take         (ctx_take),
     .ctx_lcid         (ctx_lcid),
@@ -251,6 +250,7 @@ module rlc_lane (
     .ctx_length       (ctx_length),
     .ctx_header       (ctx_header),
     .ctx_lead         (ctx_lead),
+    .ctx_flush        (ctx_flush),
     .ctx_last_bytes   (ctx_last_bytes),
     .ctx_eog          (ctx_eog),
     .ctx_pad          (ctx_pad),

@@ -11,7 +11,6 @@ module aligner (
   input  logic         token_first,
   input  logic         token_last,
   input  logic         token_empty,
-  input  logic         token_flush,
   input  logic [3:0]   token_rot,
 
   // PIECE CONTEXT FROM THE JOB TABLE
@@ -24,6 +23,7 @@ module aligner (
   input  logic [15:0]  ctx_length,
   input  logic [3:0]   ctx_header,
   input  logic         ctx_lead,
+  input  logic         ctx_flush,
   input  logic [4:0]   ctx_last_bytes,
   input  logic         ctx_eog,
   input  logic [15:0]  ctx_pad,
@@ -60,7 +60,6 @@ module aligner (
   logic         in_first;
   logic         in_last;
   logic         in_empty;
-  logic         in_flush;
   logic [3:0]   in_rot;
   logic [127:0] in_beat;
 
@@ -71,7 +70,6 @@ module aligner (
       in_first <= 1'b0;
       in_last <= 1'b0;
       in_empty <= 1'b0;
-      in_flush <= 1'b0;
       in_rot <= '0;
     end else begin
       in_data <= token_data;
@@ -79,7 +77,6 @@ module aligner (
       in_first <= token_first;
       in_last <= token_last;
       in_empty <= token_empty;
-      in_flush <= token_flush;
       in_rot <= token_rot;
     end
   end
@@ -136,7 +133,7 @@ module aligner (
     end else if (ctx_take) begin
       piece_empty <= in_gap;
       piece_eog <= ctx_eog;
-      piece_flush <= in_flush;
+      piece_flush <= ctx_flush;
       piece_lead <= ctx_lead;
     end
   end

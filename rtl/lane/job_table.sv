@@ -41,6 +41,7 @@ module job_table #(
   output logic [15:0]  ctx_length,    // L field of the MAC subheader
   output logic [3:0]   ctx_header,    // header bytes, 5 to 8
   output logic         ctx_lead,
+  output logic         ctx_flush,
   output logic [4:0]   ctx_last_bytes,
   output logic         ctx_eog,
   output logic [15:0]  ctx_pad,
@@ -67,6 +68,7 @@ module job_table #(
     logic [15:0] length;
     logic [3:0]  header;
     logic        lead;
+    logic        flush;
     logic [4:0]  last_bytes;
     logic        eog;
     logic [15:0] pad;
@@ -154,6 +156,7 @@ module job_table #(
     admitted_context.length = {2'd0, in_len} + {12'd0, header_bytes} - 16'd3;
     admitted_context.header = header_bytes;
     admitted_context.lead = (start_shift <= 0);
+    admitted_context.flush = admitted_issue.flush;
     admitted_context.last_bytes = {1'b0, last_low} + 5'd1;
     admitted_context.eog = in_eog;
     admitted_context.pad = in_pad;
@@ -178,6 +181,13 @@ module job_table #(
     end
   end
 
+  // issue_take arrives late, so it only picks between two prepared values.
+  logic [PTR_BITS-1:0] issue_ptr_next;
+  logic [4:0]          unissued_kept;
+
+  assign issue_ptr_next = (issue_ptr == LAST) ? '0 : issue_ptr + 1'b1;
+  assign unissued_kept = unissued + {4'd0, in_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -188,13 +198,11 @@ module job_table #(
       if (in_valid) begin
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
       end
-      if (issue_take) begin
-        issue_ptr <= (issue_ptr == LAST) ? '0 : issue_ptr + 1'b1;
-      end
       if (ctx_take) begin
         ctx_ptr <= (ctx_ptr == LAST) ? '0 : ctx_ptr + 1'b1;
       end
-      unissued <= unissued + {4'd0, in_valid} - {4'd0, issue_take};
+      issue_ptr <= issue_take ? issue_ptr_next : issue_ptr;
+      unissued <= issue_take ? (unissued_kept - 5'd1) : unissued_kept;
     end
   end
 
@@ -226,6 +234,7 @@ module job_table #(
   assign ctx_length = ctx_entry.length;
   assign ctx_header = ctx_entry.header;
   assign ctx_lead = ctx_entry.lead;
+  assign ctx_flush = ctx_entry.flush;
   assign ctx_last_bytes = ctx_entry.last_bytes;
   assign ctx_eog = ctx_entry.eog;
   assign ctx_pad = ctx_entry.pad;

@@ -99,6 +99,8 @@ module out_port #(
     end
   end
 
+  // Only the framing flags and byte enables are reset, so that none of them
+  // is unknown after reset. The data fields need no reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < SLOTS; i++) begin
@@ -110,14 +112,42 @@ module out_port #(
     end else begin
       for (int i = 0; i < SLOTS - 1; i++) begin
         if (push_valid && (fill == 3'(i))) begin
-          slots[i] <= incoming;
+          slots[i].first <= incoming.first;
+          slots[i].last <= incoming.last;
+          slots[i].eog <= incoming.eog;
+          slots[i].be <= incoming.be;
         end else if (pop) begin
-          slots[i] <= slots[i + 1];
+          slots[i].first <= slots[i + 1].first;
+          slots[i].last <= slots[i + 1].last;
+          slots[i].eog <= slots[i + 1].eog;
+          slots[i].be <= slots[i + 1].be;
         end
       end
       if (push_valid && (fill == 3'(SLOTS - 1))) begin
-        slots[SLOTS - 1] <= incoming;
+        slots[SLOTS - 1].first <= incoming.first;
+        slots[SLOTS - 1].last <= incoming.last;
+        slots[SLOTS - 1].eog <= incoming.eog;
+        slots[SLOTS - 1].be <= incoming.be;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      if (push_valid && (fill == 3'(i))) begin
+        slots[i].data <= incoming.data;
+        slots[i].carrier <= incoming.carrier;
+        slots[i].pad <= incoming.pad;
+      end else if (pop) begin
+        slots[i].data <= slots[i + 1].data;
+        slots[i].carrier <= slots[i + 1].carrier;
+        slots[i].pad <= slots[i + 1].pad;
+      end
+    end
+    if (push_valid && (fill == 3'(SLOTS - 1))) begin
+      slots[SLOTS - 1].data <= incoming.data;
+      slots[SLOTS - 1].carrier <= incoming.carrier;
+      slots[SLOTS - 1].pad <= incoming.pad;
     end
   end
 

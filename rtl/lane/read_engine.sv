@@ -36,7 +36,6 @@ module read_engine (
   output logic         token_first,
   output logic         token_last,
   output logic         token_empty,   // the gap belongs to an empty piece
-  output logic         token_flush,   // the piece ends with a flush slot
   output logic [3:0]   token_rot
 );
 
@@ -48,22 +47,13 @@ module read_engine (
   logic        pos_known;     // pos_block holds the block of the next request
   logic [3:0]  rot;
   logic        flush;
-  logic        gap_pending;   // the current piece still owes its flush slot
+  logic        requests_done; // the last request is out, a flush slot follows if flush is set
 
   // LOOKUP STATE
   logic        link_have;
   logic [7:0]  link_next;
   logic        link_wait1;
   logic        link_wait2;
-  logic        prefetched;    // the lookup belongs to the next piece's first block
-
-  // REQUEST REGISTER
-  logic        req_first;
-  logic        req_last;
-  logic [3:0]  req_rot;
-  logic        req_flush;
-  logic        gap_now;
-  logic        gap_empty;
 
   // CANDIDATE
   logic        cand_req;
@@ -74,7 +64,6 @@ module read_engine (
   logic        cand_first;
   logic        cand_last;
   logic [3:0]  cand_rot;
-  logic        cand_flush;
 
   always_comb begin
     cand_req = 1'b0;
@@ -85,11 +74,10 @@ module read_engine (
     cand_first = 1'b0;
     cand_last = (left == 11'd1);
     cand_rot = rot;
-    cand_flush = flush;
     if (!stop) begin
       if (busy) begin
         cand_req = pos_known || link_have;
-      end else if (gap_pending) begin
+      end else if (requests_done && flush) begin
         cand_gap = 1'b1;
       end else if (issue_valid) begin
         cand_new = 1'b1;
@@ -98,122 +86,196 @@ module read_engine (
         cand_first = 1'b1;
         cand_last = issue_single;
         cand_rot = issue_rot;
-        cand_flush = issue_flush;
         cand_gap = issue_empty;
         cand_req = !issue_empty;
       end
     end
   end
 
-  // Only these enables see rd_req_ready, which arrives late in the cycle.
-  logic accepted;
-  logic load;
-  logic advance;
+  // REQUEST REGISTER AND SPARE
+  // The engine adds an entry whenever the spare is free, so its own state
+  // never depends on rd_req_ready. That late signal only decides whether
+  // the request register moves on, taking the spare or the new entry. A gap
+  // entry leaves the register after one cycle, and no read is accepted in
+  // that cycle.
+  typedef struct packed {
+    logic       req;
+    logic       gap;
+    logic [7:0] block;
+    logic [2:0] beat;
+    logic       first;
+    logic       last;
+    logic       empty;
+    logic [3:0] rot;
+  } entry_t;
 
-  assign accepted = rd_req_valid && rd_req_ready;
-  assign load = !rd_req_valid || rd_req_ready;
-  assign advance = load && (cand_req || cand_gap);
-  assign issue_take = advance && cand_new;
+  entry_t request;
+  entry_t spare;
+  entry_t fresh;
+  logic   produce;
+  logic   moves;
+
+  assign produce = !spare.req && !spare.gap && (cand_req || cand_gap);
+  assign issue_take = produce && cand_new;
+
+  always_comb begin
+    fresh.req = produce && cand_req;
+    fresh.gap = produce && cand_gap;
+    fresh.block = cand_block;
+    fresh.beat = cand_beat;
+    fresh.first = cand_first;
+    fresh.last = cand_last;
+    fresh.empty = cand_new;
+    fresh.rot = cand_rot;
+  end
+
+  assign moves = !request.req || rd_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_req_valid <= 1'b0;
-      rd_req_block <= '0;
-      rd_req_beat <= '0;
-      req_first <= 1'b0;
-      req_last <= 1'b0;
-      req_rot <= '0;
-      req_flush <= 1'b0;
-      gap_now <= 1'b0;
-      gap_empty <= 1'b0;
-    end else if (load) begin
-      rd_req_valid <= cand_req;
-      rd_req_block <= cand_block;
-      rd_req_beat <= cand_beat;
-      req_first <= cand_first;
-      req_last <= cand_last;
-      req_rot <= cand_rot;
-      req_flush <= cand_flush;
-      gap_now <= cand_gap;
-      gap_empty <= cand_new;
+      request <= '0;
+      spare <= '0;
+    end else if (moves) begin
+      request <= (spare.req || spare.gap) ? spare : fresh;
+      spare.req <= 1'b0;
+      spare.gap <= 1'b0;
+    end else if (!spare.req && !spare.gap) begin
+      spare <= fresh;
     end
   end
 
+  assign rd_req_valid = request.req;
+  assign rd_req_block = request.block;
+  assign rd_req_beat = request.beat;
+
   // PIECE STATE
-  logic link_busy;
-  logic links_done;     // the current piece needs no further lookup
-  logic need_link;
-  logic start_link;
-  logic prefetch_link;
+  typedef struct packed {
+    logic        busy;
+    logic [10:0] left;
+    logic [7:0]  pos_block;
+    logic [2:0]  pos_beat;
+    logic        pos_known;
+    logic [3:0]  rot;
+    logic        flush;
+    logic        requests_done;
+    logic        link_have;
+    logic        prefetched;    // the lookup belongs to the next piece's first block
+    logic        link_set;      // a lookup is to be requested
+    logic [7:0]  link_block;
+  } engine_t;
+
+  engine_t state;
+  engine_t after_idle;
+  engine_t after_produce;
+  engine_t base;
+  engine_t next_state;
+  logic    link_busy;
+  logic    links_done;          // the current piece needs no further lookup
+  logic    need_link;
+  logic    prefetch_ready;
 
   assign link_busy = link_req_valid || link_wait1 || link_wait2;
-  assign links_done = !busy || (pos_known && (left <= (11'd8 - {8'd0, pos_beat})));
-  assign need_link = busy && pos_known && !link_have && !link_busy && !links_done;
-  assign start_link = issue_take && cand_req && issue_crosses && !prefetched;
-  assign prefetch_link = !prefetched && !link_have && !link_busy && links_done && !issue_take
-                         && issue_valid && !issue_empty && issue_crosses;
+  assign links_done = !state.busy || (state.pos_known && (state.left <= (11'd8 - {8'd0, state.pos_beat})));
+  assign need_link = state.busy && state.pos_known && !state.link_have && !link_busy && !links_done;
+  assign prefetch_ready = !state.prefetched && !state.link_have && !link_busy && links_done
+                          && issue_valid && !issue_empty && issue_crosses;
+
+  always_comb begin
+    base = state;
+    base.link_set = 1'b0;
+    base.link_block = state.pos_block;
+    if (link_wait2 && link_rsp_valid) begin
+      base.link_have = 1'b1;
+    end
+    if (need_link) begin
+      base.link_set = 1'b1;
+    end
+
+    // Cycle without a new entry
+    after_idle = base;
+    if (state.busy && !state.pos_known && state.link_have) begin
+      after_idle.pos_block = link_next;
+      after_idle.pos_known = 1'b1;
+      after_idle.link_have = 1'b0;
+    end
+    if (prefetch_ready) begin
+      after_idle.prefetched = 1'b1;
+      after_idle.link_set = 1'b1;
+      after_idle.link_block = issue_block;
+    end
+
+    // Cycle with a new entry
+    after_produce = after_idle;
+    if (cand_new && cand_gap) begin
+      after_produce = base;
+    end else if (cand_new && cand_req) begin
+      after_produce = base;
+      after_produce.rot = issue_rot;
+      after_produce.flush = issue_flush;
+      after_produce.prefetched = 1'b0;
+      after_produce.busy = !issue_single;
+      after_produce.left = issue_more;
+      after_produce.pos_block = issue_block;
+      after_produce.pos_beat = issue_beat + 3'd1;
+      after_produce.pos_known = (issue_beat != 3'd7);
+      after_produce.requests_done = issue_single;
+      if (issue_crosses && !state.prefetched) begin
+        after_produce.link_set = 1'b1;
+        after_produce.link_block = issue_block;
+      end
+    end else if (cand_gap) begin
+      after_produce.requests_done = 1'b0;
+    end else if (cand_req) begin
+      after_produce = base;
+      after_produce.left = state.left - 11'd1;
+      after_produce.pos_beat = state.pos_beat + 3'd1;
+      if (!state.pos_known) begin
+        after_produce.pos_block = link_next;
+        after_produce.pos_known = 1'b1;
+        after_produce.link_have = 1'b0;
+      end else if ((state.left != 11'd1) && (state.pos_beat == 3'd7)) begin
+        if (state.link_have) begin
+          after_produce.pos_block = link_next;
+          after_produce.link_have = 1'b0;
+        end else begin
+          after_produce.pos_known = 1'b0;
+        end
+      end
+      if (state.left == 11'd1) begin
+        after_produce.busy = 1'b0;
+        after_produce.requests_done = 1'b1;
+      end
+      if (prefetch_ready) begin
+        after_produce.prefetched = 1'b1;
+        after_produce.link_set = 1'b1;
+        after_produce.link_block = issue_block;
+      end
+    end
+  end
+
+  assign next_state = produce ? after_produce : after_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      left <= '0;
-      pos_block <= '0;
-      pos_beat <= '0;
-      pos_known <= 1'b0;
-      rot <= '0;
-      flush <= 1'b0;
-      gap_pending <= 1'b0;
-      link_have <= 1'b0;
-      link_next <= '0;
-      prefetched <= 1'b0;
+      state <= '0;
     end else begin
-      if (link_wait2 && link_rsp_valid) begin
-        link_next <= link_rsp_next;
-        link_have <= 1'b1;
-      end
+      state <= next_state;
+    end
+  end
 
-      if (prefetch_link) begin
-        prefetched <= 1'b1;
-      end
+  assign busy = state.busy;
+  assign left = state.left;
+  assign pos_block = state.pos_block;
+  assign pos_beat = state.pos_beat;
+  assign pos_known = state.pos_known;
+  assign rot = state.rot;
+  assign flush = state.flush;
+  assign requests_done = state.requests_done;
+  assign link_have = state.link_have;
 
-      if (advance && cand_new) begin
-        rot <= issue_rot;
-        flush <= issue_flush;
-        prefetched <= 1'b0;
-        if (cand_req) begin
-          busy <= !issue_single;
-          left <= issue_more;
-          pos_block <= issue_block;
-          pos_beat <= issue_beat + 3'd1;
-          pos_known <= (issue_beat != 3'd7);
-          gap_pending <= issue_flush && issue_single;
-        end
-      end else if (advance && cand_gap) begin
-        gap_pending <= 1'b0;
-      end else if (advance && cand_req) begin
-        left <= left - 11'd1;
-        pos_beat <= pos_beat + 3'd1;
-        if (!pos_known) begin
-          pos_block <= link_next;
-          pos_known <= 1'b1;
-          link_have <= 1'b0;
-        end else if (left != 11'd1 && pos_beat == 3'd7) begin
-          if (link_have) begin
-            pos_block <= link_next;
-            link_have <= 1'b0;
-          end else begin
-            pos_known <= 1'b0;
-          end
-        end
-        if (left == 11'd1) begin
-          busy <= 1'b0;
-          gap_pending <= flush;
-        end
-      end else if (busy && !pos_known && link_have) begin
-        pos_block <= link_next;
-        pos_known <= 1'b1;
-        link_have <= 1'b0;
-      end
+  always_ff @(posedge clk) begin
+    if (link_wait2 && link_rsp_valid) begin
+      link_next <= link_rsp_next;
     end
   end
 
@@ -227,12 +289,9 @@ module read_engine (
     end else begin
       link_wait1 <= link_req_valid && link_req_ready;
       link_wait2 <= link_wait1;
-      if (start_link || prefetch_link) begin
+      if (next_state.link_set) begin
         link_req_valid <= 1'b1;
-        link_req_block <= issue_block;
-      end else if (need_link) begin
-        link_req_valid <= 1'b1;
-        link_req_block <= pos_block;
+        link_req_block <= next_state.link_block;
       end else if (link_req_ready) begin
         link_req_valid <= 1'b0;
       end
@@ -247,7 +306,6 @@ module read_engine (
     logic       first;
     logic       last;
     logic       empty;
-    logic       flush;
     logic [3:0] rot;
   } token_t;
 
@@ -255,13 +313,12 @@ module read_engine (
   token_t token_pipe [3];
 
   always_comb begin
-    token_in.data = accepted;
-    token_in.gap = gap_now;
-    token_in.first = req_first;
-    token_in.last = req_last;
-    token_in.empty = gap_empty;
-    token_in.flush = req_flush;
-    token_in.rot = req_rot;
+    token_in.data = request.req && rd_req_ready;
+    token_in.gap = request.gap;
+    token_in.first = request.first;
+    token_in.last = request.last;
+    token_in.empty = request.empty;
+    token_in.rot = request.rot;
   end
 
   always_ff @(posedge clk) begin
@@ -281,11 +338,10 @@ module read_engine (
   assign token_first = token_pipe[2].first;
   assign token_last = token_pipe[2].last;
   assign token_empty = token_pipe[2].empty;
-  assign token_flush = token_pipe[2].flush;
   assign token_rot = token_pipe[2].rot;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(gap_now && rd_req_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(request.gap && request.req));
   assert property (@(posedge clk) disable iff (!rst_n) issue_crosses && issue_valid |-> !issue_single);
   assert property (@(posedge clk) disable iff (!rst_n) link_wait2 |-> link_rsp_valid);
   assert property (@(posedge clk) disable iff (!rst_n) rd_req_valid && !rd_req_ready |=> rd_req_valid && $stable(rd_req_block) && $stable(rd_req_beat));
