@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one run of a level to the stage named. Timing is at SS with
+ideal clocks until a clock tree is built. Cell area and cells exclude the
+SRAM macros, the lane boxes and the tap cells. Synthesis slack is the
+unwired timing of the netlist, and its estimate of the layout is given in
+brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold WNS, ps
+     - Overflow
+     - DRC count
+     - Cell area, um2
+     - Cells
+   * - S1
+     - 013cd5a
+     - lane
+     - synthesis
+     - -149.8 (-37)
+     - -813
+     - 
+     - 
+     - 
+     - 2,592
+     - 13,333
+   * - P1
+     - 013cd5a, local constraints
+     - lane
+     - detailed placement
+     - +53.1
+     - 0
+     - -13.3
+     - 0.099
+     - 
+     - 3,074
+     - 13,837
+   * - P2
+     - 7384e00
+     - lane
+     - detailed placement
+     - +30.8
+     - 0
+     - -13.4
+     - 0.099
+     - 
+     - 3,076
+     - 13,885
+   * - S2
+     - bf51831
+     - lane
+     - synthesis
+     - (-36)
+     - 
+     - 
+     - 
+     - 
+     - 2,622
+     - 13,568
+   * - P3
+     - bf51831
+     - lane
+     - detailed placement
+     - +110.5
+     - 0
+     - -10.7
+     - 0.099
+     - 
+     - 3,105
+     - 14,009
+   * - T1
+     - 00a6c86
+     - spine
+     - synthesis
+     - (-142)
+     - 
+     - 
+     - 
+     - 
+     - 7,746
+     - 52,640
+
+Overflow is the global placement's density overflow; no run has been
+routed, so no routing overflow or DRC count exists yet. P1 used the
+crossing bounds before they were committed and no driving cell on the
+clock ports.
+
+Records
+-------
+
+- ``lane_first_synthesis.rst``: counts of both levels, the lane's outline,
+  the bank-grant path.
+- ``lane_first_placement.rst``: P1 to P3, the checks and what they left
+  out.
+- ``lane_early_signoff.rst``: the early sign-off and the missing port
+  budgets.
