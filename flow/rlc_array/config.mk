@@ -15,3 +15,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export CELL_PAD = 0
+# The spine's width is set by its SRAMs, so cells have room to spare and speed is worth more area than
+# the default price gives.
+export AREA_PER_PERIOD = 20
+export CLOSE_REACHABLE = 1

@@ -15,7 +15,9 @@ CORE_INPUTS = [("rd_req_ready", 700), ("link_req_ready", 700), ("rd_data", 450),
 CORE_OUTPUTS = [("rd_req_", 750), ("link_req_", 750), ("head_", 550), ("retire", 550),
                 ("pdu_", 450), ("scan_out", 0)]
 RING_INPUTS = [("ring_in", 2000), ("ring_rst_n", 2000)]
-RING_OUTPUTS = [("ring_out", 2000)]
+# The ring passes straight from one lane to the next, where both 2.0 ns budgets together leave less than
+# the period. ring_out leaves the lane from a flop, so the stand-in gives it a flop's delay instead.
+RING_OUT_DELAY = 150
 RING_SCAN_BIT = 2
 UNTIMED = {"scan_en", "test_mode"}
 
@@ -92,6 +94,9 @@ def write_lib(ports, width, height, path):
            "  output_threshold_pct_fall : 50 ;", "  slew_lower_threshold_pct_rise : 10 ;",
            "  slew_lower_threshold_pct_fall : 10 ;", "  slew_upper_threshold_pct_rise : 90 ;",
            "  slew_upper_threshold_pct_fall : 90 ;", "  slew_derate_from_library : 1.0 ;",
+           *[f"  type (bus{width}) {{ base_type : array ; data_type : bit ; bit_width : {width} ; "
+             f"bit_from : {width - 1} ; bit_to : 0 ; downto : true ; }}"
+             for width in sorted({len(bits) for _, _, bits in ports if bits != [None]})],
            "  cell (rlc_lane) {", f"    area : {width * height:.1f} ;", "    is_macro_cell : true ;",
            "    dont_touch : true ;", "    dont_use : true ;"]
 
@@ -108,14 +113,21 @@ def write_lib(ports, width, height, path):
                 + body + ["      }"])
 
     for direction, name, bits in ports:
+        bus = bits != [None]
+        if bus:
+            out.append(f"    bus ({name}) {{")
+            out.append(f"      bus_type : bus{len(bits)} ;")
+        else:
+            out.append(f"    pin ({name}) {{")
+        out.append(f"      direction : {direction} ;")
+        if name in ("clk", "ring_clk"):
+            out += ["      clock : true ;", "      capacitance : 2.0 ;", "    }"]
+            continue
         for bit in bits:
-            pin = bit_name(name, bit)
-            out += [f"    pin ({pin}) {{", f"      direction : {direction} ;"]
-            if name in ("clk", "ring_clk"):
-                out += ["      clock : true ;", "      capacitance : 2.0 ;", "    }"]
-                continue
             ring = name.startswith("ring") or (name.startswith("scan_") and bit == RING_SCAN_BIT)
             clock, period = ("ring_clk", RING_PERIOD) if ring else ("clk", CORE_PERIOD)
+            if bus:
+                out.append(f"      pin ({name}[{bit}]) {{")
             if direction == "input":
                 out.append("      capacitance : 1.0 ;")
                 delay = budget(name, RING_INPUTS if ring else CORE_INPUTS)
@@ -124,10 +136,13 @@ def write_lib(ports, width, height, path):
                     out += arc(clock, "hold_rising", 0)
             else:
                 out.append("      max_capacitance : 40 ;")
-                delay = budget(name, RING_OUTPUTS if ring else CORE_OUTPUTS)
-                if delay is not None:
-                    out += arc(clock, "rising_edge", period - delay - UNCERTAINTY)
-            out.append("    }")
+                if name == "ring_out":
+                    out += arc(clock, "rising_edge", RING_OUT_DELAY)
+                elif budget(name, CORE_OUTPUTS) is not None and not ring:
+                    out += arc(clock, "rising_edge", period - budget(name, CORE_OUTPUTS) - UNCERTAINTY)
+            if bus:
+                out.append("      }")
+        out.append("    }")
     out += ["  }", "}", ""]
     Path(path).write_text("\n".join(out))
 

@@ -26,37 +26,45 @@ proc clock_port {iterm} {
   return ""
 }
 
-# The flop that drives a net, or an empty string.
-proc driving_flop {net} {
+# The flops that reach a net through at most depth gates.
+proc cone_flops {net depth} {
+  set found {}
   if {$net eq "NULL"} {
-    return ""
+    return $found
   }
   foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
-      return [$term getInst]
+    if {![$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[cone_flops [$input getNet] [expr {$depth - 1}]]
+        }
+      }
     }
   }
-  return ""
+  return $found
 }
 
 # FLOP CLASSES
-# A synchronizer's first stage samples a flop of the other clock, and its second stage samples the first.
-# Both stay plain flops, so no chain starts or ends on a metastable stage.
+# A flop that samples a flop of the other clock (a synchronizer's first stage, or a register of held
+# crossing data) and a synchronizer's second stage stay plain flops, so no chain runs through a crossing.
 proc synchronizer_stages {flops} {
   set stages {}
   foreach inst $flops {
-    set source [driving_flop [[$inst findITerm D] getNet]]
-    if {$source eq ""} continue
     set own [clock_port [$inst findITerm CLK]]
-    set other [clock_port [$source findITerm CLK]]
-    if {$own ne "" && $other ne "" && $own ne $other} {
-      dict set stages [$inst getName] first
+    foreach source [cone_flops [[$inst findITerm D] getNet] 2] {
+      set other [clock_port [$source findITerm CLK]]
+      if {$own ne "" && $other ne "" && $own ne $other} {
+        dict set stages [$inst getName] first
+      }
     }
   }
   foreach inst $flops {
-    set source [driving_flop [[$inst findITerm D] getNet]]
-    if {$source ne "" && [dict exists $stages [$source getName]]} {
-      if {[dict get $stages [$source getName]] eq "first"} {
+    foreach source [cone_flops [[$inst findITerm D] getNet] 2] {
+      if {[dict exists $stages [$source getName]] && [dict get $stages [$source getName]] eq "first"} {
         dict set stages [$inst getName] second
       }
     }
