@@ -13,9 +13,10 @@ SYNTH := gatesyn
 
 # LANE VIEWS
 # The placed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets.
-ifneq ($(wildcard build/lane_flow/views/rlc_lane.lef),)
-export LANE_LEF := build/lane_flow/views/rlc_lane.lef
-export LANE_LIB := build/lane_flow/views/rlc_lane_slow.lib
+LANE_VIEWS ?= build/lane_flow/views
+ifneq ($(wildcard $(LANE_VIEWS)/rlc_lane.lef),)
+export LANE_LEF := $(LANE_VIEWS)/rlc_lane.lef
+export LANE_LIB := $(LANE_VIEWS)/rlc_lane_slow.lib
 else
 export LANE_LEF := $(TOP_BUILD)/lane/rlc_lane.lef
 export LANE_LIB := $(TOP_BUILD)/lane/rlc_lane.lib
@@ -74,7 +75,7 @@ $(TOP_BUILD)/$(1).md5: $(FLOW)/$(1).tcl $(COMMON) $(2) FORCE ; $$(stamp)
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
 	@mkdir -p $(TOP_BUILD)/logs
 	$(PNR) -exit $(FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
-	@grep -h "^scan:\|^Design area\|^wns\|^tns\|^worst slack" $(TOP_BUILD)/logs/$(1).log || true
+	@grep -h "^scan:\|^Design area" $(TOP_BUILD)/logs/$(1).log || true
 endef
 $(eval $(call stage,1_floorplan,$(TOP_BUILD)/floorplan_plan.tcl $(NETLIST) $(LANE_LEF)))
 $(eval $(call stage,2_pins,$(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/pins_plan.tcl))
@@ -82,7 +83,14 @@ $(eval $(call stage,3_pdn,$(TOP_BUILD)/2_pins.odb))
 $(eval $(call stage,4_scan,$(TOP_BUILD)/3_pdn.odb $(FLOW)/scan.tcl))
 $(eval $(call stage,5_global_place,$(TOP_BUILD)/4_scan.odb $(FLOW)/scan.tcl))
 $(eval $(call stage,6_detail_place,$(TOP_BUILD)/5_global_place.odb))
-top-place: $(TOP_BUILD)/6_detail_place.odb
+top-place: $(TOP_BUILD)/reports/6_detail_place/setup.rpt
+
+# REPORTS
+# Placed timing is read back from the saved database, as sign-off reads it.
+$(TOP_BUILD)/reports/6_detail_place.md5: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/report.tcl FORCE ; $(stamp)
+$(TOP_BUILD)/reports/6_detail_place/setup.rpt: $(TOP_BUILD)/reports/6_detail_place.md5
+	STAGE=6_detail_place $(PNR) -exit $(FLOW)/report.tcl > $(TOP_BUILD)/logs/report_6_detail_place.log 2>&1
+	@grep -h "^Design area\|^wns\|^tns\|^worst slack" $(TOP_BUILD)/logs/report_6_detail_place.log
 
 # PICTURE
 doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
