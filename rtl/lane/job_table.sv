@@ -117,20 +117,28 @@ module job_table #(
   // The aligner views the payload as a stream that starts "lead" beats ahead
   // of the first bank beat, rotated by rot bytes. Output beat m takes the
   // rotated beats m and m + 1 of that stream. flush is set when the last
-  // output beat needs no further bank beat and must be sent from the held one.
+  // output beat needs no further bank beat and must be sent from the held
+  // one. It follows from whether the last payload byte moves into a later
+  // beat, once for the header bytes and once for the start offset.
   logic [3:0]  header_bytes;
-  logic signed [5:0] start_shift;
-  logic [3:0]  last_low;        // byte of the last output beat that ends the subPDU
+  logic [3:0]  start_shift;
+  logic        lead;
+  logic [3:0]  last_low;         // byte of the last output beat that ends the subPDU
+  logic [3:0]  tail;             // (len - 1) mod 16
+  logic        header_carry;
+  logic        offset_carry;
   logic [14:0] read_end;
-  logic signed [6:0] tail_sum;
   issue_t      admitted_issue;
   context_t    admitted_context;
 
   assign header_bytes = 4'd5 + {3'd0, in_sn18} + {2'd0, in_si[1], 1'b0};
-  assign start_shift = $signed({2'b00, in_offset[3:0]}) - $signed({2'b00, header_bytes});
+  assign start_shift = in_offset[3:0] - header_bytes;
+  assign lead = (in_offset[3:0] <= header_bytes);
   assign last_low = in_len[3:0] + header_bytes - 4'd1;
+  assign tail = in_len[3:0] - 4'd1;
+  assign header_carry = ({1'b0, tail} + {1'b0, header_bytes}) >= 5'd16;
+  assign offset_carry = ({1'b0, tail} + {1'b0, in_offset[3:0]}) >= 5'd16;
   assign read_end = {1'b0, in_len} + {11'd0, in_offset[3:0]};
-  assign tail_sum = $signed({3'b000, last_low}) + $signed({start_shift[5], start_shift});
 
   always_comb begin
     admitted_issue.block = in_block;
@@ -139,11 +147,11 @@ module job_table #(
     admitted_issue.single = (read_end <= 15'd16);
     admitted_issue.crosses = ({1'b0, in_len} + {8'd0, in_offset}) > 15'd128;
     admitted_issue.empty = (in_len == 14'd0);
-    admitted_issue.rot = start_shift[3:0];
-    if (start_shift <= 0) begin
-      admitted_issue.flush = (tail_sum < 0);
+    admitted_issue.rot = start_shift;
+    if (lead) begin
+      admitted_issue.flush = header_carry && !offset_carry;
     end else begin
-      admitted_issue.flush = (tail_sum < 16);
+      admitted_issue.flush = !(offset_carry && !header_carry);
     end
   end
 
@@ -155,7 +163,7 @@ module job_table #(
     admitted_context.sn18 = in_sn18;
     admitted_context.length = {2'd0, in_len} + {12'd0, header_bytes} - 16'd3;
     admitted_context.header = header_bytes;
-    admitted_context.lead = (start_shift <= 0);
+    admitted_context.lead = lead;
     admitted_context.flush = admitted_issue.flush;
     admitted_context.last_bytes = {1'b0, last_low} + 5'd1;
     admitted_context.eog = in_eog;
@@ -184,9 +192,12 @@ module job_table #(
   // issue_take arrives late, so it only picks between two prepared values.
   logic [PTR_BITS-1:0] issue_ptr_next;
   logic [4:0]          unissued_kept;
+  logic [4:0]          unissued_next;
+  logic                waiting;        // the table holds a piece not yet issued
 
   assign issue_ptr_next = (issue_ptr == LAST) ? '0 : issue_ptr + 1'b1;
   assign unissued_kept = unissued + {4'd0, in_valid};
+  assign unissued_next = issue_take ? (unissued_kept - 5'd1) : unissued_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,6 +205,7 @@ module job_table #(
       issue_ptr <= '0;
       ctx_ptr <= '0;
       unissued <= '0;
+      waiting <= 1'b0;
     end else begin
       if (in_valid) begin
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
@@ -202,7 +214,8 @@ module job_table #(
         ctx_ptr <= (ctx_ptr == LAST) ? '0 : ctx_ptr + 1'b1;
       end
       issue_ptr <= issue_take ? issue_ptr_next : issue_ptr;
-      unissued <= issue_take ? (unissued_kept - 5'd1) : unissued_kept;
+      unissued <= unissued_next;
+      waiting <= (unissued_next != 5'd0);
     end
   end
 
@@ -211,8 +224,8 @@ module job_table #(
   // engine in the cycle it is written, which saves a cycle of latency.
   issue_t issue_entry;
 
-  assign issue_entry = (unissued != 5'd0) ? issue_table[issue_ptr] : admitted_issue;
-  assign issue_valid = (unissued != 5'd0) || in_valid;
+  assign issue_entry = waiting ? issue_table[issue_ptr] : admitted_issue;
+  assign issue_valid = waiting || in_valid;
   assign issue_block = issue_entry.block;
   assign issue_beat = issue_entry.beat;
   assign issue_more = issue_entry.more;
