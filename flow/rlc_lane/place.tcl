@@ -41,6 +41,18 @@ if {[file size $reports.check_setup.rpt] > 0} {
   error "place: constraints leave gaps, see $reports.check_setup.rpt"
 }
 
+set unpowered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered > 0} {
+  error "place: $unpowered supply pins are on no net"
+}
+
 set core [[ord::get_db_block] getCoreArea]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
