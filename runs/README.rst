@@ -76,6 +76,17 @@ brackets.
      - 
      - 3,105
      - 14,009
+   * - P4
+     - f58d883
+     - lane
+     - detailed placement
+     - +119.2
+     - 0
+     - -10.5
+     - 0.099
+     - 
+     - 3,107
+     - 14,007
    * - T1
      - 00a6c86
      - spine
@@ -102,3 +113,7 @@ Records
   out.
 - ``lane_early_signoff.rst``: the early sign-off and the missing port
   budgets.
+- ``lane_scan_supplies.rst``: scan flops left off the supply nets (P1 to
+  P3), found by an IR estimate, fixed in P4.
+- ``lane_ci_checks.rst``: the placement rules seen to fail on a bad input
+  of each kind.
