@@ -238,6 +238,8 @@ def main():
                 length += 1
                 current = output_of.get(flop)
             ends = [p for each in reach(current) for i, p in nets.get(each, []) if i == "PIN"]
+            if length and re.search(r"sync.*\.stage1", flop):
+                faults.append(f"chain {index} ends on the synchronizer stage {flop}")
             if not any(re.match(r"scan_out\\?\[%s\\?\]$" % index, p) for p in ends):
                 faults.append(f"chain {index} stops after {length} flops short of scan_out[{index}]")
             figures[f"chain_{index}"] = length

@@ -67,8 +67,8 @@ Checks
   their edges, 5,749 scan flops in chains of 2,842, 2,842 and 65.
 - The check failed, as it must, on ``tests/cases/lane_floorplan_bad.def``
   (written by hand), with seven faults: utilization, a macro turned E, a
-  cell inside a keep-out, a pin on the wrong edge, a plain flop, a broken
-  chain and a pin on M6.
+  cell inside a keep-out, a pin on the wrong edge, a plain flop, a chain
+  that ends on a synchronizer's first stage and a pin on M6.
 - ``check_setup`` was empty, no constraint named nothing, the macros lay
   inside the core without overlap, and both supplies were connected.
 - eqcheck proved the placed netlist of P2 and P3 equivalent to the RTL

@@ -9,7 +9,7 @@ COMPONENTS 5 ;
     - u_stage_lo.u_ram fakeram7_128x64 + FIXED ( 34614 21600 ) FN ;
     - u_grant_queue.u_ram fakeram7_64x28 + FIXED ( 30000 110000 ) E ;
     - u_out.valid DFFHQNx1_ASAP7_75t_L + PLACED ( 33750 5130 ) N ;
-    - u_out.first SDFHx1_ASAP7_75t_L + PLACED ( 10000 5130 ) N ;
+    - u_regs.u_sync_request.stage1 SDFHx1_ASAP7_75t_L + PLACED ( 10000 5130 ) N ;
 END COMPONENTS
 PINS 4 ;
     - pdu_valid + NET pdu_valid + DIRECTION OUTPUT + USE SIGNAL
@@ -30,7 +30,7 @@ PINS 4 ;
         + PLACED ( 6000 12 ) N ;
 END PINS
 NETS 2 ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_out.first SI ) + USE SIGNAL ;
-    - first_q ( u_out.first QN ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_regs.u_sync_request.stage1 SI ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( u_regs.u_sync_request.stage1 QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
