@@ -39,18 +39,25 @@ module read_engine (
   output logic [3:0]   token_rot
 );
 
-  // CURRENT PIECE
-  logic        busy;          // requests of the current piece remain
-  logic [10:0] left;          // beats still to request
-  logic [7:0]  pos_block;
-  logic [2:0]  pos_beat;
-  logic        pos_known;     // pos_block holds the block of the next request
-  logic [3:0]  rot;
-  logic        flush;
-  logic        requests_done; // the last request is out, a flush slot follows if flush is set
+  // PIECE STATE
+  typedef struct packed {
+    logic        busy;          // requests of the current piece remain
+    logic [10:0] left;          // beats still to request
+    logic [7:0]  pos_block;
+    logic [2:0]  pos_beat;
+    logic        pos_known;     // pos_block holds the block of the next request
+    logic [3:0]  rot;
+    logic        flush;
+    logic        requests_done; // the last request is out, a flush slot follows if flush is set
+    logic        link_have;
+    logic        prefetched;    // the lookup belongs to the next piece's first block
+    logic        link_set;      // a lookup is to be requested
+    logic [7:0]  link_block;
+  } engine_t;
 
-  // LOOKUP STATE
-  logic        link_have;
+  engine_t state;
+
+  // LOOKUPS IN FLIGHT
   logic [7:0]  link_next;
   logic        link_wait1;
   logic        link_wait2;
@@ -69,15 +76,15 @@ module read_engine (
     cand_req = 1'b0;
     cand_gap = 1'b0;
     cand_new = 1'b0;
-    cand_block = pos_known ? pos_block : link_next;
-    cand_beat = pos_beat;
+    cand_block = state.pos_known ? state.pos_block : link_next;
+    cand_beat = state.pos_beat;
     cand_first = 1'b0;
-    cand_last = (left == 11'd1);
-    cand_rot = rot;
+    cand_last = (state.left == 11'd1);
+    cand_rot = state.rot;
     if (!stop) begin
-      if (busy) begin
-        cand_req = pos_known || link_have;
-      end else if (requests_done && flush) begin
+      if (state.busy) begin
+        cand_req = state.pos_known || state.link_have;
+      end else if (state.requests_done && state.flush) begin
         cand_gap = 1'b1;
       end else if (issue_valid) begin
         cand_new = 1'b1;
@@ -148,23 +155,7 @@ module read_engine (
   assign rd_req_block = request.block;
   assign rd_req_beat = request.beat;
 
-  // PIECE STATE
-  typedef struct packed {
-    logic        busy;
-    logic [10:0] left;
-    logic [7:0]  pos_block;
-    logic [2:0]  pos_beat;
-    logic        pos_known;
-    logic [3:0]  rot;
-    logic        flush;
-    logic        requests_done;
-    logic        link_have;
-    logic        prefetched;    // the lookup belongs to the next piece's first block
-    logic        link_set;      // a lookup is to be requested
-    logic [7:0]  link_block;
-  } engine_t;
-
-  engine_t state;
+  // NEXT STATE
   engine_t after_idle;
   engine_t after_produce;
   engine_t base;
@@ -262,16 +253,6 @@ module read_engine (
       state <= next_state;
     end
   end
-
-  assign busy = state.busy;
-  assign left = state.left;
-  assign pos_block = state.pos_block;
-  assign pos_beat = state.pos_beat;
-  assign pos_known = state.pos_known;
-  assign rot = state.rot;
-  assign flush = state.flush;
-  assign requests_done = state.requests_done;
-  assign link_have = state.link_have;
 
   always_ff @(posedge clk) begin
     if (link_wait2 && link_rsp_valid) begin
