@@ -2,7 +2,6 @@ LANE_FLOW := flow/rlc_lane
 include $(LANE_FLOW)/config.mk
 
 LANE_BUILD ?= build/lane_flow
-LANE_REAL := $(realpath $(dir $(LANE_BUILD)))/$(notdir $(LANE_BUILD))
 export FLOW_HOME ?= /opt/orfs/flow
 export LANE_THREADS ?= 8
 PYTHON ?= python3
@@ -137,7 +136,7 @@ $(EQ)/result.json: $(EQ)/in/ref.v $(PLACE)/rlc_lane.odb
 	  echo "threads: $(LANE_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'result.json.new'"; } > $(EQ)/job.yaml
-	cd $(LANE_REAL)/eq && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	cd $$(readlink -f $(EQ)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status"; exit 1; fi
 	mv $(EQ)/result.json.new $@
 
