@@ -87,6 +87,17 @@ brackets.
      - 
      - 3,107
      - 14,007
+   * - P5
+     - 3c84ae6
+     - lane
+     - detailed placement
+     - +112.6
+     - 0
+     - -13.8
+     - 0.099
+     - 
+     - 3,107
+     - 14,007
    * - T1
      - 00a6c86
      - spine
@@ -102,7 +113,8 @@ brackets.
 Overflow is the global placement's density overflow; no run has been
 routed, so no routing overflow or DRC count exists yet. P1 used the
 crossing bounds before they were committed and no driving cell on the
-clock ports.
+clock ports. P5 ran ``lane-place``, ``lane-check`` and ``lane-eqcheck`` from
+a clean clone of the repository, in 24 s, with the RTL of 80ccb14.
 
 Records
 -------
