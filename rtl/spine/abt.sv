@@ -222,6 +222,12 @@ module abt
     victim_found = (victim != '0);
   end
 
+  // COMMAND REGISTERS
+  logic [1:0]   cmd_op_q;
+  logic [7:0]   cmd_bearer_q;
+  logic [5:0]   cmd_lcid_q;
+  logic         cmd_sn18_q;
+
   // FILL ENGINE
   typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_DATA, F_CONF_WRITE} fill_state_t;
   localparam logic [1:0] JOB_FILL = 2'd0;
@@ -428,10 +434,6 @@ module abt
   typedef enum logic [1:0] {C_IDLE, C_LOOK, C_ENGINE} cmd_state_t;
 
   cmd_state_t   cmd_fsm;
-  logic [1:0]   cmd_op_q;
-  logic [7:0]   cmd_bearer_q;
-  logic [5:0]   cmd_lcid_q;
-  logic         cmd_sn18_q;
   logic [E-1:0] cmd_match;
   logic         cmd_hit;
   logic         cmd_conf_ok;
