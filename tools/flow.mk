@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-views lane-picture lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
+.PHONY: FORCE lane-check-bad lane-views lane-picture lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -105,6 +105,12 @@ lane-place: $(PLACE)/rlc_lane.odb
 lane-check: $(PLACE)/rlc_lane.odb
 	$(PYTHON) flow/check_floorplan.py --def $(PLACE)/rlc_lane.def --config $(LANE_FLOW)/config.mk \
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef))
+
+# The same check must fail on a placed design with known faults.
+lane-check-bad:
+	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/lane_floorplan_bad.def --config $(LANE_FLOW)/config.mk \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef)); then echo "floorplan check: passed a bad input"; exit 1; \
+	  else echo "floorplan check: failed on the bad input, as it must"; fi
 
 # EQUIVALENCE
 # eqcheck refuses paths through a link and inputs in its working folder, so
