@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every check that CI holds the project to, and counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+THREADS=${CHECK_THREADS:-8}
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+# STEP RUNNER
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION
+step lane_function signoff run signoff/rlc_lane.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_lane_function
+step top_function signoff run signoff/rlc_array.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_top_function
+
+# LANE THROUGH PLACEMENT
+step lane_place make lane-place
+step lane_floorplan_check make lane-check
+step lane_floorplan_check_bad_input make lane-check-bad
+step lane_equivalence make lane-eqcheck
+step lane_early make lane-early
+
+# TOP
+step lane_views make lane-views
+step top_early make top-early
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
