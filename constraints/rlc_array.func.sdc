@@ -53,6 +53,21 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring_outside -max 2500 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 
+# scan
+# The chains carry no data in functional mode. Half a core cycle keeps their pin wires short, and the
+# ring clock's chains (chain 2 of each lane and spine chain 15) count from the ring clock.
+set ring_chains {2 5 8 11 15}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set arrival $outside
+  if {$chain in $ring_chains} {
+    set arrival $ring_outside
+  }
+  set_input_delay {*}$arrival -max 500 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$arrival -max 500 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
 # RESETS
 # Both resets are asynchronous at the pins and reach only their synchronizers' clear pins. One core
 # cycle bounds each pin-to-synchronizer wire.
