@@ -165,6 +165,9 @@ module rlc_array (
   logic [E-1:0]            entry_flush;
   logic [E-1:0][6:0]       entry_walk;
   logic [E-1:0]            loader_entry;
+  logic                    install_valid;
+  logic [7:0]              install_bearer;
+  logic [E-1:0]            install_entry;
 
   // GRANT PORTS
   logic [LANES-1:0]        grant_valid;
@@ -216,6 +219,9 @@ module rlc_array (
     .entry_avail     (entry_avail),
     .entry_flush     (entry_flush),
     .entry_next_resv (entry_next_resv),
+    .install_valid   (install_valid),
+    .install_bearer  (install_bearer),
+    .install_entry   (install_entry),
     .avail_we        (avail_we),
     .avail_wdata     (avail_wdata),
     .resv_count      (resv_count),
@@ -308,6 +314,9 @@ module rlc_array (
     .entry_flush      (entry_flush),
     .entry_walk       (entry_walk),
     .loader_entry     (loader_entry),
+    .install_valid    (install_valid),
+    .install_bearer   (install_bearer),
+    .install_entry    (install_entry),
     .avail_we         (avail_we),
     .avail_wdata      (avail_wdata),
     .resv_count       (resv_count),

@@ -29,6 +29,9 @@ module abt
   output logic [ABT_ENTRIES-1:0]        entry_flush,
   output logic [ABT_ENTRIES-1:0][6:0]   entry_walk,
   output logic [ABT_ENTRIES-1:0]        loader_entry,   // descriptor load in flight
+  output logic                          install_valid,  // an entry is written from the context table
+  output logic [7:0]                    install_bearer,
+  output logic [ABT_ENTRIES-1:0]        install_entry,
 
   // ARBITER
   input  logic [ABT_ENTRIES-1:0]        avail_we,
@@ -310,6 +313,9 @@ module abt
 
   assign fill_target = victim_q;
   assign install = (fill_state == F_DATA) && (fill_job == JOB_FILL);
+  assign install_valid = install;
+  assign install_bearer = fill_bearer;
+  assign install_entry = fill_target;
   assign conf_ok = (row_cursor == row_tail);
   assign engine_done = ((fill_state == F_DATA) && !(fill_job == JOB_CONF && conf_ok))
                     || (fill_state == F_CONF_WRITE);
@@ -335,9 +341,14 @@ module abt
   end
 
   // Evictions write the descriptor at once; this port has the top priority.
+  // An idle engine also evicts ahead of need while no entry is free, so
+  // that a later miss only has to read its row.
   logic evicting;
+  logic spare_evict;
 
-  assign evicting = fill_take && take_needs_victim && (invalid_one == '0);
+  assign spare_evict = (fill_state == F_IDLE) && !sweeping && !arb_fill_req && !ing_fill_req && !cfg_engine_req
+                    && (invalid_one == '0) && victim_found;
+  assign evicting = (fill_take && take_needs_victim && (invalid_one == '0)) || spare_evict;
   assign evict_desc_req = evicting && victim_desc;
   assign evict_desc_addr = victim_desc_addr;
   assign evict_desc_wdata = victim_descriptor;
@@ -650,7 +661,7 @@ module abt
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_pointer <= '0;
-    end else if (install) begin
+    end else if (evicting) begin
       victim_pointer <= victim_pointer + 4'd1;
     end
   end

@@ -129,7 +129,7 @@ module ingress
   assign {beat_user, beat_last, beat_keep, beat_data} = beat;
 
   // SDU STATE
-  logic         w_valid;
+  logic         w_valid;          // a beat waits for its bank
   logic         in_sdu;
   logic         closing;          // descriptor write and credit still to come
   logic [E-1:0] sdu_entry;
@@ -209,38 +209,40 @@ module ingress
     end
   end
 
-  // WRITE STAGE
-  logic [2:0]   w_bank;
-  logic [7:0]   w_row;
-  logic [127:0] w_data;
-  logic         w_last;
-  logic [13:0]  w_length;
+  // WRITE QUEUE
+  // Two beats wait for their bank here. A beat is taken only when a
+  // place is free at the start of the cycle, so the stream side never
+  // waits on the bank arbiter's late answer.
+  logic [2:0]   w_bank [2];
+  logic [7:0]   w_row [2];
+  logic [127:0] w_data [2];
+  logic         w_last [2];
+  logic [1:0]   w_count;
+  logic [7:0]   block_now;
+  logic [13:0]  length_now;
+  logic [2:0]   bank_now;
 
-  assign write_free = (!w_valid || wr_grant) && !closing;
+  assign write_free = (w_count != 2'd2) && !closing;
+  assign w_valid = (w_count != 2'd0);
   assign wr_req = w_valid;
-  assign wr_bank = w_bank;
-  assign wr_row = w_row;
-  assign wr_data = w_data;
-
-  logic [7:0]  block_now;
-  logic [13:0] length_now;
-
+  assign wr_bank = w_bank[0];
+  assign wr_row = w_row[0];
+  assign wr_data = w_data[0];
   assign block_now = need_block ? spare_block : sdu_block;
   assign length_now = (first_beat ? 14'd0 : sdu_length) + {9'd0, keep_bytes};
+  assign bank_now = first_beat ? 3'd0 : sdu_beat[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_valid <= 1'b0;
+      w_count <= '0;
       in_sdu <= 1'b0;
       closing <= 1'b0;
     end else begin
+      w_count <= w_count + {1'b0, take} - {1'b0, wr_grant};
       if (take) begin
-        w_valid <= 1'b1;
         in_sdu <= !beat_last;
-      end else if (wr_grant) begin
-        w_valid <= 1'b0;
       end
-      if (wr_grant && w_last) begin
+      if (wr_grant && w_last[0]) begin
         closing <= 1'b1;
       end else if (desc_grant) begin
         closing <= 1'b0;
@@ -249,12 +251,29 @@ module ingress
   end
 
   always_ff @(posedge clk) begin
+    if (wr_grant) begin
+      w_bank[0] <= w_bank[1];
+      w_row[0] <= w_row[1];
+      w_data[0] <= w_data[1];
+      w_last[0] <= w_last[1];
+    end
     if (take) begin
-      w_bank <= first_beat ? 3'd0 : sdu_beat[2:0];
-      w_row <= block_now;
-      w_data <= beat_data;
-      w_last <= beat_last;
-      w_length <= length_now;
+      if (w_count == 2'd0 || (w_count == 2'd1 && wr_grant)) begin
+        w_bank[0] <= bank_now;
+        w_row[0] <= block_now;
+        w_data[0] <= beat_data;
+        w_last[0] <= beat_last;
+      end else begin
+        w_bank[1] <= bank_now;
+        w_row[1] <= block_now;
+        w_data[1] <= beat_data;
+        w_last[1] <= beat_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
       sdu_block <= block_now;
       sdu_length <= length_now;
       sdu_beat <= first_beat ? 10'd1 : (sdu_beat + 10'd1);
@@ -281,7 +300,7 @@ module ingress
 
   assign desc_req = closing;
   assign desc_addr = {sdu_bearer, sdu_tail};
-  assign desc_wdata = {sdu_first, sdu_block, w_length, 1'b0, sdu_first};
+  assign desc_wdata = {sdu_first, sdu_block, sdu_length, 1'b0, sdu_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,7 +312,7 @@ module ingress
 
   always_ff @(posedge clk) begin
     if (closing && desc_grant) begin
-      credit_value <= {2'b00, w_length} + {13'd0, sdu_header};
+      credit_value <= {2'b00, sdu_length} + {13'd0, sdu_header};
     end
   end
 

@@ -16,6 +16,9 @@ module resv_arbiter
   input  logic [ABT_ENTRIES-1:0][15:0]  entry_avail,
   input  logic [ABT_ENTRIES-1:0]        entry_flush,
   input  logic [ABT_ENTRIES-1:0][8:0]   entry_next_resv,
+  input  logic                          install_valid,
+  input  logic [7:0]                    install_bearer,
+  input  logic [ABT_ENTRIES-1:0]        install_entry,
 
   // BEARER TABLE UPDATES
   output logic [ABT_ENTRIES-1:0]        avail_we,
@@ -128,8 +131,11 @@ module resv_arbiter
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_lookup
+    // The entry being installed counts as a hit in its install cycle, which
+    // saves a cycle on every miss.
     for (genvar e = 0; e < E; e++) begin : g_entry
-      assign lookup_match[r][e] = entry_valid[e] && (entry_bearer[e] == lookup_data[r][31:24]);
+      assign lookup_match[r][e] = (entry_valid[e] && (entry_bearer[e] == lookup_data[r][31:24]))
+                               || (install_valid && install_entry[e] && (install_bearer == lookup_data[r][31:24]));
     end
     assign lookup_hit[r] = |lookup_match[r];
     assign lookup_net[r] = (lookup_data[r][19:4] > 16'd8) ? (lookup_data[r][19:4] - 16'd8) : 16'd0;
