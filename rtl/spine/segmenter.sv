@@ -395,6 +395,16 @@ module segmenter
   assign sn_next = cur_sn18 ? (cur_sn + 18'd1) : {6'd0, cur_sn[11:0] + 12'd1};
   assign sdu_blocks = 7'((15'(cur_length) + 15'd127) >> 7);
 
+  // FLUSH REGISTERS
+  logic [2:0] flush_slot;
+  logic [2:0] flush_end;
+  logic [2:0] flush_start_slot;
+  logic [3:0] flush_lanes;
+  logic       flush_issue;
+  logic       flush_wait;
+  logic       flush_push;
+  logic       flush_last;
+
   // DESCRIPTOR READS
   // One read is in flight at a time. A range that goes on past its SDU
   // asks for the next slot as soon as that is known, and a cursor left
@@ -459,14 +469,6 @@ module segmenter
                      && (read_slot == cur_cursor) && !cur_loaded;
 
   // FLUSH STATE
-  logic [2:0] flush_slot;
-  logic [2:0] flush_end;
-  logic [2:0] flush_start_slot;
-  logic [3:0] flush_lanes;
-  logic       flush_issue;
-  logic       flush_wait;
-  logic       flush_push;
-  logic       flush_last;
 
   // Only the flush pushes while it runs, so room seen at the read is still there at the push
   assign flush_issue = (mode == X_FLUSH) && !flush_wait && (flush_slot != flush_end) && retire_ready;
