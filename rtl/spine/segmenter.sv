@@ -406,73 +406,106 @@ module segmenter
   logic       flush_last;
 
   // DESCRIPTOR READS
-  // One read is in flight at a time. A range that goes on past its SDU
-  // asks for the next slot as soon as that is known, and a cursor left
-  // without its descriptor asks for its own slot.
-  logic        read_busy;
-  logic [1:0]  read_stage;
-  logic [E-1:0] read_entry;
-  logic [2:0]  read_slot;
-  logic        read_flush;
+  // A range that goes on past its SDU reads the following slots ahead,
+  // up to two held or in flight, so that it can move to the next SDU
+  // without a pause. Reads of an earlier range are dropped by their tag.
+  logic [1:0]  fly_valid;          // granted one cycle ago, arriving now
+  logic [2:0]  fly_slot [2];
+  logic        fly_flush [2];
+  logic        fly_tag [2];
+  logic        range_tag;
   logic        want_read;
   logic [2:0]  want_slot;
   logic        read_arrives;
+  logic        arrival_current;
+  logic [2:0]  arrival_slot;
   logic        prefetch_hit;
+  logic [1:0]  ahead_count;        // held and in flight for this range
+  logic [1:0]  held_count;
+  logic [2:0]  held_slot [2];
+  logic [38:0] held_desc [2];
+  logic        next_ready;         // the descriptor after the cursor is at hand
+  logic [38:0] next_desc;
+  logic        held_pop;
+  logic        held_push;
+
+  assign read_arrives = fly_valid[1];
+  assign arrival_slot = fly_slot[1];
+  assign arrival_current = fly_valid[1] && !fly_flush[1] && (fly_tag[1] == range_tag) && (mode == X_RANGE);
+  assign ahead_count = held_count + {1'b0, fly_valid[0] && !fly_flush[0] && (fly_tag[0] == range_tag)}
+                                  + {1'b0, arrival_current};
+  assign prefetch_hit = arrival_current && !cur_loaded && (arrival_slot == cur_cursor);
 
   always_comb begin
     want_read = 1'b0;
-    want_slot = cur_cursor;
+    want_slot = cur_cursor + {2'b00, cur_loaded} + {1'b0, ahead_count};
     if (mode == X_RANGE) begin
-      if (!cur_loaded) begin
-        want_read = !empty_range && (cur_cursor != cur_tail);
-        want_slot = cur_cursor;
-      end else if (ends && (end_sum > s_header) && !empty_range) begin
-        want_read = 1'b1;
-        want_slot = cur_cursor + 3'd1;
-      end
+      want_read = !empty_range && (ahead_count != 2'd2) && (want_slot != cur_tail)
+               && (!cur_loaded || (end_sum > s_header));
     end else if (mode == X_FLUSH) begin
       want_read = flush_issue;
       want_slot = flush_slot;
     end
   end
 
-  assign desc_req = want_read && !read_busy;
+  assign desc_req = want_read;
   assign desc_addr = {cur_bearer, want_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_busy <= 1'b0;
-      read_stage <= '0;
+      fly_valid <= '0;
     end else begin
-      if (desc_req && desc_grant) begin
-        read_busy <= 1'b1;
-        read_stage <= 2'd2;
-      end else if (read_stage == 2'd1) begin
-        read_busy <= 1'b0;
-        read_stage <= 2'd0;
-      end else if (read_stage != 2'd0) begin
-        read_stage <= read_stage - 2'd1;
-      end
+      fly_valid <= {fly_valid[0], desc_req && desc_grant};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (desc_req && desc_grant) begin
-      read_entry <= x_entry;
-      read_slot <= want_slot;
-      read_flush <= (mode == X_FLUSH);
+    fly_slot[1] <= fly_slot[0];
+    fly_flush[1] <= fly_flush[0];
+    fly_tag[1] <= fly_tag[0];
+    fly_slot[0] <= want_slot;
+    fly_flush[0] <= (mode == X_FLUSH);
+    fly_tag[0] <= range_tag;
+  end
+
+  // Held descriptors, oldest first
+  assign next_ready = (held_count != 2'd0) || (arrival_current && cur_loaded && (arrival_slot == cur_cursor + 3'd1));
+  assign next_desc = (held_count != 2'd0) ? held_desc[0] : desc_rdata;
+  assign held_push = arrival_current && !prefetch_hit && !((held_count == 2'd0) && held_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      range_tag <= 1'b0;
+    end else if (start_range || start_flush || x_done) begin
+      held_count <= '0;
+      range_tag <= !range_tag;
+    end else begin
+      held_count <= held_count + {1'b0, held_push} - {1'b0, held_pop && (held_count != 2'd0)};
     end
   end
 
-  assign read_arrives = (read_stage == 2'd1);
-  assign prefetch_hit = read_arrives && !read_flush && (mode == X_RANGE) && (read_entry == x_entry)
-                     && (read_slot == cur_cursor) && !cur_loaded;
+  always_ff @(posedge clk) begin
+    if (held_pop && (held_count != 2'd0)) begin
+      held_slot[0] <= held_slot[1];
+      held_desc[0] <= held_desc[1];
+    end
+    if (held_push) begin
+      if ((held_count == 2'd0) || ((held_count == 2'd1) && held_pop)) begin
+        held_slot[0] <= arrival_slot;
+        held_desc[0] <= desc_rdata;
+      end else begin
+        held_slot[1] <= arrival_slot;
+        held_desc[1] <= desc_rdata;
+      end
+    end
+  end
 
   // FLUSH STATE
 
   // Only the flush pushes while it runs, so room seen at the read is still there at the push
   assign flush_issue = (mode == X_FLUSH) && !flush_wait && (flush_slot != flush_end) && retire_ready;
-  assign flush_push = (mode == X_FLUSH) && read_arrives && read_flush;
+  assign flush_push = (mode == X_FLUSH) && read_arrives && fly_flush[1];
   assign flush_last = (flush_slot + 3'd1 == flush_end);
 
   // STEP
@@ -484,6 +517,7 @@ module segmenter
               || (!empty_range && ends && !retire_ready);
   assign step = (mode == X_RANGE) && !stall && !prefetch_hit;
   assign step_empty = step && empty_range;
+  assign held_pop = step && !empty_range && ends && next_ready;
 
   always_comb begin
     x_done = 1'b0;
@@ -657,8 +691,12 @@ module segmenter
       seg_cursor = cur_cursor + 3'd1;
       seg_offset = offset_next;
       seg_sn = sn_next;
-      seg_loaded = 1'b0;
-      seg_lanes = '0;
+      seg_loaded = next_ready;
+      seg_first = next_desc[38:31];
+      seg_last = next_desc[30:23];
+      seg_length = next_desc[22:9];
+      seg_block = next_desc[7:0];
+      seg_lanes = {next_desc[8] && next_ready, 3'b000};
     end else if (step) begin
       seg_we = 1'b1;
       seg_offset = offset_next;
@@ -691,6 +729,11 @@ module segmenter
       retire_push = 1'b1;
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (held_pop && (held_count != 2'd0)) |-> (held_slot[0] == cur_cursor + 3'd1));
+  assert property (@(posedge clk) disable iff (!rst_n) (mode == X_RANGE) |-> (x_entry != '0));
 
   logic unused_segmenter;
   assign unused_segmenter = ^{payload_end[6:0], pad_end_so[19:17], pad_end[19:17], pad_mid_so[19:17],
