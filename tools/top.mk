@@ -90,7 +90,7 @@ top-place: $(TOP_BUILD)/reports/6_detail_place/setup.rpt
 $(TOP_BUILD)/reports/6_detail_place.md5: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/report.tcl FORCE ; $(stamp)
 $(TOP_BUILD)/reports/6_detail_place/setup.rpt: $(TOP_BUILD)/reports/6_detail_place.md5
 	STAGE=6_detail_place $(PNR) -exit $(FLOW)/report.tcl > $(TOP_BUILD)/logs/report_6_detail_place.log 2>&1
-	@grep -h "^Design area\|^wns\|^tns\|^worst slack" $(TOP_BUILD)/logs/report_6_detail_place.log
+	@grep -h "^Design area\|^wns\|^tns\|^worst slack\|^cells" $(TOP_BUILD)/logs/report_6_detail_place.log
 
 # PICTURE
 doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
