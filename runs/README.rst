@@ -129,3 +129,80 @@ Records
   P3), found by an IR estimate, fixed in P4.
 - ``lane_ci_checks.rst``: the placement rules seen to fail on a bad input
   of each kind.
+
+Top runs
+--------
+
+Rows of the top through detailed placement, with the lanes as abstracts.
+Figures are as in the table above; the record is
+``top_first_placement.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold WNS, ps
+     - Overflow
+     - DRC count
+     - Cell area, um2
+     - Cells
+   * - T2
+     - before 3ad457a
+     - top
+     - detailed placement
+     - -171.0
+     - -8,048
+     - -7.4
+     - 0.100
+     - 
+     - 
+     - 
+   * - T3
+     - 3ad457a, default price of speed
+     - top
+     - detailed placement
+     - -41.8
+     - -1,132
+     - -7.3
+     - 0.099
+     - 
+     - 
+     - 
+   * - T4
+     - 3ad457a, one design repair
+     - top
+     - detailed placement
+     - +6.3
+     - 0
+     - -1.3
+     - 
+     - 
+     - 
+     - 
+   * - T5
+     - 3ad457a
+     - top
+     - detailed placement
+     - +10.3
+     - 0
+     - -1.7
+     - 
+     - 
+     - 
+     - 
+   * - T6
+     - 3c97213
+     - top
+     - detailed placement
+     - -16.1
+     - -152
+     - -0.2
+     - 0.099
+     - 
+     - 12,462
+     - 73,595

@@ -1,0 +1,137 @@
+Top, first placements
+=====================
+
+We took ``rlc_array`` from synthesis through detailed placement
+(``make top-place``) with the spine RTL of 00a6c86, the lanes and the
+SRAMs as black boxes, and the lanes placed as abstracts. Timing is at SS
+with ideal clocks, scan flops, 5% derates on cells and nets, 10% on the
+SRAMs and 30 ps of setup uncertainty, read back from the saved database.
+The aim was a worst setup slack no worse than -50 ps. A whole run takes
+under two minutes on 4 threads.
+
+Die size
+--------
+
+The first synthesis gave 53,156 cells, 11,439 of them registers, and
+7,788 um2 of spine cells. At 54% the spine cells need about 14,400 um2,
+so with the SRAMs and their keep-outs (15,650 um2) the spine needs about
+109 um of width over the core height. The SRAM arrangement needs more:
+two bank groups of 44.4 um, the 20.3 um descriptor strip, 3 um gaps and
+4 um at each edge give 123 um.
+
+The lane abstract is 51.4 x 129.9 um, so two stacked lanes with the
+12 um channel and 4.3 um below the south lanes for their south-edge pins
+set the core height to 276.2 um. The square die is therefore 278.4 um on
+a side and the spine takes the remaining 148.5 um of width, at 33% cell
+utilization. With lanes about 120.5 um tall (55.3 um wide) the two sides
+would balance near 260 um with the spine at about 49%.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS, ps
+     - TNS, ps
+     - Failing ends
+   * - T2
+     - first placement, first lane views
+     - -171.0
+     - -8,048
+     - 23 registers
+   * - T3
+     - lane views rebuilt, design repair after setup repair
+     - -41.8
+     - -1,132
+     - 
+   * - T4
+     - T2 with the new lane views, speed priced at 20% of area and reachable
+       ends closed
+     - +6.3
+     - 0
+     - 0
+   * - T5
+     - T4 with design repair after setup repair
+     - +10.3
+     - 0
+     - 0
+   * - T6
+     - functional budget on the scan ports
+     - -16.1
+     - -152
+     - 3 registers
+
+Most of the step from T2 to T3 came from the lane's views, which were
+rebuilt between the two with faster lane-side timing. T3 and T5 differ
+only in the price of speed. Setup repair had reported that room was not
+short (17,800 um2 free, 147% of the cells) and that 1% of the period was
+worth only 1.2% of area, so it stopped early. Pricing speed at 20% of
+area and closing the reachable ends took the same netlist from -41.8 to
++10.3 ps for about the same design area (54,846 against 54,940 um2).
+
+The second design repair (T5) came in because setup repair had left four
+slew faults on the nets behind the lanes' scan outputs. T6 gave the scan ports
+the functional budget that sign-off asks for, which times the chains' first
+flops, and moved the placement. Its 26 ps against T5 is within the spread
+between placements of one netlist.
+
+T6 in figures: 73,595 cells and 12,462 um2 without SRAMs, lanes and taps,
+20.9% of them SLVT, 1,925 taps, hold at -0.2 ps with ideal clocks, and a
+global placement overflow of 0.099. The placer's routing estimate has its
+top 1% of bins at 1.14 of their capacity.
+
+Paths that are the RTL's
+------------------------
+
+The paths left near or below zero are long in logic, not in wire. In T2
+and T3 they were:
+
+- ``grantN_valid`` to ``u_grant_in.g_port[N].ready_q`` and ``claims``: 235
+  to 270 ps of logic through an adder after the 650 ps input delay (T3's
+  worst, -41.8 ps).
+- ``u_ingress.skid_count``, ``u_abt.pending_q`` and ``u_retire.retired_count``
+  to ``u_link_table.free_head``, ``u_desc_port.wdata_q``,
+  ``u_desc_port.addr_q`` and ``u_abt.ctx_wdata``: 610 to 740 ps of logic,
+  the free-list pop and the descriptor write decided in the same cycle as
+  the state that asks for them (T2's worst, -171 ps).
+- ``u_abt.valid_q`` and ``u_segmenter.hq_bearer`` to
+  ``u_segmenter.x_entry``: 630 ps of logic in the head's bearer lookup.
+- ``u_segmenter.x_entry`` to ``u_abt.pending_q``: 36 levels and 730 ps of
+  logic, the segmenter's update of a bearer's pending count through the
+  entry select and a compare (T6's worst, -16.1 ps).
+- A lane's ``rd_req_valid`` to the ``rd_req_ready`` of every lane (T2 only,
+  -128 ps): 380 ps of logic and 215 to 310 ps of buffers, because each
+  lane's request reaches the arbiters of both bank groups and returns.
+
+Checks
+------
+
+The early sign-off of T6 (``--early`` on the DEF, in a scratch copy of the
+configuration that points at a snapshot of the lane views) passed lock,
+placement, constrained and exceptions::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  sdc          17 of 21 items passed
+     fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more:
+          no [[timing.port]] gives input_ns
+
+Two of the ``sdc`` items fail because no limit gives the scan ports a
+functional budget yet. The ``derate`` items failed only because the lane
+has a slow view alone, which the scratch configuration also gave as its
+typical and fast views.
+
+Not checked
+-----------
+
+Nothing was routed, so no routing overflow, DRC or antenna count exists.
+The clock trees, the H-tree and hold repair come in a later pass. The
+timing rests on the lane's slow abstract and on typical-only SRAM views,
+so every figure here is an estimate. The shift mode was read, not
+repaired. Four M2 rails beside the SRAMs have no via up over two strap
+pitches (PDN-0257), and the grid was checked for connection only, not
+for drop. The 84 flops that sample the ring clock's domain are left
+out of the chains.
