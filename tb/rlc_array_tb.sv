@@ -1,0 +1,1932 @@
+`timescale 1ns/1ps
+
+module rlc_array_tb;
+
+  localparam int MAXG = 8192;      // grant records, used as a ring
+  localparam int MAXSUB = 16384;   // subPDU records a lane, used as a ring
+  localparam int MAXS = 128;       // SDU records a bearer
+  localparam int MAXH = 8;         // checker states a bearer
+  localparam int WINDOW = 64;      // unprocessed grants a checker state can see
+  localparam int MARK_FLUSH = 32'h4000_0000;
+  localparam int MARK_DONE = 32'h5000_0000;
+
+  // CLOCKS
+  real period_ns;
+  logic clk;
+  logic ring_clk;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts off a non-integer phase so that its edges never line up with clk.
+  initial begin
+    ring_clk = 1'b0;
+    #1.37;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // DUT
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic        g_valid [4];
+  logic        g_ready [4];
+  logic [31:0] g_data [4];
+  logic         sdu_tvalid;
+  logic         sdu_tready;
+  logic [127:0] sdu_tdata;
+  logic [15:0]  sdu_tkeep;
+  logic         sdu_tlast;
+  logic [7:0]   sdu_tuser;
+  logic         p_valid [4];
+  logic         p_ready [4];
+  logic [127:0] p_data [4];
+  logic [15:0]  p_be [4];
+  logic         p_first [4];
+  logic         p_last [4];
+  logic         p_eog [4];
+  logic [3:0]   p_carrier [4];
+  logic [15:0]  p_pad [4];
+  logic [15:0]  ring_in;
+  logic [15:0]  ring_out;
+  logic [15:0]  scan_out;
+
+  rlc_array dut (
+    .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .grant0_valid(g_valid[0]), .grant0_ready(g_ready[0]), .grant0_data(g_data[0]),
+    .grant1_valid(g_valid[1]), .grant1_ready(g_ready[1]), .grant1_data(g_data[1]),
+    .grant2_valid(g_valid[2]), .grant2_ready(g_ready[2]), .grant2_data(g_data[2]),
+    .grant3_valid(g_valid[3]), .grant3_ready(g_ready[3]), .grant3_data(g_data[3]),
+    .sdu_tvalid(sdu_tvalid), .sdu_tready(sdu_tready), .sdu_tdata(sdu_tdata),
+    .sdu_tkeep(sdu_tkeep), .sdu_tlast(sdu_tlast), .sdu_tuser(sdu_tuser),
+    .pdu0_valid(p_valid[0]), .pdu0_ready(p_ready[0]), .pdu0_data(p_data[0]), .pdu0_be(p_be[0]),
+    .pdu0_first(p_first[0]), .pdu0_last(p_last[0]), .pdu0_eog(p_eog[0]),
+    .pdu0_carrier(p_carrier[0]), .pdu0_pad(p_pad[0]),
+    .pdu1_valid(p_valid[1]), .pdu1_ready(p_ready[1]), .pdu1_data(p_data[1]), .pdu1_be(p_be[1]),
+    .pdu1_first(p_first[1]), .pdu1_last(p_last[1]), .pdu1_eog(p_eog[1]),
+    .pdu1_carrier(p_carrier[1]), .pdu1_pad(p_pad[1]),
+    .pdu2_valid(p_valid[2]), .pdu2_ready(p_ready[2]), .pdu2_data(p_data[2]), .pdu2_be(p_be[2]),
+    .pdu2_first(p_first[2]), .pdu2_last(p_last[2]), .pdu2_eog(p_eog[2]),
+    .pdu2_carrier(p_carrier[2]), .pdu2_pad(p_pad[2]),
+    .pdu3_valid(p_valid[3]), .pdu3_ready(p_ready[3]), .pdu3_data(p_data[3]), .pdu3_be(p_be[3]),
+    .pdu3_first(p_first[3]), .pdu3_last(p_last[3]), .pdu3_eog(p_eog[3]),
+    .pdu3_carrier(p_carrier[3]), .pdu3_pad(p_pad[3]),
+    .ring_in(ring_in), .ring_out(ring_out),
+    .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
+  );
+
+  // ERRORS
+  string test_name;
+  int errors;
+  longint cycle;
+  longint watchdog_cycles;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $error("too many failures");
+      $finish;
+    end
+  endfunction
+
+  // PAYLOAD PATTERN
+  function automatic logic [7:0] payload_byte(int unsigned gid, int unsigned offset);
+    int unsigned x;
+    x = gid * 32'h9E3779B1 + offset * 32'h85EBCA77 + 32'h165667B1;
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B3C6D;
+    x = x ^ (x >> 12);
+    return x[15:8];
+  endfunction
+
+  function automatic int header_bytes(bit sn18);
+    return sn18 ? 6 : 5;
+  endfunction
+
+  // GRANT RECORDS
+  int          g_count;
+  logic [7:0]  g_bearer [MAXG];
+  int          g_port [MAXG];
+  int          g_budget [MAXG];
+  logic [3:0]  g_carrier [MAXG];
+  logic [5:0]  g_lcid [MAXG];
+  bit          g_sn18 [MAXG];
+  longint      g_cycle [MAXG];
+  longint      g_first_cycle [MAXG];
+  int          g_nmaybe [MAXG];
+  bit          g_done [MAXG];
+  int          g_nsub [MAXG];
+  int          g_subbase [MAXG];
+  int          g_carried [MAXG];
+
+  int s_count [4];
+  int s_k [4][MAXSUB];
+  int s_so [4][MAXSUB];
+  int s_len [4][MAXSUB];
+
+  int lane_q [4][$];
+
+  // BEARER STATE
+  logic [5:0] b_lcid [256];
+  bit         b_sn18 [256];
+  int         b_next_sn [256];
+  int         b_nsent [256];
+  int         b_end [256];
+  int         b_resv_guess [256];
+  int         sd_len [256][MAXS];
+  int         sd_gid [256][MAXS];
+  int         sd_pos [256][MAXS];
+  int         sd_h [256][MAXS];
+  int         sd_sn [256][MAXS];
+  int         sd_cov [256][MAXS];
+  bit         sd_flushed [256][MAXS];
+
+  // Checker states: each is one reading of the bearer's reservation history that fits every
+  // output seen so far. More than one is kept only where arrival order or credit timing leaves
+  // the history open.
+  int              hy_n [256];
+  int              hy_r [256][MAXH];
+  int              hy_c [256][MAXH];
+  longint unsigned hy_mask [256][MAXH];
+  bit              hy_flush [256][MAXH];
+  int              bq [256][$];
+
+  function automatic void clear_bearers();
+    for (int b = 0; b < 256; b++) begin
+      b_lcid[b] = 6'd0;
+      b_sn18[b] = 1'b0;
+      b_next_sn[b] = 0;
+      b_nsent[b] = 0;
+      b_end[b] = 0;
+      b_resv_guess[b] = 0;
+      hy_n[b] = 1;
+      hy_r[b][0] = 0;
+      hy_c[b][0] = 0;
+      hy_mask[b][0] = 64'd0;
+      hy_flush[b][0] = 1'b0;
+      bq[b].delete();
+    end
+  endfunction
+
+  function automatic int sdu_start(int b, int c);
+    if (c >= b_nsent[b])
+      return b_end[b];
+    return sd_pos[b][c % MAXS];
+  endfunction
+
+  function automatic void record_sdu(int b, int length, int gid);
+    int k;
+    k = b_nsent[b] % MAXS;
+    sd_len[b][k] = length;
+    sd_gid[b][k] = gid;
+    sd_pos[b][k] = b_end[b];
+    sd_h[b][k] = header_bytes(b_sn18[b]);
+    sd_sn[b][k] = b_next_sn[b];
+    sd_cov[b][k] = 0;
+    sd_flushed[b][k] = 1'b0;
+    b_end[b] += length + sd_h[b][k];
+    b_nsent[b]++;
+    b_next_sn[b] = (b_next_sn[b] + 1) % (b_sn18[b] ? (1 << 18) : (1 << 12));
+  endfunction
+
+  // EXPECTED CUT
+  // True when the range [start, start + length) cuts into exactly the subPDUs seen for grant g.
+  function automatic bit cut_matches(int b, int g, int start, int length);
+    int position;
+    int remaining;
+    int index;
+    int carried;
+    int k;
+    int a;
+    int span;
+    int stop;
+    int h;
+    int so;
+    int piece;
+    int slot;
+    position = start;
+    remaining = length;
+    index = 0;
+    carried = 0;
+    k = b_nsent[b] - MAXS;
+    if (k < 0)
+      k = 0;
+    while (remaining > 0) begin
+      while (k < b_nsent[b] && sd_pos[b][k % MAXS] + sd_len[b][k % MAXS] + sd_h[b][k % MAXS] <= position)
+        k++;
+      if (k >= b_nsent[b])
+        return 1'b0;
+      h = sd_h[b][k % MAXS];
+      span = sd_len[b][k % MAXS] + h;
+      a = position - sd_pos[b][k % MAXS];
+      stop = (a + remaining < span) ? a + remaining : span;
+      if (stop > h) begin
+        so = (a <= h) ? 0 : a - h;
+        piece = stop - h - so;
+        if (index >= g_nsub[g])
+          return 1'b0;
+        slot = (g_subbase[g] + index) % MAXSUB;
+        if (s_k[g_port[g]][slot] != k || s_so[g_port[g]][slot] != so || s_len[g_port[g]][slot] != piece)
+          return 1'b0;
+        carried += h + ((so > 0) ? 2 : 0) + piece;
+        index++;
+      end
+      remaining -= stop - a;
+      position += stop - a;
+    end
+    return (index == g_nsub[g]) && (carried == g_carried[g]);
+  endfunction
+
+  // RESERVATION CHECKER
+  function automatic bit is_mark(int item);
+    return item >= MARK_FLUSH;
+  endfunction
+
+  int              nx_n;
+  int              nx_r [MAXH];
+  int              nx_c [MAXH];
+  longint unsigned nx_m [MAXH];
+  bit              nx_f [MAXH];
+
+  function automatic void add_state(int b, int nr, int nc, longint unsigned nm, bit nf);
+    for (int i = 0; i < nx_n; i++) begin
+      if (nx_r[i] == nr && nx_m[i] == nm && nx_f[i] == nf) begin
+        if (nc < nx_c[i])
+          nx_c[i] = nc;
+        return;
+      end
+    end
+    if (nx_n >= MAXH) begin
+      fail($sformatf("bearer %0d: reservation history too open to follow", b));
+      return;
+    end
+    nx_r[nx_n] = nr;
+    nx_c[nx_n] = nc;
+    nx_m[nx_n] = nm;
+    nx_f[nx_n] = nf;
+    nx_n++;
+  endfunction
+
+  function automatic void advance_bearer(int b);
+    bit progress;
+    int limit;
+    int oldest;
+    int item;
+    int g;
+    int fits;
+    bit waiting;
+    bit seen_port [4];
+    int last_length;
+    int length;
+    int top;
+    int dead_grant;
+
+    progress = 1'b1;
+    while (progress) begin
+      progress = 1'b0;
+      nx_n = 0;
+      dead_grant = -1;
+      limit = (bq[b].size() < WINDOW) ? bq[b].size() : WINDOW;
+      for (int h = 0; h < hy_n[b]; h++) begin
+        oldest = -1;
+        for (int i = 0; i < limit; i++) begin
+          if (!hy_mask[b][h][i]) begin
+            oldest = i;
+            break;
+          end
+        end
+        if (oldest < 0) begin
+          add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h], hy_flush[b][h]);
+          continue;
+        end
+        item = bq[b][oldest];
+
+        // Flush marks are taken in place
+        if (is_mark(item)) begin
+          progress = 1'b1;
+          if (item == MARK_FLUSH)
+            add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h] | (64'd1 << oldest), 1'b1);
+          else
+            add_state(b, sdu_start(b, item - MARK_DONE), item - MARK_DONE,
+                      hy_mask[b][h] | (64'd1 << oldest), 1'b0);
+          continue;
+        end
+        if (!g_done[item]) begin
+          add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h], hy_flush[b][h]);
+          continue;
+        end
+
+        // Try the first open grant of every port
+        fits = 0;
+        waiting = 1'b0;
+        for (int p = 0; p < 4; p++)
+          seen_port[p] = 1'b0;
+        for (int i = oldest; i < limit; i++) begin
+          if (hy_mask[b][h][i])
+            continue;
+          item = bq[b][i];
+          if (is_mark(item))
+            break;
+          if (seen_port[g_port[item]])
+            continue;
+          seen_port[g_port[item]] = 1'b1;
+          g = item;
+          if (!g_done[g]) begin
+            waiting = 1'b1;
+            continue;
+          end
+          if (g_budget[g] <= 8 || hy_flush[b][h]) begin
+            if (cut_matches(b, g, hy_r[b][h], 0)) begin
+              fits++;
+              add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h] | (64'd1 << i), hy_flush[b][h]);
+            end
+          end else begin
+            last_length = -1;
+            top = g_nmaybe[g];
+            for (int cc = hy_c[b][h]; cc <= top; cc++) begin
+              length = sdu_start(b, cc) - hy_r[b][h];
+              if (length > g_budget[g] - 8)
+                length = g_budget[g] - 8;
+              if (length < 0)
+                length = 0;
+              if (length != last_length && cut_matches(b, g, hy_r[b][h], length)) begin
+                fits++;
+                add_state(b, hy_r[b][h] + length, cc, hy_mask[b][h] | (64'd1 << i), 1'b0);
+              end
+              last_length = length;
+              if (length == g_budget[g] - 8)
+                break;
+            end
+          end
+        end
+        if (fits > 0)
+          progress = 1'b1;
+        else if (waiting)
+          add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h], hy_flush[b][h]);
+        else
+          dead_grant = bq[b][oldest];
+      end
+
+      if (nx_n == 0) begin
+        g = dead_grant;
+        if (g >= 0) begin
+          string seen;
+          seen = "";
+          for (int i = 0; i < g_nsub[g] && i < 4; i++)
+            seen = {seen, $sformatf(" [SDU %0d SO %0d len %0d]", s_k[g_port[g]][(g_subbase[g] + i) % MAXSUB],
+                                    s_so[g_port[g]][(g_subbase[g] + i) % MAXSUB], s_len[g_port[g]][(g_subbase[g] + i) % MAXSUB])};
+          fail($sformatf("bearer %0d: grant on port %0d (B %0d, accepted cycle %0d) fits no reservation order; reserved end %0d, %0d of %0d SDUs seen, queue end %0d, %0d states, %0d open grants, %0d bytes in%s",
+                         b, g_port[g], g_budget[g], g_cycle[g], hy_r[b][0], g_nmaybe[g], b_nsent[b], b_end[b], hy_n[b],
+                         bq[b].size(), g_carried[g], seen));
+        end
+        else
+          fail($sformatf("bearer %0d: no reservation order fits", b));
+        // Restart from what was seen so that one fault does not hide the rest
+        hy_n[b] = 1;
+        hy_r[b][0] = b_end[b];
+        hy_c[b][0] = b_nsent[b];
+        hy_mask[b][0] = 64'd0;
+        hy_flush[b][0] = 1'b0;
+        bq[b].delete();
+        return;
+      end
+      hy_n[b] = nx_n;
+      for (int h = 0; h < nx_n; h++) begin
+        hy_r[b][h] = nx_r[h];
+        hy_c[b][h] = nx_c[h];
+        hy_mask[b][h] = nx_m[h];
+        hy_flush[b][h] = nx_f[h];
+      end
+
+      // Drop entries that every state has taken
+      while (bq[b].size() > 0) begin
+        bit all_taken;
+        all_taken = 1'b1;
+        for (int h = 0; h < hy_n[b]; h++)
+          if (!hy_mask[b][h][0])
+            all_taken = 1'b0;
+        if (!all_taken)
+          break;
+        void'(bq[b].pop_front());
+        for (int h = 0; h < hy_n[b]; h++)
+          hy_mask[b][h] = hy_mask[b][h] >> 1;
+        progress = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic int reserved_low(int b);
+    int low;
+    low = hy_r[b][0];
+    for (int h = 1; h < hy_n[b]; h++)
+      if (hy_r[b][h] < low)
+        low = hy_r[b][h];
+    return low;
+  endfunction
+
+  // OUTPUT PARSER
+  bit     ps_in_grant [4];
+  bit     ps_in_sub [4];
+  int     ps_g [4];
+  int     ps_bytes [4];
+  int     ps_k [4];
+  int     ps_so [4];
+  int     ps_si [4];
+  int     ps_hdr [4];
+  int     ps_lfield [4];
+  int     ps_pay [4];
+  int     pdu_count [4];
+  longint lane_beats [4];
+  longint lane_last_beat [4];
+
+  function automatic int find_sdu(int b, int sn);
+    int low;
+    low = b_nsent[b] - MAXS;
+    if (low < 0)
+      low = 0;
+    for (int k = low; k < b_nsent[b]; k++)
+      if (sd_sn[b][k % MAXS] == sn && sd_cov[b][k % MAXS] < sd_len[b][k % MAXS])
+        return k;
+    return -1;
+  endfunction
+
+  function automatic void finish_grant(int p);
+    int g;
+    g = ps_g[p];
+    g_done[g] = 1'b1;
+    ps_in_grant[p] = 1'b0;
+    advance_bearer(g_bearer[g]);
+  endfunction
+
+  function automatic void take_beat(int p, logic [127:0] data, logic [15:0] be, logic first, logic last,
+                                    logic eog, logic [3:0] carrier, logic [15:0] pad);
+    int g;
+    int b;
+    int count;
+    logic [7:0] byte_at [16];
+    int sn;
+    int k;
+    int slot;
+    bit contiguous;
+    bit unknown;
+
+    unknown = 1'b0;
+    lane_beats[p]++;
+    lane_last_beat[p] = cycle;
+    for (int i = 0; i < 16; i++)
+      if (be[i] === 1'b1 && $isunknown(data[8 * i +: 8]))
+        unknown = 1'b1;
+    if (unknown || $isunknown({be, first, last, eog, carrier, pad})) begin
+      fail($sformatf("lane %0d: unknown bits on a taken beat", p));
+      return;
+    end
+    if (!ps_in_grant[p]) begin
+      if (lane_q[p].size() == 0) begin
+        fail($sformatf("lane %0d: beat with no grant accepted on its port", p));
+        return;
+      end
+      ps_g[p] = lane_q[p].pop_front();
+      ps_in_grant[p] = 1'b1;
+      g = ps_g[p];
+      g_nsub[g] = 0;
+      g_carried[g] = 0;
+      g_subbase[g] = s_count[p];
+      g_first_cycle[g] = cycle;
+    end
+    g = ps_g[p];
+    b = g_bearer[g];
+
+    // Framing
+    if (carrier != g_carrier[g])
+      fail($sformatf("lane %0d: carrier %0d, grant has %0d", p, carrier, g_carrier[g]));
+    if (!eog && pad != 16'd0)
+      fail($sformatf("lane %0d: pad %0d on a beat without eog", p, pad));
+    if (be == 16'd0) begin
+      if (first || last || !eog)
+        fail($sformatf("lane %0d: beat without bytes is not an empty beat (first %0b last %0b eog %0b)", p, first, last, eog));
+      if (ps_in_sub[p] || g_nsub[g] != 0)
+        fail($sformatf("lane %0d: empty beat inside a grant that has subPDUs", p));
+      if (pad != g_budget[g][15:0])
+        fail($sformatf("lane %0d: empty beat pad %0d, B is %0d", p, pad, g_budget[g]));
+      finish_grant(p);
+      return;
+    end
+    count = $countones(be);
+    contiguous = (be == ((17'd1 << count) - 1));
+    if (!last && be != 16'hFFFF)
+      fail($sformatf("lane %0d: be %h on a beat that is not last", p, be));
+    if (last && !contiguous)
+      fail($sformatf("lane %0d: be %h is not a run from bit 0", p, be));
+    for (int i = 0; i < 16; i++)
+      byte_at[i] = data[8 * i +: 8];
+
+    // Headers
+    if (first) begin
+      if (ps_in_sub[p])
+        fail($sformatf("lane %0d: first beat inside a subPDU", p));
+      ps_in_sub[p] = 1'b1;
+      ps_bytes[p] = 0;
+      ps_pay[p] = 0;
+      ps_k[p] = -1;
+      if (byte_at[0][7] != 1'b0 || byte_at[0][6] != 1'b1 || byte_at[0][5:0] != g_lcid[g])
+        fail($sformatf("lane %0d: MAC subheader %h, expected R 0, F 1, LCID %0d", p, byte_at[0], g_lcid[g]));
+      ps_lfield[p] = {byte_at[1], byte_at[2]};
+      if (byte_at[3][7] != 1'b1 || byte_at[3][6] != 1'b0)
+        fail($sformatf("lane %0d: RLC header byte %h has D/C or P wrong", p, byte_at[3]));
+      ps_si[p] = byte_at[3][5:4];
+      if (g_sn18[g]) begin
+        if (byte_at[3][3:2] != 2'b00)
+          fail($sformatf("lane %0d: reserved bits set in %h", p, byte_at[3]));
+        sn = {byte_at[3][1:0], byte_at[4], byte_at[5]};
+        ps_hdr[p] = 6;
+      end else begin
+        sn = {byte_at[3][3:0], byte_at[4]};
+        ps_hdr[p] = 5;
+      end
+      ps_so[p] = 0;
+      if (ps_si[p][1]) begin
+        ps_so[p] = {byte_at[ps_hdr[p]], byte_at[ps_hdr[p] + 1]};
+        ps_hdr[p] += 2;
+        if (ps_so[p] == 0)
+          fail($sformatf("lane %0d: SI %0d with SO 0", p, ps_si[p]));
+      end
+      if (last && count <= ps_hdr[p])
+        fail($sformatf("lane %0d: subPDU of %0d bytes has no payload", p, count));
+      k = find_sdu(b, sn);
+      if (k < 0)
+        fail($sformatf("lane %0d: bearer %0d has no queued SDU with SN %0d", p, b, sn));
+      ps_k[p] = k;
+      if (g_nsub[g] > 0 && k >= 0) begin
+        slot = (g_subbase[g] + g_nsub[g] - 1) % MAXSUB;
+        if (s_k[p][slot] + 1 != k || ps_so[p] != 0)
+          fail($sformatf("lane %0d: subPDU does not follow the grant's previous one (SDU %0d to %0d, SO %0d)", p, s_k[p][slot], k, ps_so[p]));
+      end
+    end else if (!ps_in_sub[p]) begin
+      fail($sformatf("lane %0d: beat outside a subPDU", p));
+      return;
+    end
+
+    // Payload
+    k = ps_k[p];
+    for (int i = 0; i < count; i++) begin
+      if (ps_bytes[p] + i >= ps_hdr[p]) begin
+        if (k >= 0) begin
+          if (ps_so[p] + ps_pay[p] >= sd_len[b][k % MAXS]) begin
+            fail($sformatf("lane %0d: payload runs past the end of SDU SN %0d", p, sd_sn[b][k % MAXS]));
+            k = -1;
+            ps_k[p] = -1;
+          end else if (byte_at[i] != payload_byte(sd_gid[b][k % MAXS], ps_so[p] + ps_pay[p])) begin
+            fail($sformatf("lane %0d: bearer %0d SN %0d byte %0d is %h, expected %h", p, b, sd_sn[b][k % MAXS],
+                           ps_so[p] + ps_pay[p], byte_at[i], payload_byte(sd_gid[b][k % MAXS], ps_so[p] + ps_pay[p])));
+            k = -1;
+            ps_k[p] = -1;
+          end
+        end
+        ps_pay[p]++;
+      end
+    end
+    ps_bytes[p] += count;
+
+    if (last) begin
+      if (ps_lfield[p] != ps_bytes[p] - 3)
+        fail($sformatf("lane %0d: L field %0d, RLC PDU has %0d bytes", p, ps_lfield[p], ps_bytes[p] - 3));
+      if (ps_k[p] >= 0) begin
+        k = ps_k[p] % MAXS;
+        if (ps_si[p][0] != (ps_so[p] + ps_pay[p] != sd_len[b][k]))
+          fail($sformatf("lane %0d: SI %0d for bytes %0d to %0d of a %0d-byte SDU", p, ps_si[p], ps_so[p],
+                         ps_so[p] + ps_pay[p], sd_len[b][k]));
+        sd_cov[b][k] += ps_pay[p];
+      end
+      slot = s_count[p] % MAXSUB;
+      s_k[p][slot] = ps_k[p];
+      s_so[p][slot] = ps_so[p];
+      s_len[p][slot] = ps_pay[p];
+      s_count[p]++;
+      g_nsub[g]++;
+      g_carried[g] += ps_bytes[p];
+      pdu_count[p]++;
+      ps_in_sub[p] = 1'b0;
+      if (eog) begin
+        if (g_carried[g] > g_budget[g])
+          fail($sformatf("lane %0d: grant carries %0d bytes, B is %0d", p, g_carried[g], g_budget[g]));
+        if (pad != g_budget[g] - g_carried[g])
+          fail($sformatf("lane %0d: pad %0d, B %0d minus %0d bytes", p, pad, g_budget[g], g_carried[g]));
+        finish_grant(p);
+      end
+    end else if (eog) begin
+      fail($sformatf("lane %0d: eog on a beat that is not last", p));
+    end
+  endfunction
+
+  // EXPECTED BEATS
+  bit           vec_mode;
+  logic [63:0]  vec_ops [0:1023];
+  logic [171:0] vec_beats [0:4095];
+  int           vec_lane_q [4][$];
+
+  function automatic void compare_beat(int p, logic [127:0] data, logic [15:0] be, logic first, logic last,
+                                       logic eog, logic [3:0] carrier, logic [15:0] pad);
+    logic [171:0] e;
+    logic [127:0] mask;
+    if (vec_lane_q[p].size() == 0) begin
+      fail($sformatf("lane %0d: beat beyond the model's expected beats", p));
+      return;
+    end
+    e = vec_beats[vec_lane_q[p].pop_front()];
+    for (int i = 0; i < 16; i++)
+      mask[8 * i +: 8] = {8{be[i]}};
+    if (e[167] != first || e[166] != last || e[165] != eog || e[163:160] != carrier || e[159:144] != pad
+        || e[143:128] != be || (e[127:0] & mask) != (data & mask))
+      fail($sformatf("lane %0d: beat differs from the model: got f%0b l%0b e%0b c%h pad %0d be %h data %h, model f%0b l%0b e%0b c%h pad %0d be %h data %h",
+                     p, first, last, eog, carrier, pad, be, data & mask, e[167], e[166], e[165], e[163:160],
+                     e[159:144], e[143:128], e[127:0]));
+  endfunction
+
+  // STIMULUS QUEUES
+  int     gq_bearer [4][$];
+  int     gq_carrier [4][$];
+  int     gq_budget [4][$];
+  longint gq_start [4][$];
+  int     iq_bearer [$];
+  int     iq_len [$];
+  int     iq_gid [$];
+  int     iq_pair_port [$];
+  int     next_gid;
+  int     in_beat;
+  bit     ingress_on;
+  int     ingress_gap_pct;
+  int     ready_mode [4];       // 0 always, 1 random, 2 held low
+  int     ready_pct;
+  longint ingress_beats;
+  longint last_ingress;
+  longint tlast_pairs;
+
+  // Background traffic
+  bit     gen_on;
+  int     gen_ports;
+  int     gen_lo;
+  int     gen_hi;
+  int     gen_budget_lo;
+  int     gen_budget_hi;
+  int     gen_size_mode;        // 0 mix of 64, 576, 1500; 1 64 only; 2 1500 only
+  int     gen_sdu_limit;
+  bit     gen_ingress;
+
+  // Window figures
+  bit     measure_on;
+  longint win_cycles;
+  longint win_beats;
+  longint win_ingress;
+
+  // Reset tracking
+  int     core_reset_edges;     // edges since the pin fell, while low
+  longint core_release_cycle;
+  bit     core_check_sweep;
+  longint first_accept_after [5];
+  longint first_ready_after;
+
+  function automatic void push_grant(int p, int b, int carrier, int budget, longint start);
+    gq_bearer[p].push_back(b);
+    gq_carrier[p].push_back(carrier);
+    gq_budget[p].push_back(budget);
+    gq_start[p].push_back(start);
+  endfunction
+
+  function automatic void push_sdu(int b, int length, int gid, int pair_port);
+    iq_bearer.push_back(b);
+    iq_len.push_back(length);
+    iq_gid.push_back(gid);
+    iq_pair_port.push_back(pair_port);
+  endfunction
+
+  function automatic int outstanding_sdus(int b);
+    int n;
+    int low;
+    n = 0;
+    low = b_nsent[b] - MAXS;
+    if (low < 0)
+      low = 0;
+    for (int k = low; k < b_nsent[b]; k++)
+      if (sd_cov[b][k % MAXS] < sd_len[b][k % MAXS] && !sd_flushed[b][k % MAXS])
+        n++;
+    foreach (iq_bearer[i])
+      if (iq_bearer[i] == b)
+        n++;
+    return n;
+  endfunction
+
+  function automatic int pick_size();
+    int r;
+    if (gen_size_mode == 1)
+      return 64;
+    if (gen_size_mode == 2)
+      return 1500;
+    r = $urandom_range(0, 2);
+    return (r == 0) ? 64 : (r == 1) ? 576 : 1500;
+  endfunction
+
+  function automatic void generate_traffic();
+    int b;
+    int budget;
+    int start;
+    for (int p = 0; p < 4; p++) begin
+      if (!gen_ports[p] || gq_bearer[p].size() >= 2)
+        continue;
+      start = $urandom_range(gen_lo, gen_hi);
+      for (int t = 0; t <= gen_hi - gen_lo; t++) begin
+        b = gen_lo + (start - gen_lo + t) % (gen_hi - gen_lo + 1);
+        if (b_end[b] > b_resv_guess[b]) begin
+          budget = $urandom_range(gen_budget_lo, gen_budget_hi);
+          push_grant(p, b, $urandom_range(0, 15), budget, 0);
+          b_resv_guess[b] += budget - 8;
+          if (b_resv_guess[b] > b_end[b])
+            b_resv_guess[b] = b_end[b];
+          break;
+        end
+      end
+    end
+    if (gen_ingress && iq_bearer.size() < 2) begin
+      b = $urandom_range(gen_lo, gen_hi);
+      if (outstanding_sdus(b) < gen_sdu_limit) begin
+        push_sdu(b, pick_size(), next_gid, -1);
+        next_gid++;
+      end
+    end
+  endfunction
+
+  // CLOCK DOMAIN PROCESS
+  logic [127:0] held_data [4];
+  logic [15:0]  held_be [4];
+  logic [6:0]   held_flags [4];
+  logic [15:0]  held_pad [4];
+  bit           held [4];
+  bit           pair_armed;
+  int           pair_port;
+
+  always @(posedge clk) begin
+    bit all_busy;
+    cycle <= cycle + 1;
+    if (!rst_n && core_reset_edges < 1000)
+      core_reset_edges <= core_reset_edges + 1;
+    else if (rst_n)
+      core_reset_edges <= 0;
+
+    all_busy = 1'b1;
+    for (int p = 0; p < 4; p++)
+      if (lane_q[p].size() == 0 && !ps_in_grant[p])
+        all_busy = 1'b0;
+
+    // Reset behaviour at the ports
+    if (!rst_n && core_reset_edges >= 1) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p_valid[p] !== 1'b0)
+          fail($sformatf("lane %0d: valid is %b during core reset", p, p_valid[p]));
+        if (g_valid[p] && g_ready[p] === 1'b1)
+          fail($sformatf("grant port %0d accepted during core reset", p));
+      end
+      if (sdu_tvalid && sdu_tready === 1'b1)
+        fail("ingress beat accepted during core reset");
+    end
+    if (rst_n && core_check_sweep && first_ready_after < 0
+        && (g_ready[0] === 1'b1 || g_ready[1] === 1'b1 || g_ready[2] === 1'b1 || g_ready[3] === 1'b1))
+      first_ready_after = cycle - core_release_cycle;
+    if (rst_n && core_check_sweep && cycle - core_release_cycle < 256) begin
+      for (int p = 0; p < 4; p++)
+        if (g_valid[p] && g_ready[p] === 1'b1)
+          fail($sformatf("grant port %0d accepted %0d cycles after core reset, inside the sweep", p, cycle - core_release_cycle));
+      if (sdu_tvalid && sdu_tready === 1'b1)
+        fail($sformatf("ingress accepted %0d cycles after core reset, inside the sweep", cycle - core_release_cycle));
+    end
+
+    if (rst_n) begin
+      // Grant acceptance, ahead of ingress so that a tlast in the same cycle is not counted as seen
+      for (int p = 0; p < 4; p++) begin
+        if (g_valid[p] && g_ready[p] === 1'b1) begin
+          int g;
+          int b;
+          g = g_count % MAXG;
+          b = g_data[p][31:24];
+          if (g_done[g] == 1'b0 && g_count >= MAXG)
+            fail("grant records wrapped over an open grant");
+          g_bearer[g] = b;
+          g_port[g] = p;
+          g_budget[g] = g_data[p][19:4];
+          g_carrier[g] = g_data[p][23:20];
+          g_lcid[g] = b_lcid[b];
+          g_sn18[g] = b_sn18[b];
+          g_cycle[g] = cycle;
+          g_first_cycle[g] = -1;
+          g_nmaybe[g] = b_nsent[b];
+          g_done[g] = 1'b0;
+          g_nsub[g] = 0;
+          g_carried[g] = 0;
+          lane_q[p].push_back(g);
+          bq[b].push_back(g);
+          g_count++;
+          if (core_check_sweep && first_accept_after[p] < 0)
+            first_accept_after[p] = cycle - core_release_cycle;
+          void'(gq_bearer[p].pop_front());
+          void'(gq_carrier[p].pop_front());
+          void'(gq_budget[p].pop_front());
+          void'(gq_start[p].pop_front());
+          if (pair_armed && p == pair_port && sdu_tvalid && sdu_tlast && sdu_tready === 1'b1)
+            tlast_pairs++;
+        end
+      end
+
+      // Ingress acceptance
+      if (sdu_tvalid && sdu_tready === 1'b1 && iq_bearer.size() == 0) begin
+        fail("ingress beat accepted with no SDU offered");
+      end else if (sdu_tvalid && sdu_tready === 1'b1) begin
+        ingress_beats++;
+        last_ingress = cycle;
+        if (measure_on && all_busy)
+          win_ingress++;
+        if (core_check_sweep && first_accept_after[4] < 0)
+          first_accept_after[4] = cycle - core_release_cycle;
+        if (sdu_tlast) begin
+          record_sdu(iq_bearer[0], iq_len[0], iq_gid[0]);
+          void'(iq_bearer.pop_front());
+          void'(iq_len.pop_front());
+          void'(iq_gid.pop_front());
+          void'(iq_pair_port.pop_front());
+          in_beat = 0;
+        end else begin
+          in_beat++;
+        end
+      end
+
+      // Lane outputs
+      for (int p = 0; p < 4; p++) begin
+        if (held[p]) begin
+          if (p_valid[p] !== 1'b1 || p_data[p] !== held_data[p] || p_be[p] !== held_be[p]
+              || {p_first[p], p_last[p], p_eog[p], p_carrier[p]} !== held_flags[p] || p_pad[p] !== held_pad[p])
+            fail($sformatf("lane %0d: outputs changed before the beat was taken", p));
+        end
+        held[p] = 1'b0;
+        if (p_valid[p] === 1'b1 && p_ready[p]) begin
+          if (measure_on && all_busy)
+            win_beats++;
+          if (vec_mode)
+            compare_beat(p, p_data[p], p_be[p], p_first[p], p_last[p], p_eog[p], p_carrier[p], p_pad[p]);
+          take_beat(p, p_data[p], p_be[p], p_first[p], p_last[p], p_eog[p], p_carrier[p], p_pad[p]);
+        end else if (p_valid[p] === 1'b1) begin
+          held[p] = 1'b1;
+          held_data[p] = p_data[p];
+          held_be[p] = p_be[p];
+          held_flags[p] = {p_first[p], p_last[p], p_eog[p], p_carrier[p]};
+          held_pad[p] = p_pad[p];
+        end else if (p_valid[p] !== 1'b0) begin
+          fail($sformatf("lane %0d: valid is unknown", p));
+        end
+      end
+      if (measure_on && all_busy)
+        win_cycles++;
+    end else begin
+      for (int p = 0; p < 4; p++)
+        held[p] = 1'b0;
+    end
+
+    // Next stimulus
+    if (gen_on && rst_n)
+      generate_traffic();
+
+    if (ingress_on && iq_bearer.size() > 0
+                 && (sdu_tvalid && !(sdu_tready === 1'b1) || $urandom_range(0, 99) >= ingress_gap_pct)) begin
+      int length;
+      int beats;
+      length = iq_len[0];
+      beats = (length + 15) / 16;
+      sdu_tvalid <= 1'b1;
+      sdu_tuser <= iq_bearer[0][7:0];
+      sdu_tlast <= (in_beat == beats - 1);
+      for (int i = 0; i < 16; i++) begin
+        sdu_tdata[8 * i +: 8] <= (in_beat * 16 + i < length) ? payload_byte(iq_gid[0], in_beat * 16 + i)
+                                                        : payload_byte(iq_gid[0] ^ 32'h55, in_beat * 16 + i);
+      end
+      if (in_beat == beats - 1)
+        sdu_tkeep <= 16'((17'd1 << (length - in_beat * 16)) - 1);
+      else
+        sdu_tkeep <= 16'hFFFF;
+      pair_armed = (in_beat == beats - 1) && iq_pair_port[0] >= 0;
+      pair_port = iq_pair_port[0];
+    end else begin
+      sdu_tvalid <= 1'b0;
+      pair_armed = 1'b0;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      bit offer;
+      offer = gq_bearer[p].size() > 0 && gq_start[p][0] <= cycle + 1;
+      // A grant paired with a tlast waits for the tlast beat to be on the port
+      if (offer && gq_start[p][0] < 0)
+        offer = pair_armed && pair_port == p;
+      if (offer) begin
+        g_valid[p] <= 1'b1;
+        g_data[p] <= {gq_bearer[p][0][7:0], gq_carrier[p][0][3:0], gq_budget[p][0][15:0], 4'(gq_bearer[p][0] ^ 5)};
+      end else begin
+        g_valid[p] <= 1'b0;
+        g_data[p] <= $urandom;
+      end
+      case (ready_mode[p])
+        0: p_ready[p] <= 1'b1;
+        1: p_ready[p] <= ($urandom_range(0, 99) < ready_pct);
+        default: p_ready[p] <= 1'b0;
+      endcase
+    end
+  end
+
+  // RING
+  longint rcycle;
+  logic [15:0] rhist [256];
+  int pc_hist [4][64];
+  int ring_reset_edges;
+  bit ring_debug;
+  bit ring_commands;      // bearer commands over the ring; off only to bring up traffic alone
+
+  always @(posedge ring_clk) begin
+    rcycle <= rcycle + 1;
+    rhist[rcycle % 256] = ring_out;
+    for (int p = 0; p < 4; p++)
+      pc_hist[p][rcycle % 64] = pdu_count[p];
+    if (!ring_rst_n) begin
+      if (ring_reset_edges >= 1 && ring_out[15] !== 1'b0)
+        fail($sformatf("ring_out %h is not idle during ring reset", ring_out));
+      ring_reset_edges <= ring_reset_edges + 1;
+    end else begin
+      ring_reset_edges <= 0;
+    end
+  end
+
+  task automatic ring_access(input int hops, input bit write, input int address, input int wdata, output int rdata);
+    longint n;
+    int command;
+    int slot;
+    int found;
+    command = 16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF);
+    slot = write ? wdata : 16'hA5A5;
+    @(posedge ring_clk);
+    ring_in <= 16'(command);
+    n = rcycle;
+    @(posedge ring_clk);
+    ring_in <= 16'(slot);
+    @(posedge ring_clk);
+    ring_in <= 16'h0000;
+    repeat (12) @(posedge ring_clk);
+    if (ring_debug)
+      for (int d = 0; d <= 12; d++)
+        $display("ring %0d: in %h out %h", d, d == 0 ? command : d == 1 ? slot : 0, rhist[(n + d) % 256]);
+    found = -1;
+    for (int d = 2; d <= 12; d++) begin
+      if (rhist[(n + d) % 256][15] && rhist[(n + d) % 256][10:0] == address[10:0]) begin
+        found = d;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("ring command %h did not come back", command));
+      rdata = 0;
+      return;
+    end
+    if (found != 6)
+      fail($sformatf("ring command took %0d cycles, expected 5", found - 1));
+    if (rhist[(n + found) % 256] != 16'(command & 16'hC7FF | (((hops - 5) & 7) << 11)))
+      fail($sformatf("ring command %h came back as %h", command, rhist[(n + found) % 256]));
+    rdata = rhist[(n + found + 1) % 256];
+    if (write && rdata != slot)
+      fail($sformatf("ring write data %h came back as %h", slot, rdata));
+  endtask
+
+  task automatic ring_read(input int hops, input int address, output int value);
+    ring_access(hops, 1'b0, address, 0, value);
+  endtask
+
+  task automatic ring_write(input int hops, input int address, input int value);
+    int unused;
+    ring_access(hops, 1'b1, address, value, unused);
+  endtask
+
+  task automatic expect_read(input int hops, input int address, input int value, input string what);
+    int got;
+    ring_read(hops, address, got);
+    if (got != value)
+      fail($sformatf("%s: hop %0d address %h reads %h, expected %h", what, hops, address, got, value));
+  endtask
+
+  task automatic wait_status(output int status);
+    int tries;
+    tries = 0;
+    ring_read(0, 3, status);
+    while (status[0] && tries < 400) begin
+      ring_read(0, 3, status);
+      tries++;
+    end
+    if (status[0])
+      fail("STATUS stays busy");
+  endtask
+
+  task automatic run_command(input int op, input int b, output bit refused);
+    int status_earlier;
+    int status;
+    int tries;
+    wait_status(status_earlier);
+    ring_write(0, 1, (op << 8) | b);
+    tries = 0;
+    ring_read(0, 3, status);
+    while ((status[0] || status[15:8] == status_earlier[15:8]) && tries < 400) begin
+      ring_read(0, 3, status);
+      tries++;
+    end
+    if (status[15:8] == status_earlier[15:8])
+      fail($sformatf("command %0d on bearer %0d never completed", op, b));
+    refused = status[1];
+  endtask
+
+  task automatic configure(input int b, input int lcid, input bit sn18, input bit expect_refused);
+    bit refused;
+    if (!ring_commands)
+      return;
+    ring_write(0, 2, (int'(sn18) << 6) | lcid);
+    run_command(1, b, refused);
+    if (refused != expect_refused)
+      fail($sformatf("configure of bearer %0d %s", b, refused ? "refused" : "accepted"));
+    if (!refused) begin
+      b_lcid[b] = 6'(lcid);
+      b_sn18[b] = sn18;
+      b_next_sn[b] = 0;
+    end
+  endtask
+
+  task automatic read_bearer(input int b, output int bearer_reg, output int avail, output int sn);
+    bit refused;
+    int high;
+    run_command(3, b, refused);
+    if (refused)
+      fail($sformatf("read command on bearer %0d refused", b));
+    ring_read(0, 4, bearer_reg);
+    ring_read(0, 5, avail);
+    ring_read(0, 6, sn);
+    ring_read(0, 7, high);
+    sn = sn | ((high & 3) << 16);
+  endtask
+
+  // SEQUENCING HELPERS
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit outputs_idle();
+    for (int p = 0; p < 4; p++)
+      if (lane_q[p].size() > 0 || ps_in_grant[p] || gq_bearer[p].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void show_open_work();
+    int g;
+    for (int p = 0; p < 4; p++) begin
+      if (ps_in_grant[p]) begin
+        g = ps_g[p];
+        $display("  lane %0d: in grant for bearer %0d, B %0d, accepted cycle %0d, %0d subPDUs so far", p, g_bearer[g],
+                 g_budget[g], g_cycle[g], g_nsub[g]);
+      end
+      foreach (lane_q[p][i]) begin
+        g = lane_q[p][i];
+        $display("  lane %0d: waiting grant for bearer %0d, B %0d, accepted cycle %0d, bearer has %0d SDUs sent, %0d bytes unreserved",
+                 p, g_bearer[g], g_budget[g], g_cycle[g], b_nsent[g_bearer[g]], remaining_bytes(g_bearer[g]));
+      end
+    end
+    if (iq_bearer.size() > 0)
+      $display("  ingress: SDU for bearer %0d of %0d bytes at beat %0d, bearer has %0d SDUs open", iq_bearer[0], iq_len[0],
+               in_beat, outstanding_sdus(iq_bearer[0]));
+  endfunction
+
+  task automatic wait_outputs(input bit with_ingress, input int settle);
+    longint start;
+    start = cycle;
+    while (!(outputs_idle() && (!with_ingress || iq_bearer.size() == 0)) && cycle - start < 200000)
+      @(posedge clk);
+    if (!(outputs_idle() && (!with_ingress || iq_bearer.size() == 0))) begin
+      fail($sformatf("traffic did not finish: ingress %0d SDUs left, grants open on lanes %0d %0d %0d %0d",
+                     iq_bearer.size(), lane_q[0].size() + ps_in_grant[0], lane_q[1].size() + ps_in_grant[1],
+                     lane_q[2].size() + ps_in_grant[2], lane_q[3].size() + ps_in_grant[3]));
+      show_open_work();
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_quiet(input int settle);
+    wait_outputs(1'b1, settle);
+  endtask
+
+  function automatic int remaining_bytes(int b);
+    return b_end[b] - reserved_low(b);
+  endfunction
+
+  // Grants every bearer until nothing is queued. Ingress may still be blocked on a full bearer
+  // when this starts, so each round waits for the outputs only.
+  task automatic drain();
+    int rounds;
+    bit left;
+    gen_on = 1'b0;
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = 0;
+    rounds = 0;
+    left = 1'b1;
+    while (left && rounds < 60) begin
+      wait_outputs(1'b0, 200);
+      left = iq_bearer.size() > 0;
+      for (int b = 0; b < 256; b++) begin
+        if (remaining_bytes(b) > 0) begin
+          push_grant(b % 4, b, 0, 4096, 0);
+          left = 1'b1;
+        end
+      end
+      rounds++;
+    end
+    if (left)
+      fail("queued bytes were never sent");
+  endtask
+
+  task automatic check_all_sent();
+    for (int b = 0; b < 256; b++) begin
+      int low;
+      if (bq[b].size() != 0)
+        fail($sformatf("bearer %0d: %0d grants never matched a reservation", b, bq[b].size()));
+      if (remaining_bytes(b) != 0)
+        fail($sformatf("bearer %0d: %0d queued bytes not sent", b, remaining_bytes(b)));
+      low = b_nsent[b] - MAXS;
+      if (low < 0)
+        low = 0;
+      for (int k = low; k < b_nsent[b]; k++)
+        if (!sd_flushed[b][k % MAXS] && sd_cov[b][k % MAXS] != sd_len[b][k % MAXS])
+          fail($sformatf("bearer %0d SN %0d: %0d of %0d bytes sent", b, sd_sn[b][k % MAXS], sd_cov[b][k % MAXS], sd_len[b][k % MAXS]));
+    end
+  endtask
+
+  function automatic void drop_stimulus();
+    gen_on = 1'b0;
+    iq_bearer.delete();
+    iq_len.delete();
+    iq_gid.delete();
+    iq_pair_port.delete();
+    for (int p = 0; p < 4; p++) begin
+      gq_bearer[p].delete();
+      gq_carrier[p].delete();
+      gq_budget[p].delete();
+      gq_start[p].delete();
+    end
+  endfunction
+
+  function automatic void clear_core_state();
+    for (int p = 0; p < 4; p++) begin
+      lane_q[p].delete();
+      ps_in_grant[p] = 1'b0;
+      ps_in_sub[p] = 1'b0;
+      held[p] = 1'b0;
+    end
+    clear_bearers();
+    in_beat = 0;
+  endfunction
+
+  // The bench forgets the array's state two edges after the pin falls, once the ports are in reset.
+  task automatic core_reset(input int length, input bit drop);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    if (drop)
+      drop_stimulus();
+    clear_core_state();
+    repeat (length - 2) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    core_release_cycle = cycle;
+    core_check_sweep = 1'b1;
+    for (int i = 0; i < 5; i++)
+      first_accept_after[i] = -1;
+    first_ready_after = -1;
+  endtask
+
+  task automatic ring_reset(input int length);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    ring_in <= 16'h0000;
+    repeat (length) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(posedge ring_clk);
+  endtask
+
+  task automatic wait_sweep();
+    longint start;
+    start = cycle;
+    while (first_ready_after < 0 && cycle - start < 2000)
+      @(posedge clk);
+    if (first_ready_after < 0 || first_ready_after > 272)
+      fail($sformatf("grant ready rose %0d cycles after core reset, limit 272", first_ready_after));
+    wait_cycles(4);
+    core_check_sweep = 1'b0;
+  endtask
+
+  task automatic send(input int b, input int length);
+    push_sdu(b, length, next_gid, -1);
+    next_gid++;
+  endtask
+
+  task automatic start_generator(input int ports, input int lo, input int hi, input int budget_lo,
+                                 input int budget_hi, input int size_mode, input bit with_ingress);
+    gen_ports = ports;
+    gen_lo = lo;
+    gen_hi = hi;
+    gen_budget_lo = budget_lo;
+    gen_budget_hi = budget_hi;
+    gen_size_mode = size_mode;
+    gen_ingress = with_ingress;
+    for (int b = lo; b <= hi; b++)
+      b_resv_guess[b] = reserved_low(b);
+    gen_on = 1'b1;
+  endtask
+
+  task automatic prefill(input int lo, input int hi, input int bytes, input int size_mode);
+    int total;
+    int b;
+    int length;
+    total = 0;
+    b = lo;
+    gen_size_mode = size_mode;
+    // A bearer holds at most seven SDUs, so a prefill of small SDUs stops short of its target
+    while (total < bytes && outstanding_sdus(b) < 6) begin
+      length = pick_size();
+      send(b, length);
+      total += length;
+      b = (b == hi) ? lo : b + 1;
+    end
+    wait_quiet(100);
+  endtask
+
+  task automatic configure_range(input int lo, input int hi);
+    for (int b = lo; b <= hi; b++)
+      configure(b, (b * 7 + 3) % 64, b[0], 1'b0);
+  endtask
+
+  task automatic print_rate(input string name, input longint beats, input longint cycles);
+    if (cycles == 0) begin
+      fail($sformatf("window for %s is empty", name));
+      $display("FIGURE %s 0", name);
+    end else begin
+      $display("FIGURE %s %0.3f", name, real'(beats) / real'(cycles));
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload(input int size_mode, input string figure);
+    configure_range(0, 7);
+    prefill(0, 31, 24 * 1024, size_mode);
+    gen_sdu_limit = 4;
+    ingress_gap_pct = 0;
+    measure_on = 1'b1;
+    start_generator(4'hF, 0, 31, 64, 4096, size_mode, 1'b1);
+    wait_cycles(20000);
+    measure_on = 1'b0;
+    gen_on = 1'b0;
+    $display("window %0d cycles, %0d lane beats, %0d ingress beats", win_cycles, win_beats, win_ingress);
+    print_rate(figure, win_beats, 4 * win_cycles);
+    if (size_mode == 0) begin
+      print_rate("ingress_beats_per_cycle", win_ingress, win_cycles);
+      if (win_ingress == 0)
+        fail("no ingress beat was accepted in the window");
+    end
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_latency();
+    longint worst;
+    int g;
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      send(10 + p, 1500);
+      wait_quiet(100);
+      g = g_count % MAXG;
+      push_grant(p, 10 + p, p, 2000, 0);
+      wait_quiet(20);
+      if (g_first_cycle[g] < 0)
+        fail("lone grant gave no output");
+      else if (g_first_cycle[g] - g_cycle[g] > worst)
+        worst = g_first_cycle[g] - g_cycle[g];
+      $display("lone grant on port %0d: %0d cycles", p, g_first_cycle[g] - g_cycle[g]);
+    end
+    $display("FIGURE grant_latency_cycles %0d", worst);
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_backpressure();
+    configure_range(0, 3);
+    prefill(0, 15, 16 * 1024, 0);
+    ready_pct = 60;
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = 1;
+    gen_sdu_limit = 4;
+    ingress_gap_pct = 20;
+    start_generator(4'hF, 0, 15, 9, 3000, 0, 1'b1);
+    wait_cycles(12000);
+    ready_pct = 15;
+    wait_cycles(3000);
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_stall();
+    longint beats_before [4];
+    longint ingress_before;
+    longint start;
+    // Bearer 60 is queued and never granted
+    send(60, 1500);
+    send(60, 1500);
+    send(60, 576);
+    prefill(0, 15, 12 * 1024, 0);
+    for (int b = 40; b < 44; b++)
+      send(b, 1500);
+    wait_quiet(50);
+    ready_mode[1] = 2;
+    for (int b = 40; b < 44; b++)
+      push_grant(1, b, 1, 4096, 0);
+    gen_sdu_limit = 3;
+    start_generator(4'b1101, 0, 15, 256, 4096, 0, 1'b1);
+    wait_cycles(300);
+    start = cycle;
+    for (int p = 0; p < 4; p++)
+      beats_before[p] = lane_beats[p];
+    ingress_before = ingress_beats;
+    wait_cycles(10000);
+    print_rate("stall_other_lane_beats_per_cycle",
+               lane_beats[0] + lane_beats[2] + lane_beats[3] - beats_before[0] - beats_before[2] - beats_before[3],
+               3 * (cycle - start));
+    print_rate("stall_ingress_beats_per_cycle", ingress_beats - ingress_before, cycle - start);
+    if (lane_beats[1] != beats_before[1])
+      fail("held lane took beats while its ready was low");
+    if (ingress_beats == ingress_before)
+      fail("ingress stopped while one lane was held");
+    else if (last_ingress < cycle - 3000)
+      fail($sformatf("ingress stopped at cycle %0d while one lane was held", last_ingress));
+    gen_on = 1'b0;
+    ready_mode[1] = 0;
+    wait_quiet(100);
+    for (int b = 0; b < 256; b++)
+      if (b != 60 && remaining_bytes(b) > 0)
+        push_grant(b % 4, b, 0, 4096, 0);
+    wait_quiet(100);
+    if (remaining_bytes(60) != 1500 + 1500 + 576 + 3 * 5)
+      fail($sformatf("bearer 60 has %0d bytes left while never granted", remaining_bytes(60)));
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_segment();
+    int i;
+    logic [63:0] op;
+    int n_beats;
+    vec_mode = 1'b1;
+    $readmemh("tests/cases/segment_ops.hex", vec_ops);
+    $readmemh("tests/cases/segment_beats.hex", vec_beats);
+    n_beats = 0;
+    while (n_beats < 4096 && vec_beats[n_beats][164] === 1'b1) begin
+      vec_lane_q[vec_beats[n_beats][171:168]].push_back(n_beats);
+      n_beats++;
+    end
+    if (n_beats == 0)
+      fail("no expected beats in tests/cases/segment_beats.hex");
+    i = 0;
+    op = vec_ops[0];
+    while (i < 1023 && op[63:60] !== 4'hF) begin
+      case (op[63:60])
+        4'd1: configure(op[7:0], op[13:8], op[14], 1'b0);
+        4'd2: push_sdu(op[7:0], op[29:16], op[59:32], -1);
+        4'd3: wait_quiet(150);
+        4'd4: push_grant(op[41:40], op[7:0], op[11:8], op[31:16], 0);
+        4'd5: begin
+          int g;
+          g = g_count % MAXG;
+          push_grant(op[41:40], op[7:0], op[11:8], op[31:16], 0);
+          wait_quiet(20);
+          $display("FIGURE resume_latency_cycles %0d", g_first_cycle[g] - g_cycle[g]);
+          if (g_first_cycle[g] < 0 || g_first_cycle[g] - g_cycle[g] > 20)
+            fail($sformatf("resumed lone grant took %0d cycles, limit 20", g_first_cycle[g] - g_cycle[g]));
+        end
+        default: fail($sformatf("unknown operation %h in the vectors", op));
+      endcase
+      i++;
+      op = vec_ops[i];
+    end
+    if (op[63:60] !== 4'hF)
+      fail("vectors have no end mark");
+    wait_quiet(100);
+    for (int p = 0; p < 4; p++)
+      if (vec_lane_q[p].size() != 0)
+        fail($sformatf("lane %0d: %0d expected beats never came", p, vec_lane_q[p].size()));
+    $display("%0d beats compared with the model", n_beats);
+    vec_mode = 1'b0;
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_order();
+    longint earlier;
+    // Pairs on one bearer in one cycle, the second finds nothing left
+    for (int round = 0; round < 10; round++) begin
+      send(20, 64);
+      wait_quiet(100);
+      push_grant(0, 20, 1, 1000, cycle + 4);
+      push_grant(2, 20, 2, 1000, cycle + 4);
+      wait_quiet(50);
+      if (g_cycle[(g_count - 1) % MAXG] != g_cycle[(g_count - 2) % MAXG])
+        $display("pair %0d was accepted over two cycles", round);
+    end
+
+    // Both ports then idle while the others stream through the whole buffer
+    configure_range(0, 3);
+    gen_sdu_limit = 3;
+    start_generator(4'b1010, 0, 7, 1000, 4096, 2, 1'b1);
+    earlier = ingress_beats;
+    while (ingress_beats - earlier < 3000)
+      wait_cycles(500);
+    drain();
+
+    // The paired ports still work
+    send(21, 300);
+    wait_quiet(100);
+    push_grant(0, 21, 0, 100, 0);
+    push_grant(2, 21, 0, 100, 0);
+    push_grant(0, 21, 0, 400, 0);
+    wait_quiet(50);
+
+    // Zero-length pieces behind a long piece on one lane
+    for (int round = 0; round < 10; round++) begin
+      send(22, 1500);
+      send(22, 1500);
+      wait_quiet(100);
+      push_grant(3, 22, 3, 4096, 0);
+      push_grant(3, 22, 4, 8, 0);
+      push_grant(3, 22, 5, 2000, 0);
+    end
+    wait_quiet(100);
+
+    // Per-bearer order across lanes while lane 0 is held with its job table full
+    for (int k = 0; k < 7; k++)
+      send(30, 1300);
+    for (int k = 0; k < 6; k++)
+      send(31, 1000);
+    wait_quiet(100);
+    ready_mode[0] = 2;
+    for (int k = 0; k < 12; k++)
+      push_grant(0, 30, 0, 600, 0);
+    for (int k = 0; k < 4; k++)
+      push_grant(2, 31, 2, 1100, 0);
+    wait_cycles(40);
+    push_grant(1, 30, 1, 1500, 0);
+    push_grant(1, 31, 1, 1500, 0);
+    wait_cycles(3000);
+    if (lane_q[2].size() != 0 || ps_in_grant[2])
+      fail("lane 2 did not finish its grants while lane 0 was held");
+    if (lane_q[1].size() == 0 && !ps_in_grant[1])
+      fail("lane 1 served a later reservation of bearer 30 ahead of lane 0's");
+    ready_mode[0] = 0;
+    wait_quiet(100);
+
+    // Grant in the cycle its SDU's tlast is accepted, with lanes streaming
+    prefill(0, 7, 8000, 2);
+    start_generator(4'b0111, 0, 7, 1000, 4096, 2, 1'b1);
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(30);
+      push_sdu(33, 64 + 100 * round, next_gid, 3);
+      next_gid++;
+      push_grant(3, 33, 6, 4096, -1);
+      while (gq_bearer[3].size() > 0)
+        wait_cycles(10);
+    end
+    $display("tlast and grant accepted in one cycle %0d times", tlast_pairs);
+    if (tlast_pairs == 0)
+      fail("no grant was accepted in the cycle of its SDU's tlast");
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_flush();
+    int breg;
+    int avail;
+    int sn;
+    bit refused;
+    // Refused on a busy bearer, accepted once it is empty
+    configure(40, 9, 1'b0, 1'b0);
+    send(40, 700);
+    wait_quiet(100);
+    configure(40, 10, 1'b1, 1'b1);
+    push_grant(0, 40, 0, 4096, 0);
+    wait_quiet(100);
+    configure(40, 10, 1'b1, 1'b0);
+    send(40, 200);
+    wait_quiet(100);
+    push_grant(1, 40, 0, 4096, 0);
+    wait_quiet(50);
+
+    // Flush with pieces in flight and reservations pending in a held lane
+    configure(41, 17, 1'b0, 1'b0);
+    for (int k = 0; k < 6; k++)
+      send(41, 1500);
+    wait_quiet(100);
+    ready_mode[2] = 2;
+    for (int k = 0; k < 30; k++)
+      push_grant(2, 41, 2, 200, 0);
+    while (gq_bearer[2].size() > 0)
+      wait_cycles(10);
+    wait_cycles(100);
+    bq[41].push_back(MARK_FLUSH);
+    run_command(2, 41, refused);
+    if (refused)
+      fail("flush refused");
+    push_grant(3, 41, 3, 2000, 0);
+    push_grant(0, 41, 3, 300, 0);
+    wait_cycles(200);
+    read_bearer(41, breg, avail, sn);
+    if (!breg[10])
+      fail("BEARER does not show flush pending while a lane holds its reservations");
+    configure(41, 18, 1'b1, 1'b1);
+    ready_mode[2] = 0;
+    wait_quiet(100);
+    read_bearer(41, breg, avail, sn);
+    if (breg[10])
+      fail("flush still pending after its reservations were served");
+    if (!breg[8] || avail != 0)
+      fail($sformatf("after flush BEARER %h AVAIL %0d, expected empty with AVAIL 0", breg, avail));
+    if (sn != 6)
+      fail($sformatf("after flush SN %0d, expected 6", sn));
+    bq[41].push_back(MARK_DONE + b_nsent[41]);
+    for (int k = 0; k < b_nsent[41]; k++)
+      sd_flushed[41][k % MAXS] = 1'b1;
+    advance_bearer(41);
+
+    // Reconfigured without a core reset
+    configure(41, 18, 1'b1, 1'b0);
+    send(41, 900);
+    wait_quiet(100);
+    read_bearer(41, breg, avail, sn);
+    if (breg[6:0] != 7'h52 || breg[8] || avail != 906 || sn != 0)
+      fail($sformatf("reconfigured bearer reads BEARER %h AVAIL %0d SN %0d", breg, avail, sn));
+    push_grant(1, 41, 1, 500, 0);
+    push_grant(2, 41, 1, 4096, 0);
+    wait_quiet(50);
+
+    // Payload passed by the flush is freed
+    begin
+      longint earlier;
+      earlier = ingress_beats;
+      gen_sdu_limit = 3;
+      start_generator(4'hF, 0, 7, 1000, 4096, 2, 1'b1);
+      while (ingress_beats - earlier < 3000)
+        wait_cycles(500);
+    end
+    drain();
+    check_all_sent();
+  endtask
+
+  task automatic test_wrap();
+    // Four bearers of 1500-byte SDUs carry 72 KB through the 256 blocks
+    configure(50, 1, 1'b1, 1'b0);
+    configure(51, 2, 1'b0, 1'b0);
+    for (int k = 0; k < 12; k++) begin
+      for (int b = 50; b < 54; b++)
+        send(b, 1500);
+      while (iq_bearer.size() > 0)
+        wait_cycles(10);
+      wait_cycles(30);
+      for (int b = 50; b < 54; b++) begin
+        push_grant(b - 50, b, k, 800, 0);
+        push_grant(b - 50, b, k, 800, 0);
+      end
+    end
+    drain();
+    if (ingress_beats < 4 * 12 * 94)
+      fail("not every SDU was written");
+    check_all_sent();
+  endtask
+
+  // Drives a command and its data word and returns at once, so that a reset can be placed
+  // anywhere in the command's life.
+  task automatic ring_post(input int hops, input bit write, input int address, input int wdata);
+    @(posedge ring_clk);
+    ring_in <= 16'(16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF));
+    @(posedge ring_clk);
+    ring_in <= 16'(wdata);
+    @(posedge ring_clk);
+    ring_in <= 16'h0000;
+  endtask
+
+  task automatic test_ring();
+    int value;
+    int breg;
+    int avail;
+    int sn;
+    longint n;
+    expect_read(0, 0, 16'h524C, "spine ID");
+    for (int h = 1; h <= 4; h++)
+      expect_read(h, 0, 16'h4C4E, "lane ID");
+    for (int h = 5; h <= 7; h++)
+      expect_read(h, 0, 16'hA5A5, "no node at this hop");
+    for (int h = 1; h <= 4; h++)
+      ring_write(h, 1, 16'h1000 * h + 16'h0F0 + h);
+    for (int h = 1; h <= 4; h++)
+      expect_read(h, 1, 16'h1000 * h + 16'h0F0 + h, "SCRATCH");
+    expect_read(0, 16'h010, 0, "unknown spine address");
+    expect_read(0, 16'h7FF, 0, "unknown spine address");
+    expect_read(2, 16'h003, 0, "unknown lane address");
+    ring_write(2, 16'h005, 16'h1234);
+    expect_read(2, 16'h005, 0, "written unknown lane address");
+    expect_read(2, 1, 16'h20F2, "SCRATCH after a write elsewhere");
+    ring_write(0, 2, 16'h0055);
+    expect_read(0, 2, 16'h0055, "CONFIG");
+
+    // Bearer state through a read command
+    configure(70, 12, 1'b0, 1'b0);
+    expect_read(0, 1, (1 << 8) | 70, "COMMAND");
+    send(70, 100);
+    send(70, 200);
+    wait_quiet(100);
+    read_bearer(70, breg, avail, sn);
+    if (breg[5:0] != 12 || breg[6] || breg[8] || avail != 310 || sn != 0)
+      fail($sformatf("bearer 70 reads BEARER %h AVAIL %0d SN %0d", breg, avail, sn));
+    push_grant(1, 70, 0, 120, 0);
+    wait_quiet(100);
+    read_bearer(70, breg, avail, sn);
+    if (avail != 310 - 112 || sn != 1)
+      fail($sformatf("bearer 70 after a grant reads AVAIL %0d SN %0d", avail, sn));
+    push_grant(2, 70, 0, 4096, 0);
+    wait_quiet(100);
+    read_bearer(70, breg, avail, sn);
+    if (!breg[8] || avail != 0 || sn != 2)
+      fail($sformatf("emptied bearer 70 reads BEARER %h AVAIL %0d SN %0d", breg, avail, sn));
+
+    // PDU_COUNT against the lanes' outputs
+    prefill(0, 7, 6000, 0);
+    start_generator(4'hF, 0, 7, 64, 1000, 0, 1'b0);
+    wait_cycles(1500);
+    for (int h = 1; h <= 4; h++) begin
+      int low;
+      int high;
+      n = rcycle;
+      ring_read(h, 2, value);
+      low = pc_hist[h - 1][(n - 17) % 64] & 16'hFFFF;
+      high = pc_hist[h - 1][(n + 8) % 64] & 16'hFFFF;
+      if (value < low || value > high)
+        fail($sformatf("lane %0d PDU_COUNT %0d, outputs counted %0d to %0d", h - 1, value, low, high));
+    end
+    drain();
+
+    // Ring reset clears SCRATCH and leaves the core running
+    ring_reset(4);
+    for (int h = 1; h <= 4; h++)
+      expect_read(h, 1, 0, "SCRATCH after ring reset");
+    for (int h = 0; h <= 7; h++) begin
+      ring_read(h, 16'h7F0, value);
+      if (h >= 5 && value != 16'hA5A5)
+        fail($sformatf("read slot changed to %h with no node at hop %0d", value, h));
+      if (h < 5 && value != 0)
+        fail($sformatf("unknown address reads %h at hop %0d", value, h));
+    end
+    check_all_sent();
+  endtask
+
+  task automatic test_resets();
+    int breg;
+    int avail;
+    int sn;
+    int duration;
+    int step;
+    longint start;
+    bit refused;
+    int status;
+
+    // Traffic to reset in
+    configure_range(0, 7);
+    prefill(0, 7, 8000, 0);
+    gen_sdu_limit = 3;
+    start_generator(4'hF, 0, 7, 64, 2000, 0, 1'b1);
+    wait_cycles(1500);
+
+    // Core reset alone, with requests offered from the first cycle after it
+    core_reset(4, 1'b1);
+    send(5, 300);
+    for (int p = 0; p < 4; p++)
+      push_grant(p, 5, p, 200 + p, 0);
+    ring_write(0, 1, (3 << 8) | 5);
+    wait_sweep();
+    wait_quiet(100);
+    for (int i = 0; i < 5; i++)
+      if (first_accept_after[i] >= 0 && first_accept_after[i] < 256)
+        fail($sformatf("request %0d accepted %0d cycles after core reset", i, first_accept_after[i]));
+    wait_status(status);
+    push_grant(0, 5, 0, 4096, 0);
+    wait_quiet(100);
+    read_bearer(5, breg, avail, sn);
+    if (breg[6:0] != 0)
+      fail($sformatf("bearer 5 keeps configuration %h over a core reset", breg));
+
+    // Ring reset alone with traffic running, one command in flight
+    start_generator(4'hF, 0, 7, 64, 2000, 0, 1'b1);
+    wait_cycles(500);
+    ring_write(1, 1, 16'hBEEF);
+    ring_post(0, 1'b1, 1, (3 << 8) | 6);
+    ring_reset(4);
+    expect_read(1, 1, 0, "SCRATCH after ring reset");
+    expect_read(0, 0, 16'h524C, "spine ID after ring reset");
+    run_command(3, 6, refused);
+    wait_cycles(500);
+    drain();
+    check_all_sent();
+
+    // Both together, each at its minimum length
+    start_generator(4'hF, 0, 7, 64, 2000, 0, 1'b1);
+    wait_cycles(800);
+    fork
+      core_reset(20, 1'b1);
+      ring_reset(4);
+    join
+    send(6, 200);
+    push_grant(1, 6, 0, 500, 0);
+    ring_write(2, 1, 16'h0042);
+    expect_read(2, 1, 16'h0042, "SCRATCH after both resets");
+    wait_sweep();
+    wait_quiet(100);
+    drain();
+    check_all_sent();
+
+    // Core reset at each clk cycle of one configure command
+    ring_write(0, 2, 17);
+    wait_status(status);
+    start = cycle;
+    ring_post(0, 1'b1, 1, (1 << 8) | 200);
+    wait_status(status);
+    duration = int'(cycle - start);
+    step = 3;
+    void'($value$plusargs("reset_step=%d", step));
+    $display("configure command done within %0d cycles, reset placed every %0d", duration, step);
+    for (int offset = 0; offset < duration; offset += step) begin
+      ring_write(0, 2, (offset % 2 == 0) ? 17 : 18);
+      ring_post(0, 1'b1, 1, (1 << 8) | 200);
+      wait_cycles(offset);
+      core_reset(4, 1'b1);
+      wait_sweep();
+      repeat (16) @(posedge ring_clk);
+      wait_status(status);
+      if (offset % (4 * step) == 0) begin
+        read_bearer(200, breg, avail, sn);
+        if (breg[5:0] != 0 && breg[5:0] != ((offset % 2 == 0) ? 17 : 18))
+          fail($sformatf("reset %0d cycles into a configure leaves LCID %0d", offset, breg[5:0]));
+        if (!breg[8] || avail != 0)
+          fail($sformatf("reset %0d cycles into a configure leaves BEARER %h AVAIL %0d", offset, breg, avail));
+        b_lcid[200] = breg[5:0];
+        b_sn18[200] = breg[6];
+        send(200, 100);
+        wait_quiet(50);
+        push_grant(offset % 4, 200, 0, 300, 0);
+        wait_quiet(20);
+      end
+    end
+    drain();
+    check_all_sent();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    errors = 0;
+    cycle = 0;
+    rcycle = 0;
+    g_count = 0;
+    for (int p = 0; p < 4; p++)
+      s_count[p] = 0;
+    next_gid = 1 << 20;
+    in_beat = 0;
+    ingress_on = 1'b1;
+    ingress_gap_pct = 0;
+    ready_pct = 100;
+    gen_on = 1'b0;
+    gen_sdu_limit = 3;
+    measure_on = 1'b0;
+    win_cycles = 0;
+    win_beats = 0;
+    win_ingress = 0;
+    ingress_beats = 0;
+    last_ingress = 0;
+    tlast_pairs = 0;
+    vec_mode = 1'b0;
+    pair_armed = 1'b0;
+    pair_port = -1;
+    core_reset_edges = 0;
+    core_release_cycle = 0;
+    core_check_sweep = 1'b0;
+    ring_reset_edges = 0;
+    for (int i = 0; i < MAXG; i++)
+      g_done[i] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      ready_mode[p] = 0;
+      pdu_count[p] = 0;
+      lane_beats[p] = 0;
+      lane_last_beat[p] = 0;
+      g_valid[p] = 1'b0;
+      g_data[p] = 32'd0;
+      p_ready[p] = 1'b1;
+      for (int i = 0; i < 64; i++)
+        pc_hist[p][i] = 0;
+    end
+    for (int i = 0; i < 5; i++)
+      first_accept_after[i] = -1;
+    first_ready_after = -1;
+    for (int i = 0; i < 256; i++)
+      rhist[i] = 16'h0000;
+    clear_core_state();
+    sdu_tvalid = 1'b0;
+    sdu_tdata = '0;
+    sdu_tkeep = '0;
+    sdu_tlast = 1'b0;
+    sdu_tuser = '0;
+    ring_in = 16'h0000;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    watchdog_cycles = 1500000;
+    ring_debug = $test$plusargs("ring_debug");
+    ring_commands = !$test$plusargs("no_ring_commands");
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Both resets from power-up
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #25;
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    core_release_cycle = cycle;
+    core_check_sweep = 1'b1;
+    wait_sweep();
+    repeat (4) @(posedge ring_clk);
+
+    case (test_name)
+      "workload": test_workload(0, "lane_beats_per_cycle");
+      "small": test_workload(1, "small_lane_beats_per_cycle");
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "stall": test_stall();
+      "segment": test_segment();
+      "order": test_order();
+      "flush": test_flush();
+      "wrap": test_wrap();
+      "ring": test_ring();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("test %s ended at cycle %0d with %0d failures", test_name, cycle, errors);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d failures", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    int trace;
+    trace = 0;
+    void'($value$plusargs("trace=%d", trace));
+    #1;
+    forever begin
+      @(posedge clk);
+      if (trace > 0 && cycle % trace == 0)
+        $display("cycle %0d: beats %0d %0d %0d %0d, open %0d %0d %0d %0d, offered %0d %0d %0d %0d, ready %b%b%b%b, ingress %0d beats, %0d SDUs waiting, tready %b",
+                 cycle, lane_beats[0], lane_beats[1], lane_beats[2], lane_beats[3],
+                 lane_q[0].size() + ps_in_grant[0], lane_q[1].size() + ps_in_grant[1],
+                 lane_q[2].size() + ps_in_grant[2], lane_q[3].size() + ps_in_grant[3],
+                 gq_bearer[0].size(), gq_bearer[1].size(), gq_bearer[2].size(), gq_bearer[3].size(),
+                 g_ready[0], g_ready[1], g_ready[2], g_ready[3], ingress_beats, iq_bearer.size(), sdu_tready);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
