@@ -196,7 +196,7 @@ Figures are as in the table above; the record is
      - 
      - 
    * - T6
-     - 3c97213
+     - 3c97213, RTL ef4883c
      - top
      - detailed placement
      - -16.1

@@ -2,8 +2,9 @@ Top, first placements
 =====================
 
 We took ``rlc_array`` from synthesis through detailed placement
-(``make top-place``) with the spine RTL of 00a6c86, the lanes and the
-SRAMs as black boxes, and the lanes placed as abstracts. Timing is at SS
+(``make top-place``) with the lanes and the SRAMs as black boxes, and the
+lanes placed as abstracts. T2 to T5 synthesized the spine RTL of 00a6c86,
+and T6 that of ef4883c. Timing is at SS
 with ideal clocks, scan flops, 5% derates on cells and nets, 10% on the
 SRAMs and 30 ps of setup uncertainty, read back from the saved database.
 The aim was a worst setup slack no worse than -50 ps. A whole run takes
@@ -12,7 +13,7 @@ under two minutes on 4 threads.
 Die size
 --------
 
-The first synthesis gave 53,156 cells, 11,439 of them registers, and
+The first synthesis (00a6c86) gave 53,156 cells, 11,439 of them registers, and
 7,788 um2 of spine cells. At 54% the spine cells need about 14,400 um2,
 so with the SRAMs and their keep-outs (15,650 um2) the spine needs about
 109 um of width over the core height. The SRAM arrangement needs more:
@@ -59,7 +60,7 @@ Results
      - 0
      - 0
    * - T6
-     - functional budget on the scan ports
+     - RTL of ef4883c, functional budget on the scan ports
      - -16.1
      - -152
      - 3 registers
@@ -73,10 +74,10 @@ area and closing the reachable ends took the same netlist from -41.8 to
 +10.3 ps for about the same design area (54,846 against 54,940 um2).
 
 The second design repair (T5) came in because setup repair had left four
-slew faults on the nets behind the lanes' scan outputs. T6 gave the scan ports
-the functional budget that sign-off asks for, which times the chains' first
-flops, and moved the placement. Its 26 ps against T5 is within the spread
-between placements of one netlist.
+slew faults on the nets behind the lanes' scan outputs. T6 took the newer RTL, in which a bearer table miss is shorter and
+ingress no longer waits on the bank grant, and gave the scan ports the
+functional budget that sign-off asks for. The ingress paths of T2 are gone
+from its failing list, and its worst path is now in the segmenter.
 
 T6 in figures: 73,595 cells and 12,462 um2 without SRAMs, lanes and taps,
 20.9% of them SLVT, 1,925 taps, hold at -0.2 ps with ideal clocks, and a
