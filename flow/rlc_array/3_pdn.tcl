@@ -24,14 +24,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The SRAMs' supply pins are M4 rails across the macro, joined by M5 straps over it.
-define_pdn_grid -macro -name sram -cells {fakeram.*} -halo $::env(MACRO_HALO) -voltage_domains CORE
+define_pdn_grid -macro -name sram -cells {fakeram.*} -halo $::env(PDN_MACRO_HALO) -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 # LANE GRID
 # Each lane brings its own M5 straps as pins, which the top's M8 straps meet from above.
-define_pdn_grid -macro -name lanes -cells {rlc_lane} -halo $::env(MACRO_HALO) -voltage_domains CORE
+define_pdn_grid -macro -name lanes -cells {rlc_lane} -halo $::env(PDN_MACRO_HALO) -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
 
 pdngen

@@ -9,6 +9,9 @@ export IO_PLACER_V = M5
 # POWER GRID
 export PDN_M5_PITCH = 10.8
 export PDN_TOP_PITCH = 10.8
+# The SRAM and lane grids keep the core straps back by less than the rows are cut, so the last rail
+# beside a macro still meets a strap.
+export PDN_MACRO_HALO = 0.54
 
 # PLACEMENT
 export MIN_ROUTING_LAYER = M2
