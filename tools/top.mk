@@ -31,6 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 FORCE:
+.DELETE_ON_ERROR:
 .PHONY: FORCE top-synth top-place top-picture
 
 # PLACEHOLDER LANE
@@ -67,6 +68,12 @@ $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
 	  --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl | tee $(TOP_BUILD)/logs/plan.log
 $(TOP_BUILD)/pins_plan.tcl: $(TOP_BUILD)/floorplan_plan.tcl
 
+# A constraint that names nothing only warns in the router's timer, so every log is searched for it.
+define unmatched
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)' $(1); then \
+	  echo "constraints: some name matches nothing"; exit 1; fi
+endef
+
 # STAGES
 # Each stage reads the previous stage's database and writes its own database and DEF.
 COMMON := $(FLOW)/setup.tcl $(FLOW)/config.mk $(TOP_SDC) $(LANE_LIB)
@@ -75,6 +82,7 @@ $(TOP_BUILD)/$(1).md5: $(FLOW)/$(1).tcl $(COMMON) $(2) FORCE ; $$(stamp)
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
 	@mkdir -p $(TOP_BUILD)/logs
 	$(PNR) -exit $(FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+	$$(call unmatched,$(TOP_BUILD)/logs/$(1).log)
 	@grep -h "^scan:\|^Design area" $(TOP_BUILD)/logs/$(1).log || true
 endef
 $(eval $(call stage,1_floorplan,$(TOP_BUILD)/floorplan_plan.tcl $(NETLIST) $(LANE_LEF)))
@@ -90,6 +98,7 @@ top-place: $(TOP_BUILD)/reports/6_detail_place/setup.rpt
 $(TOP_BUILD)/reports/6_detail_place.md5: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/report.tcl FORCE ; $(stamp)
 $(TOP_BUILD)/reports/6_detail_place/setup.rpt: $(TOP_BUILD)/reports/6_detail_place.md5
 	STAGE=6_detail_place $(PNR) -exit $(FLOW)/report.tcl > $(TOP_BUILD)/logs/report_6_detail_place.log 2>&1
+	$(call unmatched,$(TOP_BUILD)/logs/report_6_detail_place.log)
 	@grep -h "^Design area\|^wns\|^tns\|^worst slack\|^cells" $(TOP_BUILD)/logs/report_6_detail_place.log
 
 # PICTURE
