@@ -2,6 +2,7 @@
 import argparse
 import math
 import re
+import sys
 from collections import Counter
 from pathlib import Path
 
@@ -72,13 +73,15 @@ def plan(instances, sizes, lane_south_pins):
     lanes = sorted(by_master.get(LANE, []), key=index_of)
     contexts = by_master.get(CONTEXT, [])
     descriptors = by_master.get(DESCRIPTOR, [])
-    assert len(banks) == 8 and len(lanes) == 4 and len(contexts) == 1 and len(descriptors) == 1, \
-        f"banks {len(banks)}, lanes {len(lanes)}, context {len(contexts)}, descriptor {len(descriptors)}"
+    if (len(banks), len(lanes), len(contexts), len(descriptors)) != (8, 4, 1, 1):
+        sys.exit(f"floorplan: the netlist has {len(banks)} banks, {len(lanes)} lanes, {len(contexts)} context "
+                 f"tables and {len(descriptors)} descriptor lists, not 8, 4, 1 and 1")
 
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in instances
                     if master not in (BANK, CONTEXT, DESCRIPTOR, LANE) and master in sizes)
     unknown = Counter(m for m, _ in instances if m not in sizes)
-    assert not unknown, f"masters without a size: {dict(unknown)}"
+    if unknown:
+        sys.exit(f"floorplan: no LEF gives the size of {dict(unknown)}")
 
     bank_w, bank_h = sizes[BANK]
     context_w, context_h = sizes[CONTEXT]
