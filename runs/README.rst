@@ -206,3 +206,14 @@ Figures are as in the table above; the record is
      - 
      - 12,462
      - 73,595
+   * - T7
+     - 9693f79, clean export
+     - top
+     - detailed placement
+     - -2.9
+     - -2.9
+     - -0.4
+     - 0.100
+     - 
+     - 12,361
+     - 74,121

@@ -3,8 +3,9 @@ Top, first placements
 
 We took ``rlc_array`` from synthesis through detailed placement
 (``make top-place``) with the lanes and the SRAMs as black boxes, and the
-lanes placed as abstracts. T2 to T5 synthesized the spine RTL of 00a6c86,
-and T6 that of ef4883c. Timing is at SS
+lanes placed as abstracts. T2 to T5 synthesized the spine RTL of 00a6c86
+and T6 the spine files of ef4883c. T7 ran from a clean export of commit
+9693f79 (RTL ef4883c), so it alone rebuilds exactly from committed files. Timing is at SS
 with ideal clocks, scan flops, 5% derates on cells and nets, 10% on the
 SRAMs and 30 ps of setup uncertainty, read back from the saved database.
 The aim was a worst setup slack no worse than -50 ps. A whole run takes
@@ -64,6 +65,11 @@ Results
      - -16.1
      - -152
      - 3 registers
+   * - T7
+     - clean export of 9693f79, SRAM and lane grids kept 0.54 um back
+     - -2.9
+     - -2.9
+     - 1 register
 
 Most of the step from T2 to T3 came from the lane's views, which were
 rebuilt between the two with faster lane-side timing. T3 and T5 differ
@@ -79,10 +85,18 @@ ingress no longer waits on the bank grant, and gave the scan ports the
 functional budget that sign-off asks for. The ingress paths of T2 are gone
 from its failing list, and its worst path is now in the segmenter.
 
-T6 in figures: 73,595 cells and 12,462 um2 without SRAMs, lanes and taps,
-20.9% of them SLVT, 1,925 taps, hold at -0.2 ps with ideal clocks, and a
-global placement overflow of 0.099. The placer's routing estimate has its
-top 1% of bins at 1.14 of their capacity.
+T7 changed only the power grid, whose SRAM and lane grids had kept the
+core straps as far from each macro as the row cut, so that four M2 rails
+beside the SRAMs met no strap (PDN-0257). With the grids at 0.54 um no
+rail is left without a via. Its one failing end is
+``u_abt.next_resv_q`` to ``u_desc_port.wdata_q[33]`` at -2.9 ps.
+
+T7 in figures: 74,121 cells and 12,361 um2 without SRAMs, lanes and taps,
+23.6% of them SLVT, 1,925 taps, hold at -0.4 ps with ideal clocks, and a
+global placement overflow of 0.100. The placer's routing estimate has its
+top 1% of bins at 1.11 of their capacity. T6 had 20.9% SLVT, so the share
+moves by a few points between placements and stands close to the 25%
+limit.
 
 Paths that are the RTL's
 ------------------------
@@ -121,9 +135,22 @@ placement, constrained and exceptions::
           no [[timing.port]] gives input_ns
 
 Two of the ``sdc`` items fail because no limit gives the scan ports a
-functional budget yet. The ``derate`` items failed only because the lane
-has a slow view alone, which the scratch configuration also gave as its
-typical and fast views.
+functional budget yet. With ``[[timing.port]]`` entries for ``scan_in*``
+and ``scan_out*`` in ``func`` (0.5 ns) added to the scratch configuration,
+``sdc`` passed 19 of 21 items. The two ``derate`` items left failed only
+because the lane has a slow view alone, which the scratch configuration
+also gave as its typical and fast views. Before T6 the ``constrained``
+check had failed on the scan ports, which then had no delay in ``func``.
+
+The shift mode, read on T6 with ideal clocks, met setup by 6.5 ns and
+missed hold by 4.4 ps on the grant port registers, whose inputs have a
+minimum delay of 0.
+
+The flow's own checks were each seen to fail once on a bad input. An SDC
+that named ``grant*_redy`` stopped synthesis ("the constraints did not all
+apply", on SDC-002) and the floorplan stage ("some name matches nothing",
+on STA-0366). The floorplan generator stops when the netlist lacks one of
+the eight banks, the two other SRAMs or the four lanes.
 
 Not checked
 -----------
@@ -132,7 +159,5 @@ Nothing was routed, so no routing overflow, DRC or antenna count exists.
 The clock trees, the H-tree and hold repair come in a later pass. The
 timing rests on the lane's slow abstract and on typical-only SRAM views,
 so every figure here is an estimate. The shift mode was read, not
-repaired. Four M2 rails beside the SRAMs have no via up over two strap
-pitches (PDN-0257), and the grid was checked for connection only, not
-for drop. The 84 flops that sample the ring clock's domain are left
+repaired. The grid was checked for connection only, not for drop. The 84 flops that sample the ring clock's domain are left
 out of the chains.
