@@ -113,8 +113,9 @@ def plan(instances, sizes, lane_south_pins):
 
     # LANES
     lane_gap = min(CHANNEL, core_h - 2 * lane_h - south_room)
-    lane_south = core_y0 + south_room + (core_h - 2 * lane_h - lane_gap - south_room) / 2
-    lane_north = lane_south + lane_h + lane_gap
+    lane_south = snap(core_y0 + south_room + (core_h - 2 * lane_h - lane_gap - south_room) / 2, ROW_HEIGHT)
+    # Rounded down to a row, so the gap between stacked lanes never grows past the channel
+    lane_north = math.floor((lane_south + lane_h + lane_gap) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
     corners = [(core_x0, lane_north, "R0"), (core_x0, lane_south, "R0"),
                (core_x1 - lane_w, lane_north, "MY"), (core_x1 - lane_w, lane_south, "MY")]
     for name, (x, y, orient) in zip(lanes, corners):
