@@ -32,7 +32,7 @@ define stamp
 endef
 FORCE:
 .DELETE_ON_ERROR:
-.PHONY: FORCE top-synth top-place top-picture
+.PHONY: FORCE top-synth top-place top-picture top-check top-check-bad
 
 # PLACEHOLDER LANE
 $(TOP_BUILD)/lane/inputs.md5: rtl/rlc_lane.sv $(FLOW)/lane_placeholder.py FORCE ; $(stamp)
@@ -100,6 +100,24 @@ $(TOP_BUILD)/reports/6_detail_place/setup.rpt: $(TOP_BUILD)/reports/6_detail_pla
 	STAGE=6_detail_place $(PNR) -exit $(FLOW)/report.tcl > $(TOP_BUILD)/logs/report_6_detail_place.log 2>&1
 	$(call unmatched,$(TOP_BUILD)/logs/report_6_detail_place.log)
 	@grep -h "^Design area\|^wns\|^tns\|^worst slack\|^cells" $(TOP_BUILD)/logs/report_6_detail_place.log
+
+# PLACEMENT CHECK
+CHECK_LEFS := $(PLAN_LEFS) $(LANE_LEF)
+CHECK := python3 $(FLOW)/check_placement.py --config $(FLOW)/config.mk $(addprefix --lef ,$(CHECK_LEFS))
+top-check: $(TOP_BUILD)/6_detail_place.odb
+	$(CHECK) --def $(TOP_BUILD)/6_detail_place.def
+
+# The same check must fail on the placed design with a lane turned the wrong way, an SRAM on its side
+# and one scan link cut.
+$(TOP_BUILD)/check_bad.def: $(TOP_BUILD)/6_detail_place.odb
+	sed -e 's/^\(    - u_lane2 rlc_lane + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
+	    -e 's/^\(    - [^ ]*g_bank\\\[0\\\][^ ]* fakeram_256x128 + [A-Z]* ( [0-9]* [0-9]* )\) [A-Z]* ;/\1 E ;/' \
+	    -e '0,/( [^ ]* SI ) /s/( [^ ]* SI ) //' $(TOP_BUILD)/6_detail_place.def > $@
+top-check-bad: $(TOP_BUILD)/check_bad.def
+	@if $(CHECK) --def $< > $(TOP_BUILD)/logs/check_bad.log; then echo "placement check: passed a bad input"; exit 1; fi
+	@for fault in "lanes: u_lane2" "macros: .*g_bank\[0\].* turned E" "chains: chain"; do \
+	  grep -q "$$fault" $(TOP_BUILD)/logs/check_bad.log || { echo "placement check: missed $$fault"; exit 1; }; done
+	@echo "placement check: failed on the bad input, as it must"
 
 # PICTURE
 doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
