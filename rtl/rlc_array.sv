@@ -258,6 +258,7 @@ module rlc_array (
   logic [6:0]              seg_walk;
   logic                    seg_served;
   logic                    seg_served_data;
+  logic [E-1:0]            seg_served_entry;
   logic                    seg_flush_done;
   logic [E-1:0]            seg_refs;
   logic [E-1:0]            flush_entry;
@@ -338,6 +339,7 @@ module rlc_array (
     .seg_walk         (seg_walk),
     .seg_served       (seg_served),
     .seg_served_data  (seg_served_data),
+    .seg_served_entry (seg_served_entry),
     .seg_flush_done   (seg_flush_done),
     .seg_refs         (seg_refs),
     .ing_open         (ing_open),
@@ -438,6 +440,7 @@ module rlc_array (
     .seg_walk         (seg_walk),
     .seg_served       (seg_served),
     .seg_served_data  (seg_served_data),
+    .seg_served_entry (seg_served_entry),
     .seg_flush_done   (seg_flush_done),
     .seg_refs         (seg_refs),
     .flush_entry      (flush_entry),

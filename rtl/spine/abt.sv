@@ -57,6 +57,7 @@ module abt
   input  logic [6:0]                    seg_walk,
   input  logic                          seg_served,
   input  logic                          seg_served_data,
+  input  logic [ABT_ENTRIES-1:0]        seg_served_entry,
   input  logic                          seg_flush_done,
   input  logic [ABT_ENTRIES-1:0]        seg_refs,
 
@@ -222,8 +223,27 @@ module abt
       end
     end
     victim = (invalid_one != '0) ? invalid_one : unpinned_one;
-    victim_found = (victim != '0);
   end
+
+  // The choice is registered and checked again against this cycle's pins,
+  // which keeps the priority search off the eviction path. An entry
+  // installed since the choice counts as a valid victim.
+  logic [E-1:0] victim_r;
+  logic         victim_live;       // the chosen entry holds a bearer now
+  logic         no_free_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_r <= '0;
+      no_free_r <= 1'b0;
+    end else begin
+      victim_r <= victim;
+      no_free_r <= (invalid_one == '0);
+    end
+  end
+
+  assign victim_found = ((victim_r & (~valid_q | candidate)) != '0);
+  assign victim_live = ((victim_r & valid_q) != '0);
 
   // COMMAND REGISTERS
   logic [1:0]   cmd_op_q;
@@ -281,7 +301,7 @@ module abt
       case (fill_state)
         F_IDLE: begin
           if (fill_take) begin
-            if (take_needs_victim && (invalid_one == '0)) begin
+            if (take_needs_victim && victim_live) begin
               fill_state <= F_READ;
             end else begin
               fill_state <= F_WAIT;
@@ -307,7 +327,7 @@ module abt
       fill_job <= take_job;
       fill_bearer <= take_bearer;
       fill_flush <= take_flush;
-      victim_q <= victim;
+      victim_q <= victim_r;
     end
   end
 
@@ -331,7 +351,7 @@ module abt
     victim_desc_addr = '0;
     victim_desc = 1'b0;
     for (int e = 0; e < E; e++) begin
-      if (victim[e]) begin
+      if (victim_r[e]) begin
         victim_row = {lcid_q[e], sn18_q[e], cursor_q[e], tail_q[e], offset_q[e], sn_q[e], avail_q[e], lanes_q[e][2:0]};
         victim_descriptor = {first_q[e], last_q[e], length_q[e], lanes_q[e][3], block_q[e]};
         victim_desc_addr = {bearer_q[e], cursor_q[e]};
@@ -347,8 +367,8 @@ module abt
   logic spare_evict;
 
   assign spare_evict = (fill_state == F_IDLE) && !sweeping && !arb_fill_req && !ing_fill_req && !cfg_engine_req
-                    && (invalid_one == '0) && victim_found;
-  assign evicting = (fill_take && take_needs_victim && (invalid_one == '0)) || spare_evict;
+                    && no_free_r && victim_found && victim_live;
+  assign evicting = (fill_take && take_needs_victim && victim_live) || spare_evict;
   assign evict_desc_req = evicting && victim_desc;
   assign evict_desc_addr = victim_desc_addr;
   assign evict_desc_wdata = victim_descriptor;
@@ -574,8 +594,8 @@ module abt
           avail_q[e] <= avail_wdata[e];
         end
         next_resv_q[e] <= next_resv_q[e] + {7'd0, resv_count[e]};
-        next_serve_q[e] <= next_serve_q[e] + {8'd0, seg_served && seg_entry[e]};
-        pending_q[e] <= pending_q[e] + {7'd0, data_count[e]} - {8'd0, seg_served_data && seg_entry[e]};
+        next_serve_q[e] <= next_serve_q[e] + {8'd0, seg_served && seg_served_entry[e]};
+        pending_q[e] <= pending_q[e] + {7'd0, data_count[e]} - {8'd0, seg_served_data && seg_served_entry[e]};
 
         // segmenter
         if (seg_we && seg_entry[e]) begin
@@ -632,7 +652,7 @@ module abt
         end
 
         // eviction and fill
-        if (evicting && victim[e]) begin
+        if (evicting && victim_r[e]) begin
           valid_q[e] <= 1'b0;
         end
         if (install && fill_target[e]) begin

@@ -82,7 +82,37 @@ module retire
     end
   end
 
-  assign push_ready = (slot_pick != '0);
+  // PUSH REGISTER
+  // A push is written a cycle after it arrives, and its counts are taken
+  // then, when they already hold the piece that ended the SDU. Ready asks
+  // for two free entries so that it can come from a register.
+  logic             push_q;
+  logic [7:0]       push_first_q;
+  logic [7:0]       push_last_q;
+  logic [6:0]       push_blocks_q;
+  logic [LANES-1:0] push_lanes_q;
+  logic [5:0]       free_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+      free_slots <= 6'(N);
+    end else begin
+      push_q <= push;
+      free_slots <= free_slots - {5'd0, push_q} + {5'd0, free_pick != '0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      push_first_q <= push_first;
+      push_last_q <= push_last;
+      push_blocks_q <= push_blocks;
+      push_lanes_q <= push_lanes;
+    end
+  end
+
+  assign push_ready = (free_slots >= 6'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,9 +122,9 @@ module retire
       for (int i = 0; i < N; i++) begin
         if (free_pick[i]) begin
           used[i] <= 1'b0;
-        end else if (push && slot_pick[i]) begin
+        end else if (push_q && slot_pick[i]) begin
           used[i] <= 1'b1;
-          done_q[i] <= ~push_lanes;
+          done_q[i] <= ~push_lanes_q;
         end else if (used[i]) begin
           done_q[i] <= reached[i];
         end
@@ -104,30 +134,45 @@ module retire
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
-      if (push && slot_pick[i]) begin
-        first_q[i] <= push_first;
-        last_q[i] <= push_last;
-        blocks_q[i] <= push_blocks;
-        for (int p = 0; p < LANES; p++) begin
-          count_q[i][p] <= sent_count[p] + {7'd0, piece_sent[p]};
-        end
+      if (push_q && slot_pick[i]) begin
+        first_q[i] <= push_first_q;
+        last_q[i] <= push_last_q;
+        blocks_q[i] <= push_blocks_q;
+        count_q[i] <= sent_count;
       end
     end
   end
 
   // FREE
+  logic [7:0] pick_first;
+  logic [7:0] pick_last;
+  logic [6:0] pick_blocks;
+
   always_comb begin
-    free_valid = (free_pick != '0);
-    free_first = '0;
-    free_last = '0;
-    free_blocks = '0;
+    pick_first = '0;
+    pick_last = '0;
+    pick_blocks = '0;
     for (int i = 0; i < N; i++) begin
       if (free_pick[i]) begin
-        free_first = first_q[i];
-        free_last = last_q[i];
-        free_blocks = blocks_q[i];
+        pick_first = first_q[i];
+        pick_last = last_q[i];
+        pick_blocks = blocks_q[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= (free_pick != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_first <= pick_first;
+    free_last <= pick_last;
+    free_blocks <= pick_blocks;
   end
 
 endmodule

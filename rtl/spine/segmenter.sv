@@ -66,6 +66,7 @@ module segmenter
   output logic [6:0]                    seg_walk,
   output logic                          seg_served,
   output logic                          seg_served_data,
+  output logic [ABT_ENTRIES-1:0]        seg_served_entry,
   output logic                          seg_flush_done,
   output logic [ABT_ENTRIES-1:0]        seg_refs,
   output logic [ABT_ENTRIES-1:0]        flush_entry,    // flush running, ingress holds off
@@ -89,6 +90,7 @@ module segmenter
 );
 
   localparam int E = ABT_ENTRIES;
+  localparam int HELD = 3;            // descriptors read ahead, covering the read latency
 
   // JOB CREDITS
   logic [LANES-1:0]      retire_q;
@@ -122,6 +124,7 @@ module segmenter
   logic [LANES-1:0][7:0]  hq_bearer;
   logic [LANES-1:0][3:0]  hq_carrier;
   logic [LANES-1:0][15:0] hq_len;
+  logic [LANES-1:0]       hq_data;        // the head reserved bytes
   logic [LANES-1:0][15:0] hq_budget;
   logic [LANES-1:0][7:0]  hq_num;
   logic [LANES-1:0][8:0]  hq_age;
@@ -150,6 +153,9 @@ module segmenter
     hq_bearer <= head_bearer;
     hq_carrier <= head_carrier;
     hq_len <= head_len;
+    for (int p = 0; p < LANES; p++) begin
+      hq_data[p] <= (head_len[p] != 16'd0);
+    end
     hq_budget <= head_budget;
     hq_num <= head_num;
     hq_age <= head_age;
@@ -178,8 +184,27 @@ module segmenter
   logic [LANES-1:0]        unused_difference [LANES];
   logic [LANES-1:0]        unused_serve;
   logic                    accept_new;
+  logic [LANES-1:0][13:0]  lane_offset;
+  logic [LANES-1:0][13:0]  lane_length;
+  logic [LANES-1:0]        lane_sn18;
 
-  assign accept_new = (mode == X_IDLE) || x_done;
+  // NEXT RANGE
+  // A head picked while a range runs waits here, so that the pick never
+  // waits on the running range's end, which is known late in the cycle.
+  logic         n_valid;
+  logic [1:0]   n_lane;
+  logic [E-1:0] n_entry;
+  logic [15:0]  n_remain;
+  logic [15:0]  n_budget;
+  logic [3:0]   n_carrier;
+  logic         n_data;
+  logic [13:0]  n_offset;
+  logic [13:0]  n_length;
+  logic         n_sn18;
+  logic         x_load;           // the execute registers take a range
+  logic         x_from_next;
+
+  assign accept_new = !n_valid;
 
   always_comb begin
     for (int p = 0; p < LANES; p++) begin
@@ -190,10 +215,16 @@ module segmenter
       serve = '0;
       ready = 1'b0;
       queued = '0;
+      lane_offset[p] = '0;
+      lane_length[p] = '0;
+      lane_sn18[p] = 1'b0;
       for (int e = 0; e < E; e++) begin
         head_match[p][e] = entry_valid[e] && (entry_bearer[e] == hq_bearer[p]);
         if (head_match[p][e]) begin
           serve = entry_next_serve[e];
+          lane_offset[p] = entry_offset[e];
+          lane_length[p] = entry_length[e];
+          lane_sn18[p] = entry_sn18[e];
           ready = entry_loaded[e] && (entry_walk[e] == 7'd0);
           queued = entry_tail[e] - entry_cursor[e];
         end
@@ -208,7 +239,7 @@ module segmenter
       unused_serve[p] = serve[8];
       eligible[p] = hq_valid[p] && (shadow[p] == 2'd0) && (head_match[p] != '0)
                  && (serve[7:0] == hq_num[p]) && (credits[p] >= need)
-                 && (ready || (hq_len[p] == 16'd0));
+                 && (ready || !hq_data[p]);
     end
   end
 
@@ -243,7 +274,7 @@ module segmenter
     end
   end
 
-  assign start_flush = (mode == X_IDLE) && (flush_pick != '0);
+  assign start_flush = (mode == X_IDLE) && !n_valid && (flush_pick != '0);
 
   always_comb begin
     pick = '0;
@@ -273,50 +304,65 @@ module segmenter
   // ENTRY READ
   logic [7:0]  cur_bearer;
   logic [5:0]  cur_lcid;
-  logic        cur_sn18;
+  logic        abt_sn18;
   logic [2:0]  cur_cursor;
   logic [2:0]  cur_tail;
-  logic [13:0] cur_offset;
+  logic [13:0] abt_offset;
   logic [17:0] cur_sn;
   logic        cur_loaded;
   logic [7:0]  cur_first;
   logic [7:0]  cur_last;
-  logic [13:0] cur_length;
+  logic [13:0] abt_length;
   logic [7:0]  cur_block;
   logic [3:0]  cur_lanes;
 
   always_comb begin
     cur_bearer = '0;
     cur_lcid = '0;
-    cur_sn18 = 1'b0;
+    abt_sn18 = 1'b0;
     cur_cursor = '0;
     cur_tail = '0;
-    cur_offset = '0;
+    abt_offset = '0;
     cur_sn = '0;
     cur_loaded = 1'b0;
     cur_first = '0;
     cur_last = '0;
-    cur_length = '0;
+    abt_length = '0;
     cur_block = '0;
     cur_lanes = '0;
     for (int e = 0; e < E; e++) begin
       if (x_entry[e]) begin
         cur_bearer = entry_bearer[e];
         cur_lcid = entry_lcid[e];
-        cur_sn18 = entry_sn18[e];
+        abt_sn18 = entry_sn18[e];
         cur_cursor = entry_cursor[e];
         cur_tail = entry_tail[e];
-        cur_offset = entry_offset[e];
+        abt_offset = entry_offset[e];
         cur_sn = entry_sn[e];
         cur_loaded = entry_loaded[e];
         cur_first = entry_first[e];
         cur_last = entry_last[e];
-        cur_length = entry_length[e];
+        abt_length = entry_length[e];
         cur_block = entry_block[e];
         cur_lanes = entry_lanes[e];
       end
     end
   end
+
+  // LOCAL COPIES
+  // The offset, length and SN size that the piece arithmetic needs are kept
+  // here as well as in the table, so the arithmetic starts from registers
+  // and not from the table's 16:1 mux.
+  logic [13:0] x_offset;
+  logic [13:0] x_length;
+  logic        x_sn18;
+  logic [13:0] cur_offset;
+  logic [13:0] cur_length;
+  logic        cur_sn18;
+
+  assign cur_offset = x_offset;
+  assign cur_length = x_length;
+  assign cur_sn18 = x_sn18;
 
   // PIECE ARITHMETIC
   // Every quantity below is formed straight from the offset, length and
@@ -407,7 +453,7 @@ module segmenter
 
   // DESCRIPTOR READS
   // A range that goes on past its SDU reads the following slots ahead,
-  // up to two held or in flight, so that it can move to the next SDU
+  // up to three held or in flight, so that it can move to the next SDU
   // without a pause. Reads of an earlier range are dropped by their tag.
   logic [1:0]  fly_valid;          // granted one cycle ago, arriving now
   logic [2:0]  fly_slot [2];
@@ -420,10 +466,10 @@ module segmenter
   logic        arrival_current;
   logic [2:0]  arrival_slot;
   logic        prefetch_hit;
-  logic [1:0]  ahead_count;        // held and in flight for this range
+  logic [2:0]  ahead_count;        // held and in flight for this range
   logic [1:0]  held_count;
-  logic [2:0]  held_slot [2];
-  logic [38:0] held_desc [2];
+  logic [2:0]  held_slot [HELD];
+  logic [38:0] held_desc [HELD];
   logic        next_ready;         // the descriptor after the cursor is at hand
   logic [38:0] next_desc;
   logic        held_pop;
@@ -432,15 +478,15 @@ module segmenter
   assign read_arrives = fly_valid[1];
   assign arrival_slot = fly_slot[1];
   assign arrival_current = fly_valid[1] && !fly_flush[1] && (fly_tag[1] == range_tag) && (mode == X_RANGE);
-  assign ahead_count = held_count + {1'b0, fly_valid[0] && !fly_flush[0] && (fly_tag[0] == range_tag)}
-                                  + {1'b0, arrival_current};
+  assign ahead_count = {1'b0, held_count} + {2'b00, fly_valid[0] && !fly_flush[0] && (fly_tag[0] == range_tag)}
+                                          + {2'b00, arrival_current};
   assign prefetch_hit = arrival_current && !cur_loaded && (arrival_slot == cur_cursor);
 
   always_comb begin
     want_read = 1'b0;
-    want_slot = cur_cursor + {2'b00, cur_loaded} + {1'b0, ahead_count};
+    want_slot = cur_cursor + {2'b00, cur_loaded} + ahead_count;
     if (mode == X_RANGE) begin
-      want_read = !empty_range && (ahead_count != 2'd2) && (want_slot != cur_tail)
+      want_read = !empty_range && (ahead_count < 3'(HELD)) && (want_slot != cur_tail)
                && (!cur_loaded || (end_sum > s_header));
     end else if (mode == X_FLUSH) begin
       want_read = flush_issue;
@@ -469,34 +515,33 @@ module segmenter
   end
 
   // Held descriptors, oldest first
+  logic [1:0] held_after_pop;
+
   assign next_ready = (held_count != 2'd0) || (arrival_current && cur_loaded && (arrival_slot == cur_cursor + 3'd1));
   assign next_desc = (held_count != 2'd0) ? held_desc[0] : desc_rdata;
   assign held_push = arrival_current && !prefetch_hit && !((held_count == 2'd0) && held_pop);
+  assign held_after_pop = held_count - {1'b0, held_pop && (held_count != 2'd0)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
       range_tag <= 1'b0;
-    end else if (start_range || start_flush || x_done) begin
+    end else if (start_flush || x_load || x_done) begin
       held_count <= '0;
       range_tag <= !range_tag;
     end else begin
-      held_count <= held_count + {1'b0, held_push} - {1'b0, held_pop && (held_count != 2'd0)};
+      held_count <= held_after_pop + {1'b0, held_push};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_pop && (held_count != 2'd0)) begin
-      held_slot[0] <= held_slot[1];
-      held_desc[0] <= held_desc[1];
-    end
-    if (held_push) begin
-      if ((held_count == 2'd0) || ((held_count == 2'd1) && held_pop)) begin
-        held_slot[0] <= arrival_slot;
-        held_desc[0] <= desc_rdata;
-      end else begin
-        held_slot[1] <= arrival_slot;
-        held_desc[1] <= desc_rdata;
+    for (int i = 0; i < HELD; i++) begin
+      if (held_push && (held_after_pop == 2'(i))) begin
+        held_slot[i] <= arrival_slot;
+        held_desc[i] <= desc_rdata;
+      end else if (held_pop && (held_count != 2'd0) && (i < HELD - 1)) begin
+        held_slot[i] <= held_slot[i + 1];
+        held_desc[i] <= held_desc[i + 1];
       end
     end
   end
@@ -513,8 +558,10 @@ module segmenter
   logic step_empty;
   logic stall;
 
-  assign stall = (credits[x_lane] == 5'd0) || (!empty_range && !cur_loaded)
-              || (!empty_range && ends && !retire_ready);
+  // Every stall reason comes from a register, so that the step does not
+  // wait for the piece arithmetic. A full retire table stalls every piece,
+  // not only one that ends its SDU.
+  assign stall = (credits[x_lane] == 5'd0) || !retire_ready || (!cur_loaded && x_data);
   assign step = (mode == X_RANGE) && !stall && !prefetch_hit;
   assign step_empty = step && empty_range;
   assign held_pop = step && !empty_range && ends && next_ready;
@@ -561,22 +608,31 @@ module segmenter
   end
 
   // EXECUTE CONTROL
+  assign x_from_next = n_valid;
+  assign x_load = ((mode == X_IDLE) && start_range) || (x_done && (n_valid || start_range));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= X_IDLE;
       x_entry <= '0;
       flush_wait <= 1'b0;
+      n_valid <= 1'b0;
     end else begin
       if (start_flush) begin
         mode <= X_FLUSH;
         x_entry <= flush_pick;
         flush_wait <= 1'b0;
-      end else if (start_range) begin
+      end else if (x_load) begin
         mode <= X_RANGE;
-        x_entry <= pick_entry;
+        x_entry <= x_from_next ? n_entry : pick_entry;
       end else if (x_done) begin
         mode <= X_IDLE;
         x_entry <= '0;
+      end
+      if (n_valid) begin
+        n_valid <= !x_done;
+      end else begin
+        n_valid <= start_range && (mode != X_IDLE) && !x_done;
       end
       if (mode == X_FLUSH) begin
         if (desc_req && desc_grant) begin
@@ -590,17 +646,46 @@ module segmenter
 
   always_ff @(posedge clk) begin
     if (start_range) begin
-      x_lane <= pick_lane;
-      x_remain <= hq_len[pick_lane];
-      x_left <= {1'b0, hq_budget[pick_lane]};
-      x_budget <= hq_budget[pick_lane];
-      x_carrier <= hq_carrier[pick_lane];
+      n_lane <= pick_lane;
+      n_entry <= pick_entry;
+      n_remain <= hq_len[pick_lane];
+      n_budget <= hq_budget[pick_lane];
+      n_carrier <= hq_carrier[pick_lane];
+      n_data <= hq_data[pick_lane];
+      n_offset <= lane_offset[pick_lane];
+      n_length <= lane_length[pick_lane];
+      n_sn18 <= lane_sn18[pick_lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_load) begin
+      x_lane <= x_from_next ? n_lane : pick_lane;
+      x_remain <= x_from_next ? n_remain : hq_len[pick_lane];
+      x_left <= {1'b0, x_from_next ? n_budget : hq_budget[pick_lane]};
+      x_budget <= x_from_next ? n_budget : hq_budget[pick_lane];
+      x_carrier <= x_from_next ? n_carrier : hq_carrier[pick_lane];
+      x_data <= x_from_next ? n_data : hq_data[pick_lane];
       x_first <= 1'b1;
-      x_data <= (hq_len[pick_lane] != 16'd0);
     end else if (step) begin
       x_remain <= remain_next;
       x_left <= left_next;
       x_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_load) begin
+      x_offset <= x_from_next ? n_offset : lane_offset[pick_lane];
+      x_length <= x_from_next ? n_length : lane_length[pick_lane];
+      x_sn18 <= x_from_next ? n_sn18 : lane_sn18[pick_lane];
+    end else if (prefetch_hit) begin
+      x_length <= desc_rdata[22:9];
+    end else if (step && !empty_range) begin
+      x_offset <= offset_next;
+      if (ends) begin
+        x_length <= next_desc[22:9];
+      end
     end
   end
 
@@ -653,12 +738,12 @@ module segmenter
     seg_we = 1'b0;
     seg_entry = x_entry;
     seg_cursor = cur_cursor;
-    seg_offset = cur_offset;
+    seg_offset = abt_offset;
     seg_sn = cur_sn;
     seg_loaded = cur_loaded;
     seg_first = cur_first;
     seg_last = cur_last;
-    seg_length = cur_length;
+    seg_length = abt_length;
     seg_block = cur_block;
     seg_lanes = cur_lanes;
     seg_walk = '0;
@@ -669,7 +754,7 @@ module segmenter
       seg_offset = '0;
       seg_loaded = 1'b0;
       seg_lanes = '0;
-      if (cur_sn18) begin
+      if (abt_sn18) begin
         seg_sn = cur_sn + {15'd0, flush_count};
       end else begin
         seg_sn = {6'd0, cur_sn[11:0] + {9'd0, flush_count}};
@@ -684,7 +769,8 @@ module segmenter
       seg_block = desc_rdata[7:0];
       seg_lanes = cur_lanes | {desc_rdata[8], 3'b000};
     end else if (step_empty) begin
-      seg_we = 1'b1;
+      // An empty range without bytes changes nothing, and its copies may be stale
+      seg_we = x_data;
       seg_offset = cur_offset + x_remain[13:0];
     end else if (step && ends) begin
       seg_we = 1'b1;
@@ -706,10 +792,30 @@ module segmenter
   end
 
   assign clear_entry = x_entry;
-  assign seg_served = (mode == X_RANGE) && x_done;
-  assign seg_served_data = seg_served && x_data;
+  // The end of a range reaches the table a cycle late; the entry stays
+  // pinned meanwhile because its reservation numbers still differ.
+  logic         served_q;
+  logic         served_data_q;
+  logic [E-1:0] served_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served_q <= 1'b0;
+    end else begin
+      served_q <= (mode == X_RANGE) && x_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    served_data_q <= x_data;
+    served_entry_q <= x_entry;
+  end
+
+  assign seg_served = served_q;
+  assign seg_served_data = served_q && served_data_q;
+  assign seg_served_entry = served_entry_q;
   assign seg_flush_done = (mode == X_FLUSH) && x_done;
-  assign seg_refs = x_entry;
+  assign seg_refs = x_entry | (n_valid ? n_entry : '0);
   assign flush_entry = (mode == X_FLUSH) ? x_entry : '0;
 
   // RETIRE PUSHES
