@@ -123,8 +123,13 @@ bearer table is being filled. Between beats of one SDU it can be low for
 other cycles too, for example while the payload banks are busy.
 
 An SDU becomes available to grants once its last beat is written to the
-payload banks, which is some cycles after ``tlast`` is accepted. A grant for
-the bearer accepted before that does not see the SDU.
+payload banks, which is some cycles after ``tlast`` is accepted. A grant is
+reserved when the arbiter takes it, which is two or more cycles after its
+acceptance at the port (more while other ports are served or the bearer
+table fills). A grant sees every SDU whose ``tlast`` was accepted before the
+grant was accepted, and sees none whose ``tlast`` was accepted after the
+grant's reservation. For an SDU that completes in between, either outcome is
+allowed.
 
 Lane output ports
 -----------------
@@ -424,7 +429,9 @@ Outcomes where requests meet
      - The allocation takes a block that was already free; the freed block
        can be allocated from the next cycle on.
    * - A grant for a bearer whose SDU's last beat is still being written
-     - The grant does not see that SDU (see `Ingress port`_).
+     - The grant sees the SDU only if the last beat's write was granted
+       before the grant's reservation, so either outcome is allowed (see
+       `Ingress port`_).
 
 Lane partition ports
 --------------------
