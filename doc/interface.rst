@@ -126,8 +126,8 @@ An SDU becomes available to grants once its last beat is written to the
 payload banks, which is some cycles after ``tlast`` is accepted. A grant is
 reserved when the arbiter takes it, which is two or more cycles after its
 acceptance at the port (more while other ports are served or the bearer
-table fills). A grant sees every SDU whose ``tlast`` was accepted before the
-grant was accepted, and sees none whose ``tlast`` was accepted after the
+table fills). A grant sees every SDU whose ``tlast`` was accepted 64 or more cycles before
+the grant was accepted, and sees none whose ``tlast`` was accepted after the
 grant's reservation. For an SDU that completes in between, either outcome is
 allowed.
 
