@@ -35,7 +35,9 @@ module link_table
   logic [8:0] count;
 
   // SHARED PORT ARBITRATION
-  // Free-list pops come first; the lanes share what is left in turn.
+  // A free-list pop that is granted comes first, and the lanes share what is
+  // left in turn. A pop waiting on an empty list must not hold the port,
+  // because the lanes' lookups are what lets blocks be freed.
   logic [1:0]       lane_pointer;
   logic [3:0]       rotated;
   logic [1:0]       winner_offset;
@@ -61,7 +63,7 @@ module link_table
 
   always_comb begin
     lookup_ready = '0;
-    if (!pop_req && lane_found) begin
+    if (!pop_grant && lane_found) begin
       lookup_ready[winner] = 1'b1;
     end
   end
