@@ -217,3 +217,14 @@ Figures are as in the table above; the record is
      - 
      - 12,361
      - 74,121
+   * - T8
+     - 6676836, clean export
+     - top
+     - detailed placement
+     - -9.9
+     - -28.8
+     - -0.8
+     - 0.099
+     - 
+     - 12,668
+     - 74,816

@@ -5,7 +5,8 @@ We took ``rlc_array`` from synthesis through detailed placement
 (``make top-place``) with the lanes and the SRAMs as black boxes, and the
 lanes placed as abstracts. T2 to T5 synthesized the spine RTL of 00a6c86
 and T6 the spine files of ef4883c. T7 ran from a clean export of commit
-9693f79 (RTL ef4883c), so it alone rebuilds exactly from committed files. Timing is at SS
+9693f79 and T8 from one of 6676836 (both RTL ef4883c), so they rebuild
+exactly from committed files. Timing is at SS
 with ideal clocks, scan flops, 5% derates on cells and nets, 10% on the
 SRAMs and 30 ps of setup uncertainty, read back from the saved database.
 The aim was a worst setup slack no worse than -50 ps. A whole run takes
@@ -70,6 +71,11 @@ Results
      - -2.9
      - -2.9
      - 1 register
+   * - T8
+     - clean export of 6676836, north lanes rounded down to a row
+     - -9.9
+     - -28.8
+     - 3 registers
 
 Most of the step from T2 to T3 came from the lane's views, which were
 rebuilt between the two with faster lane-side timing. T3 and T5 differ
@@ -90,6 +96,12 @@ core straps as far from each macro as the row cut, so that four M2 rails
 beside the SRAMs met no strap (PDN-0257). With the grids at 0.54 um no
 rail is left without a via. Its one failing end is
 ``u_abt.next_resv_q`` to ``u_desc_port.wdata_q[33]`` at -2.9 ps.
+
+T8 moved the north lanes 0.27 um down, and its three failing ends
+(``u_retire.retired_count`` to ``u_link_table.free_head``,
+``u_abt.next_serve_q`` to ``u_desc_port.wdata_q`` and ``rd_req_beat`` to
+``rd_req_ready`` of lane 1) are within 10 ps of zero. T7 and T8 show the
+spread between placements of one netlist.
 
 T7 in figures: 74,121 cells and 12,361 um2 without SRAMs, lanes and taps,
 23.6% of them SLVT, 1,925 taps, hold at -0.4 ps with ideal clocks, and a
@@ -146,7 +158,15 @@ The shift mode, read on T6 with ideal clocks, met setup by 6.5 ns and
 missed hold by 4.4 ps on the grant port registers, whose inputs have a
 minimum delay of 0.
 
-The flow's own checks were each seen to fail once on a bad input. An SDC
+The placement check (``make top-check``) found in T7 that the stacked
+lanes stood 12.15 um apart, because the generator had rounded the north
+lane's row up. It rounds down since T8, whose placement passes the check:
+all four chains run from port to port (3,829, 3,829, 3,827 and 63 flops),
+each scan flop once and on its chain's clock. ``make top-check-bad``
+turns a lane and an SRAM the wrong way and cuts one scan link in a copy of
+the DEF, and the check reports all three.
+
+The flow's other checks were each seen to fail once on a bad input. An SDC
 that named ``grant*_redy`` stopped synthesis ("the constraints did not all
 apply", on SDC-002) and the floorplan stage ("some name matches nothing",
 on STA-0366). The floorplan generator stops when the netlist lacks one of
