@@ -107,7 +107,9 @@ module grant_in
       end
     end
 
-    assign grant_ready[p] = ready_q;
+    // The reset drops ready at once, ahead of the next edge, so no grant is
+    // taken in the cycle in which the reset asserts.
+    assign grant_ready[p] = ready_q && rst_n;
   end
 
 endmodule

@@ -70,7 +70,7 @@ module ingress
   logic [W-1:0] beat;
 
   assign accept = sdu_tvalid && ready_q;
-  assign sdu_tready = ready_q;
+  assign sdu_tready = ready_q && rst_n;   // low from the reset's assertion on
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
