@@ -180,8 +180,11 @@ spine-synth: $(SPINE)/rlc_array.v
 VIEWS := $(LANE_BUILD)/views
 $(VIEWS)/rlc_lane.lef: $(PLACE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
 	@mkdir -p $(@D)
-	LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(PLACE)/rlc_lane LANE_VIEWS=$(VIEWS) \
-	  laypnr -exit $(LANE_FLOW)/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -20 $(VIEWS)/views.log; exit 1; }
+	@for view in slow:SS fast:FF typical:TT; do \
+	  role=$${view%%:*}; corner=$${view##*:}; \
+	  LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(PLACE)/rlc_lane LANE_VIEWS=$(VIEWS) LANE_VIEW_ROLE=$$role LANE_CORNER=$$corner \
+	    laypnr -exit $(LANE_FLOW)/views.tcl > $(VIEWS)/views_$$role.log 2>&1 || { tail -20 $(VIEWS)/views_$$role.log; exit 1; }; \
+	done
 
 lane-views: $(VIEWS)/rlc_lane.lef
 
