@@ -20,7 +20,7 @@
   "model": "model/rlc_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_2048x39", "fakeram7_128x64", "fakeram7_64x28", "rlc_lane"],
   "platform": "asap7",
-  "flow": {"config": "flow/rlc_array/config.mk", "sdc": ["constraints/rlc_array.func.sdc", "constraints/rlc_array.shift.sdc"]},
+  "flow": {"config": "flow/rlc_array/config.mk", "sdc": ["constraints/rlc_array.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

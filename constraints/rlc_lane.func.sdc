@@ -83,12 +83,14 @@ set_output_delay {*}$outside -max 550 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # RING_CLK INTERFACES
+# Ring nodes pass words from flop to flop, so half the ring period lies on
+# each side of a lane pin and two lanes next to each other fit one period.
 set ring_side [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_side -max 2000 [get_ports {ring_in* ring_rst_n}]
+set_input_delay {*}$ring_side -max 2500 [get_ports {ring_in* ring_rst_n}]
 set_input_delay {*}$ring_side -min 0 [get_ports {ring_in* ring_rst_n}]
-set_output_delay {*}$ring_side -max 2000 [get_ports ring_out*]
+set_output_delay {*}$ring_side -max 2500 [get_ports ring_out*]
 set_output_delay {*}$ring_side -min 0 [get_ports ring_out*]
-set_input_delay {*}$ring_side -max 2000 [get_ports {scan_in[2]}]
+set_input_delay {*}$ring_side -max 2500 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$ring_side -max 2000 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring_side -max 2500 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[2]}]

@@ -21,7 +21,7 @@
   "model": "model/rlc_model.py",
   "macros": ["fakeram7_128x64", "fakeram7_64x28"],
   "platform": "asap7",
-  "flow": {"config": "flow/rlc_lane/config.mk", "sdc": ["constraints/rlc_lane.func.sdc", "constraints/rlc_lane.shift.sdc"]},
+  "flow": {"config": "flow/rlc_lane/config.mk", "sdc": ["constraints/rlc_lane.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -276,8 +276,8 @@ and the answers arrive 700 ps into the cycle.
      - 0.50 in
      - synchronous reset from the spine
    * - ``ring_in``, ``ring_out``, ``ring_rst_n`` (on ``ring_clk``)
-     - 2.0
-     - node to node along the ring
+     - 2.5
+     - node to node along the ring, half the period on each side
 
 Power
 -----

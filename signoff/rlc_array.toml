@@ -40,6 +40,12 @@ lef = "build/lane_flow/views/rlc_lane.lef"
 gds = "build/lane_flow/final/rlc_lane.gds"
 lib = { slow = "build/lane_flow/views/rlc_lane_slow.lib", fast = "build/lane_flow/views/rlc_lane_fast.lib", typical = "build/lane_flow/views/rlc_lane_typical.lib" }
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -111,18 +111,18 @@ input_ns = [0.0, 0.50]
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "scan_in[2]"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "scan_out[2]"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "scan_*"

@@ -11,10 +11,15 @@ foreach macro [list $::env(STAGING_MACRO) $::env(QUEUE_MACRO)] {
   read_lef $platform/lef/$macro.lef
 }
 
+# The slow corner unless a view of another corner is being written.
+set corner SS
+if {[info exists ::env(LANE_CORNER)]} {
+  set corner $::env(LANE_CORNER)
+}
 foreach vt {LVT SLVT} {
-  read_liberty $kit_lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $kit_lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $kit_lib/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    read_liberty [glob $kit_lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
   }
 }
 foreach macro [list $::env(STAGING_MACRO) $::env(QUEUE_MACRO)] {

@@ -17,5 +17,9 @@ read_sdc $::env(LANE_VIEWS)/constraints.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/$::env(DESIGN_NAME).lef
-write_timing_model -library_name $::env(DESIGN_NAME)_slow $::env(LANE_VIEWS)/$::env(DESIGN_NAME)_slow.lib
+# One corner a session, so that no view takes another corner's delays.
+set role $::env(LANE_VIEW_ROLE)
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/$::env(DESIGN_NAME).lef
+}
+write_timing_model -library_name $::env(DESIGN_NAME)_$role $::env(LANE_VIEWS)/$::env(DESIGN_NAME)_$role.lib
