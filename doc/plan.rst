@@ -106,8 +106,14 @@ RTL of both levels must keep them.
   cursor has passed the SDU.
 - The cursor's current block is kept with the bearer, so no grant walks a
   chain before its first bank request.
-- A flush waits for the bearer's pending reservations, and grants for a
-  bearer with a flush pending reserve nothing.
+- A flush waits for the bearer's pending reservations and for a
+  current-block walk in progress, and grants for a bearer with a flush
+  pending reserve nothing. A late walk result would otherwise overwrite the
+  current block of the SDU after the flush.
+- A bearer table entry is pinned from the moment a request for it passes the
+  lookup stage until its loop stage has written it back, and an ingress
+  first beat is not taken while a fill or eviction runs. Otherwise an
+  eviction can start under a request in flight.
 
 Access budgets
 --------------
