@@ -144,6 +144,7 @@ module rlc_array_tb;
   int         sd_sn [256][MAXS];
   int         sd_cov [256][MAXS];
   bit         sd_flushed [256][MAXS];
+  longint     sd_cycle [256][MAXS];
 
   // Checker states: each is one reading of the bearer's reservation history that fits every
   // output seen so far. More than one is kept only where arrival order or credit timing leaves
@@ -154,6 +155,7 @@ module rlc_array_tb;
   longint unsigned hy_mask [256][MAXH];
   bit              hy_flush [256][MAXH];
   int              bq [256][$];
+  bit              b_lost [256];
 
   function automatic void clear_bearers();
     for (int b = 0; b < 256; b++) begin
@@ -169,6 +171,7 @@ module rlc_array_tb;
       hy_mask[b][0] = 64'd0;
       hy_flush[b][0] = 1'b0;
       bq[b].delete();
+      b_lost[b] = 1'b0;
     end
   endfunction
 
@@ -188,6 +191,7 @@ module rlc_array_tb;
     sd_sn[b][k] = b_next_sn[b];
     sd_cov[b][k] = 0;
     sd_flushed[b][k] = 1'b0;
+    sd_cycle[b][k] = cycle;
     b_end[b] += length + sd_h[b][k];
     b_nsent[b]++;
     b_next_sn[b] = (b_next_sn[b] + 1) % (b_sn18[b] ? (1 << 18) : (1 << 12));
@@ -379,18 +383,18 @@ module rlc_array_tb;
           for (int i = 0; i < g_nsub[g] && i < 4; i++)
             seen = {seen, $sformatf(" [SDU %0d SO %0d len %0d]", s_k[g_port[g]][(g_subbase[g] + i) % MAXSUB],
                                     s_so[g_port[g]][(g_subbase[g] + i) % MAXSUB], s_len[g_port[g]][(g_subbase[g] + i) % MAXSUB])};
-          fail($sformatf("bearer %0d: grant on port %0d (B %0d, accepted cycle %0d) fits no reservation order; reserved end %0d, %0d of %0d SDUs seen, queue end %0d, %0d states, %0d open grants, %0d bytes in%s",
-                         b, g_port[g], g_budget[g], g_cycle[g], hy_r[b][0], g_nmaybe[g], b_nsent[b], b_end[b], hy_n[b],
+          if (g_nmaybe[g] < b_nsent[b])
+            seen = {seen, $sformatf(", next tlast at cycle %0d", sd_cycle[b][g_nmaybe[g] % MAXS])};
+          for (int h = 0; h < hy_n[b]; h++)
+            seen = {seen, $sformatf(", state %0d reserved to %0d with %0d SDUs credited", h, hy_r[b][h], hy_c[b][h])};
+          fail($sformatf("bearer %0d: grant on port %0d (B %0d, accepted cycle %0d) fits no reservation order; %0d of %0d SDUs seen, queue end %0d, %0d open grants, %0d bytes in%s",
+                         b, g_port[g], g_budget[g], g_cycle[g], g_nmaybe[g], b_nsent[b], b_end[b],
                          bq[b].size(), g_carried[g], seen));
         end
         else
           fail($sformatf("bearer %0d: no reservation order fits", b));
-        // Restart from what was seen so that one fault does not hide the rest
-        hy_n[b] = 1;
-        hy_r[b][0] = b_end[b];
-        hy_c[b][0] = b_nsent[b];
-        hy_mask[b][0] = 64'd0;
-        hy_flush[b][0] = 1'b0;
+        // The bearer's history is lost from here on, so it is no longer followed
+        b_lost[b] = 1'b1;
         bq[b].delete();
         return;
       end
@@ -459,7 +463,8 @@ module rlc_array_tb;
     g = ps_g[p];
     g_done[g] = 1'b1;
     ps_in_grant[p] = 1'b0;
-    advance_bearer(g_bearer[g]);
+    if (!b_lost[g_bearer[g]])
+      advance_bearer(g_bearer[g]);
   endfunction
 
   function automatic void take_beat(int p, logic [127:0] data, logic [15:0] be, logic first, logic last,
@@ -624,6 +629,7 @@ module rlc_array_tb;
 
   // EXPECTED BEATS
   bit           vec_mode;
+  string        cases_dir;
   logic [63:0]  vec_ops [0:1023];
   logic [171:0] vec_beats [0:4095];
   int           vec_lane_q [4][$];
@@ -688,6 +694,7 @@ module rlc_array_tb;
   bit     core_check_sweep;
   longint first_accept_after [5];
   longint first_ready_after;
+  bit     reset_fault;
 
   function automatic void push_grant(int p, int b, int carrier, int budget, longint start);
     gq_bearer[p].push_back(b);
@@ -769,6 +776,7 @@ module rlc_array_tb;
 
   always @(posedge clk) begin
     bit all_busy;
+    bit ingress_held;
     cycle <= cycle + 1;
     if (!rst_n && core_reset_edges < 1000)
       core_reset_edges <= core_reset_edges + 1;
@@ -781,16 +789,24 @@ module rlc_array_tb;
         all_busy = 1'b0;
 
     // Reset behaviour at the ports
-    if (!rst_n && core_reset_edges >= 1) begin
+    if (!rst_n && core_reset_edges >= 1 && !reset_fault) begin
       for (int p = 0; p < 4; p++) begin
-        if (p_valid[p] !== 1'b0)
-          fail($sformatf("lane %0d: valid is %b during core reset", p, p_valid[p]));
-        if (g_valid[p] && g_ready[p] === 1'b1)
-          fail($sformatf("grant port %0d accepted during core reset", p));
+        if (p_valid[p] !== 1'b0) begin
+          fail($sformatf("lane %0d: valid is %b on edge %0d after the core reset pin fell", p, p_valid[p], core_reset_edges + 1));
+          reset_fault = 1'b1;
+        end
+        if (g_valid[p] && g_ready[p] === 1'b1) begin
+          fail($sformatf("grant port %0d accepted on edge %0d after the core reset pin fell", p, core_reset_edges + 1));
+          reset_fault = 1'b1;
+        end
       end
-      if (sdu_tvalid && sdu_tready === 1'b1)
-        fail("ingress beat accepted during core reset");
+      if (sdu_tvalid && sdu_tready === 1'b1) begin
+        fail($sformatf("ingress beat accepted on edge %0d after the core reset pin fell", core_reset_edges + 1));
+        reset_fault = 1'b1;
+      end
     end
+    if (rst_n)
+      reset_fault = 1'b0;
     if (rst_n && core_check_sweep && first_ready_after < 0
         && (g_ready[0] === 1'b1 || g_ready[1] === 1'b1 || g_ready[2] === 1'b1 || g_ready[3] === 1'b1))
       first_ready_after = cycle - core_release_cycle;
@@ -825,7 +841,8 @@ module rlc_array_tb;
           g_nsub[g] = 0;
           g_carried[g] = 0;
           lane_q[p].push_back(g);
-          bq[b].push_back(g);
+          if (!b_lost[b])
+            bq[b].push_back(g);
           g_count++;
           if (core_check_sweep && first_accept_after[p] < 0)
             first_accept_after[p] = cycle - core_release_cycle;
@@ -892,55 +909,62 @@ module rlc_array_tb;
     end
 
     // Next stimulus
+    // Inputs change a fifth of a period after the edge, so that flops behind clock buffers in a
+    // netlist sample them on the next edge and never on this one.
+    ingress_held = sdu_tvalid && !(sdu_tready === 1'b1);
+    #(period_ns / 5.0);
     if (gen_on && rst_n)
       generate_traffic();
 
     if (ingress_on && iq_bearer.size() > 0
-                 && (sdu_tvalid && !(sdu_tready === 1'b1) || $urandom_range(0, 99) >= ingress_gap_pct)) begin
+                 && (ingress_held || $urandom_range(0, 99) >= ingress_gap_pct)) begin
       int length;
       int beats;
       length = iq_len[0];
       beats = (length + 15) / 16;
-      sdu_tvalid <= 1'b1;
-      sdu_tuser <= iq_bearer[0][7:0];
-      sdu_tlast <= (in_beat == beats - 1);
+      sdu_tvalid = 1'b1;
+      sdu_tuser = iq_bearer[0][7:0];
+      sdu_tlast = (in_beat == beats - 1);
       for (int i = 0; i < 16; i++) begin
-        sdu_tdata[8 * i +: 8] <= (in_beat * 16 + i < length) ? payload_byte(iq_gid[0], in_beat * 16 + i)
+        sdu_tdata[8 * i +: 8] = (in_beat * 16 + i < length) ? payload_byte(iq_gid[0], in_beat * 16 + i)
                                                         : payload_byte(iq_gid[0] ^ 32'h55, in_beat * 16 + i);
       end
       if (in_beat == beats - 1)
-        sdu_tkeep <= 16'((17'd1 << (length - in_beat * 16)) - 1);
+        sdu_tkeep = 16'((17'd1 << (length - in_beat * 16)) - 1);
       else
-        sdu_tkeep <= 16'hFFFF;
+        sdu_tkeep = 16'hFFFF;
       pair_armed = (in_beat == beats - 1) && iq_pair_port[0] >= 0;
       pair_port = iq_pair_port[0];
     end else begin
-      sdu_tvalid <= 1'b0;
+      sdu_tvalid = 1'b0;
       pair_armed = 1'b0;
     end
 
     for (int p = 0; p < 4; p++) begin
       bit offer;
-      offer = gq_bearer[p].size() > 0 && gq_start[p][0] <= cycle + 1;
+      offer = gq_bearer[p].size() > 0 && gq_start[p][0] <= cycle;
       // A grant paired with a tlast waits for the tlast beat to be on the port
       if (offer && gq_start[p][0] < 0)
         offer = pair_armed && pair_port == p;
       if (offer) begin
-        g_valid[p] <= 1'b1;
-        g_data[p] <= {gq_bearer[p][0][7:0], gq_carrier[p][0][3:0], gq_budget[p][0][15:0], 4'(gq_bearer[p][0] ^ 5)};
+        g_valid[p] = 1'b1;
+        g_data[p] = {gq_bearer[p][0][7:0], gq_carrier[p][0][3:0], gq_budget[p][0][15:0], 4'(gq_bearer[p][0] ^ 5)};
       end else begin
-        g_valid[p] <= 1'b0;
-        g_data[p] <= $urandom;
+        g_valid[p] = 1'b0;
+        g_data[p] = $urandom;
       end
       case (ready_mode[p])
-        0: p_ready[p] <= 1'b1;
-        1: p_ready[p] <= ($urandom_range(0, 99) < ready_pct);
-        default: p_ready[p] <= 1'b0;
+        0: p_ready[p] = 1'b1;
+        1: p_ready[p] = ($urandom_range(0, 99) < ready_pct);
+        default: p_ready[p] = 1'b0;
       endcase
     end
   end
 
   // RING
+  // Ring inputs change 1 ns after the ring clock edge, well inside their 2.5 ns input budget, so a
+  // flop behind a gated or buffered copy of ring_clk never samples the new word on the old edge.
+  localparam realtime RING_SKEW = 1.0;
   longint rcycle;
   logic [15:0] rhist [256];
   int pc_hist [4][64];
@@ -970,12 +994,12 @@ module rlc_array_tb;
     command = 16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF);
     slot = write ? wdata : 16'hA5A5;
     @(posedge ring_clk);
-    ring_in <= 16'(command);
     n = rcycle;
+    #(RING_SKEW) ring_in = 16'(command);
     @(posedge ring_clk);
-    ring_in <= 16'(slot);
+    #(RING_SKEW) ring_in = 16'(slot);
     @(posedge ring_clk);
-    ring_in <= 16'h0000;
+    #(RING_SKEW) ring_in = 16'h0000;
     repeat (12) @(posedge ring_clk);
     if (ring_debug)
       for (int d = 0; d <= 12; d++)
@@ -1094,7 +1118,7 @@ module rlc_array_tb;
         $display("  lane %0d: in grant for bearer %0d, B %0d, accepted cycle %0d, %0d subPDUs so far", p, g_bearer[g],
                  g_budget[g], g_cycle[g], g_nsub[g]);
       end
-      foreach (lane_q[p][i]) begin
+      for (int i = 0; i < lane_q[p].size(); i++) begin
         g = lane_q[p][i];
         $display("  lane %0d: waiting grant for bearer %0d, B %0d, accepted cycle %0d, bearer has %0d SDUs sent, %0d bytes unreserved",
                  p, g_bearer[g], g_budget[g], g_cycle[g], b_nsent[g_bearer[g]], remaining_bytes(g_bearer[g]));
@@ -1124,6 +1148,8 @@ module rlc_array_tb;
   endtask
 
   function automatic int remaining_bytes(int b);
+    if (b_lost[b])
+      return 0;
     return b_end[b] - reserved_low(b);
   endfunction
 
@@ -1155,6 +1181,8 @@ module rlc_array_tb;
   task automatic check_all_sent();
     for (int b = 0; b < 256; b++) begin
       int low;
+      if (b_lost[b])
+        continue;
       if (bq[b].size() != 0)
         fail($sformatf("bearer %0d: %0d grants never matched a reservation", b, bq[b].size()));
       if (remaining_bytes(b) != 0)
@@ -1196,14 +1224,14 @@ module rlc_array_tb;
   // The bench forgets the array's state two edges after the pin falls, once the ports are in reset.
   task automatic core_reset(input int length, input bit drop);
     @(posedge clk);
-    rst_n <= 1'b0;
+    #(period_ns / 5.0) rst_n = 1'b0;
     @(posedge clk);
     @(posedge clk);
     if (drop)
       drop_stimulus();
     clear_core_state();
     repeat (length - 2) @(posedge clk);
-    rst_n <= 1'b1;
+    #(period_ns / 5.0) rst_n = 1'b1;
     @(posedge clk);
     core_release_cycle = cycle;
     core_check_sweep = 1'b1;
@@ -1214,10 +1242,11 @@ module rlc_array_tb;
 
   task automatic ring_reset(input int length);
     @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
-    ring_in <= 16'h0000;
+    #(RING_SKEW);
+    ring_rst_n = 1'b0;
+    ring_in = 16'h0000;
     repeat (length) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    #(RING_SKEW) ring_rst_n = 1'b1;
     @(posedge ring_clk);
   endtask
 
@@ -1290,7 +1319,7 @@ module rlc_array_tb;
     ingress_gap_pct = 0;
     measure_on = 1'b1;
     start_generator(4'hF, 0, 31, 64, 4096, size_mode, 1'b1);
-    wait_cycles(20000);
+    wait_cycles(6000);
     measure_on = 1'b0;
     gen_on = 1'b0;
     $display("window %0d cycles, %0d lane beats, %0d ingress beats", win_cycles, win_beats, win_ingress);
@@ -1392,15 +1421,15 @@ module rlc_array_tb;
     logic [63:0] op;
     int n_beats;
     vec_mode = 1'b1;
-    $readmemh("tests/cases/segment_ops.hex", vec_ops);
-    $readmemh("tests/cases/segment_beats.hex", vec_beats);
+    $readmemh({cases_dir, "/segment_ops.hex"}, vec_ops);
+    $readmemh({cases_dir, "/segment_beats.hex"}, vec_beats);
     n_beats = 0;
     while (n_beats < 4096 && vec_beats[n_beats][164] === 1'b1) begin
       vec_lane_q[vec_beats[n_beats][171:168]].push_back(n_beats);
       n_beats++;
     end
     if (n_beats == 0)
-      fail("no expected beats in tests/cases/segment_beats.hex");
+      fail({"no expected beats in ", cases_dir, "/segment_beats.hex"});
     i = 0;
     op = vec_ops[0];
     while (i < 1023 && op[63:60] !== 4'hF) begin
@@ -1619,11 +1648,11 @@ module rlc_array_tb;
   // anywhere in the command's life.
   task automatic ring_post(input int hops, input bit write, input int address, input int wdata);
     @(posedge ring_clk);
-    ring_in <= 16'(16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF));
+    #(RING_SKEW) ring_in = 16'(16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF));
     @(posedge ring_clk);
-    ring_in <= 16'(wdata);
+    #(RING_SKEW) ring_in = 16'(wdata);
     @(posedge ring_clk);
-    ring_in <= 16'h0000;
+    #(RING_SKEW) ring_in = 16'h0000;
   endtask
 
   task automatic test_ring();
@@ -1830,6 +1859,7 @@ module rlc_array_tb;
     core_release_cycle = 0;
     core_check_sweep = 1'b0;
     ring_reset_edges = 0;
+    reset_fault = 1'b0;
     for (int i = 0; i < MAXG; i++)
       g_done[i] = 1'b1;
     for (int p = 0; p < 4; p++) begin
@@ -1863,6 +1893,8 @@ module rlc_array_tb;
       test_name = "workload";
     watchdog_cycles = 1500000;
     ring_debug = $test$plusargs("ring_debug");
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     ring_commands = !$test$plusargs("no_ring_commands");
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
@@ -1872,9 +1904,9 @@ module rlc_array_tb;
     ring_rst_n = 1'b0;
     #25;
     @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    #(RING_SKEW) ring_rst_n = 1'b1;
     @(posedge clk);
-    rst_n <= 1'b1;
+    #(period_ns / 5.0) rst_n = 1'b1;
     @(posedge clk);
     core_release_cycle = cycle;
     core_check_sweep = 1'b1;

@@ -1,0 +1,247 @@
+Montbretia-RLC verification
+===========================
+
+The array is checked at its own ports by one self-checking testbench,
+``tb/rlc_array_tb.sv`` (top ``rlc_array_tb``), and a reference model in
+Python, ``model/rlc_model.py``. Both were written from the interface note
+alone. The bench drives the four grant ports, the ingress stream, the four
+output ready inputs and the configuration ring, and checks everything that the
+array puts out. It uses no hierarchical reference, no DPI and no file output,
+and overrides no parameter.
+
+Runs
+----
+
+Each run is one plusargs entry. The sign-off flow appends ``+period_ns=1``,
+which sets the ``clk`` period. ``ring_clk`` runs at 5.0 ns from a start offset
+of 1.37 ns, so its edges never line up with ``clk``. ``+seed=N`` changes the
+random stream (default 1). A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - What it does
+     - Covers
+   * - ``+test=workload``
+     - Eight bearers configured with mixed LCIDs and SN sizes. 32 bearers
+       prefilled round-robin to about 24 KB of 64, 576 and 1500-byte SDUs,
+       then all four ports grant 64 B to 4 KB while ingress writes throughout
+       and outputs are always ready. Drained and checked at the end.
+     - Throughput figure, R1 (ingress figure), R11
+   * - ``+test=latency``
+     - A lone 2,000-byte grant on a queued 1500-byte SDU, once on each port,
+       with nothing else in flight.
+     - Latency figure
+   * - ``+test=backpressure``
+     - Mixed traffic with every output ready drawn at random (60%, then 15%),
+       ingress with gaps, grants from 9 B to 3,000 B.
+     - R9
+   * - ``+test=stall``
+     - Lane 1 is held not ready for 10,000 cycles after four 4 KB grants, while
+       lanes 0, 2 and 3 stream and ingress runs. Bearer 60 holds three SDUs
+       and is never granted until the end. Then released, drained and checked.
+     - R1, R4
+   * - ``+test=small``
+     - The workload with 64-byte SDUs only (at most six a bearer in the
+       prefill).
+     - R9 (rate limit)
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - Starts from random state. Core reset alone, ring reset alone and both
+       together, each at its minimum length, in mid-traffic. A grant on every
+       port, an SDU and a ring command are offered from the first cycle after
+       each reset. Then a core reset is placed every third ``clk`` cycle over
+       the life of one configure command.
+     - R5, reset rules
+   * - ``+test=segment``
+     - Directed vectors from the model (see below), compared beat by beat.
+     - R3, second review cases 3 and 5
+   * - ``+test=order``
+     - Ten same-cycle grant pairs on one bearer with one 64-byte SDU, then
+       those two ports idle while the others move 48 KB through the buffer.
+       Ten rounds of a 4 KB grant, a B = 8 grant and a 2,000-byte grant on one
+       lane. Lane 0 held with twelve reservations of bearer 30 while lane 1
+       waits behind a later reservation of the same bearer and lane 2 streams
+       bearer 31. Twelve grants offered in the cycle of their SDU's tlast with
+       three lanes streaming.
+     - R2, R4, R8, second review cases 1 and 2
+   * - ``+test=flush``
+     - Configure refused on a bearer with an SDU queued and accepted once it
+       is empty. Flush of a bearer with six SDUs, with lane 2 held and 30
+       reservations of the bearer in it. Grants after the flush, BEARER and
+       AVAIL read back, configure refused while the flush is pending, then
+       accepted without a core reset. 48 KB of traffic afterwards shows that
+       the passed payload was freed.
+     - R6, second review case 4
+   * - ``+test=wrap``
+     - Four bearers of 1500-byte SDUs move 72 KB (576 blocks) through the
+       256 payload blocks while grants of 800 B take them, with data checked.
+       Each bearer gets twelve SDUs, so its ninth reuses descriptor slot 0.
+     - R7
+   * - ``+test=ring``
+     - ID at every hop, read slot untouched at hops 5 to 7, SCRATCH in every
+       lane, unknown addresses, CONFIG, COMMAND read-back, BEARER, AVAIL and
+       SN through read commands before and after grants, PDU_COUNT against
+       the bench's own count, and SCRATCH after a ring reset.
+     - Ring registers, hops arithmetic
+   * - (none yet)
+     - Two spare entries of the twelve.
+     -
+
+Figures
+-------
+
+The window for the throughput figures is the set of cycles in which every
+lane holds work. A lane holds work from the cycle its grant port accepts a
+grant until that grant's eog beat is taken. No run fails on a figure's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``lane_beats_per_cycle``
+     - workload
+     - Output beats taken in the window over four times its length (limit
+       0.9)
+   * - ``ingress_beats_per_cycle``
+     - workload
+     - Ingress beats accepted in the window over its length. The run fails if
+       it is zero.
+   * - ``grant_latency_cycles``
+     - latency
+     - Worst of the four ports, counted from the edge that accepts the grant to
+       the first edge at which the lane's valid is high (limit 20)
+   * - ``small_lane_beats_per_cycle``
+     - small
+     - As ``lane_beats_per_cycle``, with 64-byte SDUs only
+   * - ``stall_other_lane_beats_per_cycle``, ``stall_ingress_beats_per_cycle``
+     - stall
+     - Beats of the three free lanes over three times the 10,000 cycles, and
+       ingress beats over the same cycles
+   * - ``resume_latency_cycles``
+     - segment
+     - A lone grant that resumes 1,300 bytes into a 1500-byte SDU. This one
+       fails the run above 20 cycles, because the resume path must not walk
+       the block chain before its first read.
+
+The prefill of the workload drains in a few hundred cycles, since ingress can
+bring 16 bytes a cycle against 64 taken by the lanes. The window is therefore
+short (about 400 cycles with seed 1) and the figure moves with the seed.
+
+How the checker works
+---------------------
+
+Every taken beat goes to a parser for its lane. The lane's grants are known
+in the order its port accepted them, so the parser knows each subPDU's bearer,
+budget, carrier, LCID and SN size. It checks:
+
+- carrier on every beat, pad zero except on the eog beat, byte enables (all
+  ones except on a subPDU's last beat, a run from bit 0 there),
+- the empty beat (no bytes, first and last low, eog high, pad equal to *B*)
+  only for a grant without subPDUs,
+- MAC subheader R, F and LCID, the L field against the bytes that follow,
+  D/C, P, the reserved bits of an 18-bit header, SI against SO and length,
+- every payload byte. SDU bytes are a hash of a per-SDU number and the byte
+  offset, so they are recomputed and never stored. The SDU is found from the
+  bearer and SN,
+- no subPDU without payload, no payload past the SDU's end, and within a grant
+  each subPDU after the first starting at SO 0 of the next SDU,
+- on eog, the grant's bytes against *B* and pad equal to *B* minus those
+  bytes,
+- outputs held unchanged while valid waits for ready, and no unknown bits on a
+  taken beat.
+
+Each finished grant is then placed in its bearer's reservation history. For
+every bearer the checker keeps the SDUs sent (length, header size and start in
+the virtual stream) and the grants accepted for it in acceptance order. A
+state of the history is the reserved end of the stream and the number of SDUs
+known to be credited. To take the next grant, the checker tries the first open
+grant of each port and every credit count that the grant can have seen, cuts
+the range ``[reserved end, reserved end + L)`` with L = min(*B* - 8, avail)
+exactly as the interface note describes, and compares the cut with the
+subPDUs seen (SDU, SO and length of each, and total bytes). A grant can have
+seen an SDU only if that SDU's tlast was accepted in an earlier cycle, so a
+grant accepted in the same cycle as a tlast never sees that SDU.
+
+In most cases one cut fits and one state remains, so the check is the exact
+expected cut, not only consistency. More than one state is kept only where
+the ports leave the order open (two ports taking grants of one bearer close
+together) or where credit timing leaves the available bytes open. A grant
+that fits no state fails the run and the bearer is not followed after that.
+Flush marks and flush completion are placed in the history by the flush run,
+since the array's flush point is seen only through the ring.
+
+At the end of every run that drains, the bench grants 4 KB to each bearer
+until nothing is left, then checks that every grant was placed, that the
+reserved end equals the end of every bearer's stream, and that every byte of
+every SDU that no flush passed was sent exactly once.
+
+Directed vectors
+----------------
+
+``python3 model/rlc_model.py vectors --out tests/cases`` writes
+``segment_ops.hex`` (configure, SDU, wait and grant operations) and
+``segment_beats.hex`` (every expected beat with its lane) for the segment run.
+The cases are grants that end at every offset 0 to 8 of an SDU's header span
+with 12-bit and 18-bit SNs, ranges that end inside the first SDU's header,
+budgets of 0, 1, 8 and 9 bytes, middle segments and a grant across several
+SDUs, *B* = 4,096 on a 500-byte queue, and a lone grant resuming 1,300 bytes
+into a 1500-byte SDU. The bench waits 150 cycles after the SDUs of a case
+before it grants, so the model may take every SDU as credited. The segment run
+compares the lane beats with these vectors and also runs the checker above.
+
+``python3 model/rlc_model.py selftest`` runs the model on hand-worked cases:
+the empty beat, header padding, first and last segments with their header
+bytes in both SN sizes, pad with *B* = 4,096, the same-cycle pair, and every
+budget from 9 to 700 bytes on a mixed queue with no byte lost or repeated and
+no grant above *B*.
+
+The checker was seen to fail on bad input. A copy of the bench that flips one
+payload byte on the ingress wire failed with a payload mismatch and a grant
+that fits no reservation order, and a copy that records a budget 16 bytes
+above the one it drives failed on the pad check.
+
+Stimulus timing
+---------------
+
+Every input changes a fifth of a ``clk`` period after the rising edge (ring
+inputs 1 ns after the ``ring_clk`` edge), and outputs are sampled on the edge.
+Inputs driven exactly on the edge raced with flops behind a buffered copy of
+the clock, which then took the new value one edge early. On a netlist every
+flop sits behind the clock tree, so the delay is kept for every run.
+
+Running
+-------
+
+Verilator 5 builds the bench with ``--binary --timing`` from the repository
+root, with the RTL file list of the design and ``tb/rlc_array_tb.sv``. The
+simulator's own command and make rule are in ``tools/``. ``+trace=N`` prints
+lane, port and ingress state every N cycles, ``+watchdog=N`` changes the
+watchdog (1,500,000 cycles), ``+cases=DIR`` reads the vectors from another
+folder, and ``+ring_debug`` prints every ring word of each access.
+``+no_ring_commands`` skips bearer commands and leaves every bearer at its
+reset configuration; it is for bringing up traffic while the ring is broken
+and no run uses it.
+
+All eleven runs take a few seconds together on one core each.
+
+What is not checked
+-------------------
+
+- Scan ports, ``test_mode`` and ``scan_en`` are tied to 0.
+- Bank and link-table contention is only seen through its effect on the
+  outputs. The order of bank accesses is free by the interface note.
+- Cross-port reservation order within one bearer is checked only as far as
+  the outputs fix it. Where two orders give the same output, both are kept.
+- SN wrap at 2^12 and 2^18, SDUs of more than 1,500 bytes, and budgets above
+  4,096 bytes are not exercised.
+- An SDU still being received when a flush completes is not exercised.
+- The exact cycle at which ready rises after the sweep is checked only
+  against the bounds of the interface note (no acceptance before 256 cycles
+  after the pin rises, ready by 272).
+- PDU_COUNT is compared within a window of 17 ring cycles before the read
+  to 8 after it.
+- The random start state applies only in Verilator. The simulator's own
+  option for it is used by the sign-off flow on netlists.
