@@ -143,6 +143,7 @@ module rlc_array (
 
   // BEARER TABLE NETS
   logic                    sweeping;
+  logic                    filling;
   logic [E-1:0]            entry_valid;
   logic [E-1:0][7:0]       entry_bearer;
   logic [E-1:0][5:0]       entry_lcid;
@@ -293,6 +294,7 @@ module rlc_array (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .sweeping         (sweeping),
+    .filling          (filling),
     .entry_valid      (entry_valid),
     .entry_bearer     (entry_bearer),
     .entry_lcid       (entry_lcid),
@@ -537,6 +539,7 @@ module rlc_array (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .hold         (sweeping),
+    .filling      (filling),
     .sdu_tvalid   (sdu_tvalid),
     .sdu_tready   (sdu_tready),
     .sdu_tdata    (sdu_tdata),

@@ -5,6 +5,7 @@ module abt
   input  logic                          clk,
   input  logic                          rst_n,
   output logic                          sweeping,
+  output logic                          filling,        // a fill or eviction is under way
 
   // ENTRY STATE
   output logic [ABT_ENTRIES-1:0]        entry_valid,
@@ -332,6 +333,7 @@ module abt
   end
 
   assign fill_target = victim_q;
+  assign filling = (fill_state != F_IDLE);
   assign install = (fill_state == F_DATA) && (fill_job == JOB_FILL);
   assign install_valid = install;
   assign install_bearer = fill_bearer;

@@ -5,6 +5,7 @@ module ingress
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          hold,
+  input  logic                          filling,
 
   // STREAM
   input  logic                          sdu_tvalid,
@@ -173,7 +174,9 @@ module ingress
   // so the free-list port never waits on the bank arbiter.
   assign first_beat = beat_valid && !in_sdu && !w_valid && !closing && !credit_valid;
   assign need_block = first_beat || (in_sdu && (sdu_beat[2:0] == 3'd0));
-  assign may_go = in_sdu || (first_beat && open_ok);
+  // A new SDU is not opened while the bearer table fills an entry, so no
+  // first beat can pin an entry under a fill that has chosen its victim.
+  assign may_go = in_sdu || (first_beat && open_ok && !filling);
   assign pop_req = beat_valid && may_go && need_block && !spare_valid;
   assign take = beat_valid && may_go && write_free && (!need_block || spare_valid);
 
