@@ -107,9 +107,10 @@ module grant_in
       end
     end
 
-    // The reset drops ready at once, ahead of the next edge, so no grant is
-    // taken in the cycle in which the reset asserts.
-    assign grant_ready[p] = ready_q && rst_n;
+    // Ready leaves the flop with no gate behind it, because the port's
+    // output budget leaves no room for one. It falls at the first edge of
+    // the reset.
+    assign grant_ready[p] = ready_q;
   end
 
 endmodule

@@ -289,15 +289,34 @@ module segmenter
 
   logic [1:0]   pick_lane;
   logic [E-1:0] pick_entry;
+  logic [15:0]  pick_len;
+  logic [15:0]  pick_budget;
+  logic [3:0]   pick_carrier;
+  logic         pick_data;
+  logic [13:0]  pick_offset;
+  logic [13:0]  pick_length;
+  logic         pick_sn18;
 
   always_comb begin
     pick_lane = '0;
     pick_entry = '0;
+    pick_len = '0;
+    pick_budget = '0;
+    pick_carrier = '0;
+    pick_data = 1'b0;
+    pick_offset = '0;
+    pick_length = '0;
+    pick_sn18 = 1'b0;
     for (int p = 0; p < LANES; p++) begin
-      if (pick[p]) begin
-        pick_lane = 2'(p);
-        pick_entry = head_match[p];
-      end
+      pick_lane = pick_lane | (pick[p] ? 2'(p) : 2'd0);
+      pick_entry = pick_entry | (head_match[p] & {E{pick[p]}});
+      pick_len = pick_len | (hq_len[p] & {16{pick[p]}});
+      pick_budget = pick_budget | (hq_budget[p] & {16{pick[p]}});
+      pick_carrier = pick_carrier | (hq_carrier[p] & {4{pick[p]}});
+      pick_data = pick_data | (hq_data[p] & pick[p]);
+      pick_offset = pick_offset | (lane_offset[p] & {14{pick[p]}});
+      pick_length = pick_length | (lane_length[p] & {14{pick[p]}});
+      pick_sn18 = pick_sn18 | (lane_sn18[p] & pick[p]);
     end
   end
 
@@ -403,13 +422,19 @@ module segmenter
   assign s_header = 20'(header);
   assign s_left = 20'(x_left);
 
+  // Header constants are folded so that no sum has more than four terms
+  logic signed [19:0] s_two_headers;
+  logic signed [19:0] s_header_so;
+
+  assign s_two_headers = cur_sn18 ? 20'sd12 : 20'sd10;
+  assign s_header_so = cur_sn18 ? 20'sd8 : 20'sd7;
   assign end_sum = s_remain + s_offset - s_header - s_length;
-  assign eog_sum = s_remain + s_offset - s_header - s_header - s_length;
+  assign eog_sum = s_remain + s_offset - s_two_headers - s_length;
   assign head_sum = s_offset + s_remain - s_header;
   assign tail_len = s_length - s_offset + s_header;
-  assign pad_end_so = s_left - s_length + s_offset - s_header - s_header - 20'sd2;
+  assign pad_end_so = s_left - s_length + s_offset - (s_two_headers + 20'sd2);
   assign pad_end = s_left - s_header - s_length;
-  assign pad_mid_so = s_left - s_header - 20'sd2 - s_remain;
+  assign pad_mid_so = s_left - s_header_so - s_remain;
   assign pad_mid = s_left - s_offset - s_remain;
 
   assign ends = !end_sum[19];
@@ -648,24 +673,24 @@ module segmenter
     if (start_range) begin
       n_lane <= pick_lane;
       n_entry <= pick_entry;
-      n_remain <= hq_len[pick_lane];
-      n_budget <= hq_budget[pick_lane];
-      n_carrier <= hq_carrier[pick_lane];
-      n_data <= hq_data[pick_lane];
-      n_offset <= lane_offset[pick_lane];
-      n_length <= lane_length[pick_lane];
-      n_sn18 <= lane_sn18[pick_lane];
+      n_remain <= pick_len;
+      n_budget <= pick_budget;
+      n_carrier <= pick_carrier;
+      n_data <= pick_data;
+      n_offset <= pick_offset;
+      n_length <= pick_length;
+      n_sn18 <= pick_sn18;
     end
   end
 
   always_ff @(posedge clk) begin
     if (x_load) begin
       x_lane <= x_from_next ? n_lane : pick_lane;
-      x_remain <= x_from_next ? n_remain : hq_len[pick_lane];
-      x_left <= {1'b0, x_from_next ? n_budget : hq_budget[pick_lane]};
-      x_budget <= x_from_next ? n_budget : hq_budget[pick_lane];
-      x_carrier <= x_from_next ? n_carrier : hq_carrier[pick_lane];
-      x_data <= x_from_next ? n_data : hq_data[pick_lane];
+      x_remain <= x_from_next ? n_remain : pick_len;
+      x_left <= {1'b0, x_from_next ? n_budget : pick_budget};
+      x_budget <= x_from_next ? n_budget : pick_budget;
+      x_carrier <= x_from_next ? n_carrier : pick_carrier;
+      x_data <= x_from_next ? n_data : pick_data;
       x_first <= 1'b1;
     end else if (step) begin
       x_remain <= remain_next;
@@ -676,9 +701,9 @@ module segmenter
 
   always_ff @(posedge clk) begin
     if (x_load) begin
-      x_offset <= x_from_next ? n_offset : lane_offset[pick_lane];
-      x_length <= x_from_next ? n_length : lane_length[pick_lane];
-      x_sn18 <= x_from_next ? n_sn18 : lane_sn18[pick_lane];
+      x_offset <= x_from_next ? n_offset : pick_offset;
+      x_length <= x_from_next ? n_length : pick_length;
+      x_sn18 <= x_from_next ? n_sn18 : pick_sn18;
     end else if (prefetch_hit) begin
       x_length <= desc_rdata[22:9];
     end else if (step && !empty_range) begin
