@@ -222,10 +222,13 @@ lane, port and ingress state every N cycles, ``+watchdog=N`` changes the
 watchdog (1,500,000 cycles), ``+cases=DIR`` reads the vectors from another
 folder, and ``+ring_debug`` prints every ring word of each access.
 ``+no_ring_commands`` skips bearer commands and leaves every bearer at its
-reset configuration; it is for bringing up traffic while the ring is broken
-and no run uses it.
+reset configuration. It is for bringing up traffic while the ring is broken,
+and no run uses it. ``+late_credit`` lets a grant see every SDU whose tlast
+came before the grant's first output beat instead of before its acceptance.
+It shows what else fails when the credit rule of the interface note is not
+met, and no run uses it either.
 
-All eleven runs take a few seconds together on one core each.
+All eleven runs take about a second together in Verilator, one core each.
 
 What is not checked
 -------------------

@@ -5,7 +5,7 @@ module rlc_array_tb;
   localparam int MAXG = 8192;      // grant records, used as a ring
   localparam int MAXSUB = 16384;   // subPDU records a lane, used as a ring
   localparam int MAXS = 128;       // SDU records a bearer
-  localparam int MAXH = 8;         // checker states a bearer
+  localparam int MAXH = 16;        // checker states a bearer
   localparam int WINDOW = 64;      // unprocessed grants a checker state can see
   localparam int MARK_FLUSH = 32'h4000_0000;
   localparam int MARK_DONE = 32'h5000_0000;
@@ -501,6 +501,8 @@ module rlc_array_tb;
       g_carried[g] = 0;
       g_subbase[g] = s_count[p];
       g_first_cycle[g] = cycle;
+      if (late_credit)
+        g_nmaybe[g] = b_nsent[g_bearer[g]];
     end
     g = ps_g[p];
     b = g_bearer[g];
@@ -971,6 +973,7 @@ module rlc_array_tb;
   int ring_reset_edges;
   bit ring_debug;
   bit ring_commands;      // bearer commands over the ring; off only to bring up traffic alone
+  bit late_credit;        // lets a grant see any SDU whose tlast came before its first beat
 
   always @(posedge ring_clk) begin
     rcycle <= rcycle + 1;
@@ -1896,6 +1899,7 @@ module rlc_array_tb;
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
     ring_commands = !$test$plusargs("no_ring_commands");
+    late_credit = $test$plusargs("late_credit");
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
