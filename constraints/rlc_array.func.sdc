@@ -75,6 +75,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# The core reset's release reaches the grant ready ports through one gate,
+# but ready is still low from its own flop in that cycle, so the release
+# cannot change a port (asserted in grant_in). Its assertion is asynchronous
+# and bounded by the pin's delay above.
+set_false_path -from [get_cells {u_core_reset.stage2*}] -to [get_ports grant*_ready]
+
 # CLOCK CROSSINGS
 # Configuration commands cross by a request and acknowledge through two-flop synchronizers, with the data
 # held until the acknowledge returns. One core cycle bounds the skew between held data and its request.

@@ -107,10 +107,13 @@ module grant_in
       end
     end
 
-    // Ready leaves the flop with no gate behind it, because the port's
-    // output budget leaves no room for one. It falls at the first edge of
-    // the reset.
-    assign grant_ready[p] = ready_q;
+    // The synchronized reset clears ready as soon as it asserts, so that no
+    // grant is taken in the cycle in which the reset arrives. Its release
+    // never reaches the port, because ready_q is still low in the first
+    // cycle after it, and the constraints rely on that.
+    assign grant_ready[p] = ready_q && rst_n;
+
+    assert property (@(posedge clk) $rose(rst_n) |-> !ready_q);
   end
 
 endmodule
