@@ -118,8 +118,9 @@ whose outcome is not specified.
 
 ``sdu_tready`` is low while the array is in reset or sweeping its context
 table, while no payload block is free, while the bearer of the SDU's first
-beat already holds seven SDUs, and for some cycles while its entry in the
-bearer table is being filled. Between beats of one SDU it can be low for
+beat already holds seven SDUs, while a flush of that bearer reads its slots,
+and for some cycles while the bearer table fills or evicts an entry or the
+previous SDU's descriptor is still being written. Between beats of one SDU it can be low for
 other cycles too, for example while the payload banks are busy.
 
 An SDU becomes available to grants once its last beat is written to the
