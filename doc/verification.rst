@@ -50,7 +50,7 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
      - Starts from random state. Core reset alone, ring reset alone and both
        together, each at its minimum length, in mid-traffic. A grant on every
        port, an SDU and a ring command are offered from the first cycle after
-       each reset. Then a core reset is placed every third ``clk`` cycle over
+       each reset. Then a core reset is placed at every ``clk`` cycle over
        the life of one configure command.
      - R5, reset rules
    * - ``+test=segment``
@@ -228,7 +228,7 @@ came before the grant's first output beat instead of before its acceptance.
 It shows what else fails when the credit rule of the interface note is not
 met, and no run uses it either.
 
-All eleven runs take about a second together in Verilator, one core each.
+All eleven runs take about three seconds together in Verilator, one core each.
 
 What is not checked
 -------------------

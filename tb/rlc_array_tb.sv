@@ -1803,7 +1803,7 @@ module rlc_array_tb;
     ring_post(0, 1'b1, 1, (1 << 8) | 200);
     wait_status(status);
     duration = int'(cycle - start);
-    step = 3;
+    step = 1;
     void'($value$plusargs("reset_step=%d", step));
     $display("configure command done within %0d cycles, reset placed every %0d", duration, step);
     for (int offset = 0; offset < duration; offset += step) begin
