@@ -22,6 +22,20 @@ model = ["rtl/mem/models/fakeram7_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/mem/models/fakeram7_64x28.sv"]
 
+# The lane is tested where it stands, in the top's bench, which also needs
+# the spine's memories.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/mem/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/mem/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/mem/models/fakeram7_2048x39.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
