@@ -63,7 +63,8 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        lane. Lane 0 held with twelve reservations of bearer 30 while lane 1
        waits behind a later reservation of the same bearer and lane 2 streams
        bearer 31. Twelve grants offered in the cycle of their SDU's tlast with
-       three lanes streaming.
+       three lanes streaming. Such a grant may or may not see that SDU, and
+       the bytes it carries are checked either way.
      - R2, R4, R8, second review cases 1 and 2
    * - ``+test=flush``
      - Configure refused on a bearer with an SDU queued and accepted once it
@@ -161,9 +162,8 @@ known to be credited. To take the next grant, the checker tries the first open
 grant of each port and every credit count that the grant can have seen, cuts
 the range ``[reserved end, reserved end + L)`` with L = min(*B* - 8, avail)
 exactly as the interface note describes, and compares the cut with the
-subPDUs seen (SDU, SO and length of each, and total bytes). A grant can have
-seen an SDU only if that SDU's tlast was accepted in an earlier cycle, so a
-grant accepted in the same cycle as a tlast never sees that SDU.
+subPDUs seen (SDU, SO and length of each, and total bytes). The credit counts
+tried for a grant are bounded as described in `Credit visibility`_.
 
 In most cases one cut fits and one state remains, so the check is the exact
 expected cut, not only consistency. More than one state is kept only where
@@ -177,6 +177,79 @@ At the end of every run that drains, the bench grants 4 KB to each bearer
 until nothing is left, then checks that every grant was placed, that the
 reserved end equals the end of every bearer's stream, and that every byte of
 every SDU that no flush passed was sent exactly once.
+
+Credit visibility
+-----------------
+
+The interface note (section Ingress port) requires a grant to see every SDU
+whose tlast was accepted 64 or more cycles before the grant was accepted, and
+forbids it to see one whose tlast was accepted after the grant's reservation.
+The reservation is not visible at the ports, so the bench bounds it by the
+grant's first output beat.
+
+A reservation goes to its lane on the ``resv_`` ports, comes back to the spine
+as the lane's ``head_``, returns to the lane as a piece on ``job_`` and leaves
+on ``pdu_``. The interface note (section Lane partition ports) drives each of
+these from a flop and samples it into a flop. A reservation that is
+registered at edge R therefore reaches the lane at R + 1, the spine at R + 2
+and the lane again at R + 3, and the first beat's valid is seen by the bench
+no earlier than edge R + 4. We call these three crossings the pipeline's
+minimum depth (``MIN_DEPTH`` in the bench).
+
+With A the edge that accepted the grant and V the first edge at which the
+bench sees valid high for the grant's first beat, the checker tries every
+credit count from the SDUs whose tlast was accepted at edge A - 64 or earlier
+up to the SDUs whose tlast was accepted at edge V - 4 or earlier. It also
+never lets a grant see fewer SDUs than a grant of the same bearer reserved
+before it. The upper bound is loose: a lone grant is offered about 17 cycles
+after its acceptance, while the reservation follows the acceptance by two or
+more cycles, so an SDU that completes in between may go either way. Under
+back-pressure V can be far later than the reservation, and the bound is then
+weak.
+
+A copy of the bench that records every tlast 100 cycles earlier than it was
+accepted, and one that records it 100 cycles later, were each seen to fail
+(see `Seeds`_).
+
+Seeds
+-----
+
+Every run was repeated with seeds 1 to 16 in Verilator, at RTL commit
+db00bf0, with the bench's own random start seed equal to the run's seed in
+the resets run. The sign-off flow runs seed 1 only, where all eleven runs
+pass. The other seeds fail only on faults of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failing seeds
+     - Cause
+   * - ``backpressure``
+     - 7, 8, 11
+     - A grant with bytes available gives the empty beat (B 131, 224 and
+       257 on port 1)
+   * - ``workload``
+     - 10
+     - The same, with B 1,517 on port 2 and 1,408 bytes unreserved
+   * - ``resets``
+     - 3, 4, 6, 15
+     - An assertion of the spine's grant input fires on the random start
+       state before reset has acted
+   * - the other eight runs
+     - none
+     -
+
+Before the bench took the revised visibility rule, nine more of these runs
+failed (workload 5, 8, 13, 15 and 16, stall 4 and 5, small 9, resets 11),
+each on a grant that carried an SDU whose tlast was accepted after the
+grant. The revised rule allows all nine.
+
+The two bench copies of `Credit visibility`_ were run with seed 1. The copy
+with every tlast recorded 100 cycles early failed workload, order and stall
+on grants that were refused an SDU the copy held to be due, and the copy
+with every tlast recorded 100 cycles late failed workload and order on
+grants that carried an SDU the copy held to be unseen.
 
 Directed vectors
 ----------------
@@ -223,10 +296,7 @@ watchdog (1,500,000 cycles), ``+cases=DIR`` reads the vectors from another
 folder, and ``+ring_debug`` prints every ring word of each access.
 ``+no_ring_commands`` skips bearer commands and leaves every bearer at its
 reset configuration. It is for bringing up traffic while the ring is broken,
-and no run uses it. ``+late_credit`` lets a grant see every SDU whose tlast
-came before the grant's first output beat instead of before its acceptance.
-It shows what else fails when the credit rule of the interface note is not
-met, and no run uses it either.
+and no run uses it.
 
 All eleven runs take about three seconds together in Verilator, one core each.
 

@@ -7,6 +7,8 @@ module rlc_array_tb;
   localparam int MAXS = 128;       // SDU records a bearer
   localparam int MAXH = 16;        // checker states a bearer
   localparam int WINDOW = 64;      // unprocessed grants a checker state can see
+  localparam int SEEN_AGE = 64;    // a grant sees every SDU whose tlast is this many cycles older
+  localparam int MIN_DEPTH = 3;    // flop crossings from a reservation to the lane's output
   localparam int MARK_FLUSH = 32'h4000_0000;
   localparam int MARK_DONE = 32'h5000_0000;
 
@@ -117,6 +119,7 @@ module rlc_array_tb;
   bit          g_sn18 [MAXG];
   longint      g_cycle [MAXG];
   longint      g_first_cycle [MAXG];
+  int          g_nmust [MAXG];
   int          g_nmaybe [MAXG];
   bit          g_done [MAXG];
   int          g_nsub [MAXG];
@@ -195,6 +198,19 @@ module rlc_array_tb;
     b_end[b] += length + sd_h[b][k];
     b_nsent[b]++;
     b_next_sn[b] = (b_next_sn[b] + 1) % (b_sn18[b] ? (1 << 18) : (1 << 12));
+  endfunction
+
+  // SDUs of the bearer whose tlast was accepted at or before the given cycle
+  function automatic int sdus_by(int b, longint limit);
+    int k;
+    int low;
+    low = b_nsent[b] - MAXS;
+    if (low < 0)
+      low = 0;
+    k = b_nsent[b];
+    while (k > low && sd_cycle[b][(k - 1) % MAXS] > limit)
+      k--;
+    return k;
   endfunction
 
   // EXPECTED CUT
@@ -351,7 +367,7 @@ module rlc_array_tb;
           end else begin
             last_length = -1;
             top = g_nmaybe[g];
-            for (int cc = hy_c[b][h]; cc <= top; cc++) begin
+            for (int cc = (hy_c[b][h] > g_nmust[g]) ? hy_c[b][h] : g_nmust[g]; cc <= top; cc++) begin
               length = sdu_start(b, cc) - hy_r[b][h];
               if (length > g_budget[g] - 8)
                 length = g_budget[g] - 8;
@@ -385,6 +401,7 @@ module rlc_array_tb;
                                     s_so[g_port[g]][(g_subbase[g] + i) % MAXSUB], s_len[g_port[g]][(g_subbase[g] + i) % MAXSUB])};
           if (g_nmaybe[g] < b_nsent[b])
             seen = {seen, $sformatf(", next tlast at cycle %0d", sd_cycle[b][g_nmaybe[g] % MAXS])};
+          seen = {seen, $sformatf(", first beat offered at cycle %0d, %0d SDUs due", g_first_cycle[g], g_nmust[g])};
           for (int h = 0; h < hy_n[b]; h++)
             seen = {seen, $sformatf(", state %0d reserved to %0d with %0d SDUs credited", h, hy_r[b][h], hy_c[b][h])};
           fail($sformatf("bearer %0d: grant on port %0d (B %0d, accepted cycle %0d) fits no reservation order; %0d of %0d SDUs seen, queue end %0d, %0d open grants, %0d bytes in%s",
@@ -446,6 +463,7 @@ module rlc_array_tb;
   int     pdu_count [4];
   longint lane_beats [4];
   longint lane_last_beat [4];
+  longint offer_cycle [4];      // cycle in which the beat now on the port was first offered
 
   function automatic int find_sdu(int b, int sn);
     int low;
@@ -500,9 +518,8 @@ module rlc_array_tb;
       g_nsub[g] = 0;
       g_carried[g] = 0;
       g_subbase[g] = s_count[p];
-      g_first_cycle[g] = cycle;
-      if (late_credit)
-        g_nmaybe[g] = b_nsent[g_bearer[g]];
+      g_first_cycle[g] = offer_cycle[p];
+      g_nmaybe[g] = sdus_by(g_bearer[g], offer_cycle[p] - 1 - MIN_DEPTH);
     end
     g = ps_g[p];
     b = g_bearer[g];
@@ -838,6 +855,7 @@ module rlc_array_tb;
           g_sn18[g] = b_sn18[b];
           g_cycle[g] = cycle;
           g_first_cycle[g] = -1;
+          g_nmust[g] = sdus_by(b, cycle - SEEN_AGE);
           g_nmaybe[g] = b_nsent[b];
           g_done[g] = 1'b0;
           g_nsub[g] = 0;
@@ -881,6 +899,8 @@ module rlc_array_tb;
 
       // Lane outputs
       for (int p = 0; p < 4; p++) begin
+        if (p_valid[p] === 1'b1 && !held[p])
+          offer_cycle[p] = cycle;
         if (held[p]) begin
           if (p_valid[p] !== 1'b1 || p_data[p] !== held_data[p] || p_be[p] !== held_be[p]
               || {p_first[p], p_last[p], p_eog[p], p_carrier[p]} !== held_flags[p] || p_pad[p] !== held_pad[p])
@@ -973,7 +993,6 @@ module rlc_array_tb;
   int ring_reset_edges;
   bit ring_debug;
   bit ring_commands;      // bearer commands over the ring; off only to bring up traffic alone
-  bit late_credit;        // lets a grant see any SDU whose tlast came before its first beat
 
   always @(posedge ring_clk) begin
     rcycle <= rcycle + 1;
@@ -1870,6 +1889,7 @@ module rlc_array_tb;
       pdu_count[p] = 0;
       lane_beats[p] = 0;
       lane_last_beat[p] = 0;
+      offer_cycle[p] = 0;
       g_valid[p] = 1'b0;
       g_data[p] = 32'd0;
       p_ready[p] = 1'b1;
@@ -1899,7 +1919,6 @@ module rlc_array_tb;
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
     ring_commands = !$test$plusargs("no_ring_commands");
-    late_credit = $test$plusargs("late_credit");
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
