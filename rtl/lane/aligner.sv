@@ -155,6 +155,8 @@ module aligner (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) token_data == rd_valid);
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || token_data == rd_valid);
 
 endmodule

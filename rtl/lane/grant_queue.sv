@@ -162,8 +162,10 @@ module grant_queue (
   assign head_age = front_side[0].age;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && stored == 7'(DEPTH) && !mem_read));
-  assert property (@(posedge clk) disable iff (!rst_n) front + {1'b0, reading} <= 2'd2);
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !head_pop || head_valid);
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(in_valid && stored == 7'(DEPTH) && !mem_read));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || front + {1'b0, reading} <= 2'd2);
 
 endmodule

@@ -254,7 +254,9 @@ module job_table #(
   assign ctx_carrier = ctx_entry.carrier;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_take && !issue_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) unissued <= 5'(JOBS));
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(issue_take && !issue_valid));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || unissued <= 5'(JOBS));
 
 endmodule

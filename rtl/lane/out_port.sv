@@ -165,7 +165,9 @@ module out_port #(
   assign pdu_pad = shown.pad;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 3'(SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n) pdu_valid && !pdu_ready |=> pdu_valid && $stable(pdu_data) && $stable(pdu_be));
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || count <= 3'(SLOTS));
+  assert property (@(posedge clk) rst_n && pdu_valid && !pdu_ready |=> !rst_n || (pdu_valid && $stable(pdu_data) && $stable(pdu_be)));
 
 endmodule

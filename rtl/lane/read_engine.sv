@@ -322,9 +322,11 @@ module read_engine (
   assign token_rot = token_pipe[2].rot;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(request.gap && request.req));
-  assert property (@(posedge clk) disable iff (!rst_n) issue_crosses && issue_valid |-> !issue_single);
-  assert property (@(posedge clk) disable iff (!rst_n) link_wait2 |-> link_rsp_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) rd_req_valid && !rd_req_ready |=> rd_req_valid && $stable(rd_req_block) && $stable(rd_req_beat));
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(request.gap && request.req));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(issue_crosses && issue_valid) || !issue_single);
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !link_wait2 || link_rsp_valid);
+  assert property (@(posedge clk) rst_n && rd_req_valid && !rd_req_ready |=> !rst_n || (rd_req_valid && $stable(rd_req_block) && $stable(rd_req_beat)));
 
 endmodule

@@ -231,9 +231,11 @@ module stage_buf #(
   assign push_carrier = read_stage2 ? read_carrier[1] : in_carrier;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) count <= 8'd128);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_count <= 5'(FRAMES));
-  assert property (@(posedge clk) disable iff (!rst_n) !(direct && read_stage2));
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'(OUT_SLOTS));
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || count <= 8'd128);
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || frame_count <= 5'(FRAMES));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(direct && read_stage2));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || credit <= 3'(OUT_SLOTS));
 
 endmodule

@@ -113,7 +113,9 @@ module grant_in
     // cycle after it, and the constraints rely on that.
     assign grant_ready[p] = ready_q && rst_n;
 
-    assert property (@(posedge clk) $rose(rst_n) |-> !ready_q);
+    // The release edge is found from a reset edge before it rather than from $rose, whose first
+    // sample would compare against a random start state.
+    assert property (@(posedge clk) !rst_n |=> !rst_n || !ready_q);
   end
 
 endmodule

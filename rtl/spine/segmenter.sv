@@ -862,9 +862,10 @@ module segmenter
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   (held_pop && (held_count != 2'd0)) |-> (held_slot[0] == cur_cursor + 3'd1));
-  assert property (@(posedge clk) disable iff (!rst_n) (mode == X_RANGE) |-> (x_entry != '0));
+  // Each check is judged from the second edge on and skips reset edges. Before the first edge
+  // the synchronized reset is as random as the state, so a check in that cycle proves nothing.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(held_pop && (held_count != 2'd0)) || (held_slot[0] == cur_cursor + 3'd1));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (mode != X_RANGE) || (x_entry != '0));
 
   logic unused_segmenter;
   assign unused_segmenter = ^{payload_end[6:0], pad_end_so[19:17], pad_end[19:17], pad_mid_so[19:17],
