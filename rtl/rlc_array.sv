@@ -564,6 +564,7 @@ module rlc_array (
     .pop_req      (pop_req),
     .pop_grant    (pop_grant),
     .pop_block    (pop_block),
+    .free_count   (free_count),
     .wr_req       (wr_req),
     .wr_bank      (wr_bank),
     .wr_row       (wr_row),
@@ -922,6 +923,6 @@ module rlc_array (
   );
 
   logic unused_spine;
-  assign unused_spine = ^{entry_open, free_count, scan_in[15:12]};
+  assign unused_spine = ^{entry_open, scan_in[15:12]};
 
 endmodule

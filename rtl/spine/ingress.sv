@@ -38,6 +38,7 @@ module ingress
   output logic                          pop_req,
   input  logic                          pop_grant,
   input  logic [7:0]                    pop_block,
+  input  logic [8:0]                    free_count,
 
   // BANK WRITE
   output logic                          wr_req,
@@ -69,6 +70,8 @@ module ingress
   logic         pop;
   logic         beat_valid;
   logic [W-1:0] beat;
+  logic         next_needs_block;   // the next beat to be accepted opens a block
+  logic         blocks_left;        // a free block is left for it
 
   assign accept = sdu_tvalid && ready_q;
   assign sdu_tready = ready_q && rst_n;   // low from the reset's assertion on
@@ -99,7 +102,8 @@ module ingress
       ready_q <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      ready_q <= !hold && (({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1);
+      ready_q <= !hold && (({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1)
+              && (!next_needs_block || blocks_left);
     end
   end
 
@@ -193,6 +197,35 @@ module ingress
   always_ff @(posedge clk) begin
     if (pop_grant) begin
       spare_block <= pop_block;
+    end
+  end
+
+  // BLOCKS OWED
+  // A beat that opens a block is accepted only while a block is left for it
+  // after those owed to the beats already accepted. Otherwise a last beat
+  // could sit in the skid until the lanes free a block, and its SDU would
+  // reach the bearer long after its tlast was accepted.
+  logic [2:0] accept_index;       // beat of the SDU that the next accepted beat is, modulo 8
+  logic [2:0] accept_index_next;
+  logic       accept_needs_block;
+  logic [1:0] owed;               // accepted beats that still need a block
+  logic [2:0] owed_after;
+  logic       taken_block;
+
+  assign accept_needs_block = accept && (accept_index == 3'd0);
+  assign accept_index_next = !accept ? accept_index : (sdu_tlast ? 3'd0 : accept_index + 3'd1);
+  assign next_needs_block = (accept_index_next == 3'd0);
+  assign taken_block = take && need_block;
+  assign owed_after = {1'b0, owed} + {2'b00, accept_needs_block};
+  assign blocks_left = ({1'b0, free_count} + {9'd0, spare_valid}) > {7'd0, owed_after};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_index <= 3'd0;
+      owed <= 2'd0;
+    end else begin
+      accept_index <= accept_index_next;
+      owed <= 2'(owed_after - {2'b00, taken_block});
     end
   end
 
@@ -321,5 +354,9 @@ module ingress
 
   assign close = credit_valid;
   assign close_entry = sdu_entry;
+
+  // CHECKS
+  // Judged from the second edge on, when the synchronized reset is no longer random.
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !pop_req || (free_count != 9'd0));
 
 endmodule
