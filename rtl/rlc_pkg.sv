@@ -2,7 +2,7 @@
 package rlc_pkg;
 
   localparam int LANES = 4;
-  localparam int LANE_JOBS = 8;       // job entries in each lane
+  localparam int LANE_JOBS = 12;      // job entries in each lane
   localparam int GRANT_QUEUE = 64;    // reservations in each lane's grant queue
   localparam int BLOCKS = 256;
   localparam int BANKS = 8;

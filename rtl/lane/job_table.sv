@@ -172,7 +172,7 @@ module job_table #(
   end
 
   // STORAGE
-  localparam int PTR_BITS = (JOBS <= 4) ? 2 : (JOBS <= 8) ? 3 : 4;
+  localparam int PTR_BITS = $clog2(JOBS);
   localparam logic [PTR_BITS-1:0] LAST = PTR_BITS'(JOBS - 1);
 
   issue_t              issue_table [JOBS];
