@@ -26,9 +26,13 @@ module retire
 
   localparam int N = 32;
 
-  logic [LANES-1:0]      retire_q;
-  logic [LANES-1:0][7:0] sent_count;
-  logic [LANES-1:0][7:0] retired_count;
+  // A lane holds at most LANE_JOBS pieces, so a count only has to tell that
+  // many behind from level. One bit above that range keeps the sign.
+  localparam int C = $clog2(LANE_JOBS + 1) + 1;
+
+  logic [LANES-1:0]        retire_q;
+  logic [LANES-1:0][C-1:0] sent_count;
+  logic [LANES-1:0][C-1:0] retired_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,8 +42,8 @@ module retire
     end else begin
       retire_q <= lane_retire;
       for (int p = 0; p < LANES; p++) begin
-        sent_count[p] <= sent_count[p] + {7'd0, piece_sent[p]};
-        retired_count[p] <= retired_count[p] + {7'd0, retire_q[p]};
+        sent_count[p] <= sent_count[p] + C'(piece_sent[p]);
+        retired_count[p] <= retired_count[p] + C'(retire_q[p]);
       end
     end
   end
@@ -50,7 +54,7 @@ module retire
   logic [N-1:0][7:0]            last_q;
   logic [N-1:0][6:0]            blocks_q;
   logic [N-1:0][LANES-1:0]      done_q;
-  logic [N-1:0][LANES-1:0][7:0] count_q;
+  logic [N-1:0][LANES-1:0][C-1:0] count_q;
   logic [N-1:0][LANES-1:0]      reached;
   logic [N-1:0]                 free_ready;
   logic [N-1:0]                 slot_pick;
@@ -58,11 +62,11 @@ module retire
 
   for (genvar i = 0; i < N; i++) begin : g_entry
     for (genvar p = 0; p < LANES; p++) begin : g_lane
-      logic [7:0] distance;
+      logic [C-1:0] distance;
       assign distance = retired_count[p] - count_q[i][p];
-      assign reached[i][p] = done_q[i][p] || !distance[7];
+      assign reached[i][p] = done_q[i][p] || !distance[C-1];
       logic unused_distance;
-      assign unused_distance = ^distance[6:0];
+      assign unused_distance = ^distance[C-2:0];
     end
     assign free_ready[i] = used[i] && (&reached[i]);
   end
