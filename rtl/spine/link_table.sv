@@ -44,7 +44,11 @@ module link_table
   logic             lane_found;
   logic [1:0]       winner;
 
-  assign pop_grant = pop_req && (count != 9'd0);
+  // A pop reads the new head through the lookup port in the next cycle,
+  // which the pop has kept free of lookups. No pop is granted meanwhile.
+  logic       pop_reading;
+
+  assign pop_grant = pop_req && (count != 9'd0) && !pop_reading;
   assign pop_block = free_head;
   assign rotated = 4'((8'({lookup_valid, lookup_valid}) >> lane_pointer));
 
@@ -71,14 +75,19 @@ module link_table
   logic       lookup_taken;
   logic [1:0] lookup_lane;
   logic [7:0] lookup_addr;
+  logic [7:0] port_next;       // the shared port's read
+
+  assign port_next = link[pop_reading ? free_head : lookup_addr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_pointer <= '0;
       lookup_taken <= 1'b0;
+      pop_reading <= 1'b0;
       answer_valid <= '0;
     end else begin
       lookup_taken <= (lookup_ready != '0);
+      pop_reading <= pop_grant;
       if (lookup_ready != '0) begin
         lane_pointer <= winner + 2'd1;
       end
@@ -95,7 +104,7 @@ module link_table
       lookup_addr <= lookup_block[winner];
     end
     if (lookup_taken) begin
-      answer_next <= link[lookup_addr];
+      answer_next <= port_next;
     end
   end
 
@@ -123,10 +132,13 @@ module link_table
         link[free_tail] <= free_first;
         free_tail <= free_last;
       end
-      if (free_valid && count_after_pop == 9'd0) begin
+      // The pop's late grant stays off the head's select. A chain freed in
+      // the cycle that empties the list is linked behind the popped block,
+      // so the delayed read finds it there.
+      if (free_valid && (count == 9'd0)) begin
         free_head <= free_first;
-      end else if (pop_grant) begin
-        free_head <= link[free_head];
+      end else if (pop_reading) begin
+        free_head <= port_next;
       end
       count <= count_after_pop + (free_valid ? {2'b00, free_blocks} : 9'd0);
     end
