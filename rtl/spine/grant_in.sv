@@ -86,7 +86,16 @@ module grant_in
 
     // Claims count a grant from its acceptance at the pin, so the grants
     // still in the arbiter pipeline can never overfill the lane's queue.
-    assign claims_next = claims + {6'd0, accept} - {6'd0, lane_pop[p]};
+    // Both outcomes of the pin are prepared from registers, so that valid
+    // only picks one of them.
+    logic [6:0] claims_kept;     // after this cycle's pop, with no grant accepted
+    logic [6:0] claims_taken;    // the same with a grant accepted
+    logic       ready_kept;
+    logic       ready_taken;
+
+    assign claims_kept = claims - {6'd0, lane_pop[p]};
+    assign claims_taken = claims_kept + 7'd1;
+    assign claims_next = accept ? claims_taken : claims_kept;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -97,13 +106,14 @@ module grant_in
     end
 
     // READY
+    assign ready_kept = !hold && (skid_count_next <= 2'd1) && (claims_kept < 7'(GRANT_QUEUE));
+    assign ready_taken = !hold && (skid_count_next == 2'd0) && (claims_taken < 7'(GRANT_QUEUE));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q <= 1'b0;
       end else begin
-        ready_q <= !hold
-                && (({1'b0, skid_count_next} + {2'b00, accept}) <= 3'd1)
-                && (claims_next < 7'(GRANT_QUEUE));
+        ready_q <= accept ? ready_taken : ready_kept;
       end
     end
 
