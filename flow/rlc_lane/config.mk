@@ -29,6 +29,31 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0
 
+# CLOCK TREE
+# Skew bound of the tree, held under the port registers' allowance around
+# the mean arrival. Times are in ps, as in the SDC.
+export CTS_MAX_SKEW = 40
+# Each SRAM clock pin is tapped off the register tree this far ahead of the
+# registers beside it, from a tree net whose driver lies within the reach (um).
+export SRAM_CLOCK_LEAD = 40
+export SRAM_TAP_REACH = 60
+# Hold margins (ps) after the tree and on global routes. The second repair
+# sees wires close to the final ones, so both stay small to keep the hold
+# buffers under their share.
+export HOLD_SLACK_MARGIN = 5
+export ROUTED_HOLD_SLACK_MARGIN = 3
+# Hold buffers as a share of cell area, in percent, must stay below this.
+export HOLD_BUFFER_PCT = 8
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Detailed routing starts only where setup on global routes misses by less (ps).
+export ROUTE_START_SLACK = 20
+# Seconds after which detailed routing stops with what it has left.
+export ROUTE_TIME_LIMIT = 1200
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export GDS_ALLOW_EMPTY = fakeram7_.*
+
 # CHECKS
 # Utilization of the placed lane, cells and macros over the core, in percent.
 export PLACED_UTILIZATION = 50 62

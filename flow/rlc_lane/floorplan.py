@@ -8,6 +8,7 @@ from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+MACRO_Y_GRID = 2.16
 
 # PIN SIDES
 # In the lane's own R0 frame the spine lies to the east. Every port must
@@ -120,20 +121,24 @@ def main():
         sys.exit(f"floorplan: expected 2 {staging_master} and 1 {queue_master}, found {len(staging)} and {len(queues)}")
 
     # Both staging buffers sit in the south-east corner and the grant queue in
-    # the north-east one, flush with the core edges so that no thin rows are
+    # the north-east one, flush with the east edge so that no thin rows are
     # left beside them. Their pins face west, toward the lane's logic.
+    # The SRAM pins lie on every M4 track, so each macro's y must be a
+    # multiple of both the row height and the M4 pitch (2.16 um). The grant
+    # queue, flush with the north edge off that grid, left over 4,000 router
+    # violations at its pins.
     placements = []
     stage_width, stage_height = sizes[staging_master]
     x = snap(width - stage_width, SITE_WIDTH)
     for index, name in enumerate(staging):
         placements.append((name, staging_master, x, round(index * stage_height, 4)))
     queue_width, queue_height = sizes[queue_master]
-    placements.append((queues[0], queue_master, snap(width - queue_width, SITE_WIDTH),
-                       snap(height - queue_height, ROW_HEIGHT)))
+    queue_y = snap(height - queue_height, MACRO_Y_GRID)
+    placements.append((queues[0], queue_master, snap(width - queue_width, SITE_WIDTH), queue_y))
 
     # PIN REGIONS
     macro_top = 2 * stage_height + halo + 1.0
-    macro_bottom = height - queue_height - halo - 1.0
+    macro_bottom = queue_y - halo - 1.0
     south_end = x - halo - channel
     regions = {
         "right": f"right:{macro_top:.3f}-{macro_bottom:.3f}",

@@ -13,9 +13,21 @@ foreach line [split [read $original] "\n"] {
 }
 close $original
 close $trimmed
+
+# A routed lane is timed on its tree and extracted wires, a placed one on
+# ideal clocks and estimates.
+set routed [expr {[info exists ::env(LANE_VIEW_ROUTED)] && $::env(LANE_VIEW_ROUTED)}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LANE_VIEWS)/constraints.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # One corner a session, so that no view takes another corner's delays.
 set role $::env(LANE_VIEW_ROLE)
