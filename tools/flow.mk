@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-check-bad lane-views lane-picture lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
+.PHONY: FORCE lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -100,6 +100,70 @@ $(PLACE)/rlc_lane.odb: $(PLACE)/inputs.sha
 	@grep -E '^(worst slack|tns|Design area)' $(PLACE)/place.log
 
 lane-place: $(PLACE)/rlc_lane.odb
+
+# CLOCK TREE
+# The tree and the repairs after it time the slow and fast corners together.
+CTS := $(LANE_BUILD)/cts
+$(CTS)/inputs.sha: $(PLACE)/rlc_lane.odb FORCE
+	$(call stamp,$@,$(PLACE)/rlc_lane.def $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/load.tcl $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/hold_share.tcl)
+
+$(CTS)/rlc_lane.odb: $(CTS)/inputs.sha
+	LANE_CORNERS=slow,fast LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(PLACE)/rlc_lane LANE_STAGE_OUT=$(CTS)/rlc_lane \
+	  laypnr -exit $(LANE_FLOW)/cts.tcl > $(CTS)/cts.log 2>&1 || { tail -20 $(CTS)/cts.log; exit 1; }
+	@$(call unmatched,$(CTS)/cts.log)
+	@cat $(CTS)/rlc_lane.sram_clock.rpt $(CTS)/rlc_lane.hold_buffers.rpt
+
+# Fails when hold buffers reach HOLD_BUFFER_PCT of the cell area.
+define hold_share
+awk -v limit=$(HOLD_BUFFER_PCT) '$$1 == "hold_share_pct" { found = 1; if ($$2 >= limit) { \
+  print "hold buffers take " $$2 "% of cell area, limit " limit "%"; exit 1 } } \
+  END { if (!found) { print "no hold buffer figure in $(1)"; exit 1 } }' $(1)
+endef
+
+lane-cts: $(CTS)/rlc_lane.odb
+	@$(call hold_share,$(CTS)/rlc_lane.hold_buffers.rpt)
+
+# GLOBAL ROUTE
+GRT := $(LANE_BUILD)/grt
+$(GRT)/inputs.sha: $(CTS)/rlc_lane.odb lane-cts FORCE
+	$(call stamp,$@,$(CTS)/rlc_lane.def $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/load.tcl $(LANE_FLOW)/grt.tcl $(LANE_FLOW)/hold_share.tcl)
+
+$(GRT)/rlc_lane.odb: $(GRT)/inputs.sha
+	LANE_CORNERS=slow,fast LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(CTS)/rlc_lane LANE_STAGE_OUT=$(GRT)/rlc_lane \
+	  laypnr -exit $(LANE_FLOW)/grt.tcl > $(GRT)/grt.log 2>&1 || { tail -20 $(GRT)/grt.log; exit 1; }
+	@$(call unmatched,$(GRT)/grt.log)
+	@grep -E '^(slow|fast) corner|^worst slack|^tns|^Design area|overflow' $(GRT)/grt.log | tail -12
+
+lane-grt: $(GRT)/rlc_lane.odb
+	@$(call hold_share,$(GRT)/rlc_lane.hold_buffers.rpt)
+
+# DETAILED ROUTE, FILL AND GDS
+FINAL := $(LANE_BUILD)/final
+$(FINAL)/inputs.sha: $(GRT)/rlc_lane.odb lane-grt FORCE
+	$(call stamp,$@,$(GRT)/rlc_lane.def $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/load.tcl $(LANE_FLOW)/route.tcl $(LANE_FLOW)/hold_share.tcl)
+
+$(FINAL)/rlc_lane.odb: $(FINAL)/inputs.sha
+	LANE_CORNERS=slow,fast LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(GRT)/rlc_lane LANE_STAGE_OUT=$(FINAL)/rlc_lane \
+	  laypnr -exit $(LANE_FLOW)/route.tcl > $(FINAL)/route.log 2>&1 || { tail -20 $(FINAL)/route.log; exit 1; }
+	@$(call unmatched,$(FINAL)/route.log)
+	@grep -E '^(slow|fast) corner|^worst slack|^tns|^Design area|violations' $(FINAL)/route.log | tail -12
+
+# KLayout merges the kit's cell layouts into the routed DEF. Its technology
+# file names the LEFs relative to the DEF's folder, so a copy with these
+# LEFs is written beside the DEF.
+$(FINAL)/rlc_lane.gds: $(FINAL)/rlc_lane.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(LANE_LEFS) \
+	  --reference-dir $(FINAL) > $(FINAL)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL)/rlc_lane.def \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	@if grep -iE 'warn.*via|error' $(FINAL)/gds.log; then echo "gds: the merge lost shapes"; rm -f $@; exit 1; fi
+	@ls -l $@
+
+lane-route: $(FINAL)/rlc_lane.gds
+	@$(call hold_share,$(FINAL)/rlc_lane.hold_buffers.rpt)
 
 # FLOORPLAN AND SCAN TARGETS
 lane-check: $(PLACE)/rlc_lane.odb
@@ -176,13 +240,18 @@ $(SPINE)/rlc_array.v: $(SPINE)/inputs.sha
 spine-synth: $(SPINE)/rlc_array.v
 
 # ABSTRACT
-# The top reads the placed lane through these until the lane is routed.
+# The views come from the routed lane where it has been built, else from
+# the placed one.
 VIEWS := $(LANE_BUILD)/views
-$(VIEWS)/rlc_lane.lef: $(PLACE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
+VIEW_STAGE := $(if $(wildcard $(FINAL)/rlc_lane.odb),$(FINAL),$(PLACE))
+VIEW_ROUTED := $(if $(wildcard $(FINAL)/rlc_lane.odb),1,0)
+$(VIEWS)/rlc_lane.lef: $(VIEW_STAGE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
 	@mkdir -p $(@D)
+	@echo "views from $(VIEW_STAGE)"
 	@for view in slow:SS fast:FF typical:TT; do \
 	  role=$${view%%:*}; corner=$${view##*:}; \
-	  LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(PLACE)/rlc_lane LANE_VIEWS=$(VIEWS) LANE_VIEW_ROLE=$$role LANE_CORNER=$$corner \
+	  LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(VIEW_STAGE)/rlc_lane LANE_VIEW_ROUTED=$(VIEW_ROUTED) \
+	  LANE_VIEWS=$(VIEWS) LANE_VIEW_ROLE=$$role LANE_CORNER=$$corner \
 	    laypnr -exit $(LANE_FLOW)/views.tcl > $(VIEWS)/views_$$role.log 2>&1 || { tail -20 $(VIEWS)/views_$$role.log; exit 1; }; \
 	done
 
@@ -194,3 +263,9 @@ lane-picture: $(PLACE)/rlc_lane.odb
 	QT_QPA_PLATFORM=offscreen LANE_PICTURE_DEF=$(PLACE)/rlc_lane.def LANE_PICTURE=doc/img/rlc_lane_placed.png \
 	  openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(PLACE)/picture.log 2>&1
 	@ls -l doc/img/rlc_lane_placed.png
+
+lane-picture-routed: $(FINAL)/rlc_lane.odb
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen LANE_PICTURE_DEF=$(FINAL)/rlc_lane.def LANE_PICTURE=doc/img/rlc_lane_routed.png \
+	  openroad -no_init -exit $(LANE_FLOW)/picture.tcl > $(FINAL)/picture.log 2>&1
+	@ls -l doc/img/rlc_lane_routed.png
