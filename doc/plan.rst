@@ -176,6 +176,51 @@ cycles:
    * - total (limit 20)
      - 16, or 18 with a miss
 
+Sizes
+-----
+
+The first synthesis at 1.0 GHz (LVT and SLVT at SS, registers kept, clock
+gates inferred) set the sizes below. ``JOBS`` moves the lane's size most,
+and it was set to 12, the end of the accepted range that comes nearest the
+lane's estimate. The lane still lands near 60% of its 24,000-cell estimate
+and the spine near three times its 18,000, with no function added or cut.
+The figures and their runs are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Estimate
+   * - lane, ``JOBS`` = 8 (first synthesis)
+     - 13,333
+     - 5,701
+     - 24,000
+   * - lane, ``JOBS`` = 12
+     - 14,399
+     - 6,237
+     - 24,000
+   * - spine, lanes and SRAMs as boxes
+     - 53,692
+     - 11,484
+     - 18,000
+
+Most of the spine's registers are tables that the plan fixes: the bearer
+table (about 2,700 flops), the link table (2,048), the retire table, the
+read-data holding registers of the macro wrappers (about 1,100) and the
+first crossbar stage (1,024).
+
+The lane's outline is sized for its scan netlist at 54% of the core, less
+the macros and keep-outs. It is 481 rows (129.9 um) high, so that two
+stacked lanes and a 12 um channel fill the core's height, and about 55 um
+wide. The die follows from two lanes a side: 278.4 um square, which leaves
+the spine 148.5 um of width. The SRAM arrangement alone needs 123 um (two
+bank groups of 44.4 um, the 20.3 um descriptor strip, gaps and edges), and
+the spine's cells then fill only about a third of the rest. A lane about
+120 um high and 55 um wide would bring the die near 260 um and the spine
+near 50%, and is the next floorplan step.
+
 Floorplan
 ---------
 

@@ -96,3 +96,45 @@ at 0.4 of the period, and its estimate missed the clock by 142 ps on
 ``u_lane0/rd_req_beat`` to ``u_lane0/rd_req_ready``. With the placed
 lane's slow view the spine met its clock by 2 ps in the estimate (53,321
 cells). Both figures rest on synthesis estimates only.
+
+Setting JOBS
+------------
+
+``JOBS`` may lie between 4 and 12 and is to come nearest 24,000 cells a
+lane. At 8 the lane gave 13,558 cells, so we set it to 12, the end of the
+range, which still leaves the lane near 60% of its estimate. The spine
+count below is after its size fixes (retire counts sized by the job
+entries, one link-table read port shared with the free-list pop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - JOBS
+     - Cells
+     - Registers
+     - Cell area, um2
+   * - lane
+     - 013cd5a
+     - 8
+     - 13,333
+     - 5,701
+     - 2,592
+   * - lane
+     - 207e832
+     - 12
+     - 14,399
+     - 6,237
+     - 2,817
+   * - spine
+     - 207e832
+     - 12
+     - 53,692
+     - 11,484
+     - 
+
+The lane figures are from ``make lane-synth`` in a clean clone of 207e832;
+the spine figure is from ``make spine-synth`` on the same RTL. Cell area
+leaves out the SRAM macros (763 um2 of Liberty area in the lane), as in the
+first table.
