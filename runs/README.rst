@@ -228,3 +228,22 @@ Figures are as in the table above; the record is
      - 
      - 12,668
      - 74,816
+   * - T9
+     - 207e832, clean clone
+     - top
+     - detailed placement
+     - +13.4
+     - 0
+     - -3.3
+     - 0.099
+     - 
+     - 12,173
+     - 72,753
+
+T9 placed the top on the RTL with twelve job entries and the spine's size
+and path fixes, with the lane placed and its views written in the same
+clean clone (``make lane-place lane-views``, then ``make top-place``, 4
+threads). The lane of that clone placed at +148.3 ps setup, -13.2 ps hold
+(ideal clocks) and 59% utilization, 54.8 x 129.9 um. The spine's
+synthesis in T9 gave 54,298 cells with the port buffers and 11,484
+registers.
