@@ -126,18 +126,20 @@ def main():
     # The SRAM pins lie on every M4 track, so each macro's y must be a
     # multiple of both the row height and the M4 pitch (2.16 um). The grant
     # queue, flush with the north edge off that grid, left over 4,000 router
-    # violations at its pins.
+    # violations at its pins. The lowest pin of an SRAM lies 48 nm above its
+    # edge, and its wire broke M4 spacing to a buffer stacked right below, so
+    # one grid step is left between the staging buffers.
     placements = []
     stage_width, stage_height = sizes[staging_master]
     x = snap(width - stage_width, SITE_WIDTH)
     for index, name in enumerate(staging):
-        placements.append((name, staging_master, x, round(index * stage_height, 4)))
+        placements.append((name, staging_master, x, round(index * (stage_height + MACRO_Y_GRID), 4)))
     queue_width, queue_height = sizes[queue_master]
     queue_y = snap(height - queue_height, MACRO_Y_GRID)
     placements.append((queues[0], queue_master, snap(width - queue_width, SITE_WIDTH), queue_y))
 
     # PIN REGIONS
-    macro_top = 2 * stage_height + halo + 1.0
+    macro_top = 2 * stage_height + MACRO_Y_GRID + halo + 1.0
     macro_bottom = queue_y - halo - 1.0
     south_end = x - halo - channel
     regions = {

@@ -11,6 +11,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer at the lane edge, so the top
+# sees one cell behind each pin.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -77,6 +77,7 @@ set chains $ordered
 # STITCHING
 # ASAP7 scan flops have QN only, so the data inverts at every stage.
 set index 0
+set unplugged {}
 foreach chain $chains {
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {
@@ -86,15 +87,46 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
   set out_port [$block findBTerm "scan_out\[$index\]"]
-  set old [$out_port getNet]
+  lappend unplugged [$out_port getNet]
   $out_port disconnect
   $out_port connect $previous
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
-    set driver [lindex [$old getITerms] 0]
-    if {[$driver isOutputSignal] && [llength [[$driver getInst] getITerms]] <= 3} {
-      odb::dbInst_destroy [$driver getInst]
-    }
-  }
   puts "scan: chain $index holds [llength $chain] flops"
   incr index
+}
+
+# UNUSED TIES
+# The buffers and tie cells that held the scan outputs low keep the port's
+# net name, so a written netlist would give the port a second driver. Each
+# is removed with its net, back to the first net that has other loads.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $inputs] > 1} {
+      return
+    }
+    set next [expr {[llength $inputs] ? [[lindex $inputs 0] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+foreach net $unplugged {
+  remove_dead_drivers $net
 }
