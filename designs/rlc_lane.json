@@ -15,7 +15,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=stall", "+test=small", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=segment", "+test=order", "+test=flush", "+test=wrap", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=stall", "+test=small", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=segment", "+test=order", "+test=flush", "+test=wrap", "+test=ring", "+test=bearers"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rlc_model.py",

@@ -31,8 +31,10 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
      - Throughput figure, R1 (ingress figure), R11
    * - ``+test=latency``
      - A lone 2,000-byte grant on a queued 1500-byte SDU, once on each port,
-       with nothing else in flight.
-     - Latency figure
+       with nothing else in flight. Then a lone 4 KB grant on a 4,000-byte
+       SDU (32 blocks) on each port, which must stream at 0.9 beat a cycle or
+       more.
+     - Latency figure, lane rate
    * - ``+test=backpressure``
      - Mixed traffic with every output ready drawn at random (60%, then 15%),
        ingress with gaps, grants from 9 B to 3,000 B.
@@ -85,8 +87,21 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        SN through read commands before and after grants, PDU_COUNT against
        the bench's own count, and SCRATCH after a ring reset.
      - Ring registers, hops arithmetic
+   * - ``+test=bearers``
+     - Bearer 16 is loaded first and emptied on lane 1, then lane 0 is held
+       with grants of bearers 17 to 31, while 64 more bearers of 64-byte
+       SDUs are granted on lanes 1 to 3 for 4,000 cycles through what is
+       left of the bearer table (16 entries in the plan). Then bearer 0,
+       the eight bearers one bit away from it, 255 and the eight bearers one
+       bit away from 255 each hold three SDUs at once, twice over. Then
+       sixteen bearers are flushed while lane 2 holds two reservations of
+       each, with a grant after each flush. Last, 128 two-block SDUs fill all
+       256 payload blocks without a grant, and one more SDU must wait until
+       grants free blocks.
+     - R1, R6, R7 (descriptor and context rows), mutants 27 to 29 and 92
+       and 95 of the first mutant run
    * - (none yet)
-     - Two spare entries of the twelve.
+     - One spare entry of the twelve.
      -
 
 Figures
@@ -94,7 +109,8 @@ Figures
 
 The window for the throughput figures is the set of cycles in which every
 lane holds work. A lane holds work from the cycle its grant port accepts a
-grant until that grant's eog beat is taken. No run fails on a figure's value.
+grant until that grant's eog beat is taken. Only ``lone_stream_beats_per_cycle``
+and ``resume_latency_cycles`` fail their run on their value.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +137,12 @@ grant until that grant's eog beat is taken. No run fails on a figure's value.
      - stall
      - Beats of the three free lanes over three times the 10,000 cycles, and
        ingress beats over the same cycles
+   * - ``lone_stream_beats_per_cycle``
+     - latency
+     - Worst of the four lone 4 KB grants, beats over the cycles from the
+       first beat offered to the eog beat. The run fails below 0.9, the
+       lane rate of the plan, because a lone grant shares the banks with
+       nothing.
    * - ``resume_latency_cycles``
      - segment
      - A lone grant that resumes 1,300 bytes into a 1500-byte SDU. This one
@@ -170,13 +192,21 @@ expected cut, not only consistency. More than one state is kept only where
 the ports leave the order open (two ports taking grants of one bearer close
 together) or where credit timing leaves the available bytes open. A grant
 that fits no state fails the run and the bearer is not followed after that.
-Flush marks and flush completion are placed in the history by the flush run,
-since the array's flush point is seen only through the ring.
+Flush marks and flush completion are placed in the history by the flush and
+bearers runs, since the array's flush point is seen only through the ring.
 
 At the end of every run that drains, the bench grants 4 KB to each bearer
 until nothing is left, then checks that every grant was placed, that the
 reserved end equals the end of every bearer's stream, and that every byte of
 every SDU that no flush passed was sent exactly once.
+
+The ring is checked on every word. Between accesses the bench drives idle
+words of a pattern of its own (bit 15 low), and every word at ``ring_out``
+must equal the word at ``ring_in`` five ring cycles earlier, with hops less 5
+on a command. The data slot of a read at hops 0 to 4 is the only word left
+out, and each access checks it against the register it reads. The check
+starts 12 ring cycles after a ring reset ends. The count of completed
+commands in ``STATUS`` must rise by one over each command.
 
 Credit visibility
 -----------------
@@ -214,10 +244,11 @@ accepted, and one that records it 100 cycles later, were each seen to fail
 Seeds
 -----
 
-Every run was repeated with seeds 1 to 16 in Verilator, at RTL commit
-db00bf0, with the bench's own random start seed equal to the run's seed in
-the resets run. The sign-off flow runs seed 1 only, where all eleven runs
-pass. The other seeds fail only on faults of the RTL.
+Every run was repeated with seeds 1 to 16 in Verilator, with the random
+start seed equal to the run's seed in the resets run. The sign-off flow runs
+seed 1 only, where every run passes. At RTL commit 207e832, with this bench
+less its last change to the bearers run, 187 of the 192 runs passed. Every
+failure is the same fault of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +257,26 @@ pass. The other seeds fail only on faults of the RTL.
      - Failing seeds
      - Cause
    * - ``backpressure``
-     - 7, 8, 11
-     - A grant with bytes available gives the empty beat (B 131, 224 and
-       257 on port 1)
+     - 5, 7, 8, 11
+     - A grant with bytes available gives the empty beat (B 332, 131, 224
+       and 257 on port 1)
    * - ``workload``
      - 10
      - The same, with B 1,517 on port 2 and 1,408 bytes unreserved
-   * - ``resets``
-     - 3, 4, 6, 15
-     - An assertion of the spine's grant input fires on the random start
-       state before reset has acted
-   * - the other eight runs
+   * - the other ten runs
      - none
      -
 
-Before the bench took the revised visibility rule, nine more of these runs
-failed (workload 5, 8, 13, 15 and 16, stall 4 and 5, small 9, resets 11),
+The earlier RTL commit db00bf0 also failed resets seeds 3, 4, 6 and 15 on an
+assertion of the spine's grant input that sampled the random start state.
+Once that was fixed, the same seeds showed lane valid high on the second
+edge of the power-up reset. That was the bench's fault. It held ``rst_n``
+low from time 0, so the reset synchronizer's asynchronous assert had no
+falling edge and acted only at the first ``clk`` edge. Both pins now fall
+0.1 ns after time 0.
+
+Before the bench took the revised visibility rule, nine more runs failed at
+db00bf0 (workload 5, 8, 13, 15 and 16, stall 4 and 5, small 9, resets 11),
 each on a grant that carried an SDU whose tlast was accepted after the
 grant. The revised rule allows all nine.
 
@@ -308,8 +343,8 @@ What is not checked
   outputs. The order of bank accesses is free by the interface note.
 - Cross-port reservation order within one bearer is checked only as far as
   the outputs fix it. Where two orders give the same output, both are kept.
-- SN wrap at 2^12 and 2^18, SDUs of more than 1,500 bytes, and budgets above
-  4,096 bytes are not exercised.
+- SN wrap at 2^12 and 2^18, SDUs of more than 4,000 bytes (only the latency
+  run goes above 1,500), and budgets above 4,096 bytes are not exercised.
 - An SDU still being received when a flush completes is not exercised.
 - The exact cycle at which ready rises after the sweep is checked only
   against the bounds of the interface note (no acceptance before 256 cycles
@@ -318,3 +353,12 @@ What is not checked
   to 8 after it.
 - The random start state applies only in Verilator. The simulator's own
   option for it is used by the sign-off flow on netlists.
+- A grant's reservation is bounded only by its first output beat (see
+  `Credit visibility`_), so a reservation that comes late against its
+  acceptance goes unseen while the outputs are held.
+- Which flushes are still pending while a lane is held depends on how many
+  pieces the lane has taken in. The bearers run reads the flush mark only
+  for bearers with a reservation at place 17 or later in the held lane's
+  queue.
+- A configuration command that the spine runs twice in a row is not seen,
+  because the second run repeats the first before the ring can report it.

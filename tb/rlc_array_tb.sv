@@ -991,20 +991,62 @@ module rlc_array_tb;
   logic [15:0] rhist [256];
   int pc_hist [4][64];
   int ring_reset_edges;
+  int ring_up_edges;
+  logic [15:0] rin_hist [256];
+  bit rin_data [256];     // the word sits in a command's data slot
+  bit ring_owned;         // a task is driving ring_in
+  int unsigned idle_state;
   bit ring_debug;
   bit ring_commands;      // bearer commands over the ring; off only to bring up traffic alone
 
+  // Idle words carry a pattern of their own so that forwarding is seen on every bit. A
+  // generator of the bench's own keeps $urandom's stream for the stimulus.
+  function automatic logic [15:0] idle_word();
+    idle_state = idle_state * 32'd1103515245 + 32'd12345;
+    return {1'b0, idle_state[30:16]};
+  endfunction
+
   always @(posedge ring_clk) begin
+    #(RING_SKEW);
+    if (!ring_owned)
+      ring_in = idle_word();
+  end
+
+  always @(posedge ring_clk) begin
+    logic [15:0] word;
+    logic [15:0] command;
+    logic [15:0] expected;
+    bit judged;
     rcycle <= rcycle + 1;
     rhist[rcycle % 256] = ring_out;
+    rin_hist[rcycle % 256] = ring_in;
+    rin_data[rcycle % 256] = (rcycle > 0) && rin_hist[(rcycle - 1) % 256][15] && !rin_data[(rcycle - 1) % 256];
     for (int p = 0; p < 4; p++)
       pc_hist[p][rcycle % 64] = pdu_count[p];
     if (!ring_rst_n) begin
       if (ring_reset_edges >= 1 && ring_out[15] !== 1'b0)
         fail($sformatf("ring_out %h is not idle during ring reset", ring_out));
       ring_reset_edges <= ring_reset_edges + 1;
+      ring_up_edges <= 0;
     end else begin
       ring_reset_edges <= 0;
+      if (ring_up_edges < 1000)
+        ring_up_edges <= ring_up_edges + 1;
+    end
+
+    // Forwarding: every word comes out five cycles later, commands with hops less 5, and the
+    // data slot of a read that a node serves is the only word that may change
+    if (ring_rst_n && ring_up_edges >= 12) begin
+      word = rin_hist[(rcycle - 5) % 256];
+      command = rin_hist[(rcycle - 6) % 256];
+      judged = 1'b1;
+      expected = word;
+      if (rin_data[(rcycle - 5) % 256])
+        judged = command[14] || command[13:11] > 3'd4;
+      else if (word[15])
+        expected = {word[15:14], 3'(word[13:11] - 3'd5), word[10:0]};
+      if (judged && ring_out !== expected)
+        fail($sformatf("ring_out %h, expected %h from ring_in five cycles earlier", ring_out, expected));
     end
   end
 
@@ -1015,13 +1057,15 @@ module rlc_array_tb;
     int found;
     command = 16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF);
     slot = write ? wdata : 16'hA5A5;
+    ring_owned = 1'b1;
     @(posedge ring_clk);
     n = rcycle;
     #(RING_SKEW) ring_in = 16'(command);
     @(posedge ring_clk);
     #(RING_SKEW) ring_in = 16'(slot);
     @(posedge ring_clk);
-    #(RING_SKEW) ring_in = 16'h0000;
+    #(RING_SKEW) ring_in = idle_word();
+    ring_owned = 1'b0;
     repeat (12) @(posedge ring_clk);
     if (ring_debug)
       for (int d = 0; d <= 12; d++)
@@ -1089,6 +1133,8 @@ module rlc_array_tb;
     end
     if (status[15:8] == status_earlier[15:8])
       fail($sformatf("command %0d on bearer %0d never completed", op, b));
+    else if (status[15:8] != 8'(status_earlier[15:8] + 1))
+      fail($sformatf("STATUS count went from %0d to %0d over one command", status_earlier[15:8], status[15:8]));
     refused = status[1];
   endtask
 
@@ -1167,6 +1213,24 @@ module rlc_array_tb;
 
   task automatic wait_quiet(input int settle);
     wait_outputs(1'b1, settle);
+  endtask
+
+  function automatic bit lanes_idle(int lanes);
+    for (int p = 0; p < 4; p++)
+      if (lanes[p] && (lane_q[p].size() > 0 || ps_in_grant[p] || gq_bearer[p].size() > 0))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_lanes(input int lanes, input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (!lanes_idle(lanes) && cycle - start < limit)
+      @(posedge clk);
+    if (!lanes_idle(lanes)) begin
+      fail($sformatf("lanes %b did not finish %s", 4'(lanes), what));
+      show_open_work();
+    end
   endtask
 
   function automatic int remaining_bytes(int b);
@@ -1263,12 +1327,14 @@ module rlc_array_tb;
   endtask
 
   task automatic ring_reset(input int length);
+    ring_owned = 1'b1;
     @(posedge ring_clk);
     #(RING_SKEW);
     ring_rst_n = 1'b0;
     ring_in = 16'h0000;
     repeat (length) @(posedge ring_clk);
     #(RING_SKEW) ring_rst_n = 1'b1;
+    ring_owned = 1'b0;
     @(posedge ring_clk);
   endtask
 
@@ -1357,6 +1423,8 @@ module rlc_array_tb;
 
   task automatic test_latency();
     longint worst;
+    real stream_worst;
+    real resume_worst;
     int g;
     worst = 0;
     for (int p = 0; p < 4; p++) begin
@@ -1372,6 +1440,50 @@ module rlc_array_tb;
       $display("lone grant on port %0d: %0d cycles", p, g_first_cycle[g] - g_cycle[g]);
     end
     $display("FIGURE grant_latency_cycles %0d", worst);
+
+    // Lone grant across 32 blocks on each lane
+    for (int p = 0; p < 4; p++) begin
+      longint beats_before;
+      real rate;
+      send(20 + p, 4000);
+      wait_quiet(100);
+      g = g_count % MAXG;
+      beats_before = lane_beats[p];
+      push_grant(p, 20 + p, p, 4096, 0);
+      wait_quiet(20);
+      rate = real'(lane_beats[p] - beats_before) / real'(lane_last_beat[p] - g_first_cycle[g] + 1);
+      $display("lone 4,000-byte grant on port %0d: %0d beats in %0d cycles", p, lane_beats[p] - beats_before,
+               lane_last_beat[p] - g_first_cycle[g] + 1);
+      if (p == 0 || rate < stream_worst)
+        stream_worst = rate;
+    end
+    $display("FIGURE lone_stream_beats_per_cycle %0.3f", stream_worst);
+    if (stream_worst < 0.9)
+      fail($sformatf("a lone grant streamed %0.3f beats a cycle, limit 0.9", stream_worst));
+
+    // Back-to-back grants of one SDU that each start in the last beat of a block
+    for (int p = 0; p < 4; p++) begin
+      longint beats_before;
+      int first;
+      real rate;
+      send(24 + p, 4000);
+      wait_quiet(100);
+      push_grant(p, 24 + p, p, 125, 0);
+      wait_quiet(20);
+      first = g_count % MAXG;
+      beats_before = lane_beats[p];
+      for (int k = 0; k < 28; k++)
+        push_grant(p, 24 + p, p, 136, 0);
+      wait_quiet(20);
+      rate = real'(lane_beats[p] - beats_before) / real'(lane_last_beat[p] - g_first_cycle[first] + 1);
+      $display("28 grants starting at beat 7 on port %0d: %0d beats in %0d cycles", p, lane_beats[p] - beats_before,
+               lane_last_beat[p] - g_first_cycle[first] + 1);
+      if (p == 0 || rate < resume_worst)
+        resume_worst = rate;
+    end
+    $display("FIGURE resume_stream_beats_per_cycle %0.3f", resume_worst);
+    if (resume_worst < 0.9)
+      fail($sformatf("grants resuming in the last beat of a block streamed %0.3f beats a cycle, limit 0.9", resume_worst));
     drain();
     check_all_sent();
   endtask
@@ -1666,15 +1778,127 @@ module rlc_array_tb;
     check_all_sent();
   endtask
 
+  task automatic test_bearers();
+    int breg;
+    int avail;
+    int sn;
+    bit refused;
+    longint start;
+    longint ingress_before;
+    int grants;
+    int apart [18];
+
+    // One free entry in the bearer table
+    // Bearer 16 is loaded first and then emptied, while bearers 17 to 31 are held in lane 0, so
+    // the other bearers share the entries that are left.
+    send(16, 200);
+    send(17, 1500);
+    for (int b = 17; b < 32; b++)
+      send(b, 1500);
+    wait_quiet(100);
+    push_grant(1, 16, 1, 4096, 0);
+    wait_lanes(4'b0010, 2000, "the grant of bearer 16");
+    ready_mode[0] = 2;
+    for (int b = 17; b < 32; b++)
+      push_grant(0, b, 0, 4096, 0);
+    while (gq_bearer[0].size() > 0)
+      wait_cycles(10);
+    wait_cycles(100);
+    grants = g_count;
+    gen_sdu_limit = 2;
+    start_generator(4'b1110, 32, 95, 64, 600, 1, 1'b1);
+    wait_cycles(4000);
+    gen_on = 1'b0;
+    wait_lanes(4'b1110, 20000, "while lane 0 held fifteen bearers");
+    $display("%0d grants on lanes 1 to 3 while lane 0 held fifteen bearers", g_count - grants);
+    if (g_count - grants < 50)
+      fail($sformatf("only %0d grants on lanes 1 to 3 while lane 0 held fifteen bearers", g_count - grants));
+    ready_mode[0] = 0;
+    drain();
+
+    // Bearers one bit apart hold SDUs at once
+    for (int i = 0; i < 9; i++) begin
+      apart[i] = (i == 0) ? 0 : 1 << (i - 1);
+      apart[9 + i] = 255 ^ apart[i];
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 3; k++)
+        for (int i = 0; i < 18; i++)
+          send(apart[i], 100 + 11 * (3 * i + k) + round);
+      wait_quiet(100);
+      for (int i = 0; i < 18; i++)
+        push_grant(i % 4, apart[i], i % 16, 4096, 0);
+      wait_quiet(100);
+    end
+
+    // Flush of sixteen bearers, each with a reservation held behind sixteen others in lane 2.
+    // Lane 3's grants after the flushes wait behind lane 2, which is older on every bearer.
+    for (int i = 0; i < 16; i++)
+      for (int k = 0; k <= i % 3; k++)
+        send(100 + i, 300);
+    wait_quiet(100);
+    ready_mode[2] = 2;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 16; i++)
+        push_grant(2, 100 + i, 2, 200, 0);
+    while (gq_bearer[2].size() > 0)
+      wait_cycles(10);
+    wait_cycles(100);
+    for (int i = 0; i < 16; i++) begin
+      bq[100 + i].push_back(MARK_FLUSH);
+      run_command(2, 100 + i, refused);
+      if (refused)
+        fail($sformatf("flush of bearer %0d refused", 100 + i));
+      push_grant(3, 100 + i, 3, 500, 0);
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 16; i += 5) begin
+      read_bearer(100 + i, breg, avail, sn);
+      if (!breg[10])
+        fail($sformatf("bearer %0d does not show its flush pending", 100 + i));
+    end
+    ready_mode[2] = 0;
+    wait_quiet(100);
+    for (int i = 0; i < 16; i++) begin
+      read_bearer(100 + i, breg, avail, sn);
+      if (breg[10] || !breg[8] || avail != 0 || sn != i % 3 + 1)
+        fail($sformatf("bearer %0d after its flush reads BEARER %h AVAIL %0d SN %0d", 100 + i, breg, avail, sn));
+      bq[100 + i].push_back(MARK_DONE + b_nsent[100 + i]);
+      for (int k = 0; k < b_nsent[100 + i]; k++)
+        sd_flushed[100 + i][k % MAXS] = 1'b1;
+      advance_bearer(100 + i);
+    end
+    drain();
+    wait_cycles(500);
+
+    // Every one of the 256 payload blocks can be filled, and no more
+    for (int i = 0; i < 128; i++)
+      send(120 + i / 7, 256);
+    start = cycle;
+    while (iq_bearer.size() > 0 && cycle - start < 20000)
+      wait_cycles(10);
+    if (iq_bearer.size() > 0)
+      fail($sformatf("ingress stopped after %0d of 128 two-block SDUs", 128 - iq_bearer.size()));
+    ingress_before = ingress_beats;
+    send(140, 100);
+    wait_cycles(1000);
+    if (ingress_beats != ingress_before)
+      fail("ingress took a beat with all 256 blocks in use");
+    drain();
+    check_all_sent();
+  endtask
+
   // Drives a command and its data word and returns at once, so that a reset can be placed
   // anywhere in the command's life.
   task automatic ring_post(input int hops, input bit write, input int address, input int wdata);
+    ring_owned = 1'b1;
     @(posedge ring_clk);
     #(RING_SKEW) ring_in = 16'(16'h8000 | (int'(write) << 14) | ((hops & 7) << 11) | (address & 16'h07FF));
     @(posedge ring_clk);
     #(RING_SKEW) ring_in = 16'(wdata);
     @(posedge ring_clk);
-    #(RING_SKEW) ring_in = 16'h0000;
+    #(RING_SKEW) ring_in = idle_word();
+    ring_owned = 1'b0;
   endtask
 
   task automatic test_ring();
@@ -1881,6 +2105,10 @@ module rlc_array_tb;
     core_release_cycle = 0;
     core_check_sweep = 1'b0;
     ring_reset_edges = 0;
+    ring_up_edges = 0;
+    ring_owned = 1'b0;
+    for (int i = 0; i < 256; i++)
+      rin_data[i] = 1'b0;
     reset_fault = 1'b0;
     for (int i = 0; i < MAXG; i++)
       g_done[i] = 1'b1;
@@ -1901,6 +2129,8 @@ module rlc_array_tb;
     first_ready_after = -1;
     for (int i = 0; i < 256; i++)
       rhist[i] = 16'h0000;
+    for (int i = 0; i < 256; i++)
+      rin_hist[i] = 16'h0000;
     clear_core_state();
     sdu_tvalid = 1'b0;
     sdu_tdata = '0;
@@ -1912,6 +2142,7 @@ module rlc_array_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    idle_state = 32'h2545F491 + seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     watchdog_cycles = 1500000;
@@ -1922,10 +2153,14 @@ module rlc_array_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
-    // Both resets from power-up
+    // Both resets from power-up. The pins fall just after time 0, because a pin that starts low
+    // gives the synchronizers no edge to assert on until the first clock edge.
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #25;
+    #24.9;
     @(posedge ring_clk);
     #(RING_SKEW) ring_rst_n = 1'b1;
     @(posedge clk);
@@ -1946,6 +2181,7 @@ module rlc_array_tb;
       "order": test_order();
       "flush": test_flush();
       "wrap": test_wrap();
+      "bearers": test_bearers();
       "ring": test_ring();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
