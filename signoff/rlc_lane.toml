@@ -36,6 +36,17 @@ model = ["rtl/mem/models/fakeram_256x64.sv"]
 name = "fakeram7_2048x39"
 model = ["rtl/mem/models/fakeram7_2048x39.sv"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_regs.request", "u_lane_regs.acknowledge"]
+reason = "four-phase handshake of the PDU count: the request enters ring_clk and the acknowledge returns to clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_regs.count_held"]
+to = ["u_lane_regs.count_ring"]
+reason = "the count is held in clk from the request until the acknowledge falls, and ring_clk loads it only when the synchronized request rises"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
