@@ -88,10 +88,12 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        the bench's own count, and SCRATCH after a ring reset.
      - Ring registers, hops arithmetic
    * - ``+test=bearers``
-     - Bearer 16 is loaded first and emptied on lane 1, then lane 0 is held
-       with grants of bearers 17 to 31, while 64 more bearers of 64-byte
-       SDUs are granted on lanes 1 to 3 for 4,000 cycles through what is
-       left of the bearer table (16 entries in the plan). Then bearer 0,
+     - Lane 0 is held with twelve pieces of bearer 16 in its job entries and
+       unserved reservations of bearers 17 to 31 behind them, so that 64
+       more bearers of 64-byte SDUs, granted on lanes 1 to 3 for 4,000
+       cycles, must pass through the one entry of the bearer table that
+       bearer 16 holds. The plan's sizes (16 table entries, 12 job entries)
+       set these counts. This part fails on the RTL (see `Misses`_). Then bearer 0,
        the eight bearers one bit away from it, 255 and the eight bearers one
        bit away from 255 each hold three SDUs at once, twice over. Then
        sixteen bearers are flushed while lane 2 holds two reservations of
@@ -333,7 +335,134 @@ folder, and ``+ring_debug`` prints every ring word of each access.
 reset configuration. It is for bringing up traffic while the ring is broken,
 and no run uses it.
 
-All eleven runs take about three seconds together in Verilator, one core each.
+All twelve runs take 4.3 s of simulation together in the sign-off bench check
+(``tb_function2``), one core each. Seeds 1 to 16 of all twelve took 67 s of
+CPU in Verilator.
+
+Sign-off checks
+---------------
+
+The function checks of the sign-off flow were run at the top with four
+threads, each into its own output folder. The runs of the first round used
+the bench of commit 0e8c814 and those of the second round the bench of
+commit a068144, both on the RTL of the working tree of that hour (commit
+207e832 or just before it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output folder
+     - Checks
+     - Result
+     - Wall time
+   * - ``tb_function``
+     - lock, design, bench
+     - pass, eleven runs
+     - 39 s
+   * - ``tb_mutants``
+     - mutants
+     - fail: 24 of 30 caught over all modules (80%, bar 85%), 16 of 20 in
+       control logic (80%, bar 70%)
+     - 780 s
+   * - ``tb_coverage``
+     - coverage
+     - pass: lines 99.41% (1,841 of 1,852), branches 98.84% (765 of 774)
+     - 48 s
+   * - ``tb_function2``
+     - lock, design, bench
+     - pass, twelve runs, 4.3 s of simulation for all of them
+     - 42 s
+   * - ``tb_mutants2``
+     - mutants
+     - pass: 26 of 30 caught over all modules (86.7%), 18 of 20 in control
+       logic (90%). Survivors 14, 18, 23 and 29, and 92 and 102 in control
+       logic (102 is the first run's 103)
+     - 675 s
+   * - ``tb_coverage2``
+     - coverage
+     - COVERAGE2
+     - COVERAGE2TIME
+
+A mutant run is the longest of the three, at about 13 minutes on four
+threads, which leaves CI little of its 20 minutes for the other steps.
+
+The ten survivors of the first mutant run and what answers them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 14
+     - Reset of lane 1's acknowledge synchronizer of the PDU_COUNT crossing
+       lost
+     - None. After a core reset the handshake restarts a few cycles later,
+       well inside the 16 ring cycles by which PDU_COUNT may lag.
+   * - 18, 23
+     - Read-data hold of a staging buffer half and of the context table
+       stuck on
+     - None. The macro models hold their read data until the next read, so
+       the wrappers' hold cannot change an output in simulation.
+   * - 27
+     - Descriptor address bit 8 stuck at 0
+     - Bearers run, bearers one bit apart (payload of bearer 255 wrong)
+   * - 28
+     - Reservation lookup no longer keeps its bearer-table entry from
+       eviction
+     - Bearers run, table churn (traffic never finishes)
+   * - 29
+     - Bit 0 of the bearer table's victim search stuck at 1
+     - Only by the bearers run of the commit after a068144, whose first part
+       fails on the RTL (see `Misses`_)
+   * - 92
+     - Flush mark of one bearer-table entry cleared at once
+     - Bearers run, sixteen flushes (a grant after a flush carries bytes) on
+       the first run's design, but it survived the second run, so the
+       entry that it changes is not reached there. Open.
+   * - 95
+     - Flush bookkeeping always takes bearer-table entry 14
+     - Bearers run, all 256 blocks filled (a beat accepted with no block
+       free)
+   * - 103
+     - A configuration command starts again while it runs
+     - None. The repeat follows the first run within a few cycles, before the
+       ring can report it, and repeats the same operation.
+   * - 107
+     - Lane 0 never looks up the next piece's second block ahead
+     - Latency run, back-to-back grants that start in the last beat of a
+       block (0.739 beat a cycle on lane 0 against 0.947)
+
+Mutants 27, 28, 92, 95 and 107 were first seen caught by a local build of
+this bench against the mutated design of the first run, before the second
+run. The lone 4 KB stream check (0.9 beat a cycle) was not seen to fail on
+any input, since no mutant slowed it. The ring forwarding check was seen to
+fail on mutant 21 of the first run (a lane forwarding commands with the
+wrong hops), and the full-buffer check on mutant 95.
+
+Misses
+------
+
+Each miss below is also a row of ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Reason
+   * - ``bearers``
+     - 0 grants on lanes 1 to 3 in 4,000 cycles, every seed from 1 to 16
+     - Fault of the RTL. With lane 0 held on twelve pieces of bearer 16 and
+       fifteen reservations of other bearers, ingress stops after two beats
+       of the next SDU and ``sdu_tready`` stays low until lane 0 is
+       released, with about 54 of the 256 blocks in use. The interface note
+       (section Ingress port) allows that only for some cycles while the
+       bearer table fills or evicts an entry.
+   * - mutants
+     - not judged
+     - The mutant check needs every run to pass with no mutant on, and the
+       bearers run fails on the RTL.
 
 What is not checked
 -------------------

@@ -1789,18 +1789,19 @@ module rlc_array_tb;
     int apart [18];
 
     // One free entry in the bearer table
-    // Bearer 16 is loaded first and then emptied, while bearers 17 to 31 are held in lane 0, so
-    // the other bearers share the entries that are left.
-    send(16, 200);
-    send(17, 1500);
+    // Bearer 16 is loaded first and its twelve pieces fill held lane 0's job entries, so the
+    // reservations of bearers 17 to 31 behind them stay unserved and pin their entries. Every
+    // other bearer then has to pass through the one entry that bearer 16 holds.
+    send(16, 1500);
+    send(16, 1500);
     for (int b = 17; b < 32; b++)
-      send(b, 1500);
+      send(b, 200);
     wait_quiet(100);
-    push_grant(1, 16, 1, 4096, 0);
-    wait_lanes(4'b0010, 2000, "the grant of bearer 16");
     ready_mode[0] = 2;
+    for (int k = 0; k < 12; k++)
+      push_grant(0, 16, 0, 200, 0);
     for (int b = 17; b < 32; b++)
-      push_grant(0, b, 0, 4096, 0);
+      push_grant(0, b, 0, 300, 0);
     while (gq_bearer[0].size() > 0)
       wait_cycles(10);
     wait_cycles(100);
