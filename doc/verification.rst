@@ -343,10 +343,11 @@ Sign-off checks
 ---------------
 
 The function checks of the sign-off flow were run at the top with four
-threads, each into its own output folder. The runs of the first round used
-the bench of commit 0e8c814 and those of the second round the bench of
-commit a068144, both on the RTL of the working tree of that hour (commit
-207e832 or just before it).
+threads, each into its own output folder. The first round used the bench of
+commit 0e8c814 on the RTL of the working tree while it moved from commit
+db00bf0 to 207e832. The second round (``tb_function2``, ``tb_mutants2`` and
+``tb_coverage3``) used the bench of commit a068144 on RTL commit 207e832,
+and ``tb_function3`` and ``tb_coverage2`` the bench of commit ee03fff.
 
 .. list-table::
    :header-rows: 1
@@ -378,10 +379,19 @@ commit a068144, both on the RTL of the working tree of that hour (commit
        logic (90%). Survivors 14, 18, 23 and 29, and 92 and 102 in control
        logic (102 is the first run's 103)
      - 675 s
+   * - ``tb_coverage3``
+     - coverage
+     - pass: lines 99.57% (1,844 of 1,852), branches 99.10% (767 of 774)
+     - 66 s
+   * - ``tb_function3``
+     - lock, design, bench
+     - open: the bearers run of commit ee03fff fails on the RTL, as listed
+     - 48 s
    * - ``tb_coverage2``
      - coverage
-     - COVERAGE2
-     - COVERAGE2TIME
+     - not judged: coverage needs every run to pass, and the bearers run of
+       commit ee03fff fails
+     - 51 s
 
 A mutant run is the longest of the three, at about 13 minutes on four
 threads, which leaves CI little of its 20 minutes for the other steps.
@@ -413,8 +423,9 @@ The ten survivors of the first mutant run and what answers them:
      - Bearers run, table churn (traffic never finishes)
    * - 29
      - Bit 0 of the bearer table's victim search stuck at 1
-     - Only by the bearers run of the commit after a068144, whose first part
-       fails on the RTL (see `Misses`_)
+     - None yet. The changed first part of the bearers run was meant for it,
+       but that part fails on the RTL itself (see `Misses`_), so it cannot
+       tell the mutant apart. Open.
    * - 92
      - Flush mark of one bearer-table entry cleared at once
      - Bearers run, sixteen flushes (a grant after a flush carries bytes) on
@@ -443,7 +454,7 @@ wrong hops), and the full-buffer check on mutant 95.
 Misses
 ------
 
-Each miss below is also a row of ``tb/pending``.
+Each miss below is also a row of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +470,11 @@ Each miss below is also a row of ``tb/pending``.
        released, with about 54 of the 256 blocks in use. The interface note
        (section Ingress port) allows that only for some cycles while the
        bearer table fills or evicts an entry.
-   * - mutants
+   * - mutants, coverage
      - not judged
-     - The mutant check needs every run to pass with no mutant on, and the
-       bearers run fails on the RTL.
+     - Both checks need every run to pass with no mutant on, and the bearers
+       run fails on the RTL. The figures of ``tb_mutants2`` and
+       ``tb_coverage3`` above are those of the bench of commit a068144.
 
 What is not checked
 -------------------
