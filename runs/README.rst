@@ -98,6 +98,83 @@ brackets.
      - 
      - 3,107
      - 14,007
+   * - R1
+     - before 91b8b29, RTL 3870da7
+     - lane
+     - detailed route, not closed
+     - +28.6 (global route)
+     - 0
+     - +5.8 (global route)
+     - 0
+     - 4,087
+     - 3,432
+     - 
+   * - R2
+     - before 91b8b29, RTL 3870da7
+     - lane
+     - detailed route, not closed
+     - +61.5 (global route)
+     - 0
+     - +6.2 (global route)
+     - 0
+     - 4,275
+     - 3,444
+     - 
+   * - R3
+     - 91b8b29, RTL 3870da7
+     - lane
+     - GDS
+     - +45.8
+     - 0
+     - +3.8
+     - 0
+     - 1
+     - 3,358
+     - 16,611
+   * - R4
+     - 0ede0b5, RTL 3870da7
+     - lane
+     - GDS
+     - +15.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,396
+     - 17,000
+   * - R5
+     - 0ede0b5, RTL 207e832
+     - lane
+     - GDS
+     - +73.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,605
+     - 17,675
+   * - R6
+     - 0ede0b5, RTL 207e832
+     - lane
+     - GDS
+     - +66.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 3,639
+     - 18,074
+   * - R7
+     - 6f3797a, RTL 207e832
+     - lane
+     - GDS, sign-off S4
+     - +69.3 (sign-off +69.8)
+     - 0
+     - +4.5 (sign-off +4.3)
+     - 0
+     - 0
+     - 3,638
+     - 17,914
    * - T1
      - 00a6c86
      - spine
@@ -110,8 +187,11 @@ brackets.
      - 7,746
      - 52,640
 
-Overflow is the global placement's density overflow; no run has been
-routed, so no routing overflow or DRC count exists yet. P1 used the
+For the placement runs, overflow is the global placement's density
+overflow. From R1 on it is the global route's overflow, the DRC count is
+the detailed router's violations, timing is the router's on extracted
+wires with propagated clocks at SS and FF (worst of both), and cells
+exclude fill too. P1 used the
 crossing bounds before they were committed and no driving cell on the
 clock ports. P5 ran ``lane-place``, ``lane-check`` and ``lane-eqcheck`` from
 a clean clone of the repository, in 24 s, with the RTL of 80ccb14.
@@ -129,6 +209,10 @@ Records
   P3), found by an IR estimate, fixed in P4.
 - ``lane_ci_checks.rst``: the placement rules seen to fail on a bad input
   of each kind.
+- ``lane_first_route.rst``: R1 to R5, the router violations at the grant
+  queue and the hold buffer share.
+- ``lane_first_signoff.rst``: the first whole sign-off runs of the routed
+  lane, their failing items and what was done about them.
 
 Top runs
 --------
