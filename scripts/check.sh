@@ -4,7 +4,6 @@ set -u
 cd "$(dirname "$0")/.."
 
 LOGS=build/ci
-THREADS=${CHECK_THREADS:-8}
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -27,8 +26,33 @@ step() {
 }
 
 # FUNCTION
-step lane_function signoff run signoff/rlc_lane.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_lane_function
-step top_function signoff run signoff/rlc_array.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_top_function
+# The function checks of both levels, mutants included, take most of the
+# run, so they go on in the background beside the layout steps.
+background_step() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > "$LOGS/$name.step" ) &
+  background+=("$name:$!")
+}
+
+collect() {
+  local entry
+  for entry in "${background[@]}"; do
+    local name=${entry%%:*}
+    wait "${entry##*:}"
+    cat "$LOGS/$name.step"
+    if grep -q "^PASS $name" "$LOGS/$name.step"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
+background=()
+background_step lane_function signoff run signoff/rlc_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_lane_function
+background_step top_function signoff run signoff/rlc_array.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_function
 
 # LANE THROUGH PLACEMENT
 step lane_place make lane-place
@@ -40,6 +64,8 @@ step lane_early make lane-early
 # TOP
 step lane_views make lane-views
 step top_early make top-early
+
+collect
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
