@@ -179,7 +179,10 @@ lane-check-bad:
 # EQUIVALENCE
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below. Scan is
-# held off, and the scan outputs leave both sides.
+# held off, and the scan outputs leave both sides. Both resets are named
+# and held for two ticks, because from the RTL of 207e832 on, the netlist
+# can power up in states that the RTL lacks, and without them the check
+# ends with no answer.
 $(EQ)/in/ref.v: $(SYNTH)/rlc_lane.v
 	@mkdir -p $(@D)
 	gatesyn ref --top rlc_lane $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) \
@@ -202,6 +205,8 @@ $(EQ)/result.json: $(EQ)/in/ref.v $(PLACE)/rlc_lane.odb
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
 	  echo "hints: ['in/stages', 'in/hints']"; \
 	  echo "threads: $(LANE_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
