@@ -124,8 +124,20 @@ In R5 the three SRAM clock pins were tapped off the register tree 43.1,
 SS, from the upper tree net whose driver lies within 60 um and whose
 arrival at the pin comes nearest 40 ps ahead.
 
+Views and picture
+-----------------
+
+``lane-views`` wrote the LEF and the slow, fast and typical Liberty views
+from R7's routed database on extracted wires, one corner a session, in 8 s.
+``doc/img/rlc_lane_routed.png`` shows R7.
+
 Not checked
 -----------
+
+- The equivalence of R7's placed netlist with the RTL (``lane-eqcheck``).
+  With the RTL of 207e832 it ended with no answer until both resets were
+  named, and with them it was stopped after 18 minutes without a verdict.
+  Sign-off's equiv and rtl checks passed on R5 to R7.
 
 - The router's slack is not sign-off's. Sign-off figures are in
   ``lane_first_signoff.rst``.
