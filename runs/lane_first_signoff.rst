@@ -125,9 +125,8 @@ place::
    SIGNOFF FAIL rlc_lane (not signed off): 19 passed; failed: gatesim, structure, ir
 
 The test ``bearers`` was added to the bench list in the working tree while
-S3 ran, and is not committed. It fails on the synthesized netlist in the
-same way as on the routed one, so its cause lies before layout, and it
-is left to the bench's owner. Halving the strap pitch took the drop from
+S3 ran. It fails on the synthesized netlist in the same way as on the
+routed one, so its cause lies before layout. Halving the strap pitch took the drop from
 0.95% to 0.62%, so the vias into the grant queue's rails carry most of it.
 R7 halves the pitch again, to 1.35 um.
 
@@ -174,12 +173,11 @@ S4 ran the same groups as S3::
      - 0
      - 0
 
-The test ``bearers`` was committed (a068144) while S4 ran. Both of its
-failures, on the synthesized and the routed netlist alike, and the unread
-inputs stand in ``signoff/pending``. Equiv and rtl prove the netlist from
-matching start states while the RTL passes the bench, so we take a
-register that the bench reads before any reset sets it to be the likely
-cause. That was not traced.
+The test ``bearers`` was committed (a068144) while S4 ran, and a later
+bench (ee03fff) shows the same run failing on the RTL, at ingress, which
+the bench's pending list records. Both gate-level failures, on the
+synthesized and the routed netlist alike, and the unread inputs stand in
+``signoff/pending``. Equiv and rtl passed, so the netlists follow the RTL.
 
 Not run or not met
 ------------------
