@@ -36,7 +36,8 @@ module header_gen (
   output logic [3:0]   out_carrier
 );
 
-  logic [127:0] held;            // previous rotated beat of the piece
+  logic [119:0] held;            // previous rotated beat, but its last byte
+  logic [127:0] held_beat;
   logic         header_pending;  // the piece has not sent its first beat yet
 
   // HEADER BYTES
@@ -73,6 +74,10 @@ module header_gen (
   assign is_end = (beat_data && beat_last && !piece_flush) || beat_gap;
   assign keep = 5'd16 - {1'b0, piece_rot};
 
+  // A rotation of at least one byte keeps 15 bytes at most, so the held
+  // beat's last byte is never used and is not stored.
+  assign held_beat = {8'h00, held};
+
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       if (piece_empty || (is_end && (5'(k) >= piece_last_bytes))) begin
@@ -80,7 +85,7 @@ module header_gen (
       end else if (is_first && (k < 8) && (4'(k) < piece_header)) begin
         out_data[8 * k +: 8] = header[k % 8];
       end else if ((5'(k) < keep) && (piece_rot != 4'd0)) begin
-        out_data[8 * k +: 8] = held[8 * k +: 8];
+        out_data[8 * k +: 8] = held_beat[8 * k +: 8];
       end else if (beat_data) begin
         out_data[8 * k +: 8] = beat_rotated[8 * k +: 8];
       end else begin
@@ -100,7 +105,7 @@ module header_gen (
   // STATE
   always_ff @(posedge clk) begin
     if (beat_data) begin
-      held <= beat_rotated;
+      held <= beat_rotated[119:0];
     end
   end
 
