@@ -47,6 +47,11 @@ from = ["u_lane_regs.count_held"]
 to = ["u_lane_regs.count_ring"]
 reason = "the count is held in clk from the request until the acknowledge falls, and ring_clk loads it only when the synchronized request rises"
 
+[[allow]]
+what = "unread_input"
+names = ["rd_valid", "test_mode"]
+reason = "the interface keeps both pins on every lane: the lane counts on the fixed read latency and checks rd_valid only by an assertion, and it has no reset synchronizer or test logic of its own for test_mode to steer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
