@@ -179,12 +179,37 @@ the bench's pending list records. Both gate-level failures, on the
 synthesized and the routed netlist alike, and the unread inputs stand in
 ``signoff/pending``. Equiv and rtl passed, so the netlists follow the RTL.
 
+S5: layout of R7, whole run
+---------------------------
+
+S5 ran the whole sign-off again, with ``--record``, on the R7 layout and
+the RTL of d4626fa (the lane's netlist is the same as at 207e832, because
+the held byte that the later RTL drops was already swept by synthesis),
+with the unread lane inputs allowed in the configuration. It took 7 min 41 s
+on 8 threads::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+     fail run/test=bearers: BENCH FAIL cycle 5088: only 0 grants on lanes 1 to 3 while lane 0 held fifteen bearers, ...
+     error run: with no mutant on, run test=bearers of rlc_array_tb does not pass on the RTL as Yosys reads it: ...
+     fail synth/test=bearers: fails from seed1, seed2, seed3, ones: ...
+     fail final/test=bearers: fails from seed1, seed2, seed3, ones: ...
+   SIGNOFF OPEN rlc_lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+
+Every failure is the bearers run, which fails on the RTL (fault F8 of the
+spine), and every one stands in ``signoff/pending``. ``runs/signoff.csv``
+now holds S5's figures: setup slack +69.8 ps, hold slack +4.3 ps, 17.4 mW,
+3,638 um2 of cells, 14,396 synthesized cells.
+
 Not run or not met
 ------------------
 
 - S3 and S4 left out bench, coverage and mutants, which read the RTL
   alone and passed in S2, and lock, design and record.
-- ``runs/signoff.csv`` holds the figures of S2, the last whole run. The
-  next whole run should record again, since cell area and IR drop have
-  moved by more than 2%.
 - The top has not been timed against the routed lane's views.

@@ -8,16 +8,16 @@ rlc_lane,bench_resume_stream_beats_per_cycle,0.947
 rlc_lane,bench_small_lane_beats_per_cycle,0.726
 rlc_lane,bench_stall_ingress_beats_per_cycle,0.814
 rlc_lane,bench_stall_other_lane_beats_per_cycle,0.266
-rlc_lane,cell_area_um2,3604.56
+rlc_lane,cell_area_um2,3638.34
 rlc_lane,core_area_um2,7118.17
 rlc_lane,die_area_um2,7118.17
 rlc_lane,excepted_endpoints,72
 rlc_lane,exceptions,14
-rlc_lane,hold_slack_ns,0.003532
+rlc_lane,hold_slack_ns,0.00428
 rlc_lane,max_delays_ns,1
 rlc_lane,period_ns,1
-rlc_lane,power_mw,17.1839
-rlc_lane,setup_slack_ns,0.070925
+rlc_lane,power_mw,17.4181
+rlc_lane,setup_slack_ns,0.069777
 rlc_lane,synth_cells,14396
 rlc_lane,timed_endpoints,27648
-rlc_lane,wire_length_um,92422.8
+rlc_lane,wire_length_um,93639
