@@ -115,6 +115,21 @@ RTL of both levels must keep them.
   first beat is not taken while a fill or eviction runs. Otherwise an
   eviction can start under a request in flight.
 
+Known fault
+-----------
+
+The bench's ``bearers`` run shows a case that the bearer table cannot
+serve. When one lane's output is held while its grant queue holds
+reservations of sixteen different bearers, all sixteen entries stay pinned
+by pending reservations. A grant for any other bearer then finds no entry
+to fill, and an SDU of another bearer cannot be received, so the other
+three lanes stop until the held lane moves. This breaks the first review's
+R1 rule that ingress and the other lanes go on while one output is held.
+Letting ingress work on a non-resident bearer's context row removes the
+ingress stall but not the grant stall. The full remedy needs entries that
+can be evicted with reservations pending, or a limit on the bearers that
+one lane may pin, and is open.
+
 Access budgets
 --------------
 
