@@ -29,7 +29,9 @@ First review
        chain is freed on its own once its pieces have retired, from a
        32-entry retire table whose entries are checked independently.
      - ``stall`` (one output low for 10,000 cycles, a bearer never granted),
-       ``workload`` ingress rate, protocol model
+       ``workload`` ingress rate, ``bearers`` (one lane held on sixteen
+       bearers, which still fails: the bearer table's fault in the plan),
+       protocol model
    * - R2
      - A zero-length piece (budget of 8 bytes or less, or a second same-cycle
        grant that finds nothing left) is never read, so its lane never
@@ -37,7 +39,7 @@ First review
      - high
      - Lanes retire pieces in order and retire a piece without payload too.
        See S2 for the rule that now applies.
-     - ``directed`` (same-cycle pair, second gets nothing, port then idles),
+     - ``order`` (same-cycle pair, second gets nothing, port then idles),
        protocol model
    * - R3
      - A range ending 1 to H bytes into an SDU gave a segment of header only,
@@ -45,7 +47,7 @@ First review
      - high
      - Those bytes become padding, and the next range sends the SDU whole or
        as its first segment with the full header.
-     - ``directed`` (range ends at every offset 0 to 8 of the header bytes,
+     - ``segment`` (range ends at every offset 0 to 8 of the header bytes,
        both SN sizes), protocol model
    * - R4
      - One in-order segmenter waited on a lane whose job table was full, so
@@ -71,7 +73,7 @@ First review
      - Flush command. LCID and SN size are written only for an empty,
        unpinned bearer (refused otherwise). Configuration goes through the
        bearer table. See S4.
-     - ``directed`` (flush with pieces in flight, configure refused and
+     - ``flush`` (flush with pieces in flight, configure refused and
        accepted)
    * - R7
      - The stock models of three macros OR a write into the old word, and two
@@ -80,7 +82,7 @@ First review
      - medium
      - Behavioural models of our own with a plain overwrite for all five
        types, behind wrappers that hold read data.
-     - ``directed`` (payload wraps twice through all blocks, ninth SDU of a
+     - ``wrap`` (payload wraps twice through all blocks, ninth SDU of a
        bearer reuses slot 0)
    * - R8
      - ``avail`` was credited when ``tlast`` was accepted while refused bank
@@ -88,7 +90,7 @@ First review
      - medium
      - Credit and descriptor write happen when the last beat's bank write is
        granted.
-     - ``directed`` (grant in the cycle of ``tlast`` with ingress refused)
+     - ``order`` (grant in the cycle of ``tlast`` with ingress refused)
    * - R9
      - The descriptor list was over-subscribed (1.69 accesses a cycle with
        64-byte SDUs), and the staging buffer could not read and write in one
@@ -140,7 +142,8 @@ Second review
        flops beside the grant queue. A head is served only when its number
        is the bearer's next, so ranges follow reservation order and stay
        contiguous.
-     - ``directed`` (the P, Q, R case), protocol and pipeline models
+     - ``order`` (a lane held on one bearer's reservations while another
+       lane waits behind a later one), protocol and pipeline models
    * - S2
      - A piece without payload was retired at admission while an earlier
        piece of the same lane was still being read, and the spine, which
@@ -148,7 +151,8 @@ Second review
      - high
      - A lane retires in order, one a cycle, and a piece without payload
        only when every earlier piece has retired.
-     - ``directed`` (empty piece behind a 94-beat piece), protocol model
+     - ``order`` (a budget-8 grant behind a 4 KB grant on one lane),
+       protocol model
    * - S3
      - A grant resuming inside a long SDU had to walk up to 70 links from the
        SDU's first block before its first bank read, 26 cycles or more
@@ -157,8 +161,8 @@ Second review
      - The bearer table keeps the cursor's current block, advanced in the
        background through a second link read port after each partial
        segment, and saved in the descriptor's spare bits on eviction.
-     - ``latency`` and ``directed`` (lone grant 1,300 bytes into a 1,500-byte
-       SDU)
+     - ``latency`` (lone grant 1,300 bytes into a 1,500-byte SDU, 17
+       cycles) and ``segment``
    * - S4
      - A flush ignored a reservation still queued in a stalled lane, which
        later read freed blocks. A bearer held in the bearer table could never
@@ -167,7 +171,7 @@ Second review
      - A flush waits until the bearer has no pending reservation and makes
        new grants for it reserve nothing. Configuration updates an empty,
        unpinned entry in place.
-     - ``directed`` (flush with a reservation in a stalled lane, then
+     - ``flush`` (flush with reservations in a held lane, then
        reconfiguration without a core reset)
    * - S5
      - ``pdu_pad`` had four bits and the lane knew only L, so a grant larger
@@ -176,4 +180,4 @@ Second review
      - ``pdu_pad`` is 16 bits and gives the budget minus the grant's bytes.
        The budget travels with the reservation in flops beside the grant
        queue, and the segmenter sends the padding with the last piece.
-     - ``directed`` (4,096-byte grant on a 500-byte queue)
+     - ``segment`` (4,096-byte grant on a 500-byte queue)
