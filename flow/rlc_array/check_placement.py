@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from layout_files import read_config, read_lef, statements  # noqa: E402
+
 # TARGETS
 ORIENTATIONS = {"N", "FN", "S", "FS"}
 CHANNEL = 12.0
@@ -19,38 +22,6 @@ CORE_CHAINS = (12, 13, 14)
 RING_CHAIN = 15
 LANE = "rlc_lane"
 TOLERANCE = 0.005
-
-
-def read_config(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line.split("#", 1)[0].strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
-
-
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        name = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "block": False}
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and len(words) >= 2 and words[0] == "CLASS":
-                masters[name]["block"] = words[1] == "BLOCK"
-    return masters
-
-
-def statements(text, section):
-    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.M | re.S)
-    if not match:
-        return []
-    return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
 
 
 def unescape(name):
