@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-eqcheck lane-early lane-ci spine-synth
+.PHONY: FORCE lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -215,7 +215,7 @@ $(EQ)/result.json: $(EQ)/in/ref.v $(PLACE)/rlc_lane.odb
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status"; exit 1; fi
 	mv $(EQ)/result.json.new $@
 
-lane-eqcheck: $(EQ)/result.json
+lane-equivalence: $(EQ)/result.json
 
 comma := ,
 
@@ -223,7 +223,7 @@ comma := ,
 lane-early: $(PLACE)/rlc_lane.odb
 	signoff run signoff/rlc_lane.toml -j $(LANE_THREADS) --early $(PLACE)/rlc_lane.def --out $(LANE_BUILD)/signoff_early
 
-lane-ci: lane-place lane-check lane-eqcheck lane-early
+lane-ci: lane-place lane-check lane-equivalence lane-early
 
 # SPINE COUNT
 # The spine is synthesized with the lanes as boxes to count its own cells.
