@@ -193,7 +193,7 @@ the detailed router's violations, timing is the router's on extracted
 wires with propagated clocks at SS and FF (worst of both), and cells
 exclude fill too. P1 used the
 crossing bounds before they were committed and no driving cell on the
-clock ports. P5 ran ``lane-place``, ``lane-check`` and ``lane-eqcheck`` from
+clock ports. P5 ran ``lane-place``, ``lane-check`` and ``lane-equivalence`` from
 a clean clone of the repository, in 24 s, with the RTL of 80ccb14.
 
 Records

@@ -29,4 +29,5 @@ P4, with copies under the build folder.
 
 The floorplan check (``flow/check_floorplan.py``) failed on the
 hand-written ``tests/cases/lane_floorplan_bad.def`` with seven faults, and
-eqcheck gave exit 1 on a placed netlist with one AND2 turned into an OR2.
+the equivalence check gave exit 1 on a placed netlist with one AND2
+turned into an OR2.

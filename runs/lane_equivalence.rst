@@ -1,7 +1,7 @@
 Lane, equivalence proof against the RTL
 =======================================
 
-``make lane-eqcheck`` proves the placed, scan-stitched lane netlist against
+``make lane-equivalence`` proves the placed, scan-stitched lane netlist against
 the RTL. It passed in about 5 s on the RTL of 80ccb14, with eight job
 entries, in the mode that lets the netlist's power-up states stand for the
 RTL's. On the RTL with twelve job entries (207e832, and the same netlist

@@ -2,7 +2,7 @@ Lane, first placements
 ======================
 
 We ran the lane from synthesis through detailed placement three times
-(``make lane-place lane-check lane-eqcheck``), each in under a minute on 8
+(``make lane-place lane-check lane-equivalence``), each in under a minute on 8
 threads. Every run used the outline of the first synthesis (about 52 x
 130 um), scan flops swapped after the floorplan and stitched after global
 placement, clock gates on ICGx1, timing-driven global placement, design
@@ -71,7 +71,7 @@ Checks
   that ends on a synchronizer's first stage and a pin on M6.
 - ``check_setup`` was empty, no constraint named nothing, the macros lay
   inside the core without overlap, and both supplies were connected.
-- eqcheck proved the placed netlist of P2 and P3 equivalent to the RTL
+- The equivalence check proved the placed netlist of P2 and P3 equivalent to the RTL
   (exit 0), with ``scan_en`` and ``test_mode`` held at 0. A copy of the
   P2 netlist with one AND2 turned into an OR2 gave exit 1.
 - SLVT cells were 13 of 14,009 in P3.

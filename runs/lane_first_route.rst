@@ -134,7 +134,7 @@ from R7's routed database on extracted wires, one corner a session, in 8 s.
 Not checked
 -----------
 
-- The equivalence of R7's placed netlist with the RTL (``lane-eqcheck``).
+- The equivalence of R7's placed netlist with the RTL (``lane-equivalence``).
   With the RTL of 207e832 it ended with no answer until both resets were
   named, and with them it was stopped after 18 minutes without a verdict.
   Sign-off's equiv and rtl checks passed on R5 to R7.

@@ -61,7 +61,7 @@ step lane_floorplan_check_bad_input make lane-check-bad
 # The equivalence proof of the placed lane against the RTL ends undecided
 # since the lane has twelve job entries (runs/lane_equivalence.rst), and an
 # undecided proof is no pass, so it stays out of this count and stands open
-# on the pending list. make lane-eqcheck runs it.
+# on the pending list. make lane-equivalence runs it.
 step lane_early make lane-early
 
 # TOP

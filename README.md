@@ -105,7 +105,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the testbench and the mutants on the RTL of both levels, the lane
 through placement with its floorplan and scan check (and that check on a
 bad input), and the early sign-off of both levels, and ends with a line of
-passed and failed steps. `make lane-eqcheck` runs the equivalence proof of
+passed and failed steps. `make lane-equivalence` runs the equivalence proof of
 the placed lane, and `make lane-route` takes the lane to GDS. `make model`
 runs the protocol models (outside CI, about four minutes). `make
 lane-place` and `make top-place` build each level through placement.
