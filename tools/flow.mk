@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
+.PHONY: FORCE lane-handoff lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -261,6 +261,21 @@ $(VIEWS)/rlc_lane.lef: $(VIEW_STAGE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
 	done
 
 lane-views: $(VIEWS)/rlc_lane.lef
+
+# HAND-OFF
+# GDS, abstract, timing views per corner, netlists, parasitics and the
+# constraints of both modes, from the routed lane only.
+HANDOFF := build/handoff/rlc_lane
+$(HANDOFF)/rlc_lane.spef: $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef $(LANE_FLOW)/handoff.tcl
+	@mkdir -p $(@D)
+	test "$(VIEW_ROUTED)" = 1
+	LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(FINAL)/rlc_lane LANE_HANDOFF=$(HANDOFF) \
+	  laypnr -exit $(LANE_FLOW)/handoff.tcl > $(HANDOFF)/handoff.log 2>&1 || { tail -20 $(HANDOFF)/handoff.log; exit 1; }
+	cp $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef $(VIEWS)/rlc_lane_slow.lib $(VIEWS)/rlc_lane_fast.lib \
+	  $(VIEWS)/rlc_lane_typical.lib constraints/rlc_lane.func.sdc constraints/rlc_lane.shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
+lane-handoff: $(HANDOFF)/rlc_lane.spef
 
 # PICTURE
 lane-picture: $(PLACE)/rlc_lane.odb
