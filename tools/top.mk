@@ -41,8 +41,20 @@ $(TOP_BUILD)/lane/rlc_lane.lef: $(TOP_BUILD)/lane/inputs.md5
 $(TOP_BUILD)/lane/rlc_lane.lib: $(TOP_BUILD)/lane/rlc_lane.lef
 
 # SYNTHESIS
-RTL := rtl/rlc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) rtl/rlc_lane.sv \
-       $(sort $(wildcard rtl/spine/*.sv)) rtl/rlc_array.sv
+# COMMITTED SOURCES
+# The layout is built from the RTL of the checked-out commit, copied here whenever that commit's rtl tree
+# changes, so that edits in progress in the working tree never reach a layout run.
+TOP_SOURCE := $(TOP_BUILD)/source
+RTL_TREE := $(shell git rev-parse HEAD:rtl)
+ifeq ($(RTL_TREE),)
+$(error top: no committed rtl tree to build from)
+endif
+$(shell if [ "$$(cat $(TOP_SOURCE)/TREE 2>/dev/null)" != "$(RTL_TREE)" ]; then rm -rf $(TOP_SOURCE); mkdir -p $(TOP_SOURCE); \
+  git archive HEAD rtl | tar -x -C $(TOP_SOURCE) && echo $(RTL_TREE) > $(TOP_SOURCE)/TREE; fi)
+TOP_RTL := $(TOP_SOURCE)/rtl
+
+RTL := $(TOP_RTL)/rlc_pkg.sv $(sort $(wildcard $(TOP_RTL)/lib/*.sv)) $(sort $(wildcard $(TOP_RTL)/mem/*.sv)) \
+       $(TOP_RTL)/rlc_lane.sv $(sort $(wildcard $(TOP_RTL)/spine/*.sv)) $(TOP_RTL)/rlc_array.sv
 BOXES := rlc_lane fakeram_256x128 fakeram_256x64 fakeram7_2048x39
 # The RVT buffers are read for the port driver that the constraints name.
 DRIVER_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
@@ -61,10 +73,10 @@ top-synth: $(TOP_BUILD)/synth/rlc_array.v
 export NETLIST ?= $(TOP_BUILD)/synth/rlc_array.v
 PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef
-$(TOP_BUILD)/plan.md5: $(NETLIST) rtl/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) FORCE ; $(stamp)
+$(TOP_BUILD)/plan.md5: $(NETLIST) $(TOP_RTL)/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) FORCE ; $(stamp)
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
 	@mkdir -p $(TOP_BUILD)/logs
-	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl rtl/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) --lane-lef $(LANE_LEF) \
+	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl $(TOP_RTL)/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) --lane-lef $(LANE_LEF) \
 	  --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl | tee $(TOP_BUILD)/logs/plan.log
 $(TOP_BUILD)/pins_plan.tcl: $(TOP_BUILD)/floorplan_plan.tcl
 
