@@ -127,7 +127,8 @@ release and high from 272, no valid, and an idle ring word.
      - routed lane netlist inside the RTL top, scan_out left out
      - pass, every ready high 259 cycles after the release
 
-The broken copies stay in ``build/targets/reset_x/broken``. In the first
+The RTL run used the working tree. A copy of the committed RTL of b8d878a
+gave the same pass. The broken copies stay in ``build/targets/reset_x/broken``. In the first
 broken run the RTL's own assertions in out_port and stage_buf fire as
 well, and in the second only the testbench sees the fault.
 
