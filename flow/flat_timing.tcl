@@ -6,6 +6,9 @@ proc say {line} {
   puts $::report $line
 }
 
+set check [expr {$corner eq "FF" ? "min" : "max"}]
+set check_name [expr {$check eq "min" ? "hold" : "setup"}]
+
 proc pin_name {pin} {
   return [get_full_name $pin]
 }
@@ -17,14 +20,22 @@ proc lane_of {name} {
   return spine
 }
 
-# One line a path: slack, clock arrival at the launching and capturing registers, start and end.
-proc path_line {label end} {
+# One line a path: slack, clock arrival at the launching and capturing registers, start and end. The
+# timer's paths begin at the register's output, so the launch arrival is read at its clock pin.
+set clock_pin_of [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [get_full_name [$pin instance]] $pin
+}
+proc path_line {label end delay} {
   set start [get_property $end startpoint]
   set finish [get_property $end endpoint]
   set launch -
   set capture -
   if {![$start is_top_level_port]} {
-    set launch [format %.1f [ps [$end source_clk_latency]]]
+    set start_cell [get_full_name [$start instance]]
+    if {[dict exists $::clock_pin_of $start_cell]} {
+      set launch [format %.1f [ps [[dict get $::clock_pin_of $start_cell] arrival rise $delay]]]
+    }
   }
   if {![$finish is_top_level_port] && [$end target_clk] ne "NULL"} {
     set capture [format %.1f [ps [$end target_clk_delay]]]
@@ -43,8 +54,6 @@ proc worst_of {ends} {
   return $worst
 }
 
-set check [expr {$corner eq "FF" ? "min" : "max"}]
-set check_name [expr {$check eq "min" ? "hold" : "setup"}]
 
 say "# flat timing, mode $mode, corner $corner"
 if {$ideal} {
@@ -65,7 +74,7 @@ foreach delay {max min} name {setup hold} {
   set failing [llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 \
     -endpoint_path_count 1]]
   say [format "worst_%s %.1f ps, %d failing endpoints" $name [get_property $worst slack] $failing]
-  say "  [path_line worst_$name $worst]"
+  say "  [path_line worst_$name $worst $delay]"
 }
 
 # STARTS AND ENDS BY LEVEL
@@ -133,7 +142,7 @@ foreach lane $lanes {
     if {$end eq ""} {
       say [format "%-22s %8s" $label none]
     } else {
-      say [path_line $label $end]
+      say [path_line $label $end $check]
     }
   }
 }
