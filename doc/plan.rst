@@ -278,6 +278,69 @@ SRAM clock pins join the register tree after clock tree synthesis, about
 write data registered beside each macro. Hold across a lane boundary is
 repaired on the lane side. ``ring_clk`` gets an ordinary tree.
 
+Scan chains
+~~~~~~~~~~~
+
+Chains are stitched by location, one clock to a chain, so no chain crosses
+between ``clk`` and ``ring_clk`` and none needs a lockup latch. The SDFH
+flop has only QN, and no link holds an inverter, so a chain of *L* flops
+returns its input *L* shifts later, inverted when *L* is odd. Each lane's
+chains reach the top's ports as chains 3\ *p* to 3\ *p* + 2 through buffers
+only. The longest chain, 3,778 flops, loads in 37.8 us at the 10 ns shift
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops per chain
+     - Output
+   * - lane
+     - 0, 1
+     - ``clk``
+     - 3,086
+     - as shifted in
+   * - lane
+     - 2
+     - ``ring_clk``
+     - 65
+     - inverted
+   * - top, lane *p*
+     - 3\ *p*, 3\ *p* + 1
+     - ``clk``
+     - 3,086
+     - as shifted in
+   * - top, lane *p*
+     - 3\ *p* + 2
+     - ``ring_clk``
+     - 65
+     - inverted
+   * - top, spine
+     - 12, 13
+     - ``clk``
+     - 3,778
+     - as shifted in
+   * - top, spine
+     - 14
+     - ``clk``
+     - 3,777
+     - inverted
+   * - top, spine
+     - 15
+     - ``ring_clk``
+     - 63
+     - inverted
+
+The counts are those of the routed lane and of the placed top, 36,344 scan
+flops in all. The spine's counts follow its placement. The lane's two
+synchronizers are in its chains, but neither ends one, and the spine's 84
+synchronizer stages stay plain flops. Every clock gate's test enable must
+be on ``scan_en``, because a closed gate stops its flops from shifting. The
+lane's gates are, but the placed top ties all 665 of the spine's gates low,
+and its chains 12 to 14 do not shift.
+
 Port budgets
 ------------
 
