@@ -17,7 +17,6 @@ read_mode_sdc
 
 # DIE, LANES AND MACROS
 source $build/floorplan_plan.tcl
-source $platform/openRoad/make_tracks.tcl
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -156,12 +156,14 @@ def write_floorplan(design, path):
     lines = ["# DIE",
              f"initialize_floorplan -die_area {{0 0 {design['side']:.3f} {design['side']:.3f}}} "
              f"-core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}} -site asap7sc7p5t",
+             "", "# TRACKS", "source $platform/openRoad/make_tracks.tcl",
              "", "# LANES AND MACROS"]
     for name, x, y, orient in design["placed"]:
         x = snap(x, SITE_WIDTH)
         y = snap(y, ROW_HEIGHT)
+        # Without -exact the macro moves onto the routing tracks, where the router finds its pins.
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} "
-                     f"-orientation {orient} -exact")
+                     f"-orientation {orient}")
     lines.append("")
     lines += [f"# spine cell area {design['cell_area']:.0f} um2, "
               f"spine utilization {100 * design['spine_utilization']:.1f}%", ""]
