@@ -45,4 +45,6 @@ export ROUTING_ITERATIONS = 100
 # it has left after this many seconds.
 export ROUTE_START_SLACK = 20
 export ROUTE_TIME_LIMIT = 2400
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+# Fill of every flavour that the rows hold: the netlist has RVT inverters.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
