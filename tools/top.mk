@@ -2,6 +2,7 @@
 # make -f tools/top.mk top-place
 
 include flow/rlc_array/config.mk
+include flow/rlc_array/finish.mk
 
 TOP_BUILD := build/top_flow
 export TOP_BUILD
@@ -15,12 +16,19 @@ SYNTH := gatesyn
 # The placed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets.
 LANE_VIEWS ?= build/lane_flow/views
 ifneq ($(wildcard $(LANE_VIEWS)/rlc_lane.lef),)
-export LANE_LEF := $(LANE_VIEWS)/rlc_lane.lef
+export LANE_LEF := $(TOP_BUILD)/lane/rlc_lane_outline.lef
 export LANE_LIB := $(LANE_VIEWS)/rlc_lane_slow.lib
 else
 export LANE_LEF := $(TOP_BUILD)/lane/rlc_lane.lef
 export LANE_LIB := $(TOP_BUILD)/lane/rlc_lane.lib
 endif
+
+# The abstract's obstructions reach 0.023 um past the lane's south and north edges and close the way
+# down from its south-edge pins on M5. The router then reached those pins from M6, where pins one track
+# apart cannot all land (143 spacing faults), so the layout reads a copy cut back to the outline.
+$(TOP_BUILD)/lane/rlc_lane_outline.lef: $(LANE_VIEWS)/rlc_lane.lef $(FLOW)/trim_lane_obs.py
+	@mkdir -p $(@D)
+	python3 $(FLOW)/trim_lane_obs.py $< $@
 
 # CONTENT STAMPS
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns
@@ -32,7 +40,7 @@ define stamp
 endef
 FORCE:
 .DELETE_ON_ERROR:
-.PHONY: FORCE top-synth top-place top-picture top-check top-check-bad
+.PHONY: FORCE top-synth top-place top-picture top-check top-check-bad top-cts top-grt top-route top-picture-routed
 
 # PLACEHOLDER LANE
 $(TOP_BUILD)/lane/inputs.md5: rtl/rlc_lane.sv $(FLOW)/lane_placeholder.py FORCE ; $(stamp)
@@ -138,3 +146,76 @@ doc/img/rlc_array_placed.png: $(TOP_BUILD)/6_detail_place.odb $(FLOW)/picture.tc
 	  openroad -exit -no_init $(FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/placed_full.png $@ 900
 top-picture: doc/img/rlc_array_placed.png
+
+# STAGES AFTER PLACEMENT
+# From the tree on, each stage times the slow and fast corners together, with the lanes' views of both.
+export PNR_SETTINGS := tools/laypnr_settings.tcl
+LANE_FAST_LIB := $(dir $(LANE_LIB))rlc_lane_fast.lib
+LATE := $(FLOW)/corners.tcl $(FLOW)/finish.mk $(FLOW)/config.mk $(FLOW)/scan.tcl $(TOP_SDC) $(LANE_LIB) $(LANE_FAST_LIB) $(PNR_SETTINGS)
+define late_stage
+$(TOP_BUILD)/$(1).md5: $(FLOW)/$(1).tcl $(LATE) $(2) FORCE ; $$(stamp)
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
+	@mkdir -p $(TOP_BUILD)/logs
+	$(PNR) -exit $(FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+	$$(call unmatched,$(TOP_BUILD)/logs/$(1).log)
+	@grep -h "^htree:\|^scan_en:\|^slow corner\|^fast corner\|^worst slack\|^tns\|^Design area\|^cells\|^hold_share\|overflow\|violations" $(TOP_BUILD)/logs/$(1).log || true
+endef
+
+# Fails when hold buffers reach HOLD_BUFFER_PCT of the cell area.
+define hold_share
+	@awk -v limit=$(HOLD_BUFFER_PCT) '$$1 == "hold_share_pct" { found = 1; if ($$2 >= limit) { \
+	  print "hold buffers take " $$2 "% of cell area, limit " limit "%"; exit 1 } } \
+	  END { if (!found) { print "no hold buffer figure in $(1)"; exit 1 } }' $(1)
+endef
+
+# CLOCK TREES
+$(eval $(call late_stage,7_cts,$(TOP_BUILD)/6_detail_place.odb $(FLOW)/htree.tcl))
+top-cts: $(TOP_BUILD)/7_cts.odb
+	$(call hold_share,$(TOP_BUILD)/reports/7_cts/cells.rpt)
+
+# GLOBAL ROUTE
+$(eval $(call late_stage,8_grt,$(TOP_BUILD)/7_cts.odb | top-cts))
+top-grt: $(TOP_BUILD)/8_grt.odb
+	$(call hold_share,$(TOP_BUILD)/reports/8_grt/cells.rpt)
+
+# DETAILED ROUTE AND FILL
+$(eval $(call late_stage,9_route,$(TOP_BUILD)/8_grt.odb | top-grt))
+$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/9_route.odb
+	@grep -h "violations\|^\[INFO DRT-" $(TOP_BUILD)/logs/9_route.log | tail -3
+	@if [ -s $(TOP_BUILD)/reports/9_route/route_drc.rpt ]; then echo "route: the router left violations"; exit 1; fi
+	$(call hold_share,$(TOP_BUILD)/reports/9_route/cells.rpt)
+
+# ROUTED TIMING
+# Extracted slack at both corners, a session for each mode.
+$(TOP_BUILD)/reports/final_%/max_slow.rpt: $(TOP_BUILD)/final/rlc_array.def $(FLOW)/final_report.tcl constraints/rlc_array.%.sdc
+	MODE=$* $(PNR) -exit $(FLOW)/final_report.tcl > $(TOP_BUILD)/logs/final_$*.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/final_$*.log; exit 1)
+	$(call unmatched,$(TOP_BUILD)/logs/final_$*.log)
+	@grep "^final" $(TOP_BUILD)/logs/final_$*.log
+
+# GDS
+# KLayout merges the kit's cell layouts, the routed lane's layout and the SRAM stubs into the routed DEF,
+# as for the lane. The technology file names the LEFs relative to the DEF's folder.
+TOP_FINAL := $(TOP_BUILD)/final
+KIT := $(FLOW_HOME)/platforms/asap7
+LANE_GDS := build/lane_flow/final/rlc_lane.gds
+$(TOP_FINAL)/rlc_array.gds: $(TOP_FINAL)/rlc_array.def $(LANE_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(TOP_FINAL)/klayout.lyt --lef-files $(KIT_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS) \
+	  --reference-dir $(TOP_FINAL) > $(TOP_FINAL)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rlc_array -rd in_def=$(TOP_FINAL)/rlc_array.def \
+	  -rd in_files="$(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_FINAL)/gds.log 2>&1 || { tail -20 $(TOP_FINAL)/gds.log; exit 1; }
+	@if grep -iE 'warn.*via|error' $(TOP_FINAL)/gds.log; then echo "gds: the merge lost shapes"; rm -f $@; exit 1; fi
+	@ls -l $@
+
+top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
+
+# ROUTED PICTURE
+doc/img/rlc_array_routed.png: $(TOP_FINAL)/rlc_array.def $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) DEF=$(TOP_FINAL)/rlc_array.def IMAGE=$(TOP_BUILD)/routed_full.png \
+	  openroad -exit -no_init $(FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/routed_full.png $@ 900
+	@if [ $$(stat -c %s $@) -ge 300000 ]; then echo "picture: $@ is 300 KB or more"; rm -f $@; exit 1; fi
+top-picture-routed: doc/img/rlc_array_routed.png
