@@ -9,6 +9,8 @@ import sys
 TIMING_RUNS = ["func_SS", "func_FF", "shift_SS", "shift_FF"]
 CLOCK_RUNS = ["func_SS", "func_FF"]
 LIMIT = 60
+SCRIPTS = ["flow/flat_load.tcl", "flow/flat_timing.tcl", "flow/clock_measure.tcl", "flow/flat_extract.tcl",
+           "tools/flat.mk"]
 CLASSES = [
     (re.compile(r"^spine>u_lane\d+$"), "spine into a lane"),
     (re.compile(r"^u_lane\d+>spine$"), "lane into the spine"),
@@ -86,10 +88,11 @@ def main():
     reports = pathlib.Path(args.reports)
 
     commit = git("rev-parse", "--short", "HEAD")
-    changed = git("status", "--porcelain", "--", "flow", "constraints", "tools")
+    tracked = SCRIPTS + [name for name in args.inputs if name.startswith("constraints/")]
+    changed = git("status", "--porcelain", "--", *tracked)
     out = [f"Flat timing excerpt, written by flow/flat_excerpt.py from the reports in {reports}/.",
-           f"Commit {commit}" + (", with local changes to flow, constraints or tools" if changed else
-                                 ", flow, constraints and tools as committed") + "."]
+           f"Commit {commit}, " + ("with local changes to " + ", ".join(line[3:] for line in changed.splitlines())
+                                   if changed else "scripts and constraints as committed") + "."]
     out.append("Inputs (sha256, first 16 digits):")
     for name in dict.fromkeys(args.inputs):
         if name == "none":
