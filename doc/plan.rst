@@ -333,12 +333,12 @@ clock.
      - 63
      - inverted
 
-The counts are those of the routed lane and of the placed top, 36,344 scan
+The counts are those of the routed lane and of the routed top, 36,344 scan
 flops in all. The spine's counts follow its placement. The lane's two
 synchronizers are in its chains, but neither ends one, and the spine's 84
 synchronizer stages stay plain flops. Every clock gate's test enable must
 be on ``scan_en``, because a closed gate stops its flops from shifting. The
-lane's gates are, but the placed top ties all 665 of the spine's gates low,
+lane's gates are, but the routed top ties all 701 of the spine's gates low,
 and its chains 12 to 14 do not shift.
 
 Port budgets
