@@ -1,12 +1,13 @@
 Scan shift of both levels
 =========================
 
-We traced the scan chains of the routed lane and of the placed top, and
+We traced the scan chains of the routed lane and of the routed top, and
 flushed every chain in a gate-level shift bench. The lane is the sign-off's
 netlist export of the routed lane, traced again from the routed DEF. The
-top is the netlist written from ``6_detail_place``, with the lanes' own
-netlist in each lane box, traced again from that stage's DEF. The top's
-routed netlist did not exist when these runs were made.
+top is the netlist that the top's route wrote, with the lanes' own netlist
+in each lane box, traced again from the routed DEF. Before the top's route
+finished, the same runs were made on netlists written from its placement
+and from its global route.
 
 The bench holds ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` at 1,
 as the ``shift`` mode's case analysis does, and every other input at 0. Both
@@ -75,7 +76,7 @@ spine chain 15 shift correctly, but chains 12 to 14 never flush:
 Cause
 ~~~~~
 
-Every one of the spine's 665 clock gates has its test enable on a tie-low
+Every one of the spine's clock gates has its test enable on a tie-low
 cell. The top's scan step swaps the flops and stitches the chains, but
 unlike the lane's scan swap it leaves the gates' test enables where
 synthesis tied them. In chains 12 to 14, 4,281 of the 11,333 flops are
@@ -83,26 +84,34 @@ behind a gate, so they shift only while their functional enable happens to
 be 1. In the bench those enables start at X, the gated clocks stay X and
 the three chains never flush. Chain 15 has no gated flop.
 
-A copy of the placed netlist with every gate's test enable moved to
-``scan_en`` passes all 16 chains, so the gates are the only fault found.
+A copy of each netlist with every gate's test enable moved to ``scan_en``
+passes all 16 chains, so the gates are the only fault found, and the clock
+tree and the hold buffers of the later stages left the chains whole.
 
 .. list-table::
    :header-rows: 1
 
-   * - Placed top netlist
+   * - Top netlist
+     - Clock gates, test enable tied low
      - Chains passing
-     - Mismatches in chains 12 to 14
-   * - as placed
+     - Chains passing, gates on ``scan_en`` (copy)
+   * - placed (``6_detail_place``)
+     - 665
      - 13 of 16
-     - 34,842
-   * - gates' test enable on ``scan_en`` (copy)
      - 16 of 16
-     - 0
+   * - global route (``8_grt``)
+     - 704
+     - 13 of 16
+     - 16 of 16
+   * - routed (``final``)
+     - 701
+     - 13 of 16
+     - 16 of 16
 
-The fix belongs in the top's scan step, which must connect each clock
-gate's test enable to ``scan_en`` as the lane's does, followed by a new
-placement. It is not made here, and the routed top will carry the fault
-unless that stage is rerun.
+In each failing run chains 12 to 14 had all 11,614 checked bits wrong. The
+fix belongs in the top's scan step, which must connect each clock gate's
+test enable to ``scan_en`` as the lane's does, followed by a new placement
+and route. It is not made here.
 
 Bad inputs
 ----------
@@ -133,7 +142,6 @@ latch output 20 ps, with which that simulator also passed the lane.
 Not checked
 -----------
 
-- The top's routed netlist and DEF, which did not exist yet.
 - The top in the two-state simulator.
 - Capture, and shift timing, because the models have no delays beyond the
   20 ps above. Timing of the ``shift`` mode is the sign-off's.
