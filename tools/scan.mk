@@ -39,7 +39,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MODEL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 THRESHOLDS := R L SL
 CELLS := $(SCAN_BUILD)/cells
-$(CELLS)/models.f:
+$(CELLS)/models.f: $(foreach group,$(MODEL_GROUPS),$(KIT_MODELS)/asap7sc7p5t_$(group).v) $(KIT_MODELS)/empty.v
 	@mkdir -p $(@D)
 	for vt in $(THRESHOLDS); do \
 	  for group in $(MODEL_GROUPS); do \
