@@ -31,7 +31,21 @@ foreach inst $flops {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# CLOCK GATES
+# Synthesis ties each gate's test enable low, and the chains behind a gate would shift only while its
+# functional enable happens to be set, so the test enable moves to scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+  }
+}
+
 global_connect
-puts "scan: $swapped flops swapped, [dict size $stages] synchronizer stages kept"
+puts "scan: $swapped flops swapped, [dict size $stages] synchronizer stages kept, $gates clock gates on scan_en"
 
 save_stage 4_scan
