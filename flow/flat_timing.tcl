@@ -90,6 +90,14 @@ foreach pin [all_registers -clock_pins] {
 foreach pin [all_registers -data_pins] {
   dict lappend ends [lane_of [pin_name $pin]] $pin
 }
+# Clock gates are no registers, so their enables join the ends here.
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      dict lappend ends [lane_of [pin_name $pin]] $pin
+    }
+  }
+}
 foreach level [concat spine $lanes] {
   say [format "level %-8s %6d starts %6d ends" $level [llength [dict get $starts $level]] [llength [dict get $ends $level]]]
 }
