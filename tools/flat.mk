@@ -86,7 +86,7 @@ flat-clocks: $(foreach run,$(FLAT_CLOCK_RUNS),$(FLAT_OUT)/clocks_$(run).rpt)
 FLAT_EXCERPT ?= runs/flat_timing.txt
 flat-excerpt:
 	$(PYTHON) flow/flat_excerpt.py --reports $(FLAT_OUT) --output $(FLAT_EXCERPT) \
-	  --inputs $(FLAT_TOP_NETLIST) $(sort $(foreach corner,SS FF,$(call flat_top_spef,$(corner)) $(call flat_lane_spef,$(corner)))) \
+	  --inputs $(FLAT_TOP_NETLIST) $(if $(FLAT_SPEF_NEEDS),$(TOP_FINAL)/rlc_array.odb) $(sort $(foreach corner,SS FF,$(call flat_top_spef,$(corner)) $(call flat_lane_spef,$(corner)))) \
 	    $(FLAT_LANE_NETLIST) constraints/rlc_array.func.sdc constraints/rlc_array.shift.sdc
 
 # PLACED TOP
