@@ -5,7 +5,7 @@ module rlc_array_tb;
   localparam int MAXG = 8192;      // grant records, used as a ring
   localparam int MAXSUB = 16384;   // subPDU records a lane, used as a ring
   localparam int MAXS = 128;       // SDU records a bearer
-  localparam int MAXH = 16;        // checker states a bearer
+  localparam int MAXH = 32;        // checker states a bearer
   localparam int WINDOW = 64;      // unprocessed grants a checker state can see
   localparam int SEEN_AGE = 64;    // a grant sees every SDU whose tlast is this many cycles older
   localparam int MIN_DEPTH = 3;    // flop crossings from a reservation to the lane's output
@@ -299,6 +299,8 @@ module rlc_array_tb;
     int g;
     int fits;
     bit waiting;
+    bit may_lead;
+    bit unchanged;
     bit seen_port [4];
     int last_length;
     int length;
@@ -343,6 +345,7 @@ module rlc_array_tb;
         // Try the first open grant of every port
         fits = 0;
         waiting = 1'b0;
+        may_lead = 1'b0;
         for (int p = 0; p < 4; p++)
           seen_port[p] = 1'b0;
         for (int i = oldest; i < limit; i++) begin
@@ -355,8 +358,13 @@ module rlc_array_tb;
             continue;
           seen_port[g_port[item]] = 1'b1;
           g = item;
+          // An open grant of another port can have been reserved first with an empty range, and
+          // then the state without this grant taken must be kept as well.
           if (!g_done[g]) begin
             waiting = 1'b1;
+            if (g_budget[g] <= 8 || hy_flush[b][h]
+                || sdu_start(b, (hy_c[b][h] > g_nmust[g]) ? hy_c[b][h] : g_nmust[g]) <= hy_r[b][h])
+              may_lead = 1'b1;
             continue;
           end
           if (g_budget[g] <= 8 || hy_flush[b][h]) begin
@@ -383,11 +391,9 @@ module rlc_array_tb;
             end
           end
         end
-        if (fits > 0)
-          progress = 1'b1;
-        else if (waiting)
+        if (fits == 0 ? waiting : may_lead)
           add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h], hy_flush[b][h]);
-        else
+        else if (fits == 0)
           dead_grant = bq[b][oldest];
       end
 
@@ -415,6 +421,15 @@ module rlc_array_tb;
         bq[b].delete();
         return;
       end
+      // A kept state yields the same successors again, so only a changed set counts as progress
+      unchanged = (nx_n == hy_n[b]);
+      for (int i = 0; i < nx_n && unchanged; i++) begin
+        unchanged = 1'b0;
+        for (int h = 0; h < hy_n[b]; h++)
+          if (hy_r[b][h] == nx_r[i] && hy_c[b][h] == nx_c[i] && hy_mask[b][h] == nx_m[i] && hy_flush[b][h] == nx_f[i])
+            unchanged = 1'b1;
+      end
+      progress = !unchanged;
       hy_n[b] = nx_n;
       for (int h = 0; h < nx_n; h++) begin
         hy_r[b][h] = nx_r[h];
