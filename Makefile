@@ -5,13 +5,21 @@ LANE_MAKE := $(MAKE) -f tools/flow.mk
 TOP_MAKE := $(MAKE) -f tools/top.mk
 SIGNOFF_THREADS ?= 4
 
-.PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top
+.PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views \
+        targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
+        flat-timing flat-clocks flat-bad
 
 help:
 	@echo "make test        checks run by CI (function, lane placement, equivalence, early sign-off)"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make lane-place  lane through placement; lane-ci adds its checks"
-	@echo "make top-place   top through placement"
+	@echo "make top-place   top through placement; top-route takes it to GDS"
+	@echo "make signoff     both levels to GDS, their sign-off and the project's own target checks"
+	@echo "make views       hand-off views of both levels under build/handoff"
+	@echo "make targets     utilization, channels, SLVT share, hold buffers and IR split (targets-bad: bad inputs)"
+	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
+	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
+	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
 
 # CI
 test:
@@ -39,7 +47,27 @@ top-%:
 top-early: top-synth
 	signoff run signoff/rlc_array.toml -j $(SIGNOFF_THREADS) --early build/top_flow/synth/rlc_array.v --out build/signoff/top_early
 
+# PROJECT CHECKS
+# Targets that sign-off leaves out, the scan shift of the netlists and flat timing across both levels.
+targets targets-bad reset-x reset-x-broken reset-x-lane-netlist:
+	$(MAKE) -f tools/targets.mk $@
+
+scan-lane scan-top scan-bad:
+	$(MAKE) -f tools/scan.mk $@
+
+flat-timing flat-clocks flat-bad:
+	$(MAKE) -f tools/flat.mk $@
+
+# HAND-OFF VIEWS
+views:
+	$(LANE_MAKE) lane-handoff
+	$(TOP_MAKE) top-handoff
+
 # SIGN-OFF
+# The whole build from a clean checkout: both levels to GDS, both sign-offs, then the project's checks.
+signoff:
+	scripts/signoff.sh
+
 signoff-lane:
 	signoff run signoff/rlc_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/rlc_lane
 

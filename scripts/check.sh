@@ -68,6 +68,13 @@ step lane_early make lane-early
 step lane_views make lane-views
 step top_early make top-early
 
+# PROJECT CHECKS
+# The target measurements need the routed levels, which CI does not build, so
+# only their failure on bad inputs runs here. The reset check runs on the RTL.
+step targets_bad_input make targets-bad
+step reset_x make reset-x
+step reset_x_bad_input make reset-x-broken
+
 collect
 
 echo "$passed passed, $failed failed"
