@@ -66,9 +66,13 @@ proc split_gate {inst} {
   expr {1 + [split_gate $inst] + [split_gate $copy]}
 }
 
+# Every gate takes the next size, because ICGx1 gave its seven registers up to 75 ps of clock slew at
+# TT, where sign-off allows 60.
 set gate_copies 0
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 foreach inst $gates {
+  $inst swapMaster $gate_master
   split_gate $inst
 }
 detailed_placement

@@ -10,7 +10,7 @@ set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # READINESS
 # Detailed routing starts only from a setup slack on global routes not far below zero.
 estimate_parasitics -global_routing
-set setup [sta::worst_slack_cmd max]
+set setup [worst_slack -max]
 puts "setup slack on global routes: [format %.1f $setup] ps"
 if {$setup < -$::env(ROUTE_START_SLACK)} {
   error "route: setup slack [format %.1f $setup] ps is too far from met to route"

@@ -10,12 +10,14 @@ export HTREE_LAYERS = M6-M7
 export HTREE_ARM_OFFSET = 6.0
 export HTREE_TAP_OFFSET = 1.5
 export HTREE_CLEARANCE = 1.0
-# The spine's tree takes SLVT buffers: with LVT its leaves came 225 ps behind the tap, against the
+# The spine's tree takes SLVT buffers. With LVT its leaves came 225 ps behind the tap, against the
 # lanes' 182 ps, and with SLVT 190 ps.
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-# Clock gates whose registers span more than this (um, half perimeter) are split, and gates whose
-# registers come more than this (ps) after the spine's mean are moved up a level.
+# Clock gates whose registers span more than CTS_GATE_SPAN (um, half perimeter) are split, every gate
+# takes CTS_GATE_CELL, and a gate whose registers come more than CTS_GATE_LATE (ps) after the spine's
+# mean moves up a level of the tree.
 export CTS_GATE_SPAN = 40
+export CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 export CTS_GATE_LATE = 15
 # Skew bound of the spine's tree, in ps.
 export CTS_MAX_SKEW = 40
