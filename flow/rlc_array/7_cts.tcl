@@ -199,8 +199,8 @@ puts [format "htree: spine leaves %.1f ps mean, %.1f to %.1f ps, %.1f ps below t
 
 # SRAM CLOCK PINS ON
 # Each SRAM pin gets a buffer of its own beside it, so that the pin's load slows no register. The
-# buffer is tried on the tree nets whose driver lies within reach, and the net whose arrival at the
-# pin comes nearest the mean of the sixteen nearest registers, less the lead, is kept.
+# buffer is tried on every tree net whose driver lies within reach, leaf nets too, and the net whose
+# arrival at the pin comes nearest the mean of the sixteen nearest registers, less the lead, is kept.
 set lead $::env(SRAM_CLOCK_LEAD)
 set tree_cells {}
 foreach inst [$block getInsts] {
@@ -219,14 +219,7 @@ dict for {inst flag} $tree_cells {
   set driver [$inst findITerm Y]
   if {$driver eq "NULL"} continue
   set net [$driver getNet]
-  if {$net eq "NULL" || [::clock_port $driver] ne "clk"} continue
-  set upper 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $tree_cells [$iterm getInst]]} {
-      set upper 1
-    }
-  }
-  if {$upper} {
+  if {$net ne "NULL" && [::clock_port $driver] eq "clk"} {
     lappend candidates [list $net [box_centre [$driver getBBox]]]
   }
 }

@@ -22,9 +22,10 @@ export CTS_GATE_LATE = 15
 # Skew bound of the spine's tree, in ps.
 export CTS_MAX_SKEW = 40
 # Each SRAM clock pin is tapped off the register tree this far (ps) ahead of the registers beside it,
-# from a tree net whose driver lies within the reach (um).
+# from a tree net whose driver lies within the reach (um). A reach of 60 um left three banks 61 to
+# 78 ps ahead, for want of a net of the right level near them.
 export SRAM_CLOCK_LEAD = 40
-export SRAM_TAP_REACH = 60
+export SRAM_TAP_REACH = 100
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 
 # REPAIR
