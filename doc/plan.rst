@@ -278,6 +278,23 @@ SRAM clock pins join the register tree after clock tree synthesis, about
 write data registered beside each macro. Hold across a lane boundary is
 repaired on the lane side. ``ring_clk`` gets an ordinary tree.
 
+The tree is built in this form. The root buffer stands over the ``clk``
+pin, and its trunk runs north to the die centre and out to an arm buffer
+beside each pair of lanes, midway between their clock pins. Each arm feeds
+a tap buffer just outside each lane's pin. The die centre lies on the
+descriptor strip, so the spine's tap stands at the nearest free point, in
+the west bank channel. It is two buffers behind the trunk like the lanes'
+taps, and these two are sized to meet the lanes' taps. The trunk and
+branches take double width and spacing on M6 and M7.
+
+The spine's registers hang below its tap in a tree of SLVT buffers. With
+LVT buffers the leaves came 225 ps behind the tap, 43 ps after the lanes'
+flops behind theirs, and with SLVT about 190 ps. Clock gates stand beside
+their registers, and a gate whose registers lie more than 40 um apart is
+split into copies, because the tree builder does not balance a gate's net
+given to it as a tree of its own. Each SRAM clock pin has a buffer of its
+own on the register tree, so that the pin's load slows no register.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -416,6 +433,9 @@ top, because the levels' drops add. The estimates are 3 mW for each payload
 bank and 1.5 mW for every other macro. The banks alone draw about
 1.25 W/mm2 over their groups, so bumps on M9 sit at most 50 um apart over the
 bank columns, and each bump is listed as several source points along its pad.
+The top's IR check is fed from a 40 um array of 16 um bumps for each supply,
+VSS half a pitch off VDD in both directions, with five feed points along
+every M9 strap of the pad's net under it.
 
 Targets
 -------
