@@ -323,6 +323,39 @@ Figures are as in the table above; the record is
      - 
      - 12,173
      - 72,753
+   * - T10
+     - 1cd4a6d
+     - top
+     - GDS
+     - +14.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 10,276
+     - 72,509
+   * - T11
+     - 591430b
+     - top
+     - GDS
+     - +18.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 10,474
+     - 71,007
+   * - T12
+     - 0e62a6c
+     - top
+     - GDS
+     - +31.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 10,234
+     - 70,715
 
 T9 placed the top on the RTL with twelve job entries and the spine's size
 and path fixes, with the lane placed and its views written in the same
@@ -331,3 +364,7 @@ threads). The lane of that clone placed at +148.3 ps setup, -13.2 ps hold
 (ideal clocks) and 59% utilization, 54.8 x 129.9 um. The spine's
 synthesis in T9 gave 54,298 cells with the port buffers and 11,484
 registers.
+
+T10 to T12 routed the top to GDS with its H-tree (Top, first routes), and the final layout is T12's. Their
+slack is extracted, with hold at FF, their overflow is the global route's
+over the real capacity, and their DRC count is the router's.
