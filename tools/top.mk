@@ -40,7 +40,7 @@ define stamp
 endef
 FORCE:
 .DELETE_ON_ERROR:
-.PHONY: FORCE top-synth top-place top-picture top-check top-check-bad top-cts top-grt top-route top-picture-routed
+.PHONY: FORCE top-handoff top-synth top-place top-picture top-check top-check-bad top-cts top-grt top-route top-picture-routed
 
 # PLACEHOLDER LANE
 $(TOP_BUILD)/lane/inputs.md5: rtl/rlc_lane.sv $(FLOW)/lane_placeholder.py FORCE ; $(stamp)
@@ -48,7 +48,6 @@ $(TOP_BUILD)/lane/rlc_lane.lef: $(TOP_BUILD)/lane/inputs.md5
 	python3 $(FLOW)/lane_placeholder.py --rtl rtl/rlc_lane.sv --lef $@ --lib $(TOP_BUILD)/lane/rlc_lane.lib
 $(TOP_BUILD)/lane/rlc_lane.lib: $(TOP_BUILD)/lane/rlc_lane.lef
 
-# SYNTHESIS
 # COMMITTED SOURCES
 # The layout is built from the RTL of the checked-out commit, copied here whenever that commit's rtl tree
 # changes, so that edits in progress in the working tree never reach a layout run.
@@ -61,6 +60,7 @@ $(shell if [ "$$(cat $(TOP_SOURCE)/TREE 2>/dev/null)" != "$(RTL_TREE)" ]; then r
   git archive HEAD rtl | tar -x -C $(TOP_SOURCE) && echo $(RTL_TREE) > $(TOP_SOURCE)/TREE; fi)
 TOP_RTL := $(TOP_SOURCE)/rtl
 
+# SYNTHESIS
 RTL := $(TOP_RTL)/rlc_pkg.sv $(sort $(wildcard $(TOP_RTL)/lib/*.sv)) $(sort $(wildcard $(TOP_RTL)/mem/*.sv)) \
        $(TOP_RTL)/rlc_lane.sv $(sort $(wildcard $(TOP_RTL)/spine/*.sv)) $(TOP_RTL)/rlc_array.sv
 BOXES := rlc_lane fakeram_256x128 fakeram_256x64 fakeram7_2048x39
@@ -219,3 +219,18 @@ doc/img/rlc_array_routed.png: $(TOP_FINAL)/rlc_array.def $(FLOW)/picture.tcl $(F
 	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/routed_full.png $@ 900
 	@if [ $$(stat -c %s $@) -ge 300000 ]; then echo "picture: $@ is 300 KB or more"; rm -f $@; exit 1; fi
 top-picture-routed: doc/img/rlc_array_routed.png
+
+# HAND-OFF
+# GDS, abstract, timing views per corner (a session each), netlists, parasitics and both SDCs, from the
+# routed top only.
+TOP_HANDOFF := build/handoff/rlc_array
+$(TOP_HANDOFF)/rlc_array_typical.lib: $(TOP_FINAL)/rlc_array.gds $(FLOW)/handoff.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	for corner in SS FF TT; do \
+	  TOP_CORNER=$$corner TOP_HANDOFF=$(TOP_HANDOFF) $(PNR) -exit $(FLOW)/handoff.tcl > $(TOP_HANDOFF)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_FINAL)/rlc_array.gds constraints/rlc_array.func.sdc constraints/rlc_array.shift.sdc $(TOP_HANDOFF)/
+	@ls $(TOP_HANDOFF)
+
+top-handoff: $(TOP_HANDOFF)/rlc_array_typical.lib
