@@ -368,3 +368,48 @@ registers.
 T10 to T12 routed the top to GDS with its H-tree (Top, first routes), and the final layout is T12's. Their
 slack is extracted, with hold at FF, their overflow is the global route's
 over the real capacity, and their DRC count is the router's.
+
+Sign-off and flat runs
+----------------------
+
+Sign-off figures are the command's own, setup at SS and hold at FF over
+both modes. The records are ``top_signoff.rst`` and ``flat_timing.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Check
+     - Setup, ps
+     - Hold, ps
+     - Verdict
+   * - S6
+     - 7b92473
+     - lane R7
+     - whole sign-off
+     - +69.8
+     - +4.3
+     - OPEN: bench, coverage, mutants, gatesim (F8)
+   * - U1
+     - 7b92473
+     - top T12
+     - whole sign-off
+     - +30.8
+     - +6.3
+     - FAIL: rows to remove from the pending list; open items in ``top_signoff.rst``
+   * - U2
+     - configuration after U1
+     - top T12
+     - structure and crossings only
+     - 
+     - 
+     - structure passes, crossings open
+   * - F2
+     - aa0a26c
+     - top T12 with four lanes R7
+     - flat timing, own extraction of the top
+     - +32.3
+     - +4.3
+     - every mode and corner met
