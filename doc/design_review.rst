@@ -181,3 +181,61 @@ Second review
        The budget travels with the reservation in flops beside the grant
        queue, and the segmenter sends the padding with the last piece.
      - ``segment`` (4,096-byte grant on a 500-byte queue)
+
+Review of parked bearers
+------------------------
+
+The bearer table's parking slots (plan, Parked bearers) were reviewed in the
+same way, on paper, by a reader who had only the requirements, the
+architecture and the plan. Faults P2 and P4 describe behaviour that the RTL
+already had and the plan's text left out, so only their text changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - With 256 reservations of one bearer outstanding, the eight-bit
+       counters of a parking slot read equal, so the refilled bearer would
+       look idle and its queued reservations would never be served.
+     - high
+     - An entry whose counters are equal in their low eight bits is never
+       parked. The entries keep nine bits.
+     - None. The bench cannot queue 256 reservations of one bearer behind a
+       held head. Open.
+   * - P2
+     - A grant's fill and the segmenter's fill for one parked bearer, or a
+       configure command during a fill, could install a bearer twice or with
+       another bearer's counters.
+     - medium
+     - No change. The fill engine runs one fill at a time and every
+       requester looks the bearer up again each cycle, so the second request
+       hits the installed entry. A configure waits for the same engine.
+       ``abt`` asserts that no bearer is installed twice.
+     - ``bearers`` (release of the held lane), assertion
+   * - P3
+     - The plan said a held lane could hold eighteen bearers while others go
+       on. With eighteen, every entry and both slots belong to it, and the
+       next miss of another bearer holds every grant port.
+     - medium
+     - The plan now gives seventeen. Masking only the port whose grant
+       cannot get an entry was not done. Open.
+     - None at 17 to 19 bearers. Open.
+   * - P4
+     - The plan's text made a grant's fill of a parked bearer wait for a free
+       slot, which no event would free.
+     - low
+     - No change to the RTL, where every fill of a parked bearer empties its
+       own slot first. The plan's text is corrected.
+     - ``bearers``
+   * - P5
+     - A slot left valid across a core reset would give a bearer counters of
+       reservations that the reset discarded.
+     - low
+     - The slots' valid bits are cleared by ``rst_n`` with the entries.
+     - ``resets`` (core reset in mid-traffic)

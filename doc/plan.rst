@@ -60,8 +60,10 @@ The spine units, in flow order:
   reservation number and an array-wide age stamp.
 - ``abt`` holds the 16 bearers in use with every field that changes. The
   context table is its backing store, filled on a miss and written back on
-  eviction. An entry with pending reservations, an SDU being received or a
-  flush pending is pinned.
+  eviction. An entry with an SDU being received, a walk or a flush pending is
+  pinned. An entry held only by pending reservations is evicted when no
+  other victim exists, and its reservation counters are parked (see `Parked
+  bearers`_).
 - ``segmenter`` serves lane queue heads. A head is eligible when its lane has
   a free job entry and its reservation number is its bearer's next, and the
   oldest eligible head is served. It walks the bearer's SDUs from the cursor
@@ -114,21 +116,43 @@ RTL of both levels must keep them.
   lookup stage until its loop stage has written it back, and an ingress
   first beat is not taken while a fill or eviction runs. Otherwise an
   eviction can start under a request in flight.
+- An entry is parked only in a cycle in which none of its counters or its
+  ``avail`` changes, and a bearer is never installed twice (asserted in
+  ``abt``).
 
-Known fault
------------
+Parked bearers
+--------------
 
-The bench's ``bearers`` run shows a case that the bearer table cannot
-serve. When one lane's output is held while its grant queue holds
-reservations of sixteen different bearers, all sixteen entries stay pinned
-by pending reservations. A grant for any other bearer then finds no entry
-to fill, and an SDU of another bearer cannot be received, so the other
-three lanes stop until the held lane moves. This breaks the first review's
-R1 rule that ingress and the other lanes go on while one output is held.
-Letting ingress work on a non-resident bearer's context row removes the
-ingress stall but not the grant stall. The full remedy needs entries that
-can be evicted with reservations pending, or a limit on the bearers that
-one lane may pin, and is open.
+A lane whose output is held keeps the reservations in its grant queue, and
+each of them holds its bearer's entry. With sixteen such bearers every entry
+would be held, and grants and SDUs of any other bearer would stop until the
+held lane moved. The bearer table therefore keeps two parking slots. When a
+fill finds no free or idle entry, it may evict an entry that only pending
+reservations hold. Its row and descriptor are written back as on any
+eviction, and its reservation counters (next number, next served and
+reservations with data, eight bits each) go into a parking slot. A later fill of that bearer, from
+a grant, an SDU, a flush or the segmenter, takes the counters back.
+
+- A bearer whose reservation stands at a lane's queue head is never parked.
+  When a head's bearer is parked and its lane has a job credit, the
+  segmenter asks for the bearer, and its fill comes before the others.
+- A fill of a parked bearer, from any source, empties its slot in the cycle
+  it starts, so its own victim can park there. Only a fill of a bearer that
+  is neither resident nor parked can wait for a slot to empty.
+- An entry with all 256 possible reservations outstanding is not parked,
+  since the slots keep eight bits of each counter.
+- The slots are cleared by the core reset, with the entries.
+- A configure command is refused for a parked bearer, as for any bearer with
+  reservations pending. A read command shows the written-back row.
+
+A held lane can therefore hold reservations of up to seventeen bearers while
+the other lanes and ingress go on, sharing at least one entry that turns
+over. With eighteen (sixteen entries and both slots), a grant or SDU of any
+other bearer finds no victim, and since a miss holds the arbiter, every
+grant port stops until the held lane moves. The bench's ``bearers`` run
+holds a lane with sixteen bearers. In the spine's own synthesis two slots
+added 179 cells and four slots about 1,100, while the spine stood about
+1,000 cells under its size bar, so the table has two.
 
 Access budgets
 --------------

@@ -93,7 +93,8 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        more bearers of 64-byte SDUs, granted on lanes 1 to 3 for 4,000
        cycles, must pass through the one entry of the bearer table that
        bearer 16 holds. The plan's sizes (16 table entries, 12 job entries)
-       set these counts. This part fails on the RTL (see `Misses`_). Then bearer 0,
+       set these counts. With the table's two parking slots the other
+       lanes took 366 to 375 grants over seeds 1 to 16. Then bearer 0,
        the eight bearers one bit away from it, 255 and the eight bearers one
        bit away from 255 each hold three SDUs at once, twice over. Then
        sixteen bearers are flushed while lane 2 holds two reservations of
@@ -462,19 +463,12 @@ Each miss below is also a row of ``signoff/pending``.
    * - Run
      - Figure
      - Reason
-   * - ``bearers``
-     - 0 grants on lanes 1 to 3 in 4,000 cycles, every seed from 1 to 16
-     - Fault of the RTL. With lane 0 held on twelve pieces of bearer 16 and
-       fifteen reservations of other bearers, ingress stops after two beats
-       of the next SDU and ``sdu_tready`` stays low until lane 0 is
-       released, with about 54 of the 256 blocks in use. The interface note
-       (section Ingress port) allows that only for some cycles while the
-       bearer table fills or evicts an entry.
-   * - mutants, coverage
-     - not judged
-     - Both checks need every run to pass with no mutant on, and the bearers
-       run fails on the RTL. The figures of ``tb_mutants2`` and
-       ``tb_coverage3`` above are those of the bench of commit a068144.
+   * - none of the twelve runs
+     - 192 of 192 runs passed at seeds 1 to 16 (Verilator)
+     - The bearers run failed until the bearer table could park the
+       counters of an entry held only by reservations (plan, Parked
+       bearers). The plan's limit of seventeen held bearers and an entry
+       with 256 reservations outstanding are not exercised.
 
 What is not checked
 -------------------

@@ -262,6 +262,9 @@ module rlc_array (
   logic [E-1:0]            seg_served_entry;
   logic                    seg_flush_done;
   logic [E-1:0]            seg_refs;
+  logic                    seg_fill_req;
+  logic [7:0]              seg_fill_bearer;
+  logic [E-1:0]            head_refs;
   logic [E-1:0]            flush_entry;
   logic                    ing_open;
   logic [E-1:0]            ing_open_entry;
@@ -351,6 +354,9 @@ module rlc_array (
     .ing_refs         (ing_refs),
     .ing_fill_req     (ing_fill_req),
     .ing_fill_bearer  (ing_fill_bearer),
+    .seg_fill_req     (seg_fill_req),
+    .seg_fill_bearer  (seg_fill_bearer),
+    .head_refs        (head_refs),
     .walk_done        (walk_done),
     .walk_entry       (walk_entry),
     .walk_block       (walk_block),
@@ -445,6 +451,9 @@ module rlc_array (
     .seg_served_entry (seg_served_entry),
     .seg_flush_done   (seg_flush_done),
     .seg_refs         (seg_refs),
+    .seg_fill_req     (seg_fill_req),
+    .seg_fill_bearer  (seg_fill_bearer),
+    .head_refs        (head_refs),
     .flush_entry      (flush_entry),
     .clear_valid      (clear_valid),
     .clear_entry      (clear_entry),

@@ -70,6 +70,9 @@ module abt
   input  logic [ABT_ENTRIES-1:0]        ing_refs,
   input  logic                          ing_fill_req,
   input  logic [7:0]                    ing_fill_bearer,
+  input  logic                          seg_fill_req,
+  input  logic [7:0]                    seg_fill_bearer,
+  input  logic [ABT_ENTRIES-1:0]        head_refs,      // bearers at a lane queue head
 
   // BLOCK WALKER
   input  logic                          walk_done,
@@ -194,8 +197,11 @@ module abt
   logic [E-1:0] refs;
   logic [E-1:0] cfg_refs;
   logic [E-1:0] candidate;
+  logic [E-1:0] reserved;       // pinned by reservations alone
+  logic [E-1:0] victim_pool;
+  logic [E-1:0] parkable;
   logic [E-1:0] invalid_one;
-  logic [E-1:0] unpinned_one;
+  logic [E-1:0] pool_one;
   logic [E-1:0] victim;
   logic         victim_found;
   logic [3:0]   victim_pointer;
@@ -203,10 +209,17 @@ module abt
   for (genvar e = 0; e < E; e++) begin : g_pin
     assign pinned[e] = (next_resv_q[e] != next_serve_q[e]) || (pending_q[e] != 9'd0)
                     || open_q[e] || flush_q[e] || (walk_q[e] != 7'd0);
+    // Parking keeps eight bits of each counter, so an entry with all 256
+    // possible reservations outstanding stays where it is.
+    assign reserved[e] = (next_resv_q[e][7:0] != next_serve_q[e][7:0])
+                      && !open_q[e] && !flush_q[e] && (walk_q[e] == 7'd0);
   end
 
   assign refs = arb_refs | ing_refs | seg_refs | loader_entry | cfg_refs;
   assign candidate = valid_q & ~pinned & ~refs;
+  // A served range reaches the counters a cycle after the segmenter lets go of the entry
+  assign parkable = valid_q & reserved & ~refs & ~head_refs & ~({E{seg_served}} & seg_served_entry);
+  assign victim_pool = (candidate != '0) ? candidate : parkable;
 
   always_comb begin
     invalid_one = '0;
@@ -216,14 +229,14 @@ module abt
         invalid_one[e] = 1'b1;
       end
     end
-    unpinned_one = '0;
+    pool_one = '0;
     for (int k = E - 1; k >= 0; k--) begin
-      if (candidate[4'(k) + victim_pointer]) begin
-        unpinned_one = '0;
-        unpinned_one[4'(k) + victim_pointer] = 1'b1;
+      if (victim_pool[4'(k) + victim_pointer]) begin
+        pool_one = '0;
+        pool_one[4'(k) + victim_pointer] = 1'b1;
       end
     end
-    victim = (invalid_one != '0) ? invalid_one : unpinned_one;
+    victim = (invalid_one != '0) ? invalid_one : pool_one;
   end
 
   // The choice is registered and checked again against this cycle's pins,
@@ -243,7 +256,13 @@ module abt
     end
   end
 
-  assign victim_found = ((victim_r & (~valid_q | candidate)) != '0);
+  logic victim_plain;       // free, or held by nothing
+  logic victim_parks;       // held by reservations, its counters go to a parking slot
+  logic park_room;
+
+  assign victim_plain = ((victim_r & (~valid_q | candidate)) != '0);
+  assign victim_parks = ((victim_r & parkable) != '0);
+  assign victim_found = victim_plain || (victim_parks && park_room);
   assign victim_live = ((victim_r & valid_q) != '0);
 
   // COMMAND REGISTERS
@@ -251,6 +270,32 @@ module abt
   logic [7:0]   cmd_bearer_q;
   logic [5:0]   cmd_lcid_q;
   logic         cmd_sn18_q;
+
+  // PARKING SLOTS
+  localparam int P = ABT_PARKED;
+
+  logic [P-1:0]      park_valid;
+  logic [P-1:0][7:0] park_bearer;
+  logic [P-1:0][7:0] park_next_resv;
+  logic [P-1:0][7:0] park_next_serve;
+  logic [P-1:0][7:0] park_pending;
+  logic [P-1:0]      park_take;       // slots of the bearer that a fill takes now
+  logic [P-1:0]      park_free_one;
+  logic [P-1:0]      park_slot;       // slot written by a parking eviction
+  logic              park_write;
+  logic              take_parked;
+  logic [7:0]        take_next_resv;
+  logic [7:0]        take_next_serve;
+  logic [7:0]        take_pending;
+  logic              fill_parked;
+  logic [7:0]        fill_next_resv;
+  logic [7:0]        fill_next_serve;
+  logic [7:0]        fill_pending;
+  logic              fill_for_seg;
+  logic [7:0]        victim_next_resv;
+  logic [7:0]        victim_next_serve;
+  logic [7:0]        victim_pending;
+  logic [7:0]        victim_bearer;
 
   // FILL ENGINE
   typedef enum logic [2:0] {F_IDLE, F_READ, F_WAIT, F_DATA, F_CONF_WRITE} fill_state_t;
@@ -280,7 +325,11 @@ module abt
     take_job = JOB_FILL;
     take_bearer = arb_fill_bearer;
     take_flush = 1'b0;
-    if (arb_fill_req) begin
+    // The segmenter comes first: its fill can always park its victim in the
+    // slot that it empties, while another fill may wait for a free slot.
+    if (seg_fill_req) begin
+      take_bearer = seg_fill_bearer;
+    end else if (arb_fill_req) begin
       take_bearer = arb_fill_bearer;
     end else if (ing_fill_req) begin
       take_bearer = ing_fill_bearer;
@@ -291,7 +340,7 @@ module abt
     end
     take_needs_victim = (take_job == JOB_FILL);
     fill_take = (fill_state == F_IDLE) && !sweeping
-             && (arb_fill_req || ing_fill_req || cfg_engine_req)
+             && (arb_fill_req || ing_fill_req || seg_fill_req || cfg_engine_req)
              && (victim_found || !take_needs_victim);
   end
 
@@ -338,9 +387,104 @@ module abt
   assign install_valid = install;
   assign install_bearer = fill_bearer;
   assign install_entry = fill_target;
-  assign conf_ok = (row_cursor == row_tail);
+  // A parked bearer still has reservations to serve, so it is not idle
+  logic cmd_parked;
+
+  always_comb begin
+    cmd_parked = 1'b0;
+    for (int k = 0; k < P; k++) begin
+      cmd_parked = cmd_parked | (park_valid[k] && (park_bearer[k] == cmd_bearer_q));
+    end
+  end
+
+  assign conf_ok = (row_cursor == row_tail) && !cmd_parked;
   assign engine_done = ((fill_state == F_DATA) && !(fill_job == JOB_CONF && conf_ok))
                     || (fill_state == F_CONF_WRITE);
+
+  // PARKED COUNTERS
+  // With every entry held, a fill may evict an entry that only pending
+  // reservations hold. Its reservation counters wait in a slot until the
+  // bearer is filled again, and a fill of a parked bearer takes its slot's
+  // counters at once, so that its own victim may park in the same slot.
+
+  always_comb begin
+    park_take = '0;
+    park_free_one = '0;
+    take_next_resv = '0;
+    take_next_serve = '0;
+    take_pending = '0;
+    for (int k = P - 1; k >= 0; k--) begin
+      if (!park_valid[k]) begin
+        park_free_one = '0;
+        park_free_one[k] = 1'b1;
+      end
+    end
+    for (int k = 0; k < P; k++) begin
+      park_take[k] = park_valid[k] && (park_bearer[k] == take_bearer) && take_needs_victim;
+      take_next_resv = take_next_resv | (park_next_resv[k] & {8{park_take[k]}});
+      take_next_serve = take_next_serve | (park_next_serve[k] & {8{park_take[k]}});
+      take_pending = take_pending | (park_pending[k] & {8{park_take[k]}});
+    end
+  end
+
+  assign take_parked = (park_take != '0);
+  assign park_room = (park_free_one != '0) || take_parked;
+  assign park_slot = take_parked ? park_take : park_free_one;
+
+  always_comb begin
+    victim_next_resv = '0;
+    victim_next_serve = '0;
+    victim_pending = '0;
+    for (int e = 0; e < E; e++) begin
+      victim_next_resv = victim_next_resv | (next_resv_q[e][7:0] & {8{victim_r[e]}});
+      victim_next_serve = victim_next_serve | (next_serve_q[e][7:0] & {8{victim_r[e]}});
+      victim_pending = victim_pending | (pending_q[e][7:0] & {8{victim_r[e]}});
+    end
+  end
+
+  assign park_write = fill_take && take_needs_victim && !victim_plain && victim_parks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+    end else begin
+      for (int k = 0; k < P; k++) begin
+        if (park_write && park_slot[k]) begin
+          park_valid[k] <= 1'b1;
+        end else if (fill_take && park_take[k]) begin
+          park_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < P; k++) begin
+      if (park_write && park_slot[k]) begin
+        park_bearer[k] <= victim_bearer;
+        park_next_resv[k] <= victim_next_resv;
+        park_next_serve[k] <= victim_next_serve;
+        park_pending[k] <= victim_pending;
+      end
+    end
+  end
+
+  // Counters are parked in eight bits, since fewer than 256 reservations are
+  // outstanding. The ninth bit of the next number is set again where the
+  // count wrapped, so that the entry stays held until the last is served.
+  logic fill_wrap;
+
+  assign fill_wrap = fill_parked && (fill_next_resv < fill_next_serve);
+
+  always_ff @(posedge clk) begin
+    if (fill_take) begin
+      fill_parked <= take_parked;
+      fill_next_resv <= take_next_resv;
+      fill_next_serve <= take_next_serve;
+      fill_pending <= take_pending;
+      fill_for_seg <= seg_fill_req;
+    end
+  end
 
   // Eviction data of the chosen victim, taken in the cycle it is chosen
   logic [63:0] victim_row;
@@ -351,12 +495,14 @@ module abt
     victim_row = '0;
     victim_descriptor = '0;
     victim_desc_addr = '0;
+    victim_bearer = '0;
     victim_desc = 1'b0;
     for (int e = 0; e < E; e++) begin
       if (victim_r[e]) begin
         victim_row = {lcid_q[e], sn18_q[e], cursor_q[e], tail_q[e], offset_q[e], sn_q[e], avail_q[e], lanes_q[e][2:0]};
         victim_descriptor = {first_q[e], last_q[e], length_q[e], lanes_q[e][3], block_q[e]};
         victim_desc_addr = {bearer_q[e], cursor_q[e]};
+        victim_bearer = bearer_q[e];
         victim_desc = loaded_q[e] && (offset_q[e] != 14'd0);
       end
     end
@@ -369,7 +515,7 @@ module abt
   logic spare_evict;
 
   assign spare_evict = (fill_state == F_IDLE) && !sweeping && !arb_fill_req && !ing_fill_req && !cfg_engine_req
-                    && no_free_r && victim_found && victim_live;
+                    && !seg_fill_req && no_free_r && victim_plain && victim_live;
   assign evicting = (fill_take && take_needs_victim && victim_live) || spare_evict;
   assign evict_desc_req = evicting && victim_desc;
   assign evict_desc_addr = victim_desc_addr;
@@ -512,7 +658,7 @@ module abt
 
   logic cmd_engine_taken;
 
-  assign cmd_engine_taken = fill_take && !arb_fill_req && !ing_fill_req;
+  assign cmd_engine_taken = fill_take && !arb_fill_req && !ing_fill_req && !seg_fill_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -669,9 +815,9 @@ module abt
           avail_q[e] <= row_avail;
           lanes_q[e] <= {1'b0, row_lanes};
           loaded_q[e] <= 1'b0;
-          next_resv_q[e] <= '0;
-          next_serve_q[e] <= '0;
-          pending_q[e] <= '0;
+          next_resv_q[e] <= {fill_wrap, fill_next_resv & {8{fill_parked}}};
+          next_serve_q[e] <= {1'b0, fill_next_serve & {8{fill_parked}}};
+          pending_q[e] <= {1'b0, fill_pending & {8{fill_parked}}};
           open_q[e] <= 1'b0;
           flush_q[e] <= fill_flush;
           walk_q[e] <= '0;
@@ -687,5 +833,17 @@ module abt
       victim_pointer <= victim_pointer + 4'd1;
     end
   end
+
+  // CHECKS
+  // A bearer is never installed twice, and the segmenter asks only for a
+  // bearer whose reservations are parked.
+  logic [E-1:0] install_twice;
+
+  for (genvar e = 0; e < E; e++) begin : g_install_twice
+    assign install_twice[e] = valid_q[e] && (bearer_q[e] == fill_bearer);
+  end
+
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !install || (install_twice == '0));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(install && fill_for_seg) || fill_parked);
 
 endmodule

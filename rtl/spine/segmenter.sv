@@ -69,6 +69,9 @@ module segmenter
   output logic [ABT_ENTRIES-1:0]        seg_served_entry,
   output logic                          seg_flush_done,
   output logic [ABT_ENTRIES-1:0]        seg_refs,
+  output logic                          seg_fill_req,   // a head's bearer is parked
+  output logic [7:0]                    seg_fill_bearer,
+  output logic [ABT_ENTRIES-1:0]        head_refs,
   output logic [ABT_ENTRIES-1:0]        flush_entry,    // flush running, ingress holds off
   output logic                          clear_valid,
   output logic [ABT_ENTRIES-1:0]        clear_entry,
@@ -251,6 +254,26 @@ module segmenter
         difference = hq_age[p] - hq_age[q];
         older[p][q] = (p == q) || !eligible[q] || difference[8];
         unused_difference[p][q] = ^difference[7:0];
+      end
+    end
+  end
+
+  // PARKED HEADS
+  // A bearer evicted with reservations pending is asked for again when one
+  // of them reaches a lane's head. Bearers at a head are never parked.
+  logic [LANES-1:0] parked_head;
+
+  always_comb begin
+    head_refs = '0;
+    for (int p = 0; p < LANES; p++) begin
+      parked_head[p] = hq_valid[p] && (shadow[p] == 2'd0) && (credits[p] != 5'd0) && (head_match[p] == '0);
+      head_refs = head_refs | (head_match[p] & {E{hq_valid[p]}});
+    end
+    seg_fill_req = (parked_head != '0);
+    seg_fill_bearer = hq_bearer[0];
+    for (int p = LANES - 1; p >= 0; p--) begin
+      if (parked_head[p]) begin
+        seg_fill_bearer = hq_bearer[p];
       end
     end
   end
