@@ -5,7 +5,7 @@ rlc_lane,bench_lane_beats_per_cycle,0.914
 rlc_lane,bench_lone_stream_beats_per_cycle,1
 rlc_lane,bench_resume_latency_cycles,17
 rlc_lane,bench_resume_stream_beats_per_cycle,0.947
-rlc_lane,bench_small_lane_beats_per_cycle,0.726
+rlc_lane,bench_small_lane_beats_per_cycle,0.704
 rlc_lane,bench_stall_ingress_beats_per_cycle,0.814
 rlc_lane,bench_stall_other_lane_beats_per_cycle,0.266
 rlc_lane,cell_area_um2,3638.34
