@@ -413,3 +413,10 @@ both modes. The records are ``top_signoff.rst`` and ``flat_timing.rst``.
      - +32.3
      - +4.3
      - every mode and corner met
+   * - S7
+     - a7e6192
+     - lane R7
+     - whole sign-off, with --record
+     - +69.8
+     - +4.3
+     - PASS (bench, coverage, mutants and gatesim on the parked-bearer RTL)
