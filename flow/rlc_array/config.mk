@@ -12,6 +12,8 @@ export PDN_TOP_PITCH = 10.8
 # The SRAM and lane grids keep the core straps back by less than the rows are cut, so the last rail
 # beside a macro still meets a strap.
 export PDN_MACRO_HALO = 0.54
+# Rows of cuts in each M5 to M8 via stack
+export PDN_STACK_ROWS = 8
 
 # PLACEMENT
 export PORT_BUFFER = BUFx4f_ASAP7_75t_L
