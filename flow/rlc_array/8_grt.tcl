@@ -7,6 +7,43 @@ set reports $build/reports/8_grt
 file mkdir $reports
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# LANE EDGES
+# The lanes are read from an abstract whose obstructions stop at the outline, so that the router can reach
+# their south-edge pins on M5. The lane's own rails and grid via pads reach up to 0.017 um past that
+# outline on M1 to M4, and each of these shapes becomes a routing obstruction here, turned with its lane.
+set dbu [$block getDbUnitsPerMicron]
+set edge_shapes {}
+set edges [open $::env(LANE_EDGES)]
+foreach line [split [string trim [read $edges]] "\n"] {
+  lappend edge_shapes $line
+}
+close $edges
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rlc_lane"} continue
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  foreach shape $edge_shapes {
+    lassign $shape layer x0 y0 x1 y1
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    if {$orient ni {R0 MY MX R180}} {
+      error "lane edges: [$inst getName] stands at $orient"
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+    incr obstructions
+  }
+}
+puts "lane edges: $obstructions obstructions from [llength $edge_shapes] shapes a lane"
+
 # H-TREE LAYERS
 set htree_nets {}
 foreach net [$block getNets] {
