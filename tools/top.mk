@@ -30,6 +30,14 @@ $(TOP_BUILD)/lane/rlc_lane_outline.lef: $(LANE_VIEWS)/rlc_lane.lef $(FLOW)/trim_
 	@mkdir -p $(@D)
 	python3 $(FLOW)/trim_lane_obs.py $< $@
 
+# The lane's rails and grid via pads reach past its outline on M1 to M4. The router gets those shapes,
+# read from the lane's GDS, as obstructions at each lane.
+LANE_GDS := build/lane_flow/final/rlc_lane.gds
+export LANE_EDGES := $(TOP_BUILD)/lane/rlc_lane_edges.txt
+$(LANE_EDGES): $(LANE_GDS) $(LANE_VIEWS)/rlc_lane.lef $(FLOW)/lane_edge_shapes.py
+	@mkdir -p $(@D)
+	python3 $(FLOW)/lane_edge_shapes.py --gds $(LANE_GDS) --lef $(LANE_VIEWS)/rlc_lane.lef --out $@
+
 # CONTENT STAMPS
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns
 # on a change of content and never on a change of date alone.
@@ -40,7 +48,8 @@ define stamp
 endef
 FORCE:
 .DELETE_ON_ERROR:
-.PHONY: FORCE top-handoff top-synth top-place top-picture top-check top-check-bad top-cts top-grt top-route top-picture-routed
+.PHONY: FORCE top-handoff top-synth top-place top-picture top-check top-check-bad top-cts top-grt top-route top-picture-routed \
+  top-grid-check top-grid-check-bad
 
 # PLACEHOLDER LANE
 $(TOP_BUILD)/lane/inputs.md5: rtl/rlc_lane.sv $(FLOW)/lane_placeholder.py FORCE ; $(stamp)
@@ -108,6 +117,27 @@ endef
 $(eval $(call stage,1_floorplan,$(TOP_BUILD)/floorplan_plan.tcl $(NETLIST) $(LANE_LEF)))
 $(eval $(call stage,2_pins,$(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/pins_plan.tcl))
 $(eval $(call stage,3_pdn,$(TOP_BUILD)/2_pins.odb))
+
+# GRID CHECK
+# The kit's deck on the grid's upper layers, with the plain V7 enclosure rule, before anything is placed.
+GRID_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(LANE_LEF)
+GRID_DRC := python3 $(FLOW)/grid_drc.py $(addprefix --lef ,$(GRID_LEFS)) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+top-grid-check: $(TOP_BUILD)/3_pdn.odb
+	$(GRID_DRC) --def $(TOP_BUILD)/3_pdn.def --out $(TOP_BUILD)/reports/grid_drc > $(TOP_BUILD)/logs/grid_drc.log 2>&1 \
+	  || { grep '^grid_drc' $(TOP_BUILD)/logs/grid_drc.log; exit 1; }
+	@grep '^grid_drc' $(TOP_BUILD)/logs/grid_drc.log
+
+# The same grid with full via stacks (20 rows of V6 under 21 of V7, M6 pads 1.54 um tall) must fail.
+GRID_BAD := $(TOP_BUILD)/grid_bad
+top-grid-check-bad: $(TOP_BUILD)/2_pins.odb
+	@mkdir -p $(GRID_BAD)/logs
+	cp $(TOP_BUILD)/2_pins.odb $(GRID_BAD)/
+	TOP_BUILD=$(GRID_BAD) PDN_STACK_ROWS=40 $(PNR) -exit $(FLOW)/3_pdn.tcl > $(GRID_BAD)/logs/3_pdn.log 2>&1
+	@if $(GRID_DRC) --def $(GRID_BAD)/3_pdn.def --out $(GRID_BAD)/grid_drc > $(GRID_BAD)/logs/grid_drc.log 2>&1; then \
+	  echo "grid check: passed a bad input"; exit 1; fi
+	@for rule in "M6.W.2" "V7 with M7 short"; do grep -q "^grid_drc: $$rule" $(GRID_BAD)/logs/grid_drc.log \
+	  || { echo "grid check: missed $$rule"; exit 1; }; done
+	@echo "grid check: failed on the bad input, as it must"
 $(eval $(call stage,4_scan,$(TOP_BUILD)/3_pdn.odb $(FLOW)/scan.tcl))
 $(eval $(call stage,5_global_place,$(TOP_BUILD)/4_scan.odb $(FLOW)/scan.tcl))
 $(eval $(call stage,6_detail_place,$(TOP_BUILD)/5_global_place.odb))
@@ -174,7 +204,7 @@ top-cts: $(TOP_BUILD)/7_cts.odb
 	$(call hold_share,$(TOP_BUILD)/reports/7_cts/cells.rpt)
 
 # GLOBAL ROUTE
-$(eval $(call late_stage,8_grt,$(TOP_BUILD)/7_cts.odb | top-cts))
+$(eval $(call late_stage,8_grt,$(TOP_BUILD)/7_cts.odb $(LANE_EDGES) | top-cts))
 top-grt: $(TOP_BUILD)/8_grt.odb
 	$(call hold_share,$(TOP_BUILD)/reports/8_grt/cells.rpt)
 
@@ -197,7 +227,6 @@ $(TOP_BUILD)/reports/final_%/max_slow.rpt: $(TOP_BUILD)/final/rlc_array.def $(FL
 # as for the lane. The technology file names the LEFs relative to the DEF's folder.
 TOP_FINAL := $(TOP_BUILD)/final
 KIT := $(FLOW_HOME)/platforms/asap7
-LANE_GDS := build/lane_flow/final/rlc_lane.gds
 $(TOP_FINAL)/rlc_array.gds: $(TOP_FINAL)/rlc_array.def $(LANE_GDS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(TOP_FINAL)/klayout.lyt --lef-files $(KIT_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS) \
