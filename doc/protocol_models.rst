@@ -83,24 +83,66 @@ ingress event, a retire pulse and a flush command.
 
    * - Item
      - Size in the model
-   * - ports and lanes, bearers, bearer table entries
-     - 2, 2, 1
+   * - ports and lanes, bearers, bearer table entries, parking slots
+     - 2, 2, 1, 1
    * - grant queue a lane, job entries a lane
      - 2, 1
    * - SDU span, SDUs in a run, grants in a run
-     - 3 virtual bytes, 2, 2
+     - 3 virtual bytes, 2, 2 (1 and 1 from the held-lane states)
    * - fill on a miss
      - 2 cycles (write back, then read the row)
 
 It contains the port registers with ready, the rotating arbiter taking up to
 two grants a cycle, the lookup stage and the reservation loop as separate
 stages, the bearer table entry with fill and eviction to the context rows,
-pinning, the ingress first beat and credit, the grant queues with age stamps
-kept relative to the oldest, the segmenter's oldest-eligible head selection
-and the lane job credits. It checks reservation order at the segmenter, that
-a loop request still finds its entry, that ``avail`` plus the bytes reserved
-and not served equals the queued bytes of every bearer, wherever its state
-lies, and the budget bound.
+pinning, the parking slot, the ingress first beat and credit, the grant queues
+with age stamps kept relative to the oldest, the segmenter's oldest-eligible
+head selection and the lane job credits.
+
+The context row keeps ``avail``, the queued bytes and the flush flag. The
+reservation counters (next number, next served and reservations with data)
+live only in the entry, in the parking slot or in the fill engine between the
+start and the end of a fill. A fill of a bearer that is neither resident nor
+parked starts its counters at zero. The entry is evicted when it is free or
+idle, or when only pending reservations hold it, none of them stands at a
+queue head and the slot is free or belongs to the bearer being filled. A fill
+of a parked bearer empties the slot when it starts, and the victim's counters
+are parked when it is written back. Fill requests are taken in this order: the
+segmenter's request for a parked bearer at a queue head whose lane has a job
+credit, then a lookup miss, then an ingress first beat. A request that finds
+no victim waits, and a lookup miss holds both requests.
+
+One entry and one slot are enough for every parking case at this size,
+because the slot is only ever taken by the one bearer that is not resident.
+From reset, though, one entry never parks anything, since every queued
+reservation is then the resident bearer's own and one of them stands at a
+head. The model therefore has a second set of start states, ``held lane``,
+taken from a table of two entries after an SDU of a third bearer has parked
+bearer 1. Lane 0 has no job credit and holds a reservation of bearer 0 ahead
+of one of bearer 1, bearer 0 is resident and bearer 1 is parked, with both
+budgets chosen freely.
+
+With one entry the arbiter takes a second grant in the same cycle only for
+the first grant's bearer, because two bearers never fit in one entry and such
+a pair would stall for good. The arbiter loop before this change advanced its
+own start index as it went and took only one grant a cycle, so two grants in
+one cycle were never checked before.
+
+It checks reservation order at the segmenter, both as the reservation number
+against the entry's next served and against a ghost count of earlier
+reservations of the bearer still queued. It also checks that a loop request
+still finds its entry, that ``avail`` plus the bytes reserved and not served
+equals the queued bytes of every bearer wherever its state lies, the budget
+bound, that the count of reservations with data matches the queues, that no
+bearer is both resident and parked or being filled and parked, and that no
+bearer is parked at a queue head or into a taken slot.
+
+Progress is checked by stuck-state detection. The cycle rule is enabled only
+when its inputs change the state, and ``run ended`` is enabled only in a
+quiescent state (no grant left, request, reservation, job, fill, open SDU or
+flush pending). Runs are finite, so a state where no input leads on and
+nothing is quiescent is reported as a deadlock. Computing each rule's
+successor twice, once in the guard, about doubles the time a state.
 
 What the models leave out
 -------------------------
@@ -112,6 +154,13 @@ What the models leave out
 - Timing: the message model has no latencies. The pipeline model has the
   two-cycle fill but no skid buffers, grant queue bypass or segmenter and lane
   pipelines.
+- Parking at one entry: the second slot, the choice among several victims, a
+  victim whose reservation reaches a head while its fill runs, a fill of a
+  parked bearer started by a flush command (the flush input reaches only a
+  resident bearer) and the rule that an entry with 256 reservations
+  outstanding is not parked (at most four can be outstanding here) are not
+  checked. Parking is reached only from the ``held lane`` start states, which
+  stand for a table of two entries.
 - Data: payload bytes, SN and SO values and the subPDU format are not
   modelled. The free list is a set of free blocks, not a linked list.
 - Configure is not modelled, because with the refusal rule it touches only
@@ -122,7 +171,10 @@ What the models leave out
 Runs
 ----
 
-All runs are on four threads with ``--deadlock-detection stuck``.
+All runs are on four threads with ``--deadlock-detection stuck``. Counts of
+the runs that stop at an error vary by a few hundred states from run to run,
+because the threads race to the first error. ``pipeline_no_flush`` is the
+pipeline model with the flush input cleared.
 
 .. list-table::
    :header-rows: 1
@@ -136,30 +188,40 @@ All runs are on four threads with ``--deadlock-detection stuck``.
      - no error
      - 7,475,451
      - 36,689,141
-     - 78 s
+     - 76 s
+   * - ``pipeline``
+     - deadlock (listed below as missed)
+     - 9,247
+     - 2,814,430
+     - 10 s
+   * - ``pipeline_no_flush``
+     - no error
+     - 35,785
+     - 20,025,557
+     - 66 s
    * - ``negative_serve_any``
      - violation, as expected
-     - 3,154
-     - 10,049
+     - 1,753
+     - 4,659
      - under 1 s
    * - ``negative_retire_early``
      - violation, as expected
-     - 108,538
-     - 442,813
+     - 108,211
+     - 440,704
+     - 1 s
+   * - ``negative_parked_from_zero``
+     - violation, as expected
+     - 2,223
+     - 617,856
      - 2 s
-   * - ``pipeline``
-     - no error
-     - 132,108
-     - 79,264,800
-     - 93 s
 
-The whole ``make`` run took 4 min 50 s. The pipeline model has no progress
-check yet. Its cycle rule is always enabled, so stuck-state detection cannot
-fire, and rumur's ``liveness`` proof pass did not end within the limit. With
-the reservation-number rule cleared, the pipeline model at two grants finds
-no violation, because a lane needs an earlier grant to fill its job table.
-Three grants reach that case, but that run passed 500,000 states without
-ending in five minutes, so the pipeline model has no negative run.
+The whole ``make -k`` run took 3 min 9 s and fails on ``pipeline``. The
+negative run ``parked_from_zero`` clears the flush input too and starts a
+parked bearer's numbers at zero after its fill. The refilled bearer then looks
+idle with a reservation with data still queued, and the next eviction drops
+it, which the eviction's assertion reports before any range reaches the
+segmenter out of order. Rumur's ``liveness`` proof pass was not tried on the
+new model.
 
 Findings and decisions
 ----------------------
@@ -182,6 +244,22 @@ Findings and decisions
   eviction started by the second request of the same cycle. We pin an entry
   for requests in lookup and loop too. The model runs with that rule, and no
   counterexample without it has been produced yet.
+- Missed: a flush can stall the table for good once a bearer is parked. The
+  ``pipeline`` run ends in a deadlock at depth four from a ``held lane``
+  state. Lane 0 retires its piece and bearer 0's reservation is served, so
+  bearer 1's reservation is lane 0's head. A grant for bearer 0 passes the
+  loop and queues its reservation behind that head, an SDU of bearer 0 is
+  received and credited, lane 0 retires again and a flush command for bearer
+  0 arrives. The segmenter now asks for parked bearer 1, but the only entry
+  is pinned by the flush, the flush waits for bearer 0's reservation, and
+  that reservation is behind bearer 1's head. In the array every entry must
+  be pinned by a flush or stand at a head that cannot be served, so it needs
+  many flushes at once, but nothing then ends the stall, and the plan's
+  design has no rule against it. A fill asked for by the segmenter would
+  have to evict a flush-pinned entry (a flush only waits, so its row can be
+  written back), or a flush would have to release its pin while it waits.
+  The ``pipeline_no_flush`` run checks everything else with the flush input
+  cleared and finds no violation.
 - The ``eog`` piece is known when it is cut. A piece ends the grant when the
   bytes left in the range fit in the next SDU's header bytes, because those
   bytes become padding.
@@ -218,3 +296,10 @@ B must equal their queued bytes afterwards.
 1,300 bytes is followed at once by a flush of the bearer and, before the
 current block walk can end, the last beat of a new SDU for the bearer. The new
 SDU's first grant must start at its first block.
+
+``parked_head_flush``. Hold lane 0 and fill every bearer table entry and both
+parking slots with bearers that have reservations queued in lane 0, so that a
+parked bearer's reservation comes next in lane 0. Queue one more reservation
+of each resident bearer behind it, then send a flush command for every
+resident bearer and release lane 0. The parked bearer must be filled and its
+range served, and every flush must end.

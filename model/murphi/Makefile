@@ -8,17 +8,22 @@ LIMIT ?= 300
 
 MODELS := protocol pipeline
 
-# Negative runs: each clears one rule switch and must end in the named violation.
+# Variants: a model with switches cleared (joined by +) that must pass.
+VARIANT_pipeline_no_flush := pipeline FLUSH_COMMANDS
+VARIANTS := pipeline_no_flush
+
+# Negative runs: each clears its switches and must end in the named violation.
 NEGATIVE_serve_any := protocol SERVE_BY_NUMBER range served out of reservation order
 NEGATIVE_retire_early := protocol RETIRE_IN_ORDER queued piece names a live SDU
-NEGATIVES := serve_any retire_early
+NEGATIVE_parked_from_zero := pipeline RESTORE_NUMBERS+FLUSH_COMMANDS idle entry dropped reservations with data
+NEGATIVES := serve_any retire_early parked_from_zero
 
 .PHONY: all check negative clean
 .DELETE_ON_ERROR:
 
 all: check negative
 
-check: $(MODELS:%=$(WORK)/%.pass)
+check: $(MODELS:%=$(WORK)/%.pass) $(VARIANTS:%=$(WORK)/%.pass)
 
 negative: $(NEGATIVES:%=$(WORK)/negative_%.pass)
 
@@ -42,11 +47,24 @@ $(WORK)/%.pass: $(WORK)/%.bin
 	  echo "$*: violation, trace in $(WORK)/$*.log"; exit 1; fi
 	@touch $@
 
+# SWITCHES
+clear_switches = sed $(foreach switch,$(subst +, ,$(1)),-e 's/^\(  $(switch): \)true;/\1false;/') $(2) > $(3) \
+	$(foreach switch,$(subst +, ,$(1)),&& grep -q '^  $(switch): false;' $(3))
+
+# VARIANT RUNS
+define variant_rule
+$(WORK)/$(1).m: $(MODEL_DIR)/$(word 1,$(VARIANT_$(1))).m | $(WORK)
+	$$(call clear_switches,$(word 2,$(VARIANT_$(1))),$$<,$$@)
+
+$(WORK)/$(1).c: $(WORK)/$(1).m
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $$@ $$<
+endef
+$(foreach variant,$(VARIANTS),$(eval $(call variant_rule,$(variant))))
+
 # NEGATIVE RUNS
 define negative_rule
 $(WORK)/negative_$(1).m: $(MODEL_DIR)/$(word 1,$(NEGATIVE_$(1))).m | $(WORK)
-	sed 's/^\(  $(word 2,$(NEGATIVE_$(1))): \)true;/\1false;/' $$< > $$@
-	grep -q '^  $(word 2,$(NEGATIVE_$(1))): false;' $$@
+	$$(call clear_switches,$(word 2,$(NEGATIVE_$(1))),$$<,$$@)
 
 $(WORK)/negative_$(1).c: $(WORK)/negative_$(1).m
 	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $$@ $$<
