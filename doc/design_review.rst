@@ -239,3 +239,13 @@ already had and the plan's text left out, so only their text changed.
      - low
      - The slots' valid bits are cleared by ``rst_n`` with the entries.
      - ``resets`` (core reset in mid-traffic)
+   * - P6
+     - Found by the pipeline model after the review. With every entry pinned
+       by a flush that waits for reservations behind a parked bearer's head,
+       the segmenter's fill for that bearer finds no victim and the table
+       stops for good.
+     - medium
+     - Open. Parking a waiting flush with its mark (one bit a slot) took the
+       top's synthesis to 54,443 cells, over its bar of 54,000. The plan
+       states the case.
+     - ``pipeline`` model run (deadlock at depth four). No bench run.

@@ -150,7 +150,17 @@ the other lanes and ingress go on, sharing at least one entry that turns
 over. With eighteen (sixteen entries and both slots), a grant or SDU of any
 other bearer finds no victim, and since a miss holds the arbiter, every
 grant port stops until the held lane moves. The bench's ``bearers`` run
-holds a lane with sixteen bearers. In the spine's own synthesis two slots
+holds a lane with sixteen bearers.
+
+A flush pins its entry while it waits for the bearer's reservations with
+data, and a flushing entry is not parked. If every entry is held that way or
+stands at a head that cannot be served, while a parked bearer's reservation
+is at a head, nothing ends the wait (pipeline model, flush deadlock). In the
+array this needs about a dozen flushes waiting at once behind a held lane.
+Parking a waiting flush with its mark was tried and took the top's
+synthesis over its size bar (54,443 cells against 54,000), so it is open.
+
+In the spine's own synthesis two slots
 added 179 cells and four slots about 1,100, while the spine stood about
 1,000 cells under its size bar, so the table has two.
 
