@@ -356,6 +356,17 @@ Figures are as in the table above; the record is
      - 0
      - 10,234
      - 70,715
+   * - T14
+     - dc75a49
+     - top
+     - GDS
+     - +40.0
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 10,497
+     - 72,427
 
 T9 placed the top on the RTL with twelve job entries and the spine's size
 and path fixes, with the lane placed and its views written in the same
@@ -365,7 +376,10 @@ threads). The lane of that clone placed at +148.3 ps setup, -13.2 ps hold
 synthesis in T9 gave 54,298 cells with the port buffers and 11,484
 registers.
 
-T10 to T12 routed the top to GDS with its H-tree (Top, first routes), and the final layout is T12's. Their
+T10 to T12 routed the top to GDS with its H-tree (Top, first routes). T14
+rebuilt it from synthesis on the parked-bearer RTL with the grid, lane edge
+and port buffer changes of Top, layout fixes, and the final layout is
+T14's. Their
 slack is extracted, with hold at FF, their overflow is the global route's
 over the real capacity, and their DRC count is the router's.
 
@@ -420,3 +434,11 @@ both modes. The records are ``top_signoff.rst`` and ``flat_timing.rst``.
      - +69.8
      - +4.3
      - PASS (bench, coverage, mutants and gatesim on the parked-bearer RTL)
+   * - U3
+     - dc75a49
+     - top T14
+     - routing, drc, electrical and slack only
+     - +39.1
+     - -2.7
+     - FAIL: drc passes, hold misses at ``pdu2_ready``; routing and
+       electrical open, see Top, layout fixes
