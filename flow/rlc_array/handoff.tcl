@@ -21,7 +21,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
   read_liberty $kit/$macro.lib
 }
 read_liberty [file dirname $::env(LANE_LIB)]/rlc_lane_$role.lib
-read_db $build/9_route.odb
+read_db $build/10_eco.odb
 
 # CONSTRAINTS
 # The chip drives the ports with its own cells, so the views leave out the driving cells, which would
