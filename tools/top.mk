@@ -38,6 +38,12 @@ $(LANE_EDGES): $(LANE_GDS) $(LANE_VIEWS)/rlc_lane.lef $(FLOW)/lane_edge_shapes.p
 	@mkdir -p $(@D)
 	python3 $(FLOW)/lane_edge_shapes.py --gds $(LANE_GDS) --lef $(LANE_VIEWS)/rlc_lane.lef --out $@
 
+# Sign-off reads the lane as the router sees it: obstructions cut back to the outline, and the shapes
+# that reach past it (see LANE_EDGES) as obstructions of their own.
+LANE_SIGNOFF_LEF := $(TOP_BUILD)/lane/rlc_lane_signoff.lef
+$(LANE_SIGNOFF_LEF): $(LANE_VIEWS)/rlc_lane.lef $(LANE_EDGES) $(FLOW)/trim_lane_obs.py
+	python3 $(FLOW)/trim_lane_obs.py $< $@ --edges $(LANE_EDGES)
+
 # CONTENT STAMPS
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns
 # on a change of content and never on a change of date alone.
@@ -210,10 +216,16 @@ top-grt: $(TOP_BUILD)/8_grt.odb
 
 # DETAILED ROUTE AND FILL
 $(eval $(call late_stage,9_route,$(TOP_BUILD)/8_grt.odb | top-grt))
-$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/9_route.odb
+
+# ECO
+# Port buffers on the routed layout, with the touched nets routed again, into the final layout.
+$(eval $(call late_stage,10_eco,$(TOP_BUILD)/9_route.odb))
+$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/10_eco.odb
 	@grep -h "violations\|^\[INFO DRT-" $(TOP_BUILD)/logs/9_route.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/9_route/route_drc.rpt ]; then echo "route: the router left violations"; exit 1; fi
-	$(call hold_share,$(TOP_BUILD)/reports/9_route/cells.rpt)
+	@grep -h "^eco:\|violations" $(TOP_BUILD)/logs/10_eco.log | tail -3
+	@if [ -s $(TOP_BUILD)/reports/10_eco/route_drc.rpt ]; then echo "eco: the router left violations"; exit 1; fi
+	$(call hold_share,$(TOP_BUILD)/reports/10_eco/cells.rpt)
 
 # ROUTED TIMING
 # Extracted slack at both corners, a session for each mode.
@@ -238,7 +250,8 @@ $(TOP_FINAL)/rlc_array.gds: $(TOP_FINAL)/rlc_array.def $(LANE_GDS)
 	@if grep -iE 'warn.*via|error' $(TOP_FINAL)/gds.log; then echo "gds: the merge lost shapes"; rm -f $@; exit 1; fi
 	@ls -l $@
 
-top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
+top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt \
+  $(LANE_SIGNOFF_LEF)
 
 # ROUTED PICTURE
 doc/img/rlc_array_routed.png: $(TOP_FINAL)/rlc_array.def $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
