@@ -98,11 +98,14 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        the eight bearers one bit away from it, 255 and the eight bearers one
        bit away from 255 each hold three SDUs at once, twice over. Then
        sixteen bearers are flushed while lane 2 holds two reservations of
-       each, with a grant after each flush. Last, 128 two-block SDUs fill all
+       each, with a grant after each flush. Then 128 two-block SDUs fill all
        256 payload blocks without a grant, and one more SDU must wait until
-       grants free blocks.
+       grants free blocks. Last, after a core reset, lane 0 holds fifteen
+       bearers and twenty new bearers send one SDU each through the one
+       entry left. Each SDU must be taken within 2,000 cycles, and a grant
+       for each of them on lanes 1 to 3 must then finish.
      - R1, R6, R7 (descriptor and context rows), mutants 27 to 29 and 92
-       and 95 of the first mutant run
+       and 95 of the first mutant run, top mutant 1 of the third
    * - (none yet)
      - One spare entry of the twelve.
      -
@@ -452,6 +455,73 @@ any input, since no mutant slowed it. The ring forwarding check was seen to
 fail on mutant 21 of the first run (a lane forwarding commands with the
 wrong hops), and the full-buffer check on mutant 95.
 
+The third mutant run was the sign-off's mutant check of both levels, with
+the bench of commit a7e6192. At the top 26 of 30 were caught over all
+modules and 19 of 20 in control logic, and at the lane 27 of 30 and 18 of 20.
+Its survivors and what answers them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - top 1
+     - The bearer table's rotating victim search skips the entry 14 places
+       after its pointer
+     - Bearers run, last part. With one entry turning over behind the held
+       lane, the idle entry reaches that place at the fifteenth new bearer,
+       whose SDU then waits for ever (seeds 1 to 16).
+   * - top 14
+     - Lane 1's acknowledge synchronizer of the PDU_COUNT crossing keeps its
+       first stage through a core reset
+     - Not caught. The acknowledge reaches the core side one ``clk`` edge
+       earlier after a core reset. The handshake moves by a cycle and
+       PDU_COUNT takes the same values, well inside its 16 ring cycles of
+       age.
+   * - top 18, top 23
+     - Read-data hold of lane 0's upper staging buffer half and of the
+       context table always on
+     - Not caught. The macro models keep their read data until the next
+       read, so the held copy and the macro output are equal in every
+       cycle.
+   * - top 102
+     - A configuration command starts again while it runs
+     - Not caught. The bearer table takes the repeat a cycle after the first
+       run ends, with the same operation, bearer and CONFIG, so it gives the
+       same result. The interface note allows a command to run twice after a
+       core reset for this reason. The ring side starts no new command
+       before the acknowledge has fallen, tens of cycles later.
+   * - lane 5, lane 96
+     - Reset of the byte enables (5) and of the last flag (96) of the
+       output port's slots lost
+     - Not caught. A slot is written by the beat that fills it before valid
+       shows it, so only ``pduN_be`` or ``pduN_last`` while valid is low can
+       change, and the interface note leaves them free then.
+   * - lane 23
+     - The read engine no longer takes the next block from a lookup that
+       lands in a cycle without a request
+     - Not caught. The same block is taken with the next request, so the
+       same beats are read. Only the following lookup, or the next piece's
+       lookahead, starts a few cycles later, and no rate figure moved.
+   * - lane 25
+     - Bit 3 of a new read request's block forced to 0 while the read
+       engine is stopped
+     - Not caught. A stopped engine makes no request, so only
+       ``rd_req_block`` while ``rd_req_valid`` is low changes, which the
+       interface note leaves free.
+   * - lane 100
+     - The grant queue's second head register also loads when the first is
+       empty
+     - Not caught. That register is used only when the queue holds two
+       heads, and it is loaded before that every time, so only ``head_``
+       fields while ``head_valid`` is low can change.
+
+Each of these was applied to a copy of the RTL, each behind a plusarg of its
+own, and the twelve runs were repeated at seed 1 with one mutant on. Top 1
+failed the bearers run at every seed from 1 to 16, and the others passed
+every run.
+
 Misses
 ------
 
@@ -497,3 +567,6 @@ What is not checked
   queue.
 - A configuration command that the spine runs twice in a row is not seen,
   because the second run repeats the first before the ring can report it.
+- The fields of an output port while its valid is low are not checked,
+  since the interface note leaves them free. The lane partition ports are
+  seen only through the array's own ports.

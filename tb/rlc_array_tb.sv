@@ -1902,6 +1902,46 @@ module rlc_array_tb;
       fail("ingress took a beat with all 256 blocks in use");
     drain();
     check_all_sent();
+
+    // One entry turning over behind a held lane
+    // After a core reset lane 0 holds fifteen bearers, which leaves one entry of the bearer
+    // table for all others. That entry is evicted once per SDU and the victim search pointer
+    // moves by one with it, so twenty new bearers place it at every point of the search order.
+    // Bearer 16 has more pieces than the held lane can retire, so the reservations behind them
+    // stay unserved.
+    core_reset(4, 1'b1);
+    wait_sweep();
+    for (int k = 0; k < 7; k++)
+      send(16, 1000);
+    for (int b = 17; b < 32; b++)
+      send(b, 200);
+    wait_quiet(100);
+    ready_mode[0] = 2;
+    for (int k = 0; k < 24; k++)
+      push_grant(0, 16, 0, 250, 0);
+    for (int b = 17; b < 32; b++)
+      if (b != 30)
+        push_grant(0, b, 0, 300, 0);
+    while (gq_bearer[0].size() > 0)
+      wait_cycles(10);
+    wait_cycles(100);
+    for (int i = 0; i < 20; i++) begin
+      send(40 + i, 100);
+      start = cycle;
+      while (iq_bearer.size() > 0 && cycle - start < 2000)
+        wait_cycles(10);
+      if (iq_bearer.size() > 0) begin
+        fail($sformatf("the SDU of bearer %0d waited while lane 0 held fifteen bearers", 40 + i));
+        break;
+      end
+      wait_cycles(20);
+    end
+    for (int i = 0; i < 20; i++)
+      push_grant(1 + i % 3, 40 + i, 1, 500, 0);
+    wait_lanes(4'b1110, 5000, "grants of new bearers while lane 0 held fifteen bearers");
+    ready_mode[0] = 0;
+    drain();
+    check_all_sent();
   endtask
 
   // Drives a command and its data word and returns at once, so that a reset can be placed
