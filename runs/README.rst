@@ -367,6 +367,17 @@ Figures are as in the table above; the record is
      - 0
      - 10,497
      - 72,427
+   * - T15
+     - 824bf08
+     - top
+     - GDS, ECO on T14
+     - +27.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 10,498
+     - 72,431
 
 T9 placed the top on the RTL with twelve job entries and the spine's size
 and path fixes, with the lane placed and its views written in the same
@@ -378,8 +389,9 @@ registers.
 
 T10 to T12 routed the top to GDS with its H-tree (Top, first routes). T14
 rebuilt it from synthesis on the parked-bearer RTL with the grid, lane edge
-and port buffer changes of Top, layout fixes, and the final layout is
-T14's. Their
+and port buffer changes of Top, layout fixes. T15 is T14 with the ECO
+stage's four port buffers (``top_eco.rst``), and the final layout is T15's.
+Their
 slack is extracted, with hold at FF, their overflow is the global route's
 over the real capacity, and their DRC count is the router's.
 
