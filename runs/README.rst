@@ -454,3 +454,10 @@ both modes. The records are ``top_signoff.rst`` and ``flat_timing.rst``.
      - -2.7
      - FAIL: drc passes, hold misses at ``pdu2_ready``; routing and
        electrical open, see Top, layout fixes
+   * - U4
+     - f97d912
+     - top T15
+     - whole sign-off, with --record
+     - +28.0
+     - +6.4
+     - OPEN: routing (55 M4 spacing faults against the lane abstract); 28 passed

@@ -60,3 +60,24 @@ short. The kit's deck on a 70 x 6 um window of the final GDS across
 ``u_lane0``'s south edge found no marker there beyond the rules that stock
 blocks break too. The fault is therefore against the abstract's merged M4
 obstruction, and it stays open.
+
+Sign-off U4
+-----------
+
+``signoff run signoff/rlc_array.toml -j 3 --record`` on T15, from a clean
+worktree of f97d912, took 109 minutes::
+
+   PASS  crossings    8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  routing      5 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN rlc_array (not signed off): 28 passed; open: routing
+
+Setup +28.0 ps at SS, hold +6.4 ps at FF, IR drop 1.98% (13.8 mV at
+145.0 mW), 53,454 cells against 54,000, mutants 86.7% (95% in control),
+coverage 99.6% of lines and 99.1% of branches. The bench that U4 ran
+predates the bearers run's last part (c573bb7), which catches survivor 1.
+Flat timing was not repeated on T15.

@@ -25,8 +25,8 @@ typical-only views (every timing figure here rests on those views).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +30.8 ps setup (SS), +6.3 ps hold (FF) | top sign-off U1 on route T12, 0e62a6c |
-| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +69.8 ps setup (SS), +4.3 ps hold (FF) | lane sign-off S6 on route R7, 7b92473 |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +28.0 ps setup (SS), +6.4 ps hold (FF) | top sign-off U4 on route T15, f97d912 |
+| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +69.8 ps setup (SS), +4.3 ps hold (FF) | lane sign-off S7 on route R7, a7e6192 |
 | Flat timing across both levels, extracted, func and shift | slack >= 0 | +32.3 ps setup (SS), +4.3 ps hold (FF, inside a lane), boundary paths +20.9 ps hold and +82.8 ps setup or more | F2 on T12, aa0a26c |
 | Mixed-workload rate | >= 0.9 beat a lane a cycle | 0.914 (seed 1); 0.836 to 0.939 over seeds 1 to 8 | S6; seeds: e6272c4 |
 | Ingress rate in the same window | > 0 | 0.674 | S6 |
@@ -36,16 +36,22 @@ typical-only views (every timing figure here rests on those views).
 | Channels between partitions | <= 12 um | 1.08 um lane to spine, 11.88 um between stacked lanes | same |
 | SLVT share | <= 25% of cells | lane 4.6%, top 8.6% (placed) | same |
 | Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 8.5 ps, 392.8 ps (SS), 48.6 ps (SS) | F2 on T12 |
-| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 5.4%, top 3.6% | R7, T12 |
-| Static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.36% worst rail, top 1.82% (12.7 mV at 144.5 mW), 2.18% together; lane 0.67% with its VDD drop and VSS rise added | S6, U1; `make targets` |
-| Synthesized size | at most 72,000 (lane) and 54,000 (top), 1.5 times the planned size | lane 14,396 cells, spine 53,225 | S6, U1 |
+| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 5.4%, top 4.0% | R7, T15 |
+| Static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.36% worst rail, top 1.98% (13.8 mV at 145.0 mW); lane 0.67% with its VDD drop and VSS rise added | S7, U4; `make targets` on R7 |
+| Synthesized size | at most 72,000 (lane) and 54,000 (top), 1.5 times the planned size | lane 14,396 cells, spine 53,454 (buffers and ties aside) | S7, U4 |
 | Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane`, `make scan-top` on R7 and T12 |
-| Mutants caught | 85% of all, 70% in control | 86.7%, 90% (bench before the bearers run's held-lane part); not judged at the head | a068144 |
-| Coverage | 90% of lines and branches | 99.6%, 99.1% (same bench); not judged at the head | a068144 |
+| Mutants caught | 85% of all, 70% in control | top 86.7%, 95%; lane 90%, 90% | U4, S7 |
+| Coverage | 90% of lines and branches | top 99.6%, 99.1%; lane 100%, 99.6% | U4, S7 |
 
 ## Status
 
-Signed off: nothing yet. No level has given SIGNOFF PASS.
+Signed off: the lane `rlc_lane` (sign-off S7, SIGNOFF PASS, a7e6192). The
+top `rlc_array` is SIGNOFF OPEN (U4, f97d912): 28 checks pass, routing is
+open.
+
+RTL freeze: the RTL of commit a7e6192 is frozen. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit and
+in `runs/`.
 
 Closed:
 - Specification, review table, protocol models, reference model, RTL of
@@ -55,35 +61,41 @@ Closed:
   violation: the lane (R7) and the top (T12) with its scripted H-tree, a
   tree below the spine's tap, SRAM clocks tapped off the register tree
   about 40 ps ahead, and an M8/M9 grid fed from a 40 um bump array.
-- The lane's whole sign-off S6: SIGNOFF OPEN, every check passing (timing,
-  IR drop, DRC, LVS, equivalence, crossings) but those that the bearers
-  run's RTL fault blocks.
-- The top's whole sign-off U1: timing in every mode and corner, clocks,
-  power, IR, LVS, equivalence, RTL, size, grid and macros pass; its
-  verdict is SIGNOFF FAIL only because those checks' pending rows had
-  gone stale (now removed), and its open checks are listed below.
+- The bearer table parks the reservation counters of an entry that only
+  reservations hold (plan, Parked bearers), so a held lane no longer stops
+  the others: the bench passes 192 of 192 runs at seeds 1 to 16
+  (`runs/parked_bearers.rst`).
+- The lane's whole sign-off S7: SIGNOFF PASS, with bench, coverage,
+  mutants and gate-level runs on the frozen RTL.
+- The top's whole sign-off U4 on T15 (the routed top with its port-buffer
+  ECO): timing in every mode and corner, clocks, IR, DRC, LVS,
+  equivalence, RTL, crossings, electrical, size, bench, coverage, mutants
+  and gate-level runs pass. The reset assertion is listed as a crossing
+  taken on its reason, which the command does not verify; the bench's
+  resets run checks it.
 - Flat timing of both levels with extracted parasitics, the flat clock
   figures, the target measurements, the four-state reset check, the scan
   shift of both netlists and the hand-off views (`make views`), each with
   a check that fails on a bad input.
 
 Open:
-- Fault F8: a lane whose output is held can pin every bearer-table entry,
-  so grants for other bearers and ingress stop until that lane moves. The
-  bench's bearers run fails on it, and while it fails the mutants,
-  coverage and gate-level checks cannot be judged at either level, so RTL
-  freeze is not declared. A limit on the entries that a held lane may pin
-  cannot pass the run, whose flush part needs a held lane to pin all
-  sixteen, so the remedy is an entry that can be evicted with reservations
-  pending (`doc/plan.rst`, Known fault).
-- Top sign-off items (`runs/top_signoff.rst`): 181 routing faults
-  against the north lanes' south edge, where the lane's M4 and M5 shapes
-  reach 0.023 um past its outline while the top was routed against an
-  abstract cut back to it; 591 DRC markers (M6 maximum width, V7
-  enclosure) that the router did not report; 5,167 reset crossings from
-  the pins through the synchronizers' asynchronous clear, which the
-  reset scheme does not accept; `sdu_tvalid` with no port buffer; no
-  whole run since the configuration changes, and none with `--record`.
+- Top sign-off U4 (`runs/top_eco.rst`): the routing check reads the lane
+  through its abstract and finds 55 M4 spacing faults between top wires and
+  `u_lane0` at its south edge (y = 147.126 um). The router's own check
+  finds none, and the kit's deck on the drawn shapes of that edge finds
+  none beyond the rules that stock blocks break too, so the faults stand
+  against the abstract's merged M4 obstruction. Not cured.
+- A flush deadlock that the pipeline protocol model finds with parked
+  bearers: with every bearer-table entry pinned by a flush that waits for
+  reservations behind a parked bearer's head, nothing ends the wait. It
+  needs about a dozen flushes waiting at once behind a held lane. Parking a
+  waiting flush took the top over its size bar, so `make model` fails on
+  purpose (`doc/protocol_models.rst`, design review P6).
+- A held lane with reservations of eighteen or more bearers stops the other
+  lanes' grants (plan, Parked bearers); the bench holds sixteen.
+- Nine mutant survivors (top 14, 18, 23, 102; lane 5, 23, 25, 96, 100)
+  change nothing that the interface note specifies, so no test from the
+  specification can catch them (`doc/verification.rst`).
 - Counting the VDD drop and the VSS rise together, the lane's worst cell
   (at the grant queue's SRAM) sees 0.67%, over the lane's 0.5%; sign-off
   judges each rail, where the lane reads 0.36%.
@@ -96,8 +108,8 @@ Open:
   sign-off command's equiv and rtl checks pass at both levels.
 - The lane's two synchronizers are in its scan chains (neither ends one);
   the spine keeps its 84 synchronizer stages out of its chains.
-- The pipeline protocol model has no progress check and no failing
-  negative run (see `doc/protocol_models.rst`).
+- Flat timing, the target measurements and the scan shift runs were not
+  repeated on T15, so their figures are T12's.
 - Open items with their figures stand in `signoff/pending`.
 
 ## Layout of the repository
@@ -142,9 +154,9 @@ lists with their versions, with OpenROAD-flow-scripts' ASAP7 platform.
 
 ## Where the figures come from
 
-The layouts are those of commit 0e62a6c (top route T12, on the RTL of
-207e832) and of the lane route R7 (netlist of 207e832). The sign-off runs
-are S6 (lane) and U1 (top), both at 7b92473, and U2 (top, structure and
-crossings only, with the configuration committed after U1); flat timing F2 and the target, reset and scan
-runs are at aa0a26c. Mutants and coverage were last judged at a068144. The
+The top's layout is route T15 (commit 824bf08, on the RTL of a7e6192) and
+the lane's is route R7 (netlist of 207e832; the lane's RTL has not changed
+since). The sign-off runs are S7 (lane, a7e6192) and U4 (top, f97d912).
+Flat timing F2 and the target and scan runs are older, at aa0a26c on T12,
+and were not repeated on T15. The picture is of T12. The
 runs are listed in `runs/README.rst` with a record of each in `runs/`.
