@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 108000
 
 [timing]
 
@@ -112,3 +112,7 @@ min = 0.9
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 72500
