@@ -76,8 +76,15 @@ the port after the last one taken. Two grants taken in one cycle are reserved
 in that order, also when they name the same bearer.
 
 A port's ready is low while its lane's grant queue cannot take more
-reservations, while the array is in reset or sweeping its context table, and
-for a cycle or more while the bearer table fills or evicts an entry.
+reservations, while its lane is at its share of the bearer table, while the
+array is in reset or sweeping its context table, and for a cycle or more
+while the bearer table fills or evicts an entry.
+
+A lane holds a bearer while the lane has an unserved reservation of it, and
+a grant that could make a new holding for lane *N* is taken only if lane *N*
+then holds at most 2 bearers, or if the sum over the four lanes of the
+greater of 2 and the lane's holdings stays at or below 17. Grants in flight
+count as new holdings, so ready can be low for a few cycles near the limit.
 
 Ingress port
 ------------
@@ -433,6 +440,16 @@ Outcomes where requests meet
      - The grant sees the SDU only if the last beat's write was granted
        before the grant's reservation, so either outcome is allowed (see
        `Ingress port`_).
+   * - A lane whose output is held
+     - Its reservations hold their bearers, within its share. Other grant
+       ports and ingress go on for bearers that the held lane does not
+       hold, except in three cases. A lane whose queue head is a later
+       reservation of a bearer that the held lane holds waits with it,
+       because the ranges of one bearer are served in order.
+       ``sdu_tready`` falls for every bearer when one bearer holds seven SDUs
+       or no payload block is free, so the DMA must not start an SDU for a
+       bearer that already holds seven. Ingress waits when the held lane's
+       unserved ranges keep every free block allocated.
 
 Lane partition ports
 --------------------

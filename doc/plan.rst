@@ -108,30 +108,33 @@ RTL of both levels must keep them.
   cursor has passed the SDU.
 - The cursor's current block is kept with the bearer, so no grant walks a
   chain before its first bank request.
-- A flush waits for the bearer's pending reservations and for a
+- A flush waits for the bearer's reservations with data and for a
   current-block walk in progress, and grants for a bearer with a flush
   pending reserve nothing. A late walk result would otherwise overwrite the
-  current block of the SDU after the flush.
+  current block of the SDU after the flush. The waiting flush is a flag of
+  the bearer, not a pin, so its entry can be parked with the flag.
 - A bearer table entry is pinned from the moment a request for it passes the
   lookup stage until its loop stage has written it back, and an ingress
   first beat is not taken while a fill or eviction runs. Otherwise an
   eviction can start under a request in flight.
-- An entry is parked only in a cycle in which none of its counters or its
-  ``avail`` changes, and a bearer is never installed twice (asserted in
-  ``abt``).
+- An entry is parked only in a cycle in which none of its counters, its lane
+  counts or its ``avail`` changes, and a bearer is never installed twice.
+- Every place keeps a lane mask equal to its nonzero lane counts, and the
+  arbiter never gives a lane a new holding past its share (see `Parked
+  bearers`_). ``abt`` and ``resv_arbiter`` assert these rules.
 
 Parked bearers
 --------------
 
-A lane whose output is held keeps the reservations in its grant queue, and
-each of them holds its bearer's entry. With sixteen such bearers every entry
-would be held, and grants and SDUs of any other bearer would stop until the
-held lane moved. The bearer table therefore keeps two parking slots. When a
-fill finds no free or idle entry, it may evict an entry that only pending
-reservations hold. Its row and descriptor are written back as on any
+A bearer table place is one of the 16 entries or one of the two parking
+slots. Every bearer with an unserved reservation holds a place, and a lane
+whose output is held keeps up to 64 reservations, which can name 64 bearers.
+When a fill finds no free or idle entry, it may evict an entry that only
+pending reservations hold. Its row and descriptor are written back as on any
 eviction, and its reservation counters (next number, next served and
-reservations with data, eight bits each) go into a parking slot. A later fill of that bearer, from
-a grant, an SDU, a flush or the segmenter, takes the counters back.
+reservations with data, eight bits each), its lane counts and its flush flag
+go into a slot. A later fill of that bearer, from a grant, an SDU, a flush
+command or the segmenter, takes them back.
 
 - A bearer whose reservation stands at a lane's queue head is never parked.
   When a head's bearer is parked and its lane has a job credit, the
@@ -139,30 +142,79 @@ a grant, an SDU, a flush or the segmenter, takes the counters back.
 - A fill of a parked bearer, from any source, empties its slot in the cycle
   it starts, so its own victim can park there. Only a fill of a bearer that
   is neither resident nor parked can wait for a slot to empty.
+- A flushing entry held only by reservations is parked like any other. The
+  refilled entry gets its flush flag back, and the flush runs once the
+  bearer is resident, its reservations with data are served and no walk is
+  pending. While it is parked, nothing of the bearer can be served, so the
+  flush cannot end early.
 - An entry with all 256 possible reservations outstanding is not parked,
   since the slots keep eight bits of each counter.
 - The slots are cleared by the core reset, with the entries.
 - A configure command is refused for a parked bearer, as for any bearer with
   reservations pending. A read command shows the written-back row.
 
-A held lane can therefore hold reservations of up to seventeen bearers while
-the other lanes and ingress go on, sharing at least one entry that turns
-over. With eighteen (sixteen entries and both slots), a grant or SDU of any
-other bearer finds no victim, and since a miss holds the arbiter, every
-grant port stops until the held lane moves. The bench's ``bearers`` run
-holds a lane with sixteen bearers.
+Parking alone leaves two faults. With eighteen bearers held by a held lane,
+a grant or SDU of any other bearer finds no victim, and since a miss holds
+the arbiter, every grant port stops. And with every entry pinned by a flush
+that waits behind a parked bearer's head, the segmenter's fill for that
+bearer found no victim (pipeline model, flush deadlock). The second is fixed
+above, because a flush no longer pins. The first is fixed by a share per
+lane.
 
-A flush pins its entry while it waits for the bearer's reservations with
-data, and a flushing entry is not parked. If every entry is held that way or
-stands at a head that cannot be served, while a parked bearer's reservation
-is at a head, nothing ends the wait (pipeline model, flush deadlock). In the
-array this needs about a dozen flushes waiting at once behind a held lane.
-Parking a waiting flush with its mark was tried and took the top's
-synthesis over its size bar (54,443 cells against 54,000), so it is open.
+Lane share
+~~~~~~~~~~
 
-In the spine's own synthesis two slots
-added 179 cells and four slots about 1,100, while the spine stood about
-1,000 cells under its size bar, so the table has two.
+Each place keeps a count per lane of the unserved reservations of its
+bearer (seven bits, up to 64). The loop stage raises lane *p*'s count when
+it reserves for port *p*, and the segmenter lowers it when it serves lane
+*p*'s head. Bit *p* of the place's lane mask is set while the count is
+nonzero, and the holdings *H(p)* of lane *p* are the places whose mask has
+bit *p*. A flushing entry keeps the counts of every lane that holds its
+reservations, so it counts against each of them.
+
+Every lane has a guaranteed share of *G* = 2 holdings, and the lanes borrow
+beyond it from a common pool. The arbiter takes a grant on port *p* only if
+afterwards *H(p)* stays at or below *G*, or the sum over the lanes of
+max(*G*, *H(p)*) stays at or below 17. Otherwise port *p* waits, and the
+arbiter serves the other ports and ingress. A served reservation only lowers
+a count, and a grant within the guarantee leaves the sum unchanged, so the
+sum is at most 17 in every cycle. We count places as follows.
+
+- A used place has a nonzero mask, so the places in use *U* are at most the
+  sum of *H(p)*.
+- A grant of a lane under its guarantee sees *U* at most (17 - *G*) + (*G*
+  - 1) = 16, and a borrowing grant sees a sum of at most 16 before it. Every
+  grant that the share lets through therefore meets *U* of 16 or less.
+- With *U* at most 16 a fill finds a victim. At most one entry is pinned by
+  an SDU in flight without a place. If fewer than 15 entries hold places,
+  an entry is free or idle. With 15 or 16, at least one slot is empty, and
+  at most four entries stand at a queue head, so an entry can be parked.
+- *U* never exceeds 17. An SDU's first beat is the only SDU in flight, so
+  its fill finds a free entry or, with 16 entries in use, at most one slot
+  taken and a parkable entry.
+- The segmenter's fill of a parked head's bearer empties that slot, and
+  among the 16 entries at most three other heads and one SDU stand, so it
+  always finds a victim now that flushing entries park.
+
+A held lane therefore holds at most *G* + 9 = 11 places, and every other
+lane can always take new holdings up to *G*, also when further lanes wait
+behind the held one. The check is computed a cycle ahead from registered
+counts, outside the reservation loop. It counts every grant in the lookup
+and loop stages as a new holding, and it leaves room for the grants taken in
+the cycle where it is used (one a port, two in all).
+
+The pool counts holdings, not places, so a bearer with reservations in two
+lanes uses two units. A fixed split of four a lane (*G* = 4, a pool of one)
+would cap every lane at five bearers with reservations outstanding. With *G*
+= 2 one lane alone can hold eleven, and the mixed workload is measured with
+the rule in place (run record, flush and share).
+
+Some limits remain. An entry with 256 reservations of one bearer outstanding
+is not parked, which the share does not count (design review P1). A lane
+whose queue head is a later reservation of a bearer that the held lane holds
+waits with it, and the ingress limits of seven SDUs a bearer and of free
+blocks stay (interface note, Outcomes where requests meet). The table keeps
+two slots, since the share needs no more.
 
 Access budgets
 --------------
