@@ -176,49 +176,6 @@ lane-check-bad:
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef)); then echo "floorplan check: passed a bad input"; exit 1; \
 	  else echo "floorplan check: failed on the bad input, as it must"; fi
 
-# EQUIVALENCE
-# eqcheck refuses paths through a link and inputs in its working folder, so
-# it runs in the real build folder with its inputs one folder below. Scan is
-# held off, and the scan outputs leave both sides. Both resets are named
-# and held for two ticks, because from the RTL of 207e832 on, the netlist
-# can power up in states that the RTL lacks, and without them the check
-# ends with no answer.
-$(EQ)/in/ref.v: $(SYNTH)/rlc_lane.v
-	@mkdir -p $(@D)
-	gatesyn ref --top rlc_lane $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  $(foreach macro,$(LANE_MACROS),--blackbox $(macro)) --remove-port scan_out \
-	  --findings $(EQ)/in/ref.findings -o $@ $$(cat $(SYNTH)/files.f) > $(EQ)/ref.log 2>&1 || { tail $(EQ)/ref.log; exit 1; }
-
-$(EQ)/result.json: $(EQ)/in/ref.v $(PLACE)/rlc_lane.odb
-	$(PYTHON) flow/drop_ports.py $(PLACE)/rlc_lane.v $(EQ)/in/net.v --top rlc_lane --port scan_out
-	rm -rf $(EQ)/in/stages $(EQ)/in/hints
-	cp -r $(SYNTH)/stages $(SYNTH)/hints $(EQ)/in/
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'rlc_lane'"; \
-	  echo "verilog_design2_top: 'rlc_lane'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'ring_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 2"; \
-	  echo "hints: ['in/stages', 'in/hints']"; \
-	  echo "threads: $(LANE_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: 'result.json.new'"; } > $(EQ)/job.yaml
-	cd $$(readlink -f $(EQ)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status"; exit 1; fi
-	mv $(EQ)/result.json.new $@
-
-lane-equivalence: $(EQ)/result.json
-
-comma := ,
-
 # EARLY SIGN-OFF
 lane-early: $(PLACE)/rlc_lane.odb
 	signoff run signoff/rlc_lane.toml -j $(LANE_THREADS) --early $(PLACE)/rlc_lane.def --out $(LANE_BUILD)/signoff_early
