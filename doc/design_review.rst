@@ -249,3 +249,154 @@ already had and the plan's text left out, so only their text changed.
        top's synthesis to 54,443 cells, over its bar of 54,000. The plan
        states the case.
      - ``pipeline`` model run (deadlock at depth four). No bench run.
+
+Review of the lane share and the parked flush
+---------------------------------------------
+
+The lane share and the parked flush (plan, Parked bearers and Ordering and
+ownership rules, with the interface note's Grant ports and Outcomes where
+requests meet) were reviewed on paper in the same way, against the plan and
+the interface note alone. We recomputed the counting first, and it holds
+for the rules as written.
+
+- The table has 18 places. With *G* = 2 the four guarantees take 8 units of
+  the 17, so the pool holds 9 and one lane can reach 11 holdings.
+- A grant under its guarantee sees at most 15 + 1 = 16 places in use, and a
+  borrowing grant a sum of at most 16. With two grants in flight, both
+  counted as new holdings, at most 15 places are in use.
+- A grant's fill at 16 places in use, with one entry pinned by an SDU, finds
+  a free or idle entry, or an empty slot and at least 11 entries with places
+  that stand at no queue head.
+- The segmenter's fill of a parked head empties its own slot, and only three
+  other heads, one SDU and the pinned partner of a stalled grant pair stand
+  among the 16 entries.
+
+Entries pinned by a walk or by a grant in the lookup and loop stages are not
+in the plan's count. They end on their own, so they can delay a fill but not
+stop it. The faults below lie around the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The unit list still pins an entry with a flush pending (plan, The
+       spine units, ``abt``), while the rules make a waiting flush a flag
+       that parks. Read as the unit list, the P6 case stays reachable.
+       Lanes 1 to 3 are held with five holdings each and lane 0 holds two
+       (sum 17), so 17 places are in use. Lane 0's head bearer and one
+       bearer of a held lane are parked. The 16 entries are then the 3 held
+       heads, 12 bearers that wait on a flush (11 of the held lanes' and
+       lane 0's second) and one entry pinned by an SDU that waits for a
+       free block. Lane 0's fill for its head finds no victim, and lane 0
+       stops for good. With one held lane this cannot happen, because that
+       lane holds at most 11 places. Read as the rules, nothing pins a flush
+       once it runs, and a flushing entry with no reservations left is idle,
+       so a plain eviction can drop its flag.
+     - medium
+     - Open. Pin an entry for an SDU being received, a walk or a flush that
+       runs, in the unit list and the rules alike. A waiting flush is a flag
+       that parks, and a flushing entry without reservations is never a
+       victim.
+     - Pipeline model with the flag parked (the P6 trace must pass),
+       ``flush`` (flush of a held lane's bearer, parked and refilled)
+   * - S2
+     - The interface note's rotation takes the first two ports with a
+       pending grant, but the share can refuse a grant that its port has
+       already accepted, since grants in the port registers are not counted.
+       Lanes 0 to 3 hold 2, 1, 2 and 9 bearers (sum 15), and lane 3 is
+       held. In cycle *t* ports 0 and 1 accept grants A and B for bearer X,
+       and the arbiter takes a grant of lane 3, which borrows. At *t* + 1
+       the pointer is 0 and the sum 16. The interface gives X's first range
+       to A, but port 0 is refused and B is reserved first.
+     - medium
+     - Open. Either the interface note states that a port whose lane is at
+       its share is passed over as if it had no grant, so two grants of one
+       bearer can be reserved out of the rotation's order, or the check
+       counts accepted grants too and an accepted grant is never refused.
+     - ``order`` (lane 3 held at its share, grants of one bearer on ports 0
+       and 1), with the holdings in the reference model
+   * - S3
+     - A read command of a parked bearer shows the written-back row, but
+       the flush flag now lives only in the slot. A bearer whose flush waits
+       behind the held lane and whose entry has been parked reads
+       ``BEARER[10]`` (flush pending) as 0. The interface note does not say
+       what ``BEARER[9]`` shows for a parked bearer.
+     - low
+     - Open. A read command also looks in the slots and takes bit 10 from
+       the slot's flag, and the interface note gives bit 9 for a parked
+       bearer.
+     - ``bearers`` (flush of a held lane's bearer, other bearers granted
+       until it is parked, then a read)
+   * - S4
+     - A lane count has two writers, the loop stage and the segmenter, and
+       the plan gives no rule for both in one cycle. If the count is raised
+       in the loop's write-back of the entry, as ``avail`` is, a grant of X
+       on port 0 in the loop stage in the cycle in which the segmenter
+       serves lane 0's head of X leaves the count one too high. X then stays
+       a holding of lane 0 for good, and each such event takes a unit from
+       the lane. A lost raise leaves the count one low, and the sum can pass
+       17. The mask still equals the nonzero counts, so the stated assertion
+       does not see the drift.
+     - medium
+     - Open. Raise and lower each count in place (both in one cycle leave it
+       unchanged), forward it between back-to-back grants like ``avail``,
+       keep a place's counts visible to the check while they move between a
+       slot and an entry, and assert that lane *p*'s counts over all places
+       add up to lane *p*'s unserved reservations.
+     - The assertion in every bench run, ``order`` (grant of the head's
+       bearer on its own port in the cycle the head is served), pipeline
+       model with lane counts
+   * - S5
+     - The plan gives no size for the change. The text it replaces put the
+       top's synthesis at 54,443 cells against its bar of 54,000 for the
+       parked flag alone. The share adds 504 count bits (18 places, four
+       lanes, seven bits), four 18-input population counts, the in-flight
+       terms and the sum and compare on top of that flag, and the Sizes
+       table still shows the spine before parking (53,692 cells).
+     - medium
+     - Open. Synthesize the spine with the share and the flag and give its
+       cells against the bar in Sizes.
+     - Spine synthesis run
+
+We worked these cases without finding a fault:
+
+- A held lane with 64 reservations over up to 64 bearers stops at 11
+  places, and its port's ready stays low beyond that.
+- A bearer shared between the held lane and others is one place counted in
+  each lane, so the places in use fall below the sum.
+- A grant of a bearer whose SDU is still arriving hits the pinned entry and
+  adds a place there, and the SDU pin stays the one entry without a place.
+- A dozen flushes waiting behind the held lane with both slots full park
+  with their flags (given S1), and a parked head's fill still finds a
+  victim.
+- A configure command on a parked bearer is refused, because it has
+  reservations pending.
+- A core reset during a fill or a park clears the slots, the counts and the
+  grant queues together. A ring reset does not touch them.
+- 256 outstanding reservations of one bearer need every grant queue full of
+  that bearer, so it stands at every head and is not parked anyway.
+- Two grants a cycle for one bearer make two units, both within the room
+  that the check leaves for two takes.
+- The check is registered and feeds the arbiter's select, not the
+  reservation loop. It holds if the grants taken in the cycle in which it
+  is computed count as being in the lookup stage. If every borrowing check
+  keeps room for two takes, a lone borrower stops at 10 holdings, which is
+  within the plan's bound.
+- With one held lane, a flush or configure command that needs a fill at 17
+  places waits until an unheld lane serves a head, and nothing stops that
+  lane.
+- In normal traffic the four lanes share about 15 units after the room for
+  two takes. A unit turns over in about eight cycles from take to serve, so
+  the share allows about 0.45 grant a lane a cycle, near the arbiter's own
+  0.5, and limits the rate only for grants under about two beats, which the
+  descriptor list already bounds. This is an estimate, since the plan does
+  not define the mixed workload.
+
+We ran no model, bench or synthesis for this review, and did not estimate
+the check's timing beyond its place in the pipeline.
