@@ -342,9 +342,9 @@ three chains, and lane *p*'s reach the array's ports as chains 3\ *p* to
      - ``ring_clk``
      - 63
 
-The counts are those of routes R7 and T12. The ``clk`` chains return their
-input as shifted in, and every ``ring_clk`` chain and spine chain 14
-return it inverted, because the scan flop has only an inverted output.
+The counts are those of routes R7 and T12. The scan flop has only an
+inverted output, so a chain with an odd number of flops (every ``ring_clk``
+chain and spine chain 14) returns its input inverted.
 
 The configuration ring passes the spine (hop 0) and then lanes 0, 1, 2 and 3
 (hop 4), one ``ring_clk`` cycle a node, so a word takes five cycles from
@@ -363,9 +363,10 @@ What the views leave out
   the timing views' arcs from it and the power and IR figures) is therefore
   an estimate.
 - Couplings are grounded in flat timing, so crosstalk is not timed.
-- F2 found two hold misses at the top's inputs ``pdu2_ready`` and
-  ``pdu3_ready`` (-1.8 and -1.4 ps) on T12. T15 buffers these ports and its
-  sign-off U4 met hold by 6.4 ps, but flat timing was not repeated on T15.
+- The first flat run (F1) missed hold at the top's inputs ``pdu2_ready``
+  and ``pdu3_ready`` by 1.8 and 1.4 ps, and F2 on T12 met every mode and
+  corner (hold +4.3 ps). T15 buffers these ports and its sign-off U4 met
+  hold by 6.4 ps, but flat timing was not repeated on T15.
 - The top's sign-off U4 is open on routing. Its check finds 55 M4 spacing
   faults against the lane's abstract at ``u_lane0``'s south edge, which the
   router's own check and the kit's deck on the drawn shapes do not find.
