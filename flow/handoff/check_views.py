@@ -282,8 +282,6 @@ def spef_nets(path):
     with open(path, "rb") as stream:
         for line in stream:
             if not line.startswith(b"*"):
-                if section == b"*NAME_MAP" and line.strip():
-                    pass
                 continue
             words = line.split()
             key = words[0]
