@@ -5,7 +5,7 @@ LANE_MAKE := $(MAKE) -f tools/flow.mk
 TOP_MAKE := $(MAKE) -f tools/top.mk
 SIGNOFF_THREADS ?= 4
 
-.PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views \
+.PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views views-check views-check-bad \
         targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
         flat-timing flat-clocks flat-bad
 
@@ -15,7 +15,7 @@ help:
 	@echo "make lane-place  lane through placement; lane-ci adds its checks"
 	@echo "make top-place   top through placement; top-route takes it to GDS"
 	@echo "make signoff     both levels to GDS, their sign-off and the project's own target checks"
-	@echo "make views       hand-off views of both levels under build/handoff"
+	@echo "make views       hand-off views of both levels under build/handoff (views-check: their checks, views-check-bad: bad inputs)"
 	@echo "make targets     utilization, channels, SLVT share, hold buffers and IR split (targets-bad: bad inputs)"
 	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
@@ -59,9 +59,16 @@ flat-timing flat-clocks flat-bad:
 	$(MAKE) -f tools/flat.mk $@
 
 # HAND-OFF VIEWS
+# The lane's views are read from the stage that exists when make starts, so
+# routing and views are two calls.
 views:
-	$(LANE_MAKE) lane-handoff
-	$(TOP_MAKE) top-handoff
+	$(LANE_MAKE) lane-route
+	$(LANE_MAKE) lane-views
+	$(TOP_MAKE) top-route
+	$(MAKE) -f tools/views.mk views
+
+views-check views-check-bad: views
+	$(MAKE) -f tools/views.mk $@
 
 # SIGN-OFF
 # The whole build from a clean checkout: both levels to GDS, both sign-offs, then the project's checks.
