@@ -6,9 +6,18 @@ export STAGING_MACRO = fakeram7_128x64
 export QUEUE_MACRO = fakeram7_64x28
 
 # FLOORPLAN
+# Routed cells (taps and fill aside) over the core less the macros and their
+# halos, in percent. The routed cells are the synthesized scan netlist's times
+# the growth that the last route showed.
 export CORE_UTILIZATION = 54
-export LANE_HEIGHT = 130
-export MACRO_HALO = 1.0
+export ROUTED_GROWTH = 1.19
+export LANE_HEIGHT = 126
+export MACRO_HALO = 1.08
+# The core stands back from the outline by one row and four sites, so that
+# the rails, the strap ends, their via pads and the cells' own drawing at the
+# row ends all stay inside the outline.
+export CORE_MARGIN_X = 0.216
+export CORE_MARGIN_Y = 0.27
 # Global placement keeps logic out of a soft strip along each SRAM's pin
 # edge, so that the hold buffers (about five on each input) land there.
 export SRAM_PIN_CHANNEL = 4.0

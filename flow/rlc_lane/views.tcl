@@ -31,6 +31,9 @@ if {$routed} {
 
 # One corner a session, so that no view takes another corner's delays.
 set role $::env(LANE_VIEW_ROLE)
+# The abstract obstructs every occupied layer over the whole outline. The
+# core stands back from the outline, so no drawn shape reaches past it and
+# the top's router and sign-off can read this one file as it is.
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/$::env(DESIGN_NAME).lef
 }
