@@ -24,6 +24,8 @@ proc clock_port {net} {
 }
 
 # FLOPS BY CLOCK
+# The synchronizer stages were left plain flops by the swap, so no chain
+# takes them.
 set by_clock {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -61,18 +63,6 @@ set chains [list \
   [lrange $clk_flops 0 [expr {$half - 1}]] \
   [lrange $clk_flops $half end] \
   [serpentine [dict get $by_clock ring_clk] $band]]
-
-# A chain that ends on a synchronizer's first stage shows as a crossing to
-# the sign-off check, so such a flop trades places with its neighbour.
-set ordered {}
-foreach chain $chains {
-  set last [lindex $chain end]
-  if {[llength $chain] > 1 && [string match *sync*.stage1* [$last getName]]} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
-  }
-  lappend ordered $chain
-}
-set chains $ordered
 
 # STITCHING
 # ASAP7 scan flops have QN only, so the data inverts at every stage.
