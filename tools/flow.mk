@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-handoff lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
+.PHONY: FORCE lane-abstract-check lane-abstract-check-bad lane-handoff lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -218,6 +218,32 @@ $(VIEWS)/rlc_lane.lef: $(VIEW_STAGE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
 	done
 
 lane-views: $(VIEWS)/rlc_lane.lef
+
+# ABSTRACT CHECK
+# Every shape of the GDS lies inside the outline, the LEF's SIZE is that
+# outline, and its obstructions cover the drawn metal. The bad cases spoil
+# the good pair one fault at a time, and each must fail with its message.
+ABSTRACT_CHECK := $(PYTHON) $(LANE_FLOW)/check_abstract.py
+ABSTRACT_BAD := $(LANE_BUILD)/abstract_bad
+lane-abstract-check: $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef
+	@test "$(VIEW_ROUTED)" = 1 || { echo "abstract: the views do not come from the routed lane"; exit 1; }
+	$(ABSTRACT_CHECK) --gds $(FINAL)/rlc_lane.gds --lef $(VIEWS)/rlc_lane.lef
+
+define abstract_must_fail
+@if $(ABSTRACT_CHECK) --gds $(1) --lef $(2) > $(ABSTRACT_BAD)/$(3).log 2>&1; then \
+  cat $(ABSTRACT_BAD)/$(3).log; echo "abstract check: passed the $(3) case"; exit 1; fi
+@grep -E '$(4)' $(ABSTRACT_BAD)/$(3).log || { cat $(ABSTRACT_BAD)/$(3).log; echo "abstract check: $(3) failed without '$(4)'"; exit 1; }
+endef
+
+lane-abstract-check-bad: $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef
+	@mkdir -p $(ABSTRACT_BAD)
+	$(PYTHON) tests/cases/abstract_bad.py --gds $(FINAL)/rlc_lane.gds --lef $(VIEWS)/rlc_lane.lef --out $(ABSTRACT_BAD)
+	$(call abstract_must_fail,$(ABSTRACT_BAD)/edge_wire.gds,$(VIEWS)/rlc_lane.lef,edge_wire,FAIL M3 \(30/0\) has 1 shapes past the outline)
+	$(call abstract_must_fail,$(FINAL)/rlc_lane.gds,$(ABSTRACT_BAD)/obstruction_past.lef,obstruction_past,FAIL obstruction on M2 reaches past)
+	$(call abstract_must_fail,$(FINAL)/rlc_lane.gds,$(ABSTRACT_BAD)/obstruction_missing.lef,obstruction_missing,FAIL .* drawn M1 lie under no obstruction)
+	$(call abstract_must_fail,$(FINAL)/rlc_lane.gds,$(ABSTRACT_BAD)/size.lef,size,FAIL the LEF.s SIZE)
+	$(call abstract_must_fail,$(FINAL)/rlc_lane.gds,$(ABSTRACT_BAD)/supply_layer.lef,supply_layer,FAIL supply pin VDD is on)
+	@echo "abstract check: failed on every bad case, as it must"
 
 # HAND-OFF
 # GDS, abstract, timing views per corner, netlists, parasitics and the
