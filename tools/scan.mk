@@ -83,7 +83,12 @@ define shift
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/shift.log
 endef
 
+# Synchronizer stages stay out of the lane's chains. The lane has two
+# synchronizers, the handshake's request and acknowledge.
+SYNC_CHECK := $(PYTHON) flow/rlc_lane/check_scan_sync.py
+LANE_SYNCHRONIZERS := 2
 scan-lane: $(SCAN_BUILD)/lane/scan_chains.svh $(CELLS)/models.f
+	$(SYNC_CHECK) $(SCAN_LANE_NETLIST) --synchronizers $(LANE_SYNCHRONIZERS)
 	$(call shift,$(SCAN_BUILD)/lane,scan_shift_lane_tb,tb/scan_shift/lane_tb.sv $(SCAN_LANE_NETLIST))
 
 scan-top: $(SCAN_BUILD)/top/scan_chains.svh $(CELLS)/models.f
@@ -93,7 +98,8 @@ scan-top: $(SCAN_BUILD)/top/scan_chains.svh $(CELLS)/models.f
 # One lane netlist has the scan input of chain 1's middle flop tied low, the other has chain 0's
 # middle flop swapped with its successor. The extractor must refuse both, and the bench, which
 # still expects the good lane's table, must fail on both. The extractor must also accept a lockup
-# latch between the clocks and refuse a chain that crosses without one or ends on a synchronizer.
+# latch between the clocks and refuse a chain that crosses without one or ends on a synchronizer, and
+# the lane's own check must refuse a chain that runs through one.
 BAD := $(SCAN_BUILD)/bad
 scan-bad: $(SCAN_BUILD)/lane/scan_chains.svh $(CELLS)/models.f
 	@mkdir -p $(BAD)
@@ -108,6 +114,10 @@ scan-bad: $(SCAN_BUILD)/lane/scan_chains.svh $(CELLS)/models.f
 	  if $(CHAINS) tests/cases/$${case%%:*}.v > $(BAD)/$${case%%:*}.txt; then echo "scan chains: passed $${case%%:*}"; exit 1; fi; \
 	  grep "FAIL chain.*$${case#*:}" $(BAD)/$${case%%:*}.txt || { echo "scan chains: missed $${case%%:*}"; exit 1; }; \
 	done
+	@if $(SYNC_CHECK) tests/cases/scan_sync_through.v --synchronizers 1 > $(BAD)/scan_sync_through.txt; then \
+	  echo "scan synchronizers: passed scan_sync_through"; exit 1; fi
+	@grep 'FAIL chain 1 runs through the synchronizer first stage' $(BAD)/scan_sync_through.txt || \
+	  { echo "scan synchronizers: missed scan_sync_through"; exit 1; }
 	cp $(SCAN_BUILD)/lane/scan_chains.svh $(BAD)/scan_chains.svh
 	@for case in cut swap; do \
 	  mkdir -p $(BAD)/$$case && cp $(BAD)/scan_chains.svh $(BAD)/$$case/; \
