@@ -207,7 +207,14 @@ spine-synth: $(SPINE)/rlc_array.v
 VIEWS := $(LANE_BUILD)/views
 VIEW_STAGE := $(if $(wildcard $(FINAL)/rlc_lane.odb),$(FINAL),$(PLACE))
 VIEW_ROUTED := $(if $(wildcard $(FINAL)/rlc_lane.odb),1,0)
-$(VIEWS)/rlc_lane.lef: $(VIEW_STAGE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
+# The stage is chosen when make starts, and a stamp of it makes views taken
+# from the placed lane give way to the routed one in a later call.
+$(VIEWS)/stage: FORCE
+	@mkdir -p $(@D)
+	@echo $(VIEW_STAGE) > $@.new
+	$(call settle,$@)
+
+$(VIEWS)/rlc_lane.lef: $(VIEW_STAGE)/rlc_lane.odb $(LANE_FLOW)/views.tcl $(VIEWS)/stage
 	@mkdir -p $(@D)
 	@echo "views from $(VIEW_STAGE)"
 	@for view in slow:SS fast:FF typical:TT; do \
