@@ -201,6 +201,10 @@ passes that case, because it looks only at the chain's end::
 
    scan synchronizers: FAIL chain 1 runs through the synchronizer first stage f4
 
+O3's placed netlist, with the four stages as plain flops, was proved equal
+to the RTL (``lane-equivalence`` from ``tools/equivalence.mk``, scan held
+off), in 7 s.
+
 The lane's chains 0 and 1 now have an odd length and return their input
 inverted. At the top they reach chains 3\ *p* and 3\ *p* + 1 through
 buffers only, so these also invert.
@@ -250,8 +254,8 @@ Not checked
   stages need to be allowed there. That script is not part of this change.
 - The DRC deck ran on 36 of 91 windows, as sign-off samples them, and the
   31,377 markers in rules that stock blocks also break were not judged.
-- Equivalence, gate-level simulation, power, LVS and the rest of sign-off
-  were not run on O2. The top has not been built with the new lane.
+- Gate-level simulation, power, LVS and the rest of sign-off were not run
+  on O2. The top has not been built with the new lane.
 - The views stage is chosen when make starts. A single call of
   ``lane-route lane-views`` on an empty build folder therefore takes the
   views from the placed lane, and ``lane-abstract-check`` then fails with
