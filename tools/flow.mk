@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-abstract-check lane-abstract-check-bad lane-handoff lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
+.PHONY: FORCE lane-abstract-check lane-abstract-check-bad lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -176,6 +176,8 @@ lane-check-bad:
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef)); then echo "floorplan check: passed a bad input"; exit 1; \
 	  else echo "floorplan check: failed on the bad input, as it must"; fi
 
+include tools/equivalence.mk
+
 # EARLY SIGN-OFF
 lane-early: $(PLACE)/rlc_lane.odb
 	signoff run signoff/rlc_lane.toml -j $(LANE_THREADS) --early $(PLACE)/rlc_lane.def --out $(LANE_BUILD)/signoff_early
@@ -251,21 +253,6 @@ lane-abstract-check-bad: $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef
 	$(call abstract_must_fail,$(FINAL)/rlc_lane.gds,$(ABSTRACT_BAD)/size.lef,size,FAIL the LEF.s SIZE)
 	$(call abstract_must_fail,$(FINAL)/rlc_lane.gds,$(ABSTRACT_BAD)/supply_layer.lef,supply_layer,FAIL supply pin VDD is on)
 	@echo "abstract check: failed on every bad case, as it must"
-
-# HAND-OFF
-# GDS, abstract, timing views per corner, netlists, parasitics and the
-# constraints of both modes, from the routed lane only.
-HANDOFF := build/handoff/rlc_lane
-$(HANDOFF)/rlc_lane.spef: $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef $(LANE_FLOW)/handoff.tcl
-	@mkdir -p $(@D)
-	test "$(VIEW_ROUTED)" = 1
-	LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(FINAL)/rlc_lane LANE_HANDOFF=$(HANDOFF) \
-	  laypnr -exit $(LANE_FLOW)/handoff.tcl > $(HANDOFF)/handoff.log 2>&1 || { tail -20 $(HANDOFF)/handoff.log; exit 1; }
-	cp $(FINAL)/rlc_lane.gds $(VIEWS)/rlc_lane.lef $(VIEWS)/rlc_lane_slow.lib $(VIEWS)/rlc_lane_fast.lib \
-	  $(VIEWS)/rlc_lane_typical.lib constraints/rlc_lane.func.sdc constraints/rlc_lane.shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
-
-lane-handoff: $(HANDOFF)/rlc_lane.spef
 
 # PICTURE
 lane-picture: $(PLACE)/rlc_lane.odb
