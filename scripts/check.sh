@@ -58,10 +58,8 @@ background_step top_function signoff run signoff/rlc_array.toml --only lock,desi
 step lane_place make lane-place
 step lane_floorplan_check make lane-check
 step lane_floorplan_check_bad_input make lane-check-bad
-# The equivalence proof of the placed lane against the RTL ends undecided
-# since the lane has twelve job entries (runs/lane_equivalence.rst), and an
-# undecided proof is no pass, so it stays out of this count and stands open
-# on the pending list. make lane-equivalence runs it.
+step lane_equivalence make lane-equivalence
+step lane_equivalence_bad_input make lane-equivalence-bad
 step lane_early make lane-early
 
 # TOP
