@@ -155,8 +155,15 @@ def main():
     figures["scan_flops"] = len(flops)
     if not flops:
         faults.append("no scan flops")
+    # Synchronizer stages stay plain flops, out of every chain.
+    synchronizer = re.compile(r"sync_\w*\.stage\d")
+    plain = [name for name in plain if not synchronizer.search(name)]
+    scanned_stages = [name for name in flops if synchronizer.search(name)]
+    figures["synchronizer_stages_in_chains"] = len(scanned_stages)
     if plain:
         faults.append(f"{len(plain)} flops or latches are not scan flops, such as {plain[0]}")
+    if scanned_stages:
+        faults.append(f"{len(scanned_stages)} synchronizer stages are scan flops, such as {scanned_stages[0]}")
     scan_input_of = {}
     output_of = {}
     buffer_input = {}
