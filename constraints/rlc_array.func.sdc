@@ -69,11 +69,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # RESETS
-# Both resets are asynchronous at the pins and reach only their synchronizers' clear pins. One core
-# cycle bounds each pin-to-synchronizer wire.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The timer does not follow a clear pin on to its flop's output. It reaches the ready ports instead through
+# the test-mode bypass of each synchronizer, an OA222 whose redundant term still passes the pin with
+# test_mode at 0. Through that term the pins would also reach every synchronously reset flop and the lane
+# reset pins, so the reset exceptions name their ends.
+set reset_ends [concat [get_pins {u_core_reset.stage*/RESETN u_ring_reset.stage*/RESETN}] \
+  [get_ports {grant*_ready sdu_tready}]]
+# Both resets are asynchronous at the pins and reach their synchronizers' clear pins, and the core reset's
+# assertion clears the grant ready ports and sdu_tready at once. One core cycle bounds each of these paths.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_ends
 # An asynchronous pin has no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_ends
 
 # The core reset's release reaches the grant ready ports through one gate,
 # but ready is still low from its own flop in that cycle, so the release
