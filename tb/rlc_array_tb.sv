@@ -82,6 +82,7 @@ module rlc_array_tb;
 
   // ERRORS
   string test_name;
+  string bench_fault;     // a deliberate fault of the bench, to see a check fail
   int errors;
   longint cycle;
   longint watchdog_cycles;
@@ -478,6 +479,7 @@ module rlc_array_tb;
   int     pdu_count [4];
   longint lane_beats [4];
   longint lane_last_beat [4];
+  longint port_grants [4];
   longint offer_cycle [4];      // cycle in which the beat now on the port was first offered
 
   function automatic int find_sdu(int b, int sn);
@@ -715,6 +717,7 @@ module rlc_array_tb;
   int     gen_size_mode;        // 0 mix of 64, 576, 1500; 1 64 only; 2 1500 only
   int     gen_sdu_limit;
   bit     gen_ingress;
+  bit     gen_resync;           // take the checker's reserved end for a bearer with no open grant
 
   // Window figures
   bit     measure_on;
@@ -780,6 +783,8 @@ module rlc_array_tb;
       start = $urandom_range(gen_lo, gen_hi);
       for (int t = 0; t <= gen_hi - gen_lo; t++) begin
         b = gen_lo + (start - gen_lo + t) % (gen_hi - gen_lo + 1);
+        if (gen_resync && b_end[b] <= b_resv_guess[b] && bq[b].size() == 0)
+          b_resv_guess[b] = reserved_low(b);
         if (b_end[b] > b_resv_guess[b]) begin
           budget = $urandom_range(gen_budget_lo, gen_budget_hi);
           push_grant(p, b, $urandom_range(0, 15), budget, 0);
@@ -879,6 +884,7 @@ module rlc_array_tb;
           if (!b_lost[b])
             bq[b].push_back(g);
           g_count++;
+          port_grants[p]++;
           if (core_check_sweep && first_accept_after[p] < 0)
             first_accept_after[p] = cycle - core_release_cycle;
           void'(gq_bearer[p].pop_front());
@@ -1414,18 +1420,133 @@ module rlc_array_tb;
     end
   endtask
 
+  // Blocks of every SDU that is neither sent in full nor passed by a flush. With every lane idle
+  // but the held one, this is the number of payload blocks in use.
+  function automatic int blocks_in_use();
+    int n;
+    int low;
+    n = 0;
+    for (int b = 0; b < 256; b++) begin
+      low = b_nsent[b] - MAXS;
+      if (low < 0)
+        low = 0;
+      for (int k = low; k < b_nsent[b]; k++)
+        if (!sd_flushed[b][k % MAXS] && sd_cov[b][k % MAXS] < sd_len[b][k % MAXS])
+          n += (sd_len[b][k % MAXS] + 127) / 128;
+    end
+    return n;
+  endfunction
+
+  // Tops the bearers of the range up to the target, at most six SDUs a bearer. A partly sent SDU
+  // keeps all its blocks, so the refill also stops short of the 256 blocks, or ingress would
+  // wait for grants that come only after it.
+  task automatic refill(input int lo, input int hi, input int bytes, input int size_mode);
+    int total;
+    int blocks;
+    int b;
+    int idle;
+    int length;
+    total = 0;
+    for (b = lo; b <= hi; b++)
+      total += remaining_bytes(b);
+    blocks = blocks_in_use();
+    foreach (iq_len[i])
+      blocks += (iq_len[i] + 127) / 128;
+    gen_size_mode = size_mode;
+    b = lo;
+    idle = 0;
+    while (total < bytes && idle <= hi - lo) begin
+      length = pick_size();
+      if (outstanding_sdus(b) < 6 && blocks + (length + 127) / 128 <= 240) begin
+        send(b, length);
+        total += length + header_bytes(b_sn18[b]);
+        blocks += (length + 127) / 128;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      b = (b == hi) ? lo : b + 1;
+    end
+    wait_quiet(100);
+  endtask
+
+  // The slot's grants: each port gets budgets of 64 B to 4 KB, each for a random bearer that
+  // still has bytes to grant, until its ranges cover a quarter of the queued bytes
+  task automatic burst(input int lo, input int hi, input longint queued);
+    longint share [4];
+    bit more;
+    int budget;
+    int taken;
+    int start;
+    int b;
+    bit found;
+    for (int i = lo; i <= hi; i++)
+      b_resv_guess[i] = reserved_low(i);
+    for (int p = 0; p < 4; p++)
+      share[p] = queued / 4;
+    more = 1'b1;
+    while (more) begin
+      more = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (share[p] <= 0)
+          continue;
+        budget = $urandom_range(64, 4096);
+        if (budget - 8 > share[p])
+          budget = (share[p] + 8 < 64) ? 64 : int'(share[p]) + 8;
+        start = $urandom_range(lo, hi);
+        found = 1'b0;
+        for (int t = 0; t <= hi - lo && !found; t++) begin
+          b = lo + (start - lo + t) % (hi - lo + 1);
+          found = b_end[b] > b_resv_guess[b];
+        end
+        if (!found) begin
+          share[p] = 0;
+          continue;
+        end
+        // A budget above the bearer's queue takes only what is queued
+        taken = (budget - 8 < b_end[b] - b_resv_guess[b]) ? budget - 8 : b_end[b] - b_resv_guess[b];
+        push_grant(p, b, $urandom_range(0, 15), budget, 0);
+        b_resv_guess[b] += taken;
+        share[p] -= taken;
+        more = 1'b1;
+      end
+    end
+  endtask
+
   // TESTS
+  // Each slot refills the queues, then grants them in one burst on all four ports while ingress
+  // writes SDUs for the next slot.
   task automatic test_workload(input int size_mode, input string figure);
+    int slots;
+    longint queued;
+    longint cycles_before;
+    longint beats_before;
+    longint ingress_before;
     configure_range(0, 7);
-    prefill(0, 31, 24 * 1024, size_mode);
+    slots = 8;
+    void'($value$plusargs("slots=%d", slots));
     gen_sdu_limit = 4;
     ingress_gap_pct = 0;
-    measure_on = 1'b1;
-    start_generator(4'hF, 0, 31, 64, 4096, size_mode, 1'b1);
-    wait_cycles(6000);
-    measure_on = 1'b0;
-    gen_on = 1'b0;
-    $display("window %0d cycles, %0d lane beats, %0d ingress beats", win_cycles, win_beats, win_ingress);
+    for (int s = 0; s < slots; s++) begin
+      refill(0, 31, 24 * 1024, size_mode);
+      queued = 0;
+      for (int b = 0; b < 32; b++)
+        queued += remaining_bytes(b);
+      cycles_before = win_cycles;
+      beats_before = win_beats;
+      ingress_before = win_ingress;
+      measure_on = 1'b1;
+      start_generator(4'h0, 0, 31, 64, 4096, size_mode, 1'b1);
+      burst(0, 31, queued);
+      wait_lanes(4'hF, 20000, $sformatf("the grants of slot %0d", s));
+      measure_on = 1'b0;
+      gen_on = 1'b0;
+      $display("slot %0d: %0d bytes queued, window %0d cycles, %0d lane beats, %0d ingress beats", s, queued,
+               win_cycles - cycles_before, win_beats - beats_before, win_ingress - ingress_before);
+      if (s == 0)
+        print_rate({"first_burst_", figure}, win_beats - beats_before, 4 * (win_cycles - cycles_before));
+    end
+    $display("%0d slots: window %0d cycles, %0d lane beats, %0d ingress beats", slots, win_cycles, win_beats, win_ingress);
     print_rate(figure, win_beats, 4 * win_cycles);
     if (size_mode == 0) begin
       print_rate("ingress_beats_per_cycle", win_ingress, win_cycles);
@@ -1944,6 +2065,361 @@ module rlc_array_tb;
     check_all_sent();
   endtask
 
+  // HELD LANE
+  // Grants and SDUs for bearers that a held lane does not hold must go on, however many bearers
+  // it holds. The limits below are per lane and per window of HELD_WINDOW cycles on lanes 1 to 3.
+  localparam int HELD_WINDOW = 1000;
+  localparam int HELD_WINDOWS = 6;
+  localparam int HELD_MIN_GRANTS = 4;
+  localparam int HELD_MIN_BEATS = 40;
+  localparam int HELD_MIN_INGRESS = 100;
+  localparam int PLUG = 90;              // fills the held lane's job entries and staging
+
+  task automatic wait_port(input int p, input int limit);
+    longint start;
+    start = cycle;
+    while (gq_bearer[p].size() > 0 && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ingress(input int limit);
+    longint start;
+    start = cycle;
+    while (iq_bearer.size() > 0 && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_lanes_quiet(input int limit);
+    longint start;
+    start = cycle;
+    while (!outputs_idle() && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  function automatic bit lane_holds(int p, int b);
+    foreach (lane_q[p][i])
+      if (g_bearer[lane_q[p][i]] == b)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic flush_bearer(input int b);
+    bit refused;
+    bq[b].push_back(MARK_FLUSH);
+    run_command(2, b, refused);
+    if (refused)
+      fail($sformatf("flush of bearer %0d refused", b));
+  endtask
+
+  // Reads a flushed bearer back and closes its flush in the checker
+  task automatic check_flushed(input int b);
+    int breg;
+    int avail;
+    int sn;
+    read_bearer(b, breg, avail, sn);
+    if (breg[10] || !breg[8] || avail != 0 || sn != b_nsent[b] % (b_sn18[b] ? (1 << 18) : (1 << 12)))
+      fail($sformatf("bearer %0d after its flush reads BEARER %h AVAIL %0d SN %0d, %0d SDUs sent", b, breg, avail,
+                     sn, b_nsent[b]));
+    bq[b].push_back(MARK_DONE + b_nsent[b]);
+    for (int k = 0; k < b_nsent[b]; k++)
+      sd_flushed[b][k % MAXS] = 1'b1;
+    advance_bearer(b);
+  endtask
+
+  task automatic test_held();
+    int count;
+    int flushes;
+    int arriving;
+    int flushed [$];
+    int names;
+    bit named [256];
+    int shared;
+    int full;
+    int g_shared;
+    int sent_before;
+    int used;
+    int fill;
+    int breg;
+    int avail;
+    int sn;
+    longint start;
+    longint released;
+    longint held_cycles;
+    longint held_ingress;
+    longint grants_before [4];
+    longint beats_before [4];
+    longint ingress_before;
+    bit isolated;
+    string misses;
+
+    // Lane 0 takes the plug's pieces, then reservations of bearers 100 on, so that every bearer
+    // behind the plug stays unserved while the lane is held.
+    count = 40;
+    flushes = 4;
+    void'($value$plusargs("held_bearers=%d", count));
+    void'($value$plusargs("held_flushes=%d", flushes));
+    shared = 100;
+    full = 101;
+    for (int k = 0; k < 7; k++)
+      send(PLUG, 1000);
+    for (int i = 0; i < count; i++)
+      send(100 + i, 100);
+    prefill(0, 31, 8 * 1024, 0);
+    ready_mode[0] = 2;
+    for (int k = 0; k < 24; k++)
+      push_grant(0, PLUG, 0, 250, 0);
+    wait_port(0, 3000);
+
+    // Grants taken while their bearer's SDU is still on the ingress port
+    arriving = 0;
+    for (int j = 0; j < 4; j++) begin
+      send(140 + j, 600);
+      start = cycle;
+      while (!(iq_bearer.size() > 0 && iq_bearer[0] == 140 + j && in_beat >= 2) && cycle - start < 3000)
+        @(posedge clk);
+      sent_before = b_nsent[140 + j];
+      push_grant(0, 140 + j, 0, 300, 0);
+      wait_port(0, 300);
+      if (gq_bearer[0].size() == 0 && b_nsent[140 + j] == sent_before)
+        arriving++;
+      wait_ingress(3000);
+    end
+
+    // Reservations of many bearers, a second one for the first 24
+    for (int i = 0; i < count; i++)
+      push_grant(0, 100 + i, 0, 60, 0);
+    for (int i = 0; i < count && i < 24; i++)
+      push_grant(0, 100 + i, 0, 60, 0);
+    wait_port(0, 4000);
+    wait_cycles(100);
+    names = 0;
+    for (int b = 0; b < 256; b++)
+      named[b] = 1'b0;
+    foreach (lane_q[0][i])
+      if (g_bearer[lane_q[0][i]] != PLUG && !named[g_bearer[lane_q[0][i]]]) begin
+        named[g_bearer[lane_q[0][i]]] = 1'b1;
+        names++;
+      end
+    $display("lane 0 held: %0d grants taken, %0d behind the plug naming %0d bearers, %0d taken while their SDU arrived, %0d waiting at port 0",
+             lane_q[0].size(), lane_q[0].size() - 24, names, arriving, gq_bearer[0].size());
+
+    // Flushes that wait for lane 0
+    for (int b = 102; b < 102 + flushes && b < 100 + count; b++)
+      if (lane_holds(0, b)) begin
+        flush_bearer(b);
+        flushed.push_back(b);
+      end
+
+    // Other ports and ingress
+    gen_sdu_limit = 3;
+    gen_resync = 1'b1;
+    if (bench_fault == "stop_ports")
+      start_generator(4'b0000, 0, 47, 64, 600, 0, 1'b0);
+    else
+      start_generator(4'b1110, 0, 47, 64, 600, 0, 1'b1);
+    wait_cycles(500);
+    isolated = 1'b1;
+    held_cycles = 0;
+    held_ingress = 0;
+    for (int w = 0; w < HELD_WINDOWS; w++) begin
+      for (int p = 1; p < 4; p++) begin
+        grants_before[p] = port_grants[p];
+        beats_before[p] = lane_beats[p];
+      end
+      ingress_before = ingress_beats;
+      wait_cycles(HELD_WINDOW);
+      held_cycles += HELD_WINDOW;
+      held_ingress += ingress_beats - ingress_before;
+      $display("window %0d: grants %0d %0d %0d, beats %0d %0d %0d on lanes 1 to 3, %0d ingress beats", w,
+               port_grants[1] - grants_before[1], port_grants[2] - grants_before[2], port_grants[3] - grants_before[3],
+               lane_beats[1] - beats_before[1], lane_beats[2] - beats_before[2], lane_beats[3] - beats_before[3],
+               ingress_beats - ingress_before);
+      // One failure a window at most, so that the run still reaches the release
+      misses = "";
+      for (int p = 1; p < 4; p++)
+        if (port_grants[p] - grants_before[p] < HELD_MIN_GRANTS || lane_beats[p] - beats_before[p] < HELD_MIN_BEATS)
+          misses = {misses, $sformatf(" lane %0d", p)};
+      if (ingress_beats - ingress_before < HELD_MIN_INGRESS)
+        misses = {misses, " ingress"};
+      if (misses != "") begin
+        fail($sformatf("below the limits of %0d grants and %0d beats a lane and %0d ingress beats in window %0d while lane 0 was held:%s",
+                       HELD_MIN_GRANTS, HELD_MIN_BEATS, HELD_MIN_INGRESS, w, misses));
+        isolated = 1'b0;
+      end
+    end
+    print_rate("held_ingress_beats_per_cycle", held_ingress, held_cycles);
+    gen_on = 1'b0;
+    gen_resync = 1'b0;
+    if (lane_beats[0] != 0)
+      fail("held lane 0 gave beats while its ready was low");
+
+    // The outcomes that stay with a held lane need the other lanes running
+    if (isolated) begin
+      wait_lanes(4'b1110, 20000, "while lane 0 was held");
+      wait_cycles(200);
+
+      // A later reservation of a bearer that lane 0 holds waits on lane 1
+      if (bench_fault == "shared_other")
+        shared = 5;
+      push_grant(1, shared, 1, 200, 0);
+      wait_port(1, 1000);
+      g_shared = (g_count - 1) % MAXG;
+      if (gq_bearer[1].size() > 0 || g_bearer[g_shared] != shared)
+        fail($sformatf("port 1 did not take the grant for bearer %0d", shared));
+      wait_cycles(2000);
+      if (g_first_cycle[g_shared] >= 0)
+        fail($sformatf("lane 1 served a later reservation of bearer %0d while lane 0 held an earlier one", shared));
+
+      // No free block: every block goes to SDUs of bearers 160 on, and one more SDU waits
+      used = blocks_in_use();
+      fill = (256 - used) / 2;
+      if (bench_fault == "spare_block")
+        fill--;
+      for (int i = 0; i < fill; i++)
+        send(160 + i / 6, 256);
+      if ((256 - used) % 2 == 1)
+        send(160 + fill / 6 + 1, 100);
+      wait_ingress(20000);
+      if (iq_bearer.size() > 0)
+        fail($sformatf("ingress waited with %0d of 256 blocks in use", blocks_in_use()));
+      $display("%0d blocks in use before the fill, %0d after it", used, blocks_in_use());
+      ingress_before = ingress_beats;
+      send(250, 100);
+      wait_cycles(2000);
+      if (ingress_beats != ingress_before)
+        fail("ingress took a beat with all 256 blocks in use");
+      for (int b = 160; b <= 160 + fill / 6 + 1; b++)
+        if (remaining_bytes(b) > 0)
+          push_grant(2 + b % 2, b, 2, 4096, 0);
+      wait_ingress(5000);
+      if (iq_bearer.size() > 0)
+        fail("ingress did not go on once lanes 2 and 3 freed blocks");
+
+      // Seven SDUs on a bearer that lane 0 holds, then an eighth stops every bearer
+      for (int k = 0; k < ((bench_fault == "six_sdus") ? 5 : 6); k++)
+        send(full, 64);
+      wait_ingress(3000);
+      if (iq_bearer.size() > 0)
+        fail($sformatf("ingress waited before bearer %0d held seven SDUs", full));
+      wait_cycles(SEEN_AGE);
+      ingress_before = ingress_beats;
+      send(full, 64);
+      send(251, 64);
+      wait_cycles(2000);
+      if (ingress_beats != ingress_before)
+        fail($sformatf("ingress took %0d beats of an SDU whose bearer %0d held seven SDUs", ingress_beats - ingress_before,
+                       full));
+      if (iq_bearer.size() < 2 || ingress_beats - ingress_before > 4)
+        fail($sformatf("ingress went on past the eighth SDU of bearer %0d", full));
+    end else begin
+      $display("outcome checks skipped: the other ports stopped while lane 0 was held");
+    end
+
+    // Release
+    released = cycle;
+    ready_mode[0] = 0;
+    wait_lanes_quiet(40000);
+    if (isolated && (g_first_cycle[g_shared] < released))
+      fail($sformatf("lane 1's grant for bearer %0d was not served after lane 0's release", shared));
+    foreach (flushed[i])
+      check_flushed(flushed[i]);
+    drain();
+    check_all_sent();
+  endtask
+
+  // About a dozen flushes wait for reservations in held lane 0. Lane 1 holds a reservation of
+  // bearer 92 behind its own plug, and a seventeenth bearer parks bearer 92, since every other
+  // entry is pinned by a flush or stands at lane 0's head. Lane 1's release then brings bearer
+  // 92's reservation to its head, and the segmenter needs an entry for it.
+  task automatic test_flush_held();
+    int count;
+    int waiting [$];
+    int parked;
+    int breg;
+    int avail;
+    int sn;
+    longint start;
+
+    count = 13;
+    void'($value$plusargs("flush_count=%d", count));
+    parked = 92;
+    for (int k = 0; k < 7; k++) begin
+      send(PLUG, 1000);
+      send(PLUG + 1, 1000);
+    end
+    send(parked, 300);
+    for (int i = 0; i < count; i++)
+      send(100 + i, 200);
+    wait_quiet(100);
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    for (int k = 0; k < 24; k++)
+      push_grant(1, PLUG + 1, 1, 250, 0);
+    push_grant(1, parked, 1, 400, 0);
+    wait_port(1, 3000);
+    for (int k = 0; k < 24; k++)
+      push_grant(0, PLUG, 0, 250, 0);
+    push_grant(0, PLUG + 1, 0, 200, 0);
+    for (int i = 0; i < count; i++)
+      push_grant(0, 100 + i, 0, 100, 0);
+    wait_port(0, 4000);
+    wait_cycles(100);
+
+    // Flushes behind lane 0
+    if (lane_holds(0, PLUG + 1)) begin
+      flush_bearer(PLUG + 1);
+      waiting.push_back(PLUG + 1);
+    end
+    for (int i = 0; i < count; i++)
+      if (lane_holds(0, 100 + i)) begin
+        flush_bearer(100 + i);
+        waiting.push_back(100 + i);
+      end
+    send(93, 100);
+    wait_ingress(3000);
+    push_grant(0, 93, 0, 100, 0);
+    wait_port(0, 1000);
+    wait_cycles(100);
+    if (lane_holds(0, 93)) begin
+      flush_bearer(93);
+      waiting.push_back(93);
+    end
+    wait_cycles(200);
+    foreach (waiting[i])
+      if (i % 4 == 0) begin
+        read_bearer(waiting[i], breg, avail, sn);
+        if (!breg[10])
+          fail($sformatf("bearer %0d does not show its flush pending", waiting[i]));
+      end
+    read_bearer(parked, breg, avail, sn);
+    $display("%0d flushes wait behind lane 0, %0d grants wait at port 0, bearer %0d reads BEARER %h",
+             waiting.size(), gq_bearer[0].size(), parked, breg);
+
+    // Lane 1 must reach and serve its head while lane 0 stays held
+    if (bench_fault != "hold_lane1")
+      ready_mode[1] = 0;
+    start = cycle;
+    while (!lanes_idle(4'b0010) && cycle - start < 6000)
+      @(posedge clk);
+    if (!lanes_idle(4'b0010)) begin
+      fail($sformatf("lane 1 did not serve its reservation of bearer %0d while lane 0 was held", parked));
+      show_open_work();
+    end else begin
+      $display("lane 1 finished %0d cycles after its release", cycle - start);
+    end
+
+    // Every flush ends once lane 0 moves
+    if (bench_fault != "hold_lane0")
+      ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_lanes(4'b1101, 40000, "after lane 0's release");
+    foreach (waiting[i])
+      check_flushed(waiting[i]);
+    ready_mode[0] = 0;
+    drain();
+    check_all_sent();
+  endtask
+
   // Drives a command and its data word and returns at once, so that a reset can be placed
   // anywhere in the command's life.
   task automatic ring_post(input int hops, input bit write, input int address, input int wdata);
@@ -2131,9 +2607,30 @@ module rlc_array_tb;
     check_all_sent();
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload(0, "lane_beats_per_cycle");
+      "small": test_workload(1, "small_lane_beats_per_cycle");
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "stall": test_stall();
+      "segment": test_segment();
+      "order": test_order();
+      "flush": test_flush();
+      "wrap": test_wrap();
+      "bearers": test_bearers();
+      "held": test_held();
+      "flush_held": test_flush_held();
+      "ring": test_ring();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
     int seed;
+    string tests;
     errors = 0;
     cycle = 0;
     rcycle = 0;
@@ -2147,6 +2644,7 @@ module rlc_array_tb;
     ready_pct = 100;
     gen_on = 1'b0;
     gen_sdu_limit = 3;
+    gen_resync = 1'b0;
     measure_on = 1'b0;
     win_cycles = 0;
     win_beats = 0;
@@ -2173,6 +2671,7 @@ module rlc_array_tb;
       pdu_count[p] = 0;
       lane_beats[p] = 0;
       lane_last_beat[p] = 0;
+      port_grants[p] = 0;
       offer_cycle[p] = 0;
       g_valid[p] = 1'b0;
       g_data[p] = 32'd0;
@@ -2201,6 +2700,8 @@ module rlc_array_tb;
     idle_state = 32'h2545F491 + seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("bench_fault=%s", bench_fault))
+      bench_fault = "";
     watchdog_cycles = 1500000;
     ring_debug = $test$plusargs("ring_debug");
     if (!$value$plusargs("cases=%s", cases_dir))
@@ -2227,21 +2728,18 @@ module rlc_array_tb;
     wait_sweep();
     repeat (4) @(posedge ring_clk);
 
-    case (test_name)
-      "workload": test_workload(0, "lane_beats_per_cycle");
-      "small": test_workload(1, "small_lane_beats_per_cycle");
-      "latency": test_latency();
-      "backpressure": test_backpressure();
-      "stall": test_stall();
-      "segment": test_segment();
-      "order": test_order();
-      "flush": test_flush();
-      "wrap": test_wrap();
-      "bearers": test_bearers();
-      "ring": test_ring();
-      "resets": test_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Several runs may share one entry, joined by '+'
+    tests = test_name;
+    while (tests.len() > 0) begin
+      string name;
+      int cut;
+      cut = 0;
+      while (cut < tests.len() && tests[cut] != "+")
+        cut++;
+      name = tests.substr(0, cut - 1);
+      tests = (cut < tests.len()) ? tests.substr(cut + 1, tests.len() - 1) : "";
+      run_test(name);
+    end
 
     $display("test %s ended at cycle %0d with %0d failures", test_name, cycle, errors);
     if (errors != 0) begin
