@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=backpressure", "+test=stall", "+test=small", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=segment", "+test=order", "+test=flush", "+test=wrap", "+test=ring", "+test=bearers"]
+    "plusargs": ["+test=workload", "+test=latency+flush", "+test=backpressure", "+test=stall", "+test=small", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=segment", "+test=order", "+test=wrap+ring", "+test=bearers", "+test=held", "+test=flush_held"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rlc_model.py",
