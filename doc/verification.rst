@@ -16,6 +16,9 @@ Each run is one plusargs entry. The sign-off flow appends ``+period_ns=1``,
 which sets the ``clk`` period. ``ring_clk`` runs at 5.0 ns from a start offset
 of 1.37 ns, so its edges never line up with ``clk``. ``+seed=N`` changes the
 random stream (default 1). A run passes when its last line is ``BENCH PASS``.
+The sign-off flow takes twelve entries at most, so two entries hold two runs
+each, joined by ``+`` (``+test=latency+flush`` and ``+test=wrap+ring``), which
+run one after the other in one simulation.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +27,9 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
      - What it does
      - Covers
    * - ``+test=workload``
-     - Eight bearers configured with mixed LCIDs and SN sizes. 32 bearers
-       prefilled round-robin to about 24 KB of 64, 576 and 1500-byte SDUs,
-       then all four ports grant 64 B to 4 KB while ingress writes throughout
-       and outputs are always ready. Drained and checked at the end.
+     - Eight bearers configured with mixed LCIDs and SN sizes, then eight
+       slots over 32 bearers (see `Workload slots`_), with outputs always
+       ready. Drained and checked at the end.
      - Throughput figure, R1 (ingress figure), R11
    * - ``+test=latency``
      - A lone 2,000-byte grant on a queued 1500-byte SDU, once on each port,
@@ -45,8 +47,8 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        and is never granted until the end. Then released, drained and checked.
      - R1, R4
    * - ``+test=small``
-     - The workload with 64-byte SDUs only (at most six a bearer in the
-       prefill).
+     - The workload with 64-byte SDUs only (at most six a bearer in each
+       refill).
      - R9 (rate limit)
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
      - Starts from random state. Core reset alone, ring reset alone and both
@@ -106,9 +108,33 @@ random stream (default 1). A run passes when its last line is ``BENCH PASS``.
        for each of them on lanes 1 to 3 must then finish.
      - R1, R6, R7 (descriptor and context rows), mutants 27 to 29 and 92
        and 95 of the first mutant run, top mutant 1 of the third
-   * - (none yet)
-     - One spare entry of the twelve.
-     -
+   * - ``+test=held``
+     - Lane 0 is held and takes 24 grants of a plug bearer, four grants
+       accepted while their own 600-byte SDU is still on the ingress port,
+       and 64 grants for 40 more bearers, 92 grants for 45 bearers in all.
+       Four of these bearers are then flushed. Ports 1 to 3 and ingress run
+       mixed traffic on 48 other bearers for six windows (see `Held lane
+       limits`_). Then lane 1 gets a grant for a bearer that lane 0 holds,
+       which must not be served while lane 0 is held. Payload blocks are
+       filled to 256 and one more SDU must wait until lanes 2 and 3 free
+       blocks. A bearer that lane 0 holds gets seven SDUs, and its eighth
+       SDU and the SDU of another bearer behind it must wait. After the
+       release, lane 1's grant must be served, every flush must have ended
+       with the bearer empty and its SN past its SDUs, and every byte is
+       checked.
+     - Architecture revision (isolation of a held lane), V1, V2, V3
+   * - ``+test=flush_held``
+     - The pipeline model's flush deadlock at the array's sizes. Lanes 0
+       and 1 are held, lane 1 with a plug and then a reservation of bearer
+       92, lane 0 with a plug, one reservation of lane 1's plug bearer and
+       reservations of thirteen bearers. Those fourteen bearers are
+       flushed. An SDU of a seventeenth bearer then needs an entry, and
+       bearer 92 is the only one that can be parked. That bearer is also
+       granted on lane 0 and flushed, so fifteen flushes wait. Lane 1 is
+       released and must serve its head, bearer 92's reservation, within
+       6,000 cycles while lane 0 stays held. After lane 0's release every
+       flush must have ended, and every byte is checked.
+     - V4, flush deadlock of the pipeline model
 
 Figures
 -------
@@ -126,12 +152,19 @@ and ``resume_latency_cycles`` fail their run on their value.
      - Definition
    * - ``lane_beats_per_cycle``
      - workload
-     - Output beats taken in the window over four times its length (limit
-       0.9)
+     - Output beats taken in the windows of all eight slots over four times
+       their total length (limit 0.9)
+   * - ``first_burst_lane_beats_per_cycle``
+     - workload
+     - The same for the first slot alone, which is the measurement of the
+       earlier single-burst workload
    * - ``ingress_beats_per_cycle``
      - workload
-     - Ingress beats accepted in the window over its length. The run fails if
-       it is zero.
+     - Ingress beats accepted in the same windows over their length. The run
+       fails if it is zero.
+   * - ``held_ingress_beats_per_cycle``
+     - held
+     - Ingress beats over the six windows while lane 0 is held
    * - ``grant_latency_cycles``
      - latency
      - Worst of the four ports, counted from the edge that accepts the grant to
@@ -155,9 +188,81 @@ and ``resume_latency_cycles`` fail their run on their value.
        fails the run above 20 cycles, because the resume path must not walk
        the block chain before its first read.
 
-The prefill of the workload drains in a few hundred cycles, since ingress can
-bring 16 bytes a cycle against 64 taken by the lanes. The window is therefore
-short (about 400 cycles with seed 1) and the figure moves with the seed.
+Workload slots
+--------------
+
+Ingress brings 16 bytes a cycle against the 64 that the lanes take, so the
+lanes' rate can only be a burst rate out of queues filled earlier in the
+slot. Each of the eight slots therefore has two phases.
+
+#. Refill. SDUs of 64, 576 and 1500 bytes go round-robin to bearers 0 to 31
+   until their unreserved bytes reach 24 KB, with at most six SDUs a bearer
+   and at most 240 of the 256 blocks in use. A partly sent SDU keeps all its
+   blocks, and without the block limit ingress could wait for grants that
+   come only later. The bench waits until every SDU is written.
+#. Burst. Each port gets grants of random budgets from 64 B to 4 KB, each for
+   a random bearer that still has unreserved bytes, until its ranges cover a
+   quarter of the queued bytes. All grants are offered at once. Meanwhile
+   ingress writes SDUs for the next slot, at most four open a bearer. The
+   slot ends when every lane is idle.
+
+A slot's window is about 450 cycles. An earlier version of the burst counted
+each grant's whole budget against the port's share, so a budget larger than
+its bearer's queue ended the burst early and the windows were 40 to 260
+cycles long. The fixed start-up of about 18 cycles from the first grant to
+the first beat then held the figure near 0.80.
+
+Over seeds 1 to 16 (bench 6328d66, RTL a7e6192, Verilator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Min
+     - Mean
+     - Max
+   * - ``lane_beats_per_cycle``
+     - 0.915
+     - 0.924
+     - 0.930
+   * - ``first_burst_lane_beats_per_cycle``
+     - 0.895
+     - 0.923
+     - 0.944
+   * - ``ingress_beats_per_cycle``
+     - 0.668
+     - 0.703
+     - 0.736
+   * - ``small_lane_beats_per_cycle``
+     - 0.719
+     - 0.725
+     - 0.735
+
+The eight windows add up to 3,332 to 3,613 cycles. The single burst of the
+earlier workload gave 0.914 at seed 1 on the same RTL.
+
+Held lane limits
+----------------
+
+The held run counts, in each of six windows of 1,000 cycles, the grants that
+ports 1 to 3 accept and the beats that lanes 1 to 3 give, and the ingress
+beats. It fails a window in which any of lanes 1 to 3 takes fewer than 4
+grants or gives fewer than 40 beats, or ingress takes fewer than 100 beats.
+
+The limits come from what feeds the lanes. Ingress takes at most one beat a
+cycle and the three lanes share it, so a lane that keeps up gives about 300
+beats a window. Grants run from 64 to 600 bytes, at most 38 beats each, so
+300 beats are at least 8 grants. The limits are about an eighth of these
+rates, which leaves room for a lane share that makes a port wait while one
+of its bearers is served, while a port or ingress that stops for most of a
+window fails it. On the RTL at a7e6192, with lane 0 holding 12 bearers
+behind the plug (``+held_bearers=8``), the windows of seed 1 gave 26 to 46
+grants and 92 to 484 beats a lane and 759 to 797 ingress beats
+(``held_ingress_beats_per_cycle`` 0.783).
+
+The held lane's own port need not take all 92 grants, since a lane share
+can make it wait. The run prints how many it took, and the bearers they
+name.
 
 How the checker works
 ---------------------
@@ -250,7 +355,50 @@ accepted, and one that records it 100 cycles later, were each seen to fail
 Seeds
 -----
 
-Every run was repeated with seeds 1 to 16 in Verilator, with the random
+Bench commit 6328d66 was run on the RTL of commit a7e6192 (unchanged up to
+e324cfc), with each of the twelve entries at seeds 1 to 16 and the random
+start seed equal to the run's seed in the resets run. The bench was built
+with the C++ optimization off to save build time, which changes no cycle.
+170 of the 192 runs passed, and ten entries passed at every seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Failing seeds
+     - Check that fails
+   * - ``held``
+     - 1 to 16
+     - The isolation limits, in all six windows. Port 0 takes the plug, the
+       four arriving grants and reservations of 16 more bearers, and then
+       stops with 48 grants waiting. From then on no port takes a grant and
+       ingress takes no beat until lane 0 is released. This is the fault
+       that the architecture's revision names: with eighteen bearers held
+       (sixteen entries and two slots) a miss finds no victim and holds the
+       arbiter. The outcome checks are skipped, since they need the other
+       lanes. After the release every flush ends and every byte is right.
+   * - ``flush_held``
+     - 1 to 16
+     - Lane 1 does not serve bearer 92's reservation while lane 0 is held.
+       BEARER reads 0x0000 for bearer 92 before lane 1's release, so it is
+       parked, and the fifteen waiting flushes pin every entry but lane 0's
+       head. This is the flush deadlock of the pipeline model. After lane
+       0's release every flush ends and every byte is right.
+   * - the other ten entries
+     - none
+     -
+
+With lane 0 holding fewer bearers (``+test=held +held_bearers=8``, 12
+bearers behind the plug and four flushes), the isolation limits and the
+outcome checks for a shared bearer and for full payload blocks pass on this
+RTL at seed 1, and one check fails. The array takes the first two beats of a
+bearer's eighth SDU, 64 cycles after its seventh SDU's tlast, and only then
+holds ``sdu_tready`` low, until lane 0 is released. The interface note has
+``sdu_tready`` low while the bearer of the SDU's first beat already holds
+seven SDUs, so the held run reports this as a fault. No later SDU is taken,
+which the run checks separately.
+
+The earlier sweeps follow. Every run was repeated with seeds 1 to 16 in Verilator, with the random
 start seed equal to the run's seed in the resets run. The sign-off flow runs
 seed 1 only, where every run passes. At RTL commit 207e832, with this bench
 less its last change to the bearers run, 187 of the 192 runs passed. Every
@@ -317,6 +465,46 @@ payload byte on the ingress wire failed with a payload mismatch and a grant
 that fits no reservation order, and a copy that records a budget 16 bytes
 above the one it drives failed on the pad check.
 
+Bad inputs for the new checks
+-----------------------------
+
+Each check of the held and flush_held runs was seen to fail on a bad input,
+with seed 1 on RTL a7e6192. ``+bench_fault=NAME`` plants the fault in the
+bench. The held runs use ``+held_bearers=8``, and the flush_held runs
+``+flush_count=4``, with which the flush_held run passes on this RTL (bearer
+92 stays resident).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Isolation limits (grants, beats, ingress)
+     - ``stop_ports``: the bench offers no grant on ports 1 to 3 and no SDU
+       during the windows
+     - Six window failures naming lanes 1 to 3 and ingress
+   * - A shared bearer's later reservation waits
+     - ``shared_other``: lane 1's grant names bearer 5, which lane 0 does
+       not hold
+     - "lane 1 served a later reservation", then "not served after lane 0's
+       release"
+   * - No free block stops ingress
+     - ``spare_block``: the fill leaves two blocks free
+     - "ingress took a beat with all 256 blocks in use"
+   * - Seven SDUs stop ingress
+     - ``six_sdus``: the bearer gets six SDUs before the one that should
+       wait
+     - The waiting SDU and the next bearer's SDU are taken (8 beats), and
+       both seven-SDU checks fail
+   * - Lane 1's head is served while lane 0 is held
+     - ``hold_lane1``: lane 1 is not released
+     - "lane 1 did not serve its reservation of bearer 92"
+   * - Every flush ends after the release
+     - ``hold_lane0``: lane 0 is not released before the flushes are read
+     - BEARER shows the flush pending on all six bearers, and lanes 0, 2
+       and 3 do not finish
+
 Stimulus timing
 ---------------
 
@@ -335,6 +523,11 @@ simulator's own command and make rule are in ``tools/``. ``+trace=N`` prints
 lane, port and ingress state every N cycles, ``+watchdog=N`` changes the
 watchdog (1,500,000 cycles), ``+cases=DIR`` reads the vectors from another
 folder, and ``+ring_debug`` prints every ring word of each access.
+``+slots=N`` sets the workload's slots (8). ``+held_bearers=N`` (40) and
+``+held_flushes=N`` (4) set the bearers behind the held run's plug and how
+many of them are flushed, and ``+flush_count=N`` (13) the flushed bearers of
+the flush_held run. ``+bench_fault=NAME`` plants one of the faults of `Bad
+inputs for the new checks`_. No entry uses these.
 ``+no_ring_commands`` skips bearer commands and leaves every bearer at its
 reset configuration. It is for bringing up traffic while the ring is broken,
 and no run uses it.
@@ -342,6 +535,9 @@ and no run uses it.
 All twelve runs take 4.3 s of simulation together in the sign-off bench check
 (``tb_function2``), one core each. Seeds 1 to 16 of all twelve took 67 s of
 CPU in Verilator.
+With the held and flush_held entries, in a build without C++ optimization
+on RTL a7e6192, seeds 1 to 16 of the twelve entries took 447 s together. No
+run took more than 3.1 s, except resets at up to 10.2 s.
 
 Sign-off checks
 ---------------
@@ -525,7 +721,8 @@ every run.
 Misses
 ------
 
-Each miss below is also a row of ``signoff/pending``.
+The earlier misses below are also rows of ``signoff/pending``. The held and
+flush_held rows are not there yet.
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +730,17 @@ Each miss below is also a row of ``signoff/pending``.
    * - Run
      - Figure
      - Reason
-   * - none of the twelve runs
-     - 192 of 192 runs passed at seeds 1 to 16 (Verilator)
-     - The bearers run failed until the bearer table could park the
-       counters of an entry held only by reservations (plan, Parked
-       bearers). The plan's limit of seventeen held bearers and an entry
-       with 256 reservations outstanding are not exercised.
+   * - ``held``
+     - fails at seeds 1 to 16 on RTL a7e6192
+     - The bearer table holds every grant port once a held lane holds
+       eighteen bearers. With fewer bearers the run also fails on the
+       eighth SDU's first beats (see `Seeds`_). An entry with 256
+       reservations outstanding is not exercised.
+   * - ``flush_held``
+     - fails at seeds 1 to 16 on RTL a7e6192
+     - A flushing entry is pinned and not parked, so a parked bearer at
+       lane 1's head finds no victim while fifteen flushes wait behind
+       lane 0.
 
 What is not checked
 -------------------
@@ -567,6 +769,12 @@ What is not checked
   queue.
 - A configuration command that the spine runs twice in a row is not seen,
   because the second run repeats the first before the ring can report it.
+- The held run does not require the held lane's port to take all its 92
+  grants, because a lane share may make it wait. On RTL a7e6192 it took 44
+  and then stopped.
+- The held run's outcome checks have not passed on any RTL with lane 0
+  holding 40 bearers, since the other lanes stop there on RTL a7e6192. They
+  were seen to pass (shared bearer, full blocks) with 12 bearers.
 - The fields of an output port while its valid is low are not checked,
   since the interface note leaves them free. The lane partition ports are
   seen only through the array's own ports.
