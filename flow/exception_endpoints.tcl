@@ -228,6 +228,7 @@ puts $out "sdc $sdc"
 puts $out "netlist $netlist"
 set all_setup {}
 set all_hold {}
+set false_ends {max {} min {}}
 set missing_reasons 0
 set index 0
 foreach exception $exceptions {
@@ -267,6 +268,11 @@ foreach exception $exceptions {
     } else {
       set all_hold [concat $all_hold $endpoints]
     }
+    if {$command eq "set_false_path"} {
+      foreach endpoint $endpoints {
+        dict set false_ends $check $endpoint 1
+      }
+    }
     puts $out "$check endpoints [llength $endpoints] ([expr {[clock seconds] - $start}] s)"
     foreach {stem count} [endpoint_groups $endpoints] {
       puts $out "  $check group $count $stem"
@@ -300,12 +306,37 @@ proc unconstrained_endpoints {} {
   }
   return [lsort $names]
 }
+# check_setup does not count an endpoint whose every path is false, so each endpoint that a false path
+# covers is also asked for a constrained path before and after.
+proc has_check {name check} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "$name is no pin"
+  }
+  return [expr {[llength [find_timing_paths -to $pin -path_delay $check -group_path_count 1 -endpoint_path_count 1]] > 0}]
+}
+set checked_before {}
+foreach check {max min} {
+  foreach name [dict keys [dict get $false_ends $check]] {
+    if {[has_check $name $check]} {
+      lappend checked_before [list $check $name]
+    }
+  }
+}
+
 set unconstrained_bare [unconstrained_endpoints]
 foreach exception $exceptions {
   lassign $exception line command arguments
   $command {*}$arguments
 }
 set unconstrained [unconstrained_endpoints]
+set lost {}
+foreach item $checked_before {
+  lassign $item check name
+  if {![has_check $name $check]} {
+    lappend lost "$check $name"
+  }
+}
 set added {}
 foreach name $unconstrained {
   if {[lsearch -sorted -exact $unconstrained_bare $name] < 0} {
@@ -322,12 +353,21 @@ foreach {stem count} [lrange [endpoint_groups $unconstrained] 0 39] {
 foreach name [lrange $added 0 19] {
   puts $out "  added $name"
 }
+puts $out "checks removed by false paths [llength $lost]"
+foreach item $lost {
+  puts $out "  removed $item"
+}
 close $out
 puts "exceptions: [llength $unconstrained] unconstrained endpoints, [llength $unconstrained_bare] without the exceptions"
+puts "exceptions: false paths leave [llength $lost] endpoint checks without a path"
 puts "exceptions: report in $report"
 
 if {$missing_reasons > 0} {
   fail "$missing_reasons exceptions have no written reason above them"
+}
+set lost_setup [lsearch -all -inline $lost "max *"]
+if {[llength $lost_setup] > 0} {
+  fail "false paths leave [llength $lost_setup] endpoints without a setup check, first [lrange $lost_setup 0 4]"
 }
 if {[llength $added] > 0} {
   fail "the exceptions leave [llength $added] more endpoints unconstrained, first [lrange $added 0 4]"
