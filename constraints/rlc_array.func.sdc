@@ -88,11 +88,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_ends
 set_false_path -from [get_cells {u_core_reset.stage2*}] -to [get_ports grant*_ready]
 
 # CLOCK CROSSINGS
-# Configuration commands cross by a request and acknowledge through two-flop synchronizers, with the data
-# held until the acknowledge returns. One core cycle bounds the skew between held data and its request.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The same bound holds for the acknowledge and read data coming back.
+# Configuration commands cross from the ring by a request and acknowledge through two-flop synchronizers,
+# with the data held until the acknowledge returns. One core cycle bounds the skew between held data and
+# its request.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The same bound holds for the acknowledge and read data coming back.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Nor in the other direction.
