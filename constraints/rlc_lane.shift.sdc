@@ -11,8 +11,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # PDU_COUNT reaches ring_clk by a four-phase handshake: request and
 # acknowledge each pass a two-flop synchronizer, and the held count is
 # sampled two ring_clk edges after its request.
-# Held count and request into ring_clk, bounded to one clk period so that
-# the count settles well before the synchronized request is seen.
+# Held count and request into ring_clk, bounded to the functional clk period
+# as in the functional mode. While the chains shift, only the request reaches
+# its synchronizer, because the count flops take their scan input.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Acknowledge back into its clk synchronizer, bounded alike.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
