@@ -201,6 +201,8 @@ module rlc_array (
   logic [E-1:0][1:0]       resv_count;
   logic [E-1:0][1:0]       data_count;
   logic [E-1:0]            arb_refs;
+  logic [E-1:0][LANES-1:0] resv_lanes;
+  logic [LANES-1:0][4:0]   lane_held;
   logic                    arb_fill_req;
   logic [7:0]              arb_fill_bearer;
   logic                    credit_valid;
@@ -228,6 +230,8 @@ module rlc_array (
     .resv_count      (resv_count),
     .data_count      (data_count),
     .entry_refs      (arb_refs),
+    .resv_lanes      (resv_lanes),
+    .lane_held       (lane_held),
     .fill_req        (arb_fill_req),
     .fill_bearer     (arb_fill_bearer),
     .credit_valid    (credit_valid),
@@ -260,6 +264,7 @@ module rlc_array (
   logic                    seg_served;
   logic                    seg_served_data;
   logic [E-1:0]            seg_served_entry;
+  logic [1:0]              seg_served_lane;
   logic                    seg_flush_done;
   logic [E-1:0]            seg_refs;
   logic                    seg_fill_req;
@@ -328,6 +333,8 @@ module rlc_array (
     .resv_count       (resv_count),
     .data_count       (data_count),
     .arb_refs         (arb_refs),
+    .resv_lanes       (resv_lanes),
+    .lane_held        (lane_held),
     .arb_fill_req     (arb_fill_req),
     .arb_fill_bearer  (arb_fill_bearer),
     .seg_we           (seg_we),
@@ -345,6 +352,7 @@ module rlc_array (
     .seg_served       (seg_served),
     .seg_served_data  (seg_served_data),
     .seg_served_entry (seg_served_entry),
+    .seg_served_lane  (seg_served_lane),
     .seg_flush_done   (seg_flush_done),
     .seg_refs         (seg_refs),
     .ing_open         (ing_open),
@@ -449,6 +457,7 @@ module rlc_array (
     .seg_served       (seg_served),
     .seg_served_data  (seg_served_data),
     .seg_served_entry (seg_served_entry),
+    .seg_served_lane  (seg_served_lane),
     .seg_flush_done   (seg_flush_done),
     .seg_refs         (seg_refs),
     .seg_fill_req     (seg_fill_req),

@@ -40,6 +40,8 @@ module abt
   input  logic [ABT_ENTRIES-1:0][1:0]   resv_count,
   input  logic [ABT_ENTRIES-1:0][1:0]   data_count,
   input  logic [ABT_ENTRIES-1:0]        arb_refs,
+  input  logic [ABT_ENTRIES-1:0][LANES-1:0] resv_lanes,
+  output logic [LANES-1:0][4:0]         lane_held,      // places whose lane mask has the lane
   input  logic                          arb_fill_req,
   input  logic [7:0]                    arb_fill_bearer,
 
@@ -59,6 +61,7 @@ module abt
   input  logic                          seg_served,
   input  logic                          seg_served_data,
   input  logic [ABT_ENTRIES-1:0]        seg_served_entry,
+  input  logic [1:0]                    seg_served_lane,
   input  logic                          seg_flush_done,
   input  logic [ABT_ENTRIES-1:0]        seg_refs,
 
@@ -128,6 +131,7 @@ module abt
   logic [E-1:0]       open_q;
   logic [E-1:0]       flush_q;
   logic [E-1:0][6:0]  walk_q;
+  logic [E-1:0][LANES-1:0][6:0] lane_count_q;   // unserved reservations of the bearer in each lane
 
   assign entry_valid = valid_q;
   assign entry_bearer = bearer_q;
@@ -210,9 +214,10 @@ module abt
     assign pinned[e] = (next_resv_q[e] != next_serve_q[e]) || (pending_q[e] != 9'd0)
                     || open_q[e] || flush_q[e] || (walk_q[e] != 7'd0);
     // Parking keeps eight bits of each counter, so an entry with all 256
-    // possible reservations outstanding stays where it is.
+    // possible reservations outstanding stays where it is. A waiting flush
+    // parks with its flag, but one that can run now stays for the segmenter.
     assign reserved[e] = (next_resv_q[e][7:0] != next_serve_q[e][7:0])
-                      && !open_q[e] && !flush_q[e] && (walk_q[e] == 7'd0);
+                      && !open_q[e] && !(flush_q[e] && (pending_q[e] == 9'd0)) && (walk_q[e] == 7'd0);
   end
 
   assign refs = arb_refs | ing_refs | seg_refs | loader_entry | cfg_refs;
@@ -279,6 +284,8 @@ module abt
   logic [P-1:0][7:0] park_next_resv;
   logic [P-1:0][7:0] park_next_serve;
   logic [P-1:0][7:0] park_pending;
+  logic [P-1:0]      park_flush;
+  logic [P-1:0][LANES-1:0][6:0] park_lanes;
   logic [P-1:0]      park_take;       // slots of the bearer that a fill takes now
   logic [P-1:0]      park_free_one;
   logic [P-1:0]      park_slot;       // slot written by a parking eviction
@@ -287,14 +294,20 @@ module abt
   logic [7:0]        take_next_resv;
   logic [7:0]        take_next_serve;
   logic [7:0]        take_pending;
+  logic              take_park_flush;
+  logic [LANES-1:0][6:0] take_lanes;
   logic              fill_parked;
   logic [7:0]        fill_next_resv;
   logic [7:0]        fill_next_serve;
   logic [7:0]        fill_pending;
+  logic              fill_park_flush;
+  logic [LANES-1:0][6:0] fill_lanes;
   logic              fill_for_seg;
   logic [7:0]        victim_next_resv;
   logic [7:0]        victim_next_serve;
   logic [7:0]        victim_pending;
+  logic              victim_flush;
+  logic [LANES-1:0][6:0] victim_lanes;
   logic [7:0]        victim_bearer;
 
   // FILL ENGINE
@@ -413,6 +426,8 @@ module abt
     take_next_resv = '0;
     take_next_serve = '0;
     take_pending = '0;
+    take_park_flush = 1'b0;
+    take_lanes = '0;
     for (int k = P - 1; k >= 0; k--) begin
       if (!park_valid[k]) begin
         park_free_one = '0;
@@ -424,6 +439,8 @@ module abt
       take_next_resv = take_next_resv | (park_next_resv[k] & {8{park_take[k]}});
       take_next_serve = take_next_serve | (park_next_serve[k] & {8{park_take[k]}});
       take_pending = take_pending | (park_pending[k] & {8{park_take[k]}});
+      take_park_flush = take_park_flush | (park_flush[k] && park_take[k]);
+      take_lanes = take_lanes | (park_lanes[k] & {(LANES * 7){park_take[k]}});
     end
   end
 
@@ -435,10 +452,14 @@ module abt
     victim_next_resv = '0;
     victim_next_serve = '0;
     victim_pending = '0;
+    victim_flush = 1'b0;
+    victim_lanes = '0;
     for (int e = 0; e < E; e++) begin
       victim_next_resv = victim_next_resv | (next_resv_q[e][7:0] & {8{victim_r[e]}});
       victim_next_serve = victim_next_serve | (next_serve_q[e][7:0] & {8{victim_r[e]}});
       victim_pending = victim_pending | (pending_q[e][7:0] & {8{victim_r[e]}});
+      victim_flush = victim_flush | (flush_q[e] && victim_r[e]);
+      victim_lanes = victim_lanes | (lane_count_q[e] & {(LANES * 7){victim_r[e]}});
     end
   end
 
@@ -465,6 +486,8 @@ module abt
         park_next_resv[k] <= victim_next_resv;
         park_next_serve[k] <= victim_next_serve;
         park_pending[k] <= victim_pending;
+        park_flush[k] <= victim_flush;
+        park_lanes[k] <= victim_lanes;
       end
     end
   end
@@ -482,6 +505,8 @@ module abt
       fill_next_resv <= take_next_resv;
       fill_next_serve <= take_next_serve;
       fill_pending <= take_pending;
+      fill_park_flush <= take_park_flush;
+      fill_lanes <= take_lanes;
       fill_for_seg <= seg_fill_req;
     end
   end
@@ -735,6 +760,7 @@ module abt
       next_resv_q <= '0;
       next_serve_q <= '0;
       pending_q <= '0;
+      lane_count_q <= '0;
     end else begin
       for (int e = 0; e < E; e++) begin
         // arbiter
@@ -744,6 +770,10 @@ module abt
         next_resv_q[e] <= next_resv_q[e] + {7'd0, resv_count[e]};
         next_serve_q[e] <= next_serve_q[e] + {8'd0, seg_served && seg_served_entry[e]};
         pending_q[e] <= pending_q[e] + {7'd0, data_count[e]} - {8'd0, seg_served_data && seg_served_entry[e]};
+        for (int p = 0; p < LANES; p++) begin
+          lane_count_q[e][p] <= lane_count_q[e][p] + {6'd0, resv_lanes[e][p]}
+                              - {6'd0, seg_served && seg_served_entry[e] && (seg_served_lane == 2'(p))};
+        end
 
         // segmenter
         if (seg_we && seg_entry[e]) begin
@@ -818,8 +848,9 @@ module abt
           next_resv_q[e] <= {fill_wrap, fill_next_resv & {8{fill_parked}}};
           next_serve_q[e] <= {1'b0, fill_next_serve & {8{fill_parked}}};
           pending_q[e] <= {1'b0, fill_pending & {8{fill_parked}}};
+          lane_count_q[e] <= fill_lanes & {(LANES * 7){fill_parked}};
           open_q[e] <= 1'b0;
-          flush_q[e] <= fill_flush;
+          flush_q[e] <= fill_flush || (fill_parked && fill_park_flush);
           walk_q[e] <= '0;
         end
       end
@@ -834,7 +865,66 @@ module abt
     end
   end
 
+  // LANE HOLDINGS
+  // A place is an entry, a slot or the fill engine while it carries a parked
+  // bearer's counters. The arbiter's share check registers these sums.
+  logic fill_holds;
+
+  assign fill_holds = (fill_state != F_IDLE) && (fill_job == JOB_FILL) && fill_parked;
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      lane_held[p] = {4'd0, fill_holds && (fill_lanes[p] != 7'd0)};
+      for (int e = 0; e < E; e++) begin
+        lane_held[p] = lane_held[p] + {4'd0, valid_q[e] && (lane_count_q[e][p] != 7'd0)};
+      end
+      for (int k = 0; k < P; k++) begin
+        lane_held[p] = lane_held[p] + {4'd0, park_valid[k] && (park_lanes[k][p] != 7'd0)};
+      end
+    end
+  end
+
   // CHECKS
+  // The lane counts add up to the reservations outstanding, in the entries
+  // and in the slots, and the lanes' shares stay within the pool.
+  logic [E-1:0] entry_counts_ok;
+  logic [P-1:0] slot_counts_ok;
+  logic [E-1:0] parked_twice;
+  logic [7:0]   charged_sum;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      logic [8:0] total;
+      total = '0;
+      for (int p = 0; p < LANES; p++) begin
+        total = total + {2'd0, lane_count_q[e][p]};
+      end
+      entry_counts_ok[e] = !valid_q[e] || (total == 9'(next_resv_q[e] - next_serve_q[e]));
+      parked_twice[e] = 1'b0;
+      for (int k = 0; k < P; k++) begin
+        parked_twice[e] = parked_twice[e] || (valid_q[e] && park_valid[k] && (park_bearer[k] == bearer_q[e]));
+      end
+    end
+    for (int k = 0; k < P; k++) begin
+      logic [8:0] total;
+      total = '0;
+      for (int p = 0; p < LANES; p++) begin
+        total = total + {2'd0, park_lanes[k][p]};
+      end
+      slot_counts_ok[k] = !park_valid[k] || (total[7:0] == 8'(park_next_resv[k] - park_next_serve[k]));
+    end
+    charged_sum = '0;
+    for (int p = 0; p < LANES; p++) begin
+      charged_sum = charged_sum + ((lane_held[p] < 5'(ABT_SHARE)) ? 8'(ABT_SHARE) : {3'd0, lane_held[p]});
+    end
+  end
+
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (entry_counts_ok == '1));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (slot_counts_ok == '1));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (parked_twice == '0));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || (charged_sum <= 8'(ABT_POOL)));
+  assert property (@(posedge clk) 1'b1 |=> !rst_n || !(evicting && victim_plain && victim_live) || (victim_lanes == '0));
+
   // A bearer is never installed twice, and the segmenter asks only for a
   // bearer whose reservations are parked.
   logic [E-1:0] install_twice;

@@ -26,6 +26,8 @@ module resv_arbiter
   output logic [ABT_ENTRIES-1:0][1:0]   resv_count,     // reservations made this cycle
   output logic [ABT_ENTRIES-1:0][1:0]   data_count,     // of those, the ones with L > 0
   output logic [ABT_ENTRIES-1:0]        entry_refs,     // entries in the pipeline, not to be evicted
+  output logic [ABT_ENTRIES-1:0][LANES-1:0] resv_lanes, // lanes reserved for this cycle
+  input  logic [LANES-1:0][4:0]         lane_held,      // places whose lane mask has the lane
   output logic                          fill_req,
   output logic [7:0]                    fill_bearer,
 
@@ -48,7 +50,11 @@ module resv_arbiter
 
   localparam int E = ABT_ENTRIES;
 
+  logic [LANES-1:0] share_ok;
+  logic [LANES-1:0] took;
+
   // REQUEST SELECT
+  logic [LANES-1:0] offered;
   logic [1:0]       pointer;
   logic [3:0]       rotated;
   logic [1:0]       first_offset;
@@ -59,7 +65,8 @@ module resv_arbiter
   logic [1:0]       second_port;
   logic             lookup_advance;
 
-  assign rotated = 4'((8'({grant_valid, grant_valid}) >> pointer));
+  assign offered = grant_valid & share_ok;
+  assign rotated = 4'((8'({offered, offered}) >> pointer));
 
   always_comb begin
     first_found = 1'b0;
@@ -180,6 +187,74 @@ module resv_arbiter
     loop_port[1] <= lookup_port[1];
     loop_data[0] <= lookup_data[0];
     loop_data[1] <= lookup_data[1];
+  end
+
+  // LANE SHARE
+  // Every grant in lookup or loop counts as a new holding, and so does every
+  // grant taken in the cycle before, which only the registered take shows.
+  // The pool keeps room for two grants in the cycle where the check is used.
+  logic [LANES-1:0][5:0] expected;
+  logic [LANES-1:0][5:0] charged;
+  logic [7:0]            share_sum;
+  logic [LANES-1:0]      under_one_q;     // under the guarantee after one more grant
+  logic [LANES-1:0]      under_two_q;     // the same after two
+  logic [LANES-1:0]      over_q;          // a further grant raises the sum
+  logic                  fit_two_q;
+  logic                  fit_three_q;
+  logic                  fit_four_q;
+  logic [2:0]            raised;
+  logic                  pool_ok;
+
+  always_comb begin
+    share_sum = '0;
+    for (int p = 0; p < LANES; p++) begin
+      expected[p] = {1'b0, lane_held[p]};
+      for (int r = 0; r < 2; r++) begin
+        expected[p] = expected[p] + {5'd0, lookup_valid[r] && (lookup_port[r] == 2'(p))}
+                                  + {5'd0, loop_valid[r] && (loop_port[r] == 2'(p))};
+      end
+      charged[p] = (expected[p] < 6'(ABT_SHARE)) ? 6'(ABT_SHARE) : expected[p];
+      share_sum = share_sum + {2'd0, charged[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took <= '0;
+      under_one_q <= '0;
+      under_two_q <= '0;
+      over_q <= '0;
+      fit_two_q <= 1'b0;
+      fit_three_q <= 1'b0;
+      fit_four_q <= 1'b0;
+    end else begin
+      took <= grant_take;
+      for (int p = 0; p < LANES; p++) begin
+        under_one_q[p] <= (expected[p] + 6'd1 <= 6'(ABT_SHARE));
+        under_two_q[p] <= (expected[p] + 6'd2 <= 6'(ABT_SHARE));
+        over_q[p] <= (expected[p] >= 6'(ABT_SHARE));
+      end
+      fit_two_q <= (share_sum + 8'd2 <= 8'(ABT_POOL));
+      fit_three_q <= (share_sum + 8'd3 <= 8'(ABT_POOL));
+      fit_four_q <= (share_sum + 8'd4 <= 8'(ABT_POOL));
+    end
+  end
+
+  always_comb begin
+    raised = '0;
+    for (int p = 0; p < LANES; p++) begin
+      raised = raised + {2'd0, took[p] && over_q[p]};
+    end
+    if (raised == 3'd0) begin
+      pool_ok = fit_two_q;
+    end else if (raised == 3'd1) begin
+      pool_ok = fit_three_q;
+    end else begin
+      pool_ok = fit_four_q;
+    end
+    for (int p = 0; p < LANES; p++) begin
+      share_ok[p] = pool_ok || (took[p] ? under_two_q[p] : under_one_q[p]);
+    end
   end
 
   for (genvar e = 0; e < E; e++) begin : g_refs
@@ -310,6 +385,10 @@ module resv_arbiter
       resv_count[e] = 2'({1'b0, loop_valid[0] && loop_entry[0][e]} + {1'b0, loop_valid[1] && loop_entry[1][e]});
       data_count[e] = 2'({1'b0, loop_valid[0] && loop_entry[0][e] && length_nonzero[0]}
                        + {1'b0, loop_valid[1] && loop_entry[1][e] && length_nonzero[1]});
+      for (int p = 0; p < LANES; p++) begin
+        resv_lanes[e][p] = (loop_valid[0] && loop_entry[0][e] && (loop_port[0] == 2'(p)))
+                        || (loop_valid[1] && loop_entry[1][e] && (loop_port[1] == 2'(p)));
+      end
     end
   end
 

@@ -67,6 +67,7 @@ module segmenter
   output logic                          seg_served,
   output logic                          seg_served_data,
   output logic [ABT_ENTRIES-1:0]        seg_served_entry,
+  output logic [1:0]                    seg_served_lane,
   output logic                          seg_flush_done,
   output logic [ABT_ENTRIES-1:0]        seg_refs,
   output logic                          seg_fill_req,   // a head's bearer is parked
@@ -845,6 +846,7 @@ module segmenter
   logic         served_q;
   logic         served_data_q;
   logic [E-1:0] served_entry_q;
+  logic [1:0]   served_lane_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -857,11 +859,13 @@ module segmenter
   always_ff @(posedge clk) begin
     served_data_q <= x_data;
     served_entry_q <= x_entry;
+    served_lane_q <= x_lane;
   end
 
   assign seg_served = served_q;
   assign seg_served_data = served_q && served_data_q;
   assign seg_served_entry = served_entry_q;
+  assign seg_served_lane = served_lane_q;
   assign seg_flush_done = (mode == X_FLUSH) && x_done;
   assign seg_refs = x_entry | (n_valid ? n_entry : '0);
   assign flush_entry = (mode == X_FLUSH) ? x_entry : '0;
