@@ -2263,8 +2263,8 @@ module rlc_array_tb;
         shared = 5;
       push_grant(1, shared, 1, 200, 0);
       wait_port(1, 1000);
-      g_shared = (g_count - 1) % MAXG;
-      if (gq_bearer[1].size() > 0 || g_bearer[g_shared] != shared)
+      g_shared = (lane_q[1].size() > 0) ? lane_q[1][lane_q[1].size() - 1] : 0;
+      if (gq_bearer[1].size() > 0 || lane_q[1].size() == 0 || g_bearer[g_shared] != shared)
         fail($sformatf("port 1 did not take the grant for bearer %0d", shared));
       wait_cycles(2000);
       if (g_first_cycle[g_shared] >= 0)
