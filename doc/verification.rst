@@ -357,7 +357,9 @@ Seeds
 
 Bench commit 6328d66 was run on the RTL of commit a7e6192 (unchanged up to
 e324cfc), with each of the twelve entries at seeds 1 to 16 and the random
-start seed equal to the run's seed in the resets run. The bench was built
+start seed equal to the run's seed in the resets run. The held and flush_held
+entries and the bad inputs below were repeated with bench commit 7e5c73e,
+with the same results. The bench was built
 with the C++ optimization off to save build time, which changes no cycle.
 170 of the 192 runs passed, and ten entries passed at every seed.
 
@@ -469,7 +471,7 @@ Bad inputs for the new checks
 -----------------------------
 
 Each check of the held and flush_held runs was seen to fail on a bad input,
-with seed 1 on RTL a7e6192. ``+bench_fault=NAME`` plants the fault in the
+with seed 1, bench 7e5c73e and RTL a7e6192. ``+bench_fault=NAME`` plants the fault in the
 bench. The held runs use ``+held_bearers=8``, and the flush_held runs
 ``+flush_count=4``, with which the flush_held run passes on this RTL (bearer
 92 stays resident).
