@@ -129,8 +129,8 @@ run one after the other in one simulation.
        92, lane 0 with a plug, one reservation of lane 1's plug bearer and
        reservations of thirteen bearers. Those fourteen bearers are
        flushed. An SDU of a seventeenth bearer then needs an entry, and
-       bearer 92 is the only one that can be parked. That bearer is also
-       granted on lane 0 and flushed, so fifteen flushes wait. Lane 1 is
+       bearer 92 is the only one that can be parked. The seventeenth bearer
+       is then granted on lane 0 and flushed too, so fifteen flushes wait. Lane 1 is
        released and must serve its head, bearer 92's reservation, within
        6,000 cycles while lane 0 stays held. After lane 0's release every
        flush must have ended, and every byte is checked.
@@ -156,8 +156,8 @@ and ``resume_latency_cycles`` fail their run on their value.
        their total length (limit 0.9)
    * - ``first_burst_lane_beats_per_cycle``
      - workload
-     - The same for the first slot alone, which is the measurement of the
-       earlier single-burst workload
+     - The same for the first slot alone, which stands for the earlier
+       workload's single burst after its prefill
    * - ``ingress_beats_per_cycle``
      - workload
      - Ingress beats accepted in the same windows over their length. The run
@@ -171,7 +171,8 @@ and ``resume_latency_cycles`` fail their run on their value.
        the first edge at which the lane's valid is high (limit 20)
    * - ``small_lane_beats_per_cycle``
      - small
-     - As ``lane_beats_per_cycle``, with 64-byte SDUs only
+     - As ``lane_beats_per_cycle``, with 64-byte SDUs only. The first slot's
+       figure is ``first_burst_small_lane_beats_per_cycle``.
    * - ``stall_other_lane_beats_per_cycle``, ``stall_ingress_beats_per_cycle``
      - stall
      - Beats of the three free lanes over three times the 10,000 cycles, and
