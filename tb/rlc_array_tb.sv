@@ -2067,7 +2067,9 @@ module rlc_array_tb;
 
   // HELD LANE
   // Grants and SDUs for bearers that a held lane does not hold must go on, however many bearers
-  // it holds. The limits below are per lane and per window of HELD_WINDOW cycles on lanes 1 to 3.
+  // it holds. The limits below are per window of HELD_WINDOW cycles, for each of lanes 1 to 3
+  // and for ingress. Ingress feeds about 300 beats a lane a window, and the limits are about an
+  // eighth of the rates seen, so that a lane share can make a port wait but not stop it.
   localparam int HELD_WINDOW = 1000;
   localparam int HELD_WINDOWS = 6;
   localparam int HELD_MIN_GRANTS = 4;
@@ -2139,9 +2141,6 @@ module rlc_array_tb;
     int sent_before;
     int used;
     int fill;
-    int breg;
-    int avail;
-    int sn;
     longint start;
     longint released;
     longint held_cycles;
