@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 4
 
 .PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views views-check views-check-bad \
         targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
-        flat-timing flat-clocks flat-bad
+        flat-timing flat-clocks flat-bad exceptions
 
 help:
 	@echo "make test        checks run by CI (function, lane placement, equivalence, early sign-off)"
@@ -19,6 +19,7 @@ help:
 	@echo "make targets     utilization, channels, SLVT share, hold buffers and IR split (targets-bad: bad inputs)"
 	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
+	@echo "make exceptions  endpoints that each timing exception covers, by level and mode, on the routed levels"
 	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
 
 # CI
@@ -57,6 +58,21 @@ scan-lane scan-top scan-bad:
 
 flat-timing flat-clocks flat-bad:
 	$(MAKE) -f tools/flat.mk $@
+
+# TIMING EXCEPTIONS
+EXCEPTION_NETLIST_rlc_array := build/top_flow/final/rlc_array.v
+EXCEPTION_NETLIST_rlc_lane := build/lane_flow/final/rlc_lane.def
+exceptions:
+	@mkdir -p build/exceptions
+	@for level in rlc_array rlc_lane; do for mode in func shift; do \
+	  netlist=$(EXCEPTION_NETLIST_rlc_array); [ $$level = rlc_lane ] && netlist=$(EXCEPTION_NETLIST_rlc_lane); \
+	  EXC_LEVEL=$$level EXC_MODE=$$mode EXC_SDC=constraints/$$level.$$mode.sdc EXC_NETLIST=$$netlist \
+	  EXC_LANE_LEF=build/lane_flow/views/rlc_lane.lef EXC_LANE_LIB=build/lane_flow/views/rlc_lane_slow.lib \
+	  EXC_REPORT=build/exceptions/$${level}_$$mode.txt EXC_THREADS=2 FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	    openroad -no_init -exit flow/exception_endpoints.tcl > build/exceptions/$${level}_$$mode.log 2>&1 \
+	    || { tail -20 build/exceptions/$${level}_$$mode.log; exit 1; }; \
+	  tail -3 build/exceptions/$${level}_$$mode.txt; \
+	done; done
 
 # HAND-OFF VIEWS
 # The lane's views are read from the stage that exists when make starts, so
