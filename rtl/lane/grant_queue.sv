@@ -38,22 +38,31 @@ module grant_queue (
   } side_t;
 
   // INPUT REGISTER
+  // A reservation that finds nothing older waiting lands in the head
+  // registers in the cycle it arrives, which saves a cycle of grant latency.
+  // Any other one is held here for the macro or the next free head register.
+  logic  direct;
   logic  in_valid;
   row_t  in_row;
   side_t in_side;
+  row_t  resv_row;
+  side_t resv_side;
+
+  assign resv_row = {resv_bearer, resv_carrier, resv_len};
+  assign resv_side = {resv_budget, resv_num, resv_age};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= resv_valid;
+      in_valid <= resv_valid && !direct;
     end
   end
 
   always_ff @(posedge clk) begin
     if (resv_valid) begin
-      in_row <= {resv_bearer, resv_carrier, resv_len};
-      in_side <= {resv_budget, resv_num, resv_age};
+      in_row <= resv_row;
+      in_side <= resv_side;
     end
   end
 
@@ -71,6 +80,7 @@ module grant_queue (
   logic       mem_read;
 
   assign bypass = in_valid && (stored == 7'd0) && !reading && (front != 2'd2);
+  assign direct = resv_valid && !in_valid && (stored == 7'd0) && !reading && (front != 2'd2);
   assign mem_write = in_valid && !bypass;
   assign mem_read = !mem_write && (stored != 7'd0) && ((front + {1'b0, reading}) < 2'd2);
 
@@ -123,9 +133,21 @@ module grant_queue (
   side_t front_side [2];
   logic [1:0] kept;
 
-  assign landing = reading || bypass;
-  assign landing_row = reading ? row_t'(mem_rdata) : in_row;
-  assign landing_side = reading ? side[read_index] : in_side;
+  assign landing = reading || bypass || direct;
+
+  always_comb begin
+    if (reading) begin
+      landing_row = row_t'(mem_rdata);
+      landing_side = side[read_index];
+    end else if (bypass) begin
+      landing_row = in_row;
+      landing_side = in_side;
+    end else begin
+      landing_row = resv_row;
+      landing_side = resv_side;
+    end
+  end
+
   assign kept = front - {1'b0, head_pop};
 
   always_ff @(posedge clk) begin
