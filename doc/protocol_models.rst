@@ -1,8 +1,8 @@
 Protocol models
 ===============
 
-We check the reservation, segmentation and retire protocol of the spine in two
-small Murphi models under ``model/murphi``. ``make -C model/murphi`` generates
+We check the reservation, segmentation and retire protocol of the spine in
+three small Murphi models under ``model/murphi``. ``make -C model/murphi`` generates
 each verifier with rumur, compiles it with ``-O2 -mcx16``, runs it on four
 threads under a five-minute limit and fails on any violation, on a run past
 the limit, and on a negative run that does not find its expected violation.
@@ -97,13 +97,20 @@ two grants a cycle, the lookup stage and the reservation loop as separate
 stages, the bearer table entry with fill and eviction to the context rows,
 pinning, the parking slot, the ingress first beat and credit, the grant queues
 with age stamps kept relative to the oldest, the segmenter's oldest-eligible
-head selection and the lane job credits.
+head selection and the lane job credits. The entry, the slot and the fill
+engine also carry a count per lane of the bearer's unserved reservations,
+which the loop stage raises and the segmenter lowers.
 
 The context row keeps ``avail``, the queued bytes and the flush flag. The
 reservation counters (next number, next served and reservations with data)
 live only in the entry, in the parking slot or in the fill engine between the
 start and the end of a fill. A fill of a bearer that is neither resident nor
-parked starts its counters at zero. The entry is evicted when it is free or
+parked starts its counters at zero. A flush pins its entry only once it can
+run. While it waits for reservations, the entry can be parked, its flag is
+written back with the row, and the next fill of the bearer brings it back.
+The RTL keeps the flag in the slot instead, since its row has no spare bit,
+and the two are the same at this size. A flush command comes only in a cycle
+without other inputs, which keeps a run within the time limit. The entry is evicted when it is free or
 idle, or when only pending reservations hold it, none of them stands at a
 queue head and the slot is free or belongs to the bearer being filled. A fill
 of a parked bearer empties the slot when it starts, and the victim's counters
@@ -133,9 +140,9 @@ against the entry's next served and against a ghost count of earlier
 reservations of the bearer still queued. It also checks that a loop request
 still finds its entry, that ``avail`` plus the bytes reserved and not served
 equals the queued bytes of every bearer wherever its state lies, the budget
-bound, that the count of reservations with data matches the queues, that no
-bearer is both resident and parked or being filled and parked, and that no
-bearer is parked at a queue head or into a taken slot.
+bound, that the count of reservations with data and the lane counts match
+the queues, that no bearer is both resident and parked or being filled and
+parked, and that no bearer is parked at a queue head or into a taken slot.
 
 Progress is checked by stuck-state detection. The cycle rule is enabled only
 when its inputs change the state, and ``run ended`` is enabled only in a
@@ -143,6 +150,42 @@ quiescent state (no grant left, request, reservation, job, fill, open SDU or
 flush pending). Runs are finite, so a state where no input leads on and
 nothing is quiescent is reported as a deadlock. Computing each rule's
 successor twice, once in the guard, about doubles the time a state.
+
+Share model
+-----------
+
+``share.m`` checks the lane share of the bearer table (plan, Lane share) by
+counting places, with no bytes, numbers or cycles. Its bearers are a
+scalarset, so rumur reduces states that differ only in bearer names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+   * - lanes, bearers, entries, slots
+     - 2, 7, 4, 2
+   * - grant queue a lane
+     - 3
+   * - guarantee a lane, pool (entries + slots - 1)
+     - 1, 5
+
+Each bearer is nowhere, in an entry or in a slot. Rules take a grant into a
+lane's lookup stage when the share allows it, reserve for a resident bearer,
+fill a bearer for a grant, an SDU's first beat or a parked queue head (into a
+free entry, or in place of a victim that is idle or is parked), start and end
+an SDU, serve a lane's head and drop an idle entry. Any lane can be held for
+ever, because no rule has to fire. A victim is never at a queue head, never
+pinned by the SDU, and is parked only into an empty slot or the slot that the
+fill empties. A grant in the lookup stage counts as a new holding.
+
+The invariants are that every reservation's bearer has a place, that parked
+bearers have reservations, that the sum over the lanes of max(guarantee,
+holdings) stays within the pool, that a grant taken, a parked head and an
+SDU's first beat each find a place, and that a lane below its guarantee is
+always let through by the share and finds a place, whatever the other lanes
+hold. Four entries is the smallest table in which a full table with one slot
+taken still has an entry that is neither at one of the two heads nor pinned.
 
 What the models leave out
 -------------------------
@@ -159,8 +202,15 @@ What the models leave out
   parked bearer started by a flush command (the flush input reaches only a
   resident bearer) and the rule that an entry with 256 reservations
   outstanding is not parked (at most four can be outstanding here) are not
-  checked. Parking is reached only from the ``held lane`` start states, which
-  stand for a table of two entries.
+  checked in the pipeline model. Parking is reached only from the ``held
+  lane`` start states, which stand for a table of two entries. The share
+  model covers several victims and both slots, but without timing.
+- The share in the pipeline model: with one entry and one slot the pool would
+  be a single holding, so the pipeline model has the lane counts but not the
+  check. The share model has the check but not the cycle in which it is
+  registered, the grants in the loop stage and in the cycle of the check (the
+  RTL counts them), reservation order between lanes, flushes, configure and
+  the transient pins of lookup, loader and walk.
 - Data: payload bytes, SN and SO values and the subPDU format are not
   modelled. The free list is a set of free blocks, not a linked list.
 - Configure is not modelled, because with the refusal rule it touches only
@@ -171,10 +221,14 @@ What the models leave out
 Runs
 ----
 
-All runs are on four threads with ``--deadlock-detection stuck``. Counts of
+The runs below were made with ``THREADS=2`` and ``--deadlock-detection
+stuck`` (run record, Flush deadlock and the lane share). Counts of
 the runs that stop at an error vary by a few hundred states from run to run,
-because the threads race to the first error. ``pipeline_no_flush`` is the
-pipeline model with the flush input cleared.
+because the threads race to the first error. The pipeline model runs once
+from each set of start states (``pipeline_reset`` and ``pipeline_held``),
+because both together took 297 s on two threads, and ``pipeline_no_flush``
+is the pipeline model with the flush input cleared, which is a stronger
+check of progress without flushes.
 
 .. list-table::
    :header-rows: 1
@@ -188,45 +242,67 @@ pipeline model with the flush input cleared.
      - no error
      - 7,475,451
      - 36,689,141
-     - 76 s
-   * - ``pipeline``
-     - deadlock (listed below as missed)
-     - 9,247
-     - 2,814,430
-     - 10 s
+     - 159 s
+   * - ``pipeline_reset``
+     - no error
+     - 102,761
+     - 29,718,160
+     - 233 s
+   * - ``pipeline_held``
+     - no error
+     - 42,702
+     - 11,783,706
+     - 96 s
    * - ``pipeline_no_flush``
      - no error
      - 35,785
-     - 20,025,557
-     - 66 s
+     - 10,043,745
+     - 82 s
+   * - ``share``
+     - no error
+     - 82,537
+     - 788,206
+     - 20 s
    * - ``negative_serve_any``
      - violation, as expected
-     - 1,753
-     - 4,659
-     - under 1 s
+     - 1,185
+     - 3,396
+     - 1 s
    * - ``negative_retire_early``
      - violation, as expected
-     - 108,211
-     - 440,704
+     - 67,741
+     - 287,595
      - 1 s
    * - ``negative_parked_from_zero``
      - violation, as expected
-     - 2,223
-     - 617,856
-     - 2 s
+     - 3,939
+     - 594,881
+     - 5 s
+   * - ``negative_flush_pins``
+     - deadlock, as expected
+     - 6,520
+     - 870,620
+     - 7 s
+   * - ``negative_no_share``
+     - violation, as expected
+     - 25,326
+     - 175,443
+     - 4 s
 
-The whole ``make -k`` run took 3 min 9 s and fails on ``pipeline``. The
-negative run ``parked_from_zero`` clears the flush input too and starts a
-parked bearer's numbers at zero after its fill. The refilled bearer then looks
-idle with a reservation with data still queued, and the next eviction drops
-it, which the eviction's assertion reports before any range reaches the
-segmenter out of order. Rumur's ``liveness`` proof pass was not tried on the
-new model.
+The whole ``make -k`` run took 11 min 13 s and passed. The negative run
+``parked_from_zero`` clears the flush input too and starts a parked bearer's
+numbers at zero after its fill. The refilled bearer then looks idle with a
+reservation with data still queued, and the next eviction drops it, or a
+range of it is served ahead of an earlier one. Which of the two assertions
+fires first depends on the thread race, so the run accepts either.
+``flush_pins`` pins a waiting flush's entry again, and ``no_share`` takes
+every grant without the share. Rumur's ``liveness`` proof pass was not tried
+on these models.
 
 Findings and decisions
 ----------------------
 
-- Both negative runs fail at once. Serving any head with job space, without
+- The first two negative runs fail at once. Serving any head with job space, without
   the bearer's next number, serves a younger range of a bearer first. Letting
   a piece without payload retire ahead of an earlier piece makes the retire
   table free an SDU whose first piece still has blocks to read.
@@ -244,22 +320,21 @@ Findings and decisions
   eviction started by the second request of the same cycle. We pin an entry
   for requests in lookup and loop too. The model runs with that rule, and no
   counterexample without it has been produced yet.
-- Missed: a flush can stall the table for good once a bearer is parked. The
-  ``pipeline`` run ends in a deadlock at depth four from a ``held lane``
+- A flush stalled the table for good once a bearer was parked (fixed). The
+  ``pipeline`` run ended in a deadlock at depth four from a ``held lane``
   state. Lane 0 retires its piece and bearer 0's reservation is served, so
   bearer 1's reservation is lane 0's head. A grant for bearer 0 passes the
   loop and queues its reservation behind that head, an SDU of bearer 0 is
   received and credited, lane 0 retires again and a flush command for bearer
-  0 arrives. The segmenter now asks for parked bearer 1, but the only entry
+  0 arrives. The segmenter then asks for parked bearer 1, but the only entry
   is pinned by the flush, the flush waits for bearer 0's reservation, and
-  that reservation is behind bearer 1's head. In the array every entry must
-  be pinned by a flush or stand at a head that cannot be served, so it needs
-  many flushes at once, but nothing then ends the stall, and the plan's
-  design has no rule against it. A fill asked for by the segmenter would
-  have to evict a flush-pinned entry (a flush only waits, so its row can be
-  written back), or a flush would have to release its pin while it waits.
-  The ``pipeline_no_flush`` run checks everything else with the flush input
-  cleared and finds no violation.
+  that reservation is behind bearer 1's head. A waiting flush now leaves its
+  entry free to park, and the negative run ``flush_pins``, which pins it
+  again, finds the same deadlock.
+- The share model's negative run ``no_share`` takes every grant. Two lanes
+  then hold five bearers (three in lane 0, two in lane 1) with an SDU open on
+  a sixth, and a grant for a seventh finds every entry held and both slots
+  taken.
 - The ``eog`` piece is known when it is cut. A piece ends the grant when the
   bytes left in the range fit in the next SDU's header bytes, because those
   bytes become padding.

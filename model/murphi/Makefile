@@ -6,17 +6,23 @@ CFLAGS := -O2 -mcx16
 THREADS ?= 4
 LIMIT ?= 300
 
-MODELS := protocol pipeline
+MODELS := protocol share
 
-# Variants: a model with switches cleared (joined by +) that must pass.
+# Variants: a model with switches cleared (joined by +) that must pass. The
+# pipeline model runs from each set of start states in turn, each within the limit.
+VARIANT_pipeline_reset := pipeline START_HELD_LANE
+VARIANT_pipeline_held := pipeline START_FROM_RESET
 VARIANT_pipeline_no_flush := pipeline FLUSH_COMMANDS
-VARIANTS := pipeline_no_flush
+VARIANTS := pipeline_reset pipeline_held pipeline_no_flush
 
 # Negative runs: each clears its switches and must end in the named violation.
+# Where threads race to one of two violations of the same fault, both are named.
 NEGATIVE_serve_any := protocol SERVE_BY_NUMBER range served out of reservation order
 NEGATIVE_retire_early := protocol RETIRE_IN_ORDER queued piece names a live SDU
-NEGATIVE_parked_from_zero := pipeline RESTORE_NUMBERS+FLUSH_COMMANDS idle entry dropped reservations with data
-NEGATIVES := serve_any retire_early parked_from_zero
+NEGATIVE_parked_from_zero := pipeline RESTORE_NUMBERS+FLUSH_COMMANDS idle entry dropped reservations with data\|range served ahead of an earlier reservation
+NEGATIVE_flush_pins := pipeline PARK_FLUSH deadlock
+NEGATIVE_no_share := share SHARE_RULE admitted grant finds a place
+NEGATIVES := serve_any retire_early parked_from_zero flush_pins no_share
 
 .PHONY: all check negative clean
 .DELETE_ON_ERROR:

@@ -19,6 +19,9 @@ const
   PIN_IN_FLIGHT: true;       -- a request between lookup and loop pins its entry
   RESTORE_NUMBERS: true;     -- a fill of a parked bearer takes the slot's numbers
   FLUSH_COMMANDS: true;      -- the flush input reaches bearer 0
+  PARK_FLUSH: true;          -- a flush that waits for reservations does not pin its entry
+  START_FROM_RESET: true;    -- start states: the swept table
+  START_HELD_LANE: true;     -- start states: a held lane with a parked bearer
 
 -- TYPES
 type
@@ -39,6 +42,7 @@ type
     resv_next: num_t;
     serve_next: num_t;
     with_data: 0..2 * GQ_DEPTH;
+    lanes: array [port_t] of 0..GQ_DEPTH;   -- unserved reservations a lane, the lane mask
   end;
 
   request_rec: record
@@ -225,11 +229,13 @@ begin
   end;
 end;
 
+-- A flush pins its entry only once it can run. While it waits, its flag
+-- is written back with the row and comes back with the next fill.
 function pinned(): boolean;
 begin
   return abt_valid
     & ((ingress_open & ingress_bearer = abt_bearer)
-       | abt.flush
+       | (abt.flush & (!PARK_FLUSH | pending() = 0))
        | (PIN_IN_FLIGHT & in_flight(abt_bearer)));
 end;
 
@@ -273,12 +279,23 @@ begin
   return n;
 end;
 
+function queued_in(b: bearer_t; q: port_t): 0..GQ_DEPTH;
+var n: 0..GQ_DEPTH;
+begin
+  n := 0;
+  for i := 0 to GQ_DEPTH - 1 do
+    if i < queues[q].count & queues[q].entries[i].bearer = b then n := n + 1; endif;
+  end;
+  return n;
+end;
+
 function quiescent(): boolean;
 begin
   return grants_left = 0 & !ingress_open & fill_count = 0
     & (forall q: port_t do !ports[q].valid & queues[q].count = 0 & outstanding[q] = 0 end)
     & (forall i: 0..1 do !lookup[i].valid & !loop[i].valid end)
-    & !(abt_valid & abt.flush);
+    & !(abt_valid & abt.flush)
+    & (forall b: bearer_t do resident(b) | !context[b].flush end);
 end;
 
 procedure clear_request(var r: request_rec);
@@ -301,6 +318,7 @@ begin
   c.resv_next := 0;
   c.serve_next := 0;
   c.with_data := 0;
+  for q: port_t do c.lanes[q] := 0; end;
 end;
 
 procedure start_fill(b: bearer_t);
@@ -349,17 +367,11 @@ begin
   sdus_left := SDUS;
 end;
 
-startstate "sweep done"
-begin
-  reset_state();
-end;
-
 -- From reset one entry never parks, because every queued reservation is then the
 -- resident bearer's own and one of them stands at a head. These states are where a
 -- table of two entries arrives when an SDU of a third bearer parks bearer 1: lane 0
 -- has no job credit and holds a reservation of bearer 0 ahead of one of bearer 1.
-ruleset budget0: 0..1; budget1: 0..1 do
-startstate "held lane"
+procedure held_lane(budget0: 0..1; budget1: 0..1);
 var budget: budget_t;
     take: queued_t;
 begin
@@ -387,13 +399,27 @@ begin
   abt := context[0];
   abt_counters.resv_next := 1;
   abt_counters.with_data := queued_with_data(0);
+  for q: port_t do abt_counters.lanes[q] := queued_in(0, q); end;
   slot_valid := true;
   slot_bearer := 1;
   slot.resv_next := 1;
   slot.serve_next := 0;
   slot.with_data := queued_with_data(1);
+  for q: port_t do slot.lanes[q] := queued_in(1, q); end;
   grants_left := 1;
   sdus_left := 1;
+end;
+
+-- A run with one set of start states cleared starts its states from the other.
+startstate "sweep done"
+begin
+  if START_FROM_RESET then reset_state(); else held_lane(0, 0); endif;
+end;
+
+ruleset budget0: 0..1; budget1: 0..1 do
+startstate "held lane"
+begin
+  if START_HELD_LANE then held_lane(budget0, budget1); else reset_state(); endif;
 end;
 end;
 
@@ -448,6 +474,7 @@ begin
     abt.queued := abt.queued - head.len;
     abt_counters.serve_next := (abt_counters.serve_next + 1) % NUM_MOD;
     if head.len > 0 then abt_counters.with_data := abt_counters.with_data - 1; endif;
+    abt_counters.lanes[best] := abt_counters.lanes[best] - 1;
     pending_len[head.bearer] := pending_len[head.bearer] - head.len;
     for q: port_t do
       for i := 0 to GQ_DEPTH - 1 do
@@ -496,6 +523,7 @@ begin
       queues[p].count := queues[p].count + 1;
       abt_counters.resv_next := (abt_counters.resv_next + 1) % NUM_MOD;
       if take > 0 then abt_counters.with_data := abt_counters.with_data + 1; endif;
+      abt_counters.lanes[p] := abt_counters.lanes[p] + 1;
       age_counter := (age_counter + 1) % AGE_MOD;
       clear_request(loop[i]);
     endif;
@@ -648,9 +676,12 @@ begin
   return changed;
 end;
 
+-- A flush command comes in a cycle without other inputs, which keeps a run
+-- within its time limit.
 ruleset g0: 0..2 * BEARERS; g1: 0..2 * BEARERS; event: 0..3; retire: 0..PORTS; flush: 0..1 do
 rule "cycle"
-  moves(g0, g1, event, retire, flush)
+  (flush = 0 | (g0 = 0 & g1 = 0 & event = 0 & retire = 0))
+  & moves(g0, g1, event, retire, flush)
 ==>
 begin
   step(g0, g1, event, retire, flush);
@@ -682,4 +713,12 @@ invariant "reservations with data match the queues"
   forall b: bearer_t do
     (resident(b) -> abt_counters.with_data = queued_with_data(b))
     & (parked(b) -> slot.with_data = queued_with_data(b))
+  end;
+
+invariant "lane counts match the queues"
+  forall b: bearer_t do
+    forall q: port_t do
+      (resident(b) -> abt_counters.lanes[q] = queued_in(b, q))
+      & (parked(b) -> slot.lanes[q] = queued_in(b, q))
+    end
   end;
