@@ -80,11 +80,13 @@ reservations, while its lane is at its share of the bearer table, while the
 array is in reset or sweeping its context table, and for a cycle or more
 while the bearer table fills or evicts an entry.
 
-A lane holds a bearer while the lane has an unserved reservation of it, and
-a grant that could make a new holding for lane *N* is taken only if lane *N*
-then holds at most 2 bearers, or if the sum over the four lanes of the
-greater of 2 and the lane's holdings stays at or below 17. Grants in flight
-count as new holdings, so ready can be low for a few cycles near the limit.
+A lane holds a bearer while the lane has an unserved reservation of it.
+Grants taken by the arbiter and not yet reserved count as holdings of new
+bearers. The share holds back port *N*'s grants only while lane *N* holds 2
+or more bearers and the sum over the four lanes of the greater of 2 and the
+lane's holdings is 16 or more. A lane that holds fewer than 2 is never held
+back, and a lane whose output is held keeps at most 10 bearers while the
+other lanes hold none.
 
 Ingress port
 ------------

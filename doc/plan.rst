@@ -142,11 +142,11 @@ command or the segmenter, takes them back.
 - A fill of a parked bearer, from any source, empties its slot in the cycle
   it starts, so its own victim can park there. Only a fill of a bearer that
   is neither resident nor parked can wait for a slot to empty.
-- A flushing entry held only by reservations is parked like any other. The
-  refilled entry gets its flush flag back, and the flush runs once the
-  bearer is resident, its reservations with data are served and no walk is
-  pending. While it is parked, nothing of the bearer can be served, so the
-  flush cannot end early.
+- A flushing entry held only by reservations is parked like any other,
+  unless its flush can already run. The refilled entry gets its flush flag
+  back, and the flush runs once the bearer is resident, its reservations
+  with data are served and no walk is pending. While it is parked, nothing
+  of the bearer can be served, so the flush cannot end early.
 - An entry with all 256 possible reservations outstanding is not parked,
   since the slots keep eight bits of each counter.
 - The slots are cleared by the core reset, with the entries.
@@ -182,9 +182,10 @@ sum is at most 17 in every cycle. We count places as follows.
 
 - A used place has a nonzero mask, so the places in use *U* are at most the
   sum of *H(p)*.
-- A grant of a lane under its guarantee sees *U* at most (17 - *G*) + (*G*
-  - 1) = 16, and a borrowing grant sees a sum of at most 16 before it. Every
-  grant that the share lets through therefore meets *U* of 16 or less.
+- A grant of a lane under its guarantee sees *U* at most 17 - *G* plus
+  *G* - 1, which is 16, and a borrowing grant sees a sum of at most 16
+  before it. Every grant that the share lets through therefore meets *U* of
+  16 or less.
 - With *U* at most 16 a fill finds a victim. At most one entry is pinned by
   an SDU in flight without a place. If fewer than 15 entries hold places,
   an entry is free or idle. With 15 or 16, at least one slot is empty, and
@@ -206,8 +207,9 @@ the cycle where it is used (one a port, two in all).
 The pool counts holdings, not places, so a bearer with reservations in two
 lanes uses two units. A fixed split of four a lane (*G* = 4, a pool of one)
 would cap every lane at five bearers with reservations outstanding. With *G*
-= 2 one lane alone can hold eleven, and the mixed workload is measured with
-the rule in place (run record, flush and share).
+= 2 one lane alone can hold ten (the bound of eleven less the room kept for
+a second grant in the same cycle), and the mixed workload is measured with
+the rule in place (run record, Flush deadlock and the lane share).
 
 Some limits remain. An entry with 256 reservations of one bearer outstanding
 is not parked, which the share does not count (design review P1). A lane
