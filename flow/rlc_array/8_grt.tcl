@@ -7,42 +7,72 @@ set reports $build/reports/8_grt
 file mkdir $reports
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# LANE EDGES
-# The lanes are read from an abstract whose obstructions stop at the outline, so that the router can reach
-# their south-edge pins on M5. The lane's own rails and grid via pads reach up to 0.017 um past that
-# outline on M1 to M4, and each of these shapes becomes a routing obstruction here, turned with its lane.
-set dbu [$block getDbUnitsPerMicron]
-set edge_shapes {}
-set edges [open $::env(LANE_EDGES)]
-foreach line [split [string trim [read $edges]] "\n"] {
-  lappend edge_shapes $line
-}
-close $edges
-set obstructions 0
+# LANE HALO
+# Top wires keep a track's pitch from every lane on M1 to M5, by an obstruction ring just outside its
+# outline. On an edge that carries pins of a layer, that layer's ring leaves the pins' span open so the
+# router can reach them straight across the edge.
+set tech [ord::get_db_tech]
+set halo_layers {M1 M2 M3 M4 M5}
+set rings 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rlc_lane"} continue
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "rlc_lane"} continue
   set box [$inst getBBox]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set orient [$inst getOrient]
-  foreach shape $edge_shapes {
-    lassign $shape layer x0 y0 x1 y1
-    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    if {$orient in {MY R180}} {
-      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  # Pin spans by edge and layer, in the placed lane's coordinates
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [[$geometry getTechLayer] getName]
+        set pin [$iterm getBBox]
+        lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] px0 py0 px1 py1
+        if {$px0 <= $x0} {set edge west} elseif {$px1 >= $x1} {set edge east} \
+          elseif {$py0 <= $y0} {set edge south} elseif {$py1 >= $y1} {set edge north} else continue
+        set low [expr {$edge in {west east} ? $py0 : $px0}]
+        set high [expr {$edge in {west east} ? $py1 : $px1}]
+        set key $edge/$layer
+        if {[dict exists $spans $key]} {
+          lassign [dict get $spans $key] old_low old_high
+          set low [expr {min($low, $old_low)}]
+          set high [expr {max($high, $old_high)}]
+        }
+        dict set spans $key [list $low $high]
+      }
     }
-    if {$orient in {MX R180}} {
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+  }
+  foreach layer_name $halo_layers {
+    set layer [$tech findLayer $layer_name]
+    set width [$layer getPitch]
+    set sides [list \
+      west [list [expr {$x0 - $width}] [expr {$y0 - $width}] $x0 [expr {$y1 + $width}]] \
+      east [list $x1 [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]] \
+      south [list $x0 [expr {$y0 - $width}] $x1 $y0] \
+      north [list $x0 $y1 $x1 [expr {$y1 + $width}]]]
+    foreach {edge rect} $sides {
+      lassign $rect rx0 ry0 rx1 ry1
+      set pieces [list $rect]
+      if {[dict exists $spans $edge/$layer_name]} {
+        # Open the pins' span, widened by a pitch at each end
+        lassign [dict get $spans $edge/$layer_name] low high
+        set low [expr {$low - $width}]
+        set high [expr {$high + $width}]
+        if {$edge in {west east}} {
+          set pieces [list [list $rx0 $ry0 $rx1 $low] [list $rx0 $high $rx1 $ry1]]
+        } else {
+          set pieces [list [list $rx0 $ry0 $low $ry1] [list $high $ry0 $rx1 $ry1]]
+        }
+      }
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 <= $px0 || $py1 <= $py0} continue
+        odb::dbObstruction_create $block $layer $px0 $py0 $px1 $py1
+        incr rings
+      }
     }
-    if {$orient ni {R0 MY MX R180}} {
-      error "lane edges: [$inst getName] stands at $orient"
-    }
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
-    incr obstructions
   }
 }
-puts "lane edges: $obstructions obstructions from [llength $edge_shapes] shapes a lane"
+puts "lane halo: $rings obstructions on [join $halo_layers {, }]"
 
 # H-TREE LAYERS
 set htree_nets {}

@@ -9,5 +9,13 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
 read_lef $::env(LANE_LEF)
 read_def $::env(DEF)
 
+# CONGESTION MAP
+# With CONGESTION_MAP set, the picture shows the wire demand that the placed pins give each region
+# (RUDY) over the layout. The overflow figures come from the flow's own global route.
+set shown {}
+if {[info exists ::env(CONGESTION_MAP)] && $::env(CONGESTION_MAP) ne ""} {
+  set shown {-display_option {{Heat Maps/Estimated Congestion (RUDY)} true}}
+}
+
 # Supply straps hide the cells at this size, so the picture leaves the grid out.
-save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$shown $::env(IMAGE)
