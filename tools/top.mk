@@ -4,7 +4,7 @@
 include flow/rlc_array/config.mk
 include flow/rlc_array/finish.mk
 
-TOP_BUILD := build/top_flow
+TOP_BUILD ?= build/top_flow
 export TOP_BUILD
 export TOP_SDC := constraints/rlc_array.func.sdc
 FLOW := flow/rlc_array
@@ -13,36 +13,18 @@ PNR := laypnr
 SYNTH := gatesyn
 
 # LANE VIEWS
-# The placed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets.
+# The routed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets. The
+# lane keeps every drawn shape inside its outline, so the router, the GDS merge and sign-off all read
+# its own abstract and layout.
 LANE_VIEWS ?= build/lane_flow/views
+LANE_GDS ?= build/lane_flow/final/rlc_lane.gds
 ifneq ($(wildcard $(LANE_VIEWS)/rlc_lane.lef),)
-export LANE_LEF := $(TOP_BUILD)/lane/rlc_lane_outline.lef
+export LANE_LEF := $(LANE_VIEWS)/rlc_lane.lef
 export LANE_LIB := $(LANE_VIEWS)/rlc_lane_slow.lib
 else
 export LANE_LEF := $(TOP_BUILD)/lane/rlc_lane.lef
 export LANE_LIB := $(TOP_BUILD)/lane/rlc_lane.lib
 endif
-
-# The abstract's obstructions reach 0.023 um past the lane's south and north edges and close the way
-# down from its south-edge pins on M5. The router then reached those pins from M6, where pins one track
-# apart cannot all land (143 spacing faults), so the layout reads a copy cut back to the outline.
-$(TOP_BUILD)/lane/rlc_lane_outline.lef: $(LANE_VIEWS)/rlc_lane.lef $(FLOW)/trim_lane_obs.py
-	@mkdir -p $(@D)
-	python3 $(FLOW)/trim_lane_obs.py $< $@
-
-# The lane's rails and grid via pads reach past its outline on M1 to M4. The router gets those shapes,
-# read from the lane's GDS, as obstructions at each lane.
-LANE_GDS := build/lane_flow/final/rlc_lane.gds
-export LANE_EDGES := $(TOP_BUILD)/lane/rlc_lane_edges.txt
-$(LANE_EDGES): $(LANE_GDS) $(LANE_VIEWS)/rlc_lane.lef $(FLOW)/lane_edge_shapes.py
-	@mkdir -p $(@D)
-	python3 $(FLOW)/lane_edge_shapes.py --gds $(LANE_GDS) --lef $(LANE_VIEWS)/rlc_lane.lef --out $@
-
-# Sign-off reads the lane as the router sees it: obstructions cut back to the outline, and the shapes
-# that reach past it (see LANE_EDGES) as obstructions of their own.
-LANE_SIGNOFF_LEF := $(TOP_BUILD)/lane/rlc_lane_signoff.lef
-$(LANE_SIGNOFF_LEF): $(LANE_VIEWS)/rlc_lane.lef $(LANE_EDGES) $(FLOW)/trim_lane_obs.py
-	python3 $(FLOW)/trim_lane_obs.py $< $@ --edges $(LANE_EDGES)
 
 # CONTENT STAMPS
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a stage reruns
@@ -55,6 +37,7 @@ endef
 FORCE:
 .DELETE_ON_ERROR:
 .PHONY: FORCE top-handoff top-synth top-place top-picture top-check top-check-bad top-cts top-grt top-route top-picture-routed \
+  top-congestion top-power-sources \
   top-grid-check top-grid-check-bad
 
 # PLACEHOLDER LANE
@@ -96,11 +79,14 @@ top-synth: $(TOP_BUILD)/synth/rlc_array.v
 export NETLIST ?= $(TOP_BUILD)/synth/rlc_array.v
 PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef
-$(TOP_BUILD)/plan.md5: $(NETLIST) $(TOP_RTL)/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) FORCE ; $(stamp)
+LIMITS := signoff/rlc_array.limits.toml
+$(TOP_BUILD)/plan.md5: $(NETLIST) $(TOP_RTL)/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) $(LIMITS) FORCE ; $(stamp)
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
 	@mkdir -p $(TOP_BUILD)/logs
 	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl $(TOP_RTL)/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) --lane-lef $(LANE_LEF) \
-	  --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl | tee $(TOP_BUILD)/logs/plan.log
+	  --limits $(LIMITS) --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl > $(TOP_BUILD)/logs/plan.log 2>&1 \
+	  || { cat $(TOP_BUILD)/logs/plan.log; exit 1; }
+	@cat $(TOP_BUILD)/logs/plan.log
 $(TOP_BUILD)/pins_plan.tcl: $(TOP_BUILD)/floorplan_plan.tcl
 
 # A constraint that names nothing only warns in the router's timer, so every log is searched for it.
@@ -210,9 +196,17 @@ top-cts: $(TOP_BUILD)/7_cts.odb
 	$(call hold_share,$(TOP_BUILD)/reports/7_cts/cells.rpt)
 
 # GLOBAL ROUTE
-$(eval $(call late_stage,8_grt,$(TOP_BUILD)/7_cts.odb $(LANE_EDGES) | top-cts))
+$(eval $(call late_stage,8_grt,$(TOP_BUILD)/7_cts.odb | top-cts))
 top-grt: $(TOP_BUILD)/8_grt.odb
 	$(call hold_share,$(TOP_BUILD)/reports/8_grt/cells.rpt)
+
+# CONGESTION PICTURE
+# The wire demand map over the globally routed layout, to read beside the overflow report.
+$(TOP_BUILD)/congestion.png: $(TOP_BUILD)/8_grt.odb $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
+	QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) DEF=$(TOP_BUILD)/8_grt.def IMAGE=$(TOP_BUILD)/congestion_full.png \
+	  CONGESTION_MAP=1 openroad -exit -no_init $(FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_congestion.log 2>&1
+	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/congestion_full.png $@ 600
+top-congestion: $(TOP_BUILD)/congestion.png
 
 # DETAILED ROUTE AND FILL
 $(eval $(call late_stage,9_route,$(TOP_BUILD)/8_grt.odb | top-grt))
@@ -250,8 +244,12 @@ $(TOP_FINAL)/rlc_array.gds: $(TOP_FINAL)/rlc_array.def $(LANE_GDS)
 	@if grep -iE 'warn.*via|error' $(TOP_FINAL)/gds.log; then echo "gds: the merge lost shapes"; rm -f $@; exit 1; fi
 	@ls -l $@
 
-top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt \
-  $(LANE_SIGNOFF_LEF)
+top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
+
+# POWER FEED POINTS
+# The [power] sources of the sign-off configuration follow the routed top's M9 straps.
+top-power-sources: $(TOP_FINAL)/rlc_array.def $(FLOW)/power_sources.py
+	python3 $(FLOW)/power_sources.py --def $(TOP_FINAL)/rlc_array.def --toml signoff/rlc_array.toml
 
 # ROUTED PICTURE
 doc/img/rlc_array_routed.png: $(TOP_FINAL)/rlc_array.def $(FLOW)/picture.tcl $(FLOW)/shrink_image.py
