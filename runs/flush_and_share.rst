@@ -260,9 +260,11 @@ Open
   against the aim that an unheld lane is not throttled. The share counts a
   grant as a new holding until its loop stage has written the counts and
   keeps room for two grants, which costs up to six units of the pool in a
-  busy cycle. Counting only loop-stage grants whose bearer the lane does
-  not hold yet is cheap. Doing the same in the lookup stage would put the
-  lookup's match into the share path. Neither was tried.
+  busy cycle. A copy of b820c88 that counts a loop-stage grant only when
+  its entry's mask lacks the lane gave 0.705, 0.731, 0.723 and 0.722 on
+  seeds 1 to 4, so it wins back about a third of the loss and was not
+  taken. Doing the same in the lookup stage would put the lookup's match
+  into the share path, and was not tried.
 - An entry with 256 reservations of one bearer outstanding is still not
   parked (design review P1).
 - No bench run holds a lane at its share or parks a waiting flush. The
