@@ -35,7 +35,7 @@ var
   lookup: array [lane_t] of resv_rec;     -- grants taken and not yet reserved
   sdu: resv_rec;                          -- the SDU in flight pins its bearer's entry
 
--- HELPERS
+-- FUNCTIONS
 function queued_in(l: lane_t; b: bearer_t): boolean;
 begin
   return exists i: 0..GQ_DEPTH-1 do
