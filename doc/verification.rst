@@ -540,7 +540,10 @@ All twelve runs take 4.3 s of simulation together in the sign-off bench check
 CPU in Verilator.
 With the held and flush_held entries, in a build without C++ optimization
 on RTL a7e6192, seeds 1 to 16 of the twelve entries took 447 s together. No
-run took more than 3.1 s, except resets at up to 10.2 s.
+run took more than 3.1 s, except resets at up to 10.2 s. With the usual
+optimized build (bench 7e5c73e), seed 1 of the twelve entries gave the same
+verdicts and the same workload figure (0.923), and the workload, held and
+flush_held runs took 0.32 s, 0.17 s and 0.21 s.
 
 Sign-off checks
 ---------------
