@@ -53,10 +53,12 @@ foreach inst [$block getInsts] {
       lassign $rect rx0 ry0 rx1 ry1
       set pieces [list $rect]
       if {[dict exists $spans $edge/$layer_name]} {
-        # Open the pins' span, widened by a pitch at each end
+        # Open the pins' span, widened by four pitches at each end. With one pitch the router could not
+        # keep the line-end spacing to the ring at the end pins, and reached them from the layer above,
+        # across the lane's own obstruction.
         lassign [dict get $spans $edge/$layer_name] low high
-        set low [expr {$low - $width}]
-        set high [expr {$high + $width}]
+        set low [expr {$low - 4 * $width}]
+        set high [expr {$high + 4 * $width}]
         if {$edge in {west east}} {
           set pieces [list [list $rx0 $ry0 $rx1 $low] [list $rx0 $high $rx1 $ry1]]
         } else {
