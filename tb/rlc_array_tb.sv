@@ -1914,42 +1914,82 @@ module rlc_array_tb;
     check_all_sent();
   endtask
 
+  // A held lane may hold up to 10 bearers while the others hold none, and its port keeps up to
+  // two more grants in its registers.
+  localparam int SHARE_ALONE = 10;
+  localparam int PORT_KEPT = 2;
+
   task automatic test_bearers();
     int breg;
     int avail;
     int sn;
     bit refused;
     longint start;
+    longint quiet;
     longint ingress_before;
     int grants;
+    int held_grants;
+    int names;
+    bit named [256];
     int apart [18];
 
-    // One free entry in the bearer table
-    // Bearer 16 is loaded first and its twelve pieces fill held lane 0's job entries, so the
-    // reservations of bearers 17 to 31 behind them stay unserved and pin their entries. Every
-    // other bearer then has to pass through the one entry that bearer 16 holds.
+    // Held lane at its share
+    // Bearer 16's twelve pieces fill held lane 0's job entries, so reservations behind them stay
+    // unserved. Port 0 is offered grants of bearers 17 to 31, takes them up to the lane's share
+    // and then waits, while lanes 1 to 3 move 64 more bearers through the entries left.
     send(16, 1500);
     send(16, 1500);
     for (int b = 17; b < 32; b++)
       send(b, 200);
     wait_quiet(100);
     ready_mode[0] = 2;
-    for (int k = 0; k < 12; k++)
-      push_grant(0, 16, 0, 200, 0);
+    if (bench_fault != "no_plug")
+      for (int k = 0; k < 12; k++)
+        push_grant(0, 16, 0, 200, 0);
     for (int b = 17; b < 32; b++)
       push_grant(0, b, 0, 300, 0);
-    while (gq_bearer[0].size() > 0)
-      wait_cycles(10);
-    wait_cycles(100);
+    held_grants = port_grants[0];
+    start = cycle;
+    quiet = cycle;
+    while (gq_bearer[0].size() > 0 && cycle - quiet < 500 && cycle - start < 10000) begin
+      @(posedge clk);
+      if (port_grants[0] != held_grants) begin
+        held_grants = port_grants[0];
+        quiet = cycle;
+      end
+    end
+    names = 0;
+    for (int b = 0; b < 256; b++)
+      named[b] = 1'b0;
+    foreach (lane_q[0][i])
+      if (g_bearer[lane_q[0][i]] != 16 && !named[g_bearer[lane_q[0][i]]]) begin
+        named[g_bearer[lane_q[0][i]]] = 1'b1;
+        names++;
+      end
+    $display("held lane 0 took grants of %0d bearers behind bearer 16, %0d grants wait at port 0", names,
+             gq_bearer[0].size());
+    // Bearer 16 may still hold a place, so the lane reaches its share with 9 or 10 bearers behind it
+    if (names > SHARE_ALONE + PORT_KEPT)
+      fail($sformatf("held lane 0 took grants of %0d bearers behind bearer 16, above its share of %0d and the %0d its port keeps",
+                     names, SHARE_ALONE, PORT_KEPT));
+    if (names < SHARE_ALONE - 1)
+      fail($sformatf("port 0 stopped at %0d bearers behind bearer 16, below the share of %0d that lane 0 holds alone",
+                     names, SHARE_ALONE));
+
     grants = g_count;
+    held_grants = port_grants[0];
+    if (bench_fault == "release_held")
+      ready_mode[0] = 0;
     gen_sdu_limit = 2;
     start_generator(4'b1110, 32, 95, 64, 600, 1, 1'b1);
     wait_cycles(4000);
     gen_on = 1'b0;
-    wait_lanes(4'b1110, 20000, "while lane 0 held fifteen bearers");
-    $display("%0d grants on lanes 1 to 3 while lane 0 held fifteen bearers", g_count - grants);
+    wait_lanes(4'b1110, 20000, "while lane 0 held its share");
+    $display("%0d grants on lanes 1 to 3 while lane 0 held its share", g_count - grants);
     if (g_count - grants < 50)
-      fail($sformatf("only %0d grants on lanes 1 to 3 while lane 0 held fifteen bearers", g_count - grants));
+      fail($sformatf("only %0d grants on lanes 1 to 3 while lane 0 held its share", g_count - grants));
+    if (port_grants[0] != held_grants)
+      fail($sformatf("port 0 took %0d grants while lane 0 was held at its share", port_grants[0] - held_grants));
     ready_mode[0] = 0;
     drain();
 
@@ -1968,42 +2008,52 @@ module rlc_array_tb;
       wait_quiet(100);
     end
 
-    // Flush of sixteen bearers, each with a reservation held behind sixteen others in lane 2.
+    // Flush of sixteen bearers in two rounds of eight, each with reservations held in lane 2.
+    // Lane 2 takes three grants of each bearer, so that after its twelve job entries fill, every
+    // bearer of the round has a reservation left unserved, and the eight stay within its share.
     // Lane 3's grants after the flushes wait behind lane 2, which is older on every bearer.
     for (int i = 0; i < 16; i++)
       for (int k = 0; k <= i % 3; k++)
         send(100 + i, 300);
     wait_quiet(100);
-    ready_mode[2] = 2;
-    for (int round = 0; round < 2; round++)
-      for (int i = 0; i < 16; i++)
-        push_grant(2, 100 + i, 2, 200, 0);
-    while (gq_bearer[2].size() > 0)
-      wait_cycles(10);
-    wait_cycles(100);
-    for (int i = 0; i < 16; i++) begin
-      bq[100 + i].push_back(MARK_FLUSH);
-      run_command(2, 100 + i, refused);
-      if (refused)
-        fail($sformatf("flush of bearer %0d refused", 100 + i));
-      push_grant(3, 100 + i, 3, 500, 0);
-    end
-    wait_cycles(200);
-    for (int i = 0; i < 16; i += 5) begin
-      read_bearer(100 + i, breg, avail, sn);
-      if (!breg[10])
-        fail($sformatf("bearer %0d does not show its flush pending", 100 + i));
-    end
-    ready_mode[2] = 0;
-    wait_quiet(100);
-    for (int i = 0; i < 16; i++) begin
-      read_bearer(100 + i, breg, avail, sn);
-      if (breg[10] || !breg[8] || avail != 0 || sn != i % 3 + 1)
-        fail($sformatf("bearer %0d after its flush reads BEARER %h AVAIL %0d SN %0d", 100 + i, breg, avail, sn));
-      bq[100 + i].push_back(MARK_DONE + b_nsent[100 + i]);
-      for (int k = 0; k < b_nsent[100 + i]; k++)
-        sd_flushed[100 + i][k % MAXS] = 1'b1;
-      advance_bearer(100 + i);
+    for (int half = 0; half < 16; half += 8) begin
+      ready_mode[2] = 2;
+      for (int round = 0; round < 3; round++)
+        for (int i = half; i < half + 8; i++)
+          push_grant(2, 100 + i, 2, 200, 0);
+      start = cycle;
+      while (gq_bearer[2].size() > 0 && cycle - start < 10000)
+        wait_cycles(10);
+      if (gq_bearer[2].size() > 0)
+        fail($sformatf("port 2 stopped with %0d grants waiting while lane 2 held eight bearers", gq_bearer[2].size()));
+      wait_cycles(100);
+      for (int i = half; i < half + 8; i++) begin
+        bq[100 + i].push_back(MARK_FLUSH);
+        run_command(2, 100 + i, refused);
+        if (refused)
+          fail($sformatf("flush of bearer %0d refused", 100 + i));
+        push_grant(3, 100 + i, 3, 500, 0);
+      end
+      wait_cycles(200);
+      // A flush runs at once when the unserved reservations carry no bytes. A bearer of two or
+      // three SDUs has bytes left for its third grant, and bearers 4 to 7 of a round for their second.
+      for (int i = half; i < half + 8; i++)
+        if (i % 3 != 0 || i - half >= 4) begin
+          read_bearer(100 + i, breg, avail, sn);
+          if (!breg[10])
+            fail($sformatf("bearer %0d does not show its flush pending", 100 + i));
+        end
+      ready_mode[2] = 0;
+      wait_quiet(100);
+      for (int i = half; i < half + 8; i++) begin
+        read_bearer(100 + i, breg, avail, sn);
+        if (breg[10] || !breg[8] || avail != 0 || sn != i % 3 + 1)
+          fail($sformatf("bearer %0d after its flush reads BEARER %h AVAIL %0d SN %0d", 100 + i, breg, avail, sn));
+        bq[100 + i].push_back(MARK_DONE + b_nsent[100 + i]);
+        for (int k = 0; k < b_nsent[100 + i]; k++)
+          sd_flushed[100 + i][k % MAXS] = 1'b1;
+        advance_bearer(100 + i);
+      end
     end
     drain();
     wait_cycles(500);
@@ -2024,27 +2074,43 @@ module rlc_array_tb;
     drain();
     check_all_sent();
 
-    // One entry turning over behind a held lane
-    // After a core reset lane 0 holds fifteen bearers, which leaves one entry of the bearer
-    // table for all others. That entry is evicted once per SDU and the victim search pointer
-    // moves by one with it, so twenty new bearers place it at every point of the search order.
-    // Bearer 16 has more pieces than the held lane can retire, so the reservations behind them
-    // stay unserved.
+    // One entry turning over behind held lanes
+    // After a core reset the four held lanes hold fifteen bearers between them, within their
+    // shares: lane 0 its plug, bearer 16, and bearers 17 to 24, and lanes 1 to 3 a plug each and
+    // one bearer behind it. That leaves one entry of the bearer table for all others. It is
+    // evicted once per SDU and the victim search pointer moves by one with it, so twenty new
+    // bearers place it at every point of the search order.
     core_reset(4, 1'b1);
     wait_sweep();
     for (int k = 0; k < 7; k++)
       send(16, 1000);
-    for (int b = 17; b < 32; b++)
+    for (int b = 17; b < 25; b++)
       send(b, 200);
+    for (int p = 1; p < 4; p++) begin
+      for (int k = 0; k < 3; k++)
+        send(23 + 2 * p, 1000);
+      send(24 + 2 * p, 200);
+    end
     wait_quiet(100);
-    ready_mode[0] = 2;
+    for (int p = 0; p < 4; p++)
+      ready_mode[p] = 2;
     for (int k = 0; k < 24; k++)
       push_grant(0, 16, 0, 250, 0);
-    for (int b = 17; b < 32; b++)
-      if (b != 30)
-        push_grant(0, b, 0, 300, 0);
-    while (gq_bearer[0].size() > 0)
+    for (int b = 17; b < 25; b++)
+      push_grant(0, b, 0, 300, 0);
+    for (int p = 1; p < 4; p++) begin
+      for (int k = 0; k < 24; k++)
+        push_grant(p, 23 + 2 * p, p, 120, 0);
+      push_grant(p, 24 + 2 * p, p, 300, 0);
+    end
+    start = cycle;
+    while ((gq_bearer[0].size() + gq_bearer[1].size() + gq_bearer[2].size() + gq_bearer[3].size()) > 0
+           && cycle - start < 10000)
       wait_cycles(10);
+    for (int p = 0; p < 4; p++)
+      if (gq_bearer[p].size() > 0)
+        fail($sformatf("port %0d stopped with %0d grants waiting while the held lanes held fifteen bearers", p,
+                       gq_bearer[p].size()));
     wait_cycles(100);
     for (int i = 0; i < 20; i++) begin
       send(40 + i, 100);
@@ -2052,14 +2118,16 @@ module rlc_array_tb;
       while (iq_bearer.size() > 0 && cycle - start < 2000)
         wait_cycles(10);
       if (iq_bearer.size() > 0) begin
-        fail($sformatf("the SDU of bearer %0d waited while lane 0 held fifteen bearers", 40 + i));
+        fail($sformatf("the SDU of bearer %0d waited while the held lanes held fifteen bearers", 40 + i));
         break;
       end
       wait_cycles(20);
     end
+    for (int p = 1; p < 4; p++)
+      ready_mode[p] = 0;
     for (int i = 0; i < 20; i++)
       push_grant(1 + i % 3, 40 + i, 1, 500, 0);
-    wait_lanes(4'b1110, 5000, "grants of new bearers while lane 0 held fifteen bearers");
+    wait_lanes(4'b1110, 10000, "grants of new bearers while lane 0 held nine bearers");
     ready_mode[0] = 0;
     drain();
     check_all_sent();
@@ -2076,6 +2144,7 @@ module rlc_array_tb;
   localparam int HELD_MIN_BEATS = 40;
   localparam int HELD_MIN_INGRESS = 100;
   localparam int PLUG = 90;              // fills the held lane's job entries and staging
+  localparam int INGRESS_KEPT = 2;       // beats taken before sdu_tready falls
 
   task automatic wait_port(input int p, input int limit);
     longint start;
@@ -2098,11 +2167,20 @@ module rlc_array_tb;
       @(posedge clk);
   endtask
 
-  function automatic bit lane_holds(int p, int b);
+  // A held-back port keeps its last accepted grants unreserved, and a flush does not wait for them.
+  // Such a grant is reserved after the flush mark and takes nothing, so its bearer is not flushed.
+  function automatic bit lane_reserved(int p, int b);
+    int kept;
+    bit found;
+    kept = (gq_bearer[p].size() > 0) ? PORT_KEPT : 0;
+    found = 1'b0;
     foreach (lane_q[p][i])
-      if (g_bearer[lane_q[p][i]] == b)
-        return 1'b1;
-    return 1'b0;
+      if (g_bearer[lane_q[p][i]] == b) begin
+        if (i >= lane_q[p].size() - kept)
+          return 1'b0;
+        found = 1'b1;
+      end
+    return found;
   endfunction
 
   task automatic flush_bearer(input int b);
@@ -2204,10 +2282,11 @@ module rlc_array_tb;
 
     // Flushes that wait for lane 0
     for (int b = 102; b < 102 + flushes && b < 100 + count; b++)
-      if (lane_holds(0, b)) begin
+      if (lane_reserved(0, b)) begin
         flush_bearer(b);
         flushed.push_back(b);
       end
+    $display("%0d bearers held by lane 0 flushed", flushed.size());
 
     // Other ports and ingress
     gen_sdu_limit = 3;
@@ -2305,9 +2384,11 @@ module rlc_array_tb;
       send(full, 64);
       send(251, 64);
       wait_cycles(2000);
-      if (ingress_beats != ingress_before)
-        fail($sformatf("ingress took %0d beats of an SDU whose bearer %0d held seven SDUs", ingress_beats - ingress_before,
-                       full));
+      // sdu_tready comes from a flop, so up to two beats of the eighth SDU may wait inside
+      $display("ingress took %0d beats of the eighth SDU of bearer %0d", ingress_beats - ingress_before, full);
+      if (ingress_beats - ingress_before > INGRESS_KEPT)
+        fail($sformatf("ingress took %0d beats of an SDU whose bearer %0d held seven SDUs, above the %0d that may wait inside",
+                       ingress_beats - ingress_before, full, INGRESS_KEPT));
       if (iq_bearer.size() < 2 || ingress_beats - ingress_before > 4)
         fail($sformatf("ingress went on past the eighth SDU of bearer %0d", full));
     end else begin
@@ -2365,12 +2446,12 @@ module rlc_array_tb;
     wait_cycles(100);
 
     // Flushes behind lane 0
-    if (lane_holds(0, PLUG + 1)) begin
+    if (lane_reserved(0, PLUG + 1)) begin
       flush_bearer(PLUG + 1);
       waiting.push_back(PLUG + 1);
     end
     for (int i = 0; i < count; i++)
-      if (lane_holds(0, 100 + i)) begin
+      if (lane_reserved(0, 100 + i)) begin
         flush_bearer(100 + i);
         waiting.push_back(100 + i);
       end
@@ -2379,7 +2460,7 @@ module rlc_array_tb;
     push_grant(0, 93, 0, 100, 0);
     wait_port(0, 1000);
     wait_cycles(100);
-    if (lane_holds(0, 93)) begin
+    if (lane_reserved(0, 93)) begin
       flush_bearer(93);
       waiting.push_back(93);
     end
