@@ -54,44 +54,15 @@ module aligner (
   output logic [3:0]   piece_carrier
 );
 
-  // INPUT REGISTER
-  logic         in_data;
-  logic         in_gap;
-  logic         in_first;
-  logic         in_last;
-  logic         in_empty;
-  logic [3:0]   in_rot;
-  logic [127:0] in_beat;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_data <= 1'b0;
-      in_gap <= 1'b0;
-      in_first <= 1'b0;
-      in_last <= 1'b0;
-      in_empty <= 1'b0;
-      in_rot <= '0;
-    end else begin
-      in_data <= token_data;
-      in_gap <= token_gap;
-      in_first <= token_first;
-      in_last <= token_last;
-      in_empty <= token_empty;
-      in_rot <= token_rot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_beat <= rd_data;
-  end
-
   // ROTATE
-  // Byte k of the rotated beat is byte (k + rot) mod 16 of the bank beat.
+  // The bank beat is rotated straight from the port, which takes a cycle off
+  // the latency from grant to output. Byte k of the rotated beat is byte
+  // (k + rot) mod 16 of the bank beat.
   logic [255:0] doubled;
   logic [127:0] rotated;
 
-  assign doubled = {in_beat, in_beat};
-  assign rotated = doubled[{1'b0, in_rot, 3'b000} +: 128];
+  assign doubled = {rd_data, rd_data};
+  assign rotated = doubled[{1'b0, token_rot, 3'b000} +: 128];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,10 +71,10 @@ module aligner (
       beat_first <= 1'b0;
       beat_last <= 1'b0;
     end else begin
-      beat_data <= in_data;
-      beat_gap <= in_gap;
-      beat_first <= in_first;
-      beat_last <= in_last;
+      beat_data <= token_data;
+      beat_gap <= token_gap;
+      beat_first <= token_first;
+      beat_last <= token_last;
     end
   end
 
@@ -114,13 +85,13 @@ module aligner (
   // CONTEXT AND RETIRE
   // A piece retires once the context is latched and its last beat is in,
   // because only then may the spine reuse its job entry.
-  assign ctx_take = (in_data && in_first) || (in_gap && in_empty);
+  assign ctx_take = (token_data && token_first) || (token_gap && token_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire <= 1'b0;
     end else begin
-      retire <= (in_data && in_last) || (in_gap && in_empty);
+      retire <= (token_data && token_last) || (token_gap && token_empty);
     end
   end
 
@@ -131,7 +102,7 @@ module aligner (
       piece_flush <= 1'b0;
       piece_lead <= 1'b0;
     end else if (ctx_take) begin
-      piece_empty <= in_gap;
+      piece_empty <= token_gap;
       piece_eog <= ctx_eog;
       piece_flush <= ctx_flush;
       piece_lead <= ctx_lead;
@@ -147,7 +118,7 @@ module aligner (
       piece_sn18 <= ctx_sn18;
       piece_length <= ctx_length;
       piece_header <= ctx_header;
-      piece_rot <= in_rot;
+      piece_rot <= token_rot;
       piece_last_bytes <= ctx_last_bytes;
       piece_pad <= ctx_pad;
       piece_carrier <= ctx_carrier;
