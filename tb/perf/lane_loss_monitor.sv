@@ -20,12 +20,12 @@ module lane_loss_monitor (
 
   initial begin
     in_window = 1'b0;
-    beat_delay = 5;
+    beat_delay = 0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("loss_delay=%d", beat_delay));
-    if (beat_delay < 1 || beat_delay > 16) begin
-      $fatal(1, "loss monitor: +loss_delay=%0d is outside 1 to 16", beat_delay);
+    if (beat_delay < 0 || beat_delay > 16) begin
+      $fatal(1, "loss monitor: +loss_delay=%0d is outside 0 to 16", beat_delay);
     end
   end
 
@@ -221,7 +221,7 @@ module lane_loss_monitor (
     for (int c = 1; c < CAUSES; c++) begin
       header = {header, $sformatf(" %7s", CAUSE_NAME[c])};
     end
-    $display("LOSS test %s seed %0d beat delay %0d", rlc_array_tb.test_name, seed, beat_delay);
+    $display("LOSS test %s seed %0d beat delay %0d (lane 0)", rlc_array_tb.test_name, seed, u_probe0.delay);
     $display("%s", header);
 
     total_cycles = 0;

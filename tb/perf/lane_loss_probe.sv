@@ -2,7 +2,7 @@
 module lane_loss_probe (
   input  logic       clk,
   input  logic       in_window,       // the bench counts this cycle
-  input  int         beat_delay,      // request register to header stage
+  input  int         beat_delay,      // request register to header stage, 0 to measure it
 
   // READ ENGINE
   input  logic       request_req,
@@ -84,7 +84,36 @@ module lane_loss_probe (
     end
   end
 
-  assign slot_late = slot_history[beat_delay - 1];
+  // PIPELINE DEPTH
+  // Unless it is given, the depth is taken from the lane's first bank beat,
+  // counted from its accepted request to the header stage.
+  int   measured_delay;
+  int   count;
+  logic counting;
+  int   delay;
+
+  initial begin
+    measured_delay = 0;
+    count = 0;
+    counting = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (measured_delay == 0) begin
+      if (counting) begin
+        count <= count + 1;
+        if (beat_data) begin
+          measured_delay <= count + 1;
+        end
+      end else if (request_req && request_ready) begin
+        counting <= 1'b1;
+        count <= 0;
+      end
+    end
+  end
+
+  assign delay = (beat_delay != 0) ? beat_delay : measured_delay;
+  assign slot_late = (delay >= 1 && delay <= HISTORY) ? slot_history[delay - 1] : CAUSE_OTHER;
 
   always_comb begin
     if (emit) begin
