@@ -220,11 +220,20 @@ one lane utilization stands for each.
 Sign-off
 --------
 
-We started ``signoff run`` on a copy of ``signoff/rlc_array.toml`` whose
+We ran ``signoff run`` on a copy of ``signoff/rlc_array.toml`` whose
 files name F7 and our lane build, with ``--only
-slack,electrical,routing,drc -j 4`` (run V1). It had not finished when this
-record was written, so V1 has no verdict here. Its timing reports give the
-worst slack of each mode and corner.
+slack,electrical,routing,drc -j 4`` (run V1)::
+
+   PASS  electrical   13 of 13 items passed, 575 s
+   PASS  slack        39 of 39 items passed, 576 s
+   FAIL  routing      6 of 7 items passed, 826 s
+           fail pending/*: nothing fails under the pending row rlc_array:routing: remove the row
+
+Every routing item on the layout passed, with no fault at a lane's edge.
+The one failure is the pending row that the lane edges needed, which must
+now go. The drc check had read 29 of its 146 windows when this record was
+written, and its result is not in it. The timing reports give the worst
+slack of each mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -251,21 +260,6 @@ worst slack of each mode and corner.
      - +6,605.8
      - +11.5
 
-The routing check had written reports for part of the die, with 267
-distinct markers between top wires and none at a lane. Most are line-end
-keep-outs (66 on M4, 40 on M3, 25 on M5, 18 on M6), the rest spacing,
-corner spacing and minimum width, mainly over the north band and the south
-band of the spine::
-
-   Lef58EolKeepOut: net18637 at (1.793, 52.992) on M4
-   Corner Spacing: net14359 and net2273 at (72.203, 205.938) on M2
-   Min Width: _036992_ at (103.296, 18.996) on M5
-
-The router's own check finds none of these. The routing faults recorded
-for the earlier sign-offs U3 and U4 all lay at the lanes' edges. These
-stay open.
-The drc check had read 16 of its 146 windows.
-
 Open
 ----
 
@@ -277,10 +271,9 @@ Open
   spine grows again, the die stays at the goal and the utilization rises.
 - The lane was not rebuilt on 1bdcaba, and the top not on the lane of that
   commit.
-- The routing check's markers on F7 (267 in part of the die) are not
-  understood yet. They are line-end and spacing rules that the router's
-  own check does not report.
-- V1's verdicts, and its drc and electrical results, were not read.
+- The drc check of V1 had not finished, so the kit's deck on F7's GDS is
+  unchecked here.
+- The pending row ``rlc_array:routing`` must be removed.
 - IR drop was not run on the new die, nor LVS, nor any sign-off check
   beyond slack, electrical, routing and drc.
 - ``tools/README.rst`` still describes ``LANE_EDGES`` in its row for
