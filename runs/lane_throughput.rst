@@ -139,13 +139,14 @@ routed hold WNS                           +4.5 ps                    +4.5 ps
 ========================================  =========================  ==========================
 
 The lane's "before" layout is the team's baseline ``build/lane_flow``,
-built from the lane RTL before the change, and the "after" layout ``make -f tools/flow.mk lane-route`` on the working
-tree's lane sources, equal to 1bdcaba's (build ``throughput/lane``). In
+built from the lane RTL before the change, and the "after" layout is
+``make -f tools/flow.mk lane-route`` on the working tree's lane sources,
+equal to 1bdcaba's (build ``throughput/lane``). In
 both the worst setup path runs from ``rd_req_ready`` to a clock gate of the
 read engine, which the change does not touch, and the new path from
-``resv_valid`` to ``head_valid`` has +79.2 ps. We take the drop from +69.3 ps
-as placement variation, because that path is unchanged. Routing finished with 0
-violations.
+``resv_valid`` to ``head_valid`` has +79.2 ps. We take the drop from
++69.3 ps as placement variation, because that path is unchanged. Routing
+finished with 0 violations.
 
 The summed rate rose by 0.7 points, but single seeds moved both ways. The
 grant arrives a cycle sooner, every later decision shifts, and the short
@@ -153,7 +154,8 @@ windows make each seed's figure chaotic: seed 5 fell from 0.900 to 0.763,
 with a window of 267 cycles in which its grant path charged 119 cycles.
 On this workload the target is not met on every seed before or after.
 
-Regression on fc96f44 with the grant queue of 1bdcaba: all twelve bench runs (``workload``, ``latency``,
+Regression on fc96f44 with the grant queue of 1bdcaba: all twelve bench
+runs (``workload``, ``latency``,
 ``backpressure``, ``stall``, ``small``, ``segment``, ``order``, ``flush``,
 ``wrap``, ``ring``, ``bearers``, and ``resets`` with
 ``+verilator+rand+reset+2 +verilator+seed+7``) pass at seeds 1 to 8,
@@ -162,9 +164,9 @@ Regression on fc96f44 with the grant queue of 1bdcaba: all twelve bench runs (``
 Second cut on the slot workload
 -------------------------------
 
-The slot workload (six grants' worth of queued bytes per lane, granted in
-one burst, eight slots) was committed by others while we measured, and
-1bdcaba carries it. On that bench the grant latency is still the largest
+The slot workload (eight slots, each refilling the queues and then
+granting a quarter of the queued bytes on every port in one burst) was
+committed while we measured, and 1bdcaba carries it. On that bench the grant latency is still the largest
 loss, so commit 7a3007d removes the aligner's input register. The bank
 beat is rotated straight from the ``rd_data`` port (450 ps input delay)
 into the aligner's output register, and the slot tokens, context take and
