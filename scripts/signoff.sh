@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds both levels from the checkout to GDS, signs each off and runs the project's own target checks.
+# Builds both levels from the checkout to GDS, signs each off and runs the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,10 +7,11 @@ LOGS=build/signoff_all
 mkdir -p "$LOGS"
 LANE_THREADS=${SIGNOFF_THREADS:-4}
 # The top is read flat with its four lanes, so its sign-off runs on fewer threads to stay within memory.
-TOP_THREADS=${SIGNOFF_TOP_THREADS:-2}
+TOP_THREADS=${SIGNOFF_TOP_THREADS:-3}
 passed=()
 failed=()
 
+# STEP RUNNER
 step() {
   local name=$1
   shift
@@ -25,13 +26,43 @@ step() {
   fi
 }
 
+background=()
+background_step() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > "$LOGS/$name.step" ) &
+  background+=("$name:$!")
+}
+
+collect() {
+  local entry
+  for entry in "${background[@]}"; do
+    local name=${entry%%:*}
+    wait "${entry##*:}"
+    cat "$LOGS/$name.step"
+    if grep -q "^PASS $name" "$LOGS/$name.step"; then
+      passed+=("$name")
+    else
+      failed+=("$name")
+    fi
+  done
+  background=()
+}
+
 # LANE
-step lane_layout make lane-route lane-views lane-handoff
-step lane_signoff signoff run signoff/rlc_lane.toml -j "$LANE_THREADS" --out build/signoff/rlc_lane
+# The views are read from the stage that exists when make starts, so they
+# come in a call of their own after routing.
+step lane_layout make lane-route
+step lane_views make lane-views lane-abstract-check
+
+# The top's layout needs only the lane's views, so it runs beside the lane's sign-off.
+background_step lane_signoff signoff run signoff/rlc_lane.toml -j "$LANE_THREADS" --record --out build/signoff/rlc_lane
+step top_layout make top-route
+collect
 
 # TOP
-step top_layout make top-route top-handoff
-step top_signoff signoff run signoff/rlc_array.toml -j "$TOP_THREADS" --out build/signoff/rlc_array
+# The project's checks read the routed layouts only, so they run beside the top's sign-off.
+background_step top_signoff signoff run signoff/rlc_array.toml -j "$TOP_THREADS" --record --out build/signoff/rlc_array
 
 # PROJECT CHECKS
 step targets make targets
@@ -39,6 +70,12 @@ step flat_timing make flat-timing
 step flat_clocks make flat-clocks
 step scan_lane make scan-lane
 step scan_top make scan-top
+step reset_x make reset-x
+step exceptions make exceptions
+step lane_equivalence make lane-equivalence
+step views make views-check
+step model make model
+collect
 
 echo "${#passed[@]} passed, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
