@@ -402,11 +402,14 @@ module abt
   assign install_entry = fill_target;
   // A parked bearer still has reservations to serve, so it is not idle
   logic cmd_parked;
+  logic cmd_park_flush;
 
   always_comb begin
     cmd_parked = 1'b0;
+    cmd_park_flush = 1'b0;
     for (int k = 0; k < P; k++) begin
       cmd_parked = cmd_parked | (park_valid[k] && (park_bearer[k] == cmd_bearer_q));
+      cmd_park_flush = cmd_park_flush | (park_valid[k] && (park_bearer[k] == cmd_bearer_q) && park_flush[k]);
     end
   end
 
@@ -737,8 +740,9 @@ module abt
       cmd_refused <= 1'b0;
     end else if (cmd_fsm == C_ENGINE && engine_done) begin
       cmd_refused <= (cmd_op_q == OP_CONFIGURE) && !conf_ok;
+      // A parked bearer's flush flag lives only in its slot
       if (cmd_op_q == OP_READ) begin
-        cmd_state <= {1'b0, 1'b0, (row_cursor == row_tail), 1'b0, row_sn18, row_lcid};
+        cmd_state <= {cmd_park_flush, cmd_parked, (row_cursor == row_tail), 1'b0, row_sn18, row_lcid};
         cmd_avail <= row_avail;
         cmd_sn <= row_sn;
       end
