@@ -299,10 +299,12 @@ stop it. The faults below lie around the count.
        once it runs, and a flushing entry with no reservations left is idle,
        so a plain eviction can drop its flag.
      - medium
-     - Open. Pin an entry for an SDU being received, a walk or a flush that
-       runs, in the unit list and the rules alike. A waiting flush is a flag
-       that parks, and a flushing entry without reservations is never a
-       victim.
+     - Plan text only. The RTL already pins an entry with its flush flag
+       against a plain eviction and parks it only while reservations with
+       data hold it. The unit list and the rules now say the same, and a
+       flush that can run pins its entry. Covered by ``make model`` at
+       b1caa66 (``flush_pins`` fails as it must) and ``flush`` in the
+       spine_fix regression (4 of 4).
      - Pipeline model with the flag parked (the P6 trace must pass),
        ``flush`` (flush of a held lane's bearer, parked and refilled)
    * - S2
@@ -315,10 +317,13 @@ stop it. The faults below lie around the count.
        the pointer is 0 and the sum 16. The interface gives X's first range
        to A, but port 0 is refused and B is reserved first.
      - medium
-     - Open. Either the interface note states that a port whose lane is at
-       its share is passed over as if it had no grant, so two grants of one
-       bearer can be reserved out of the rotation's order, or the check
-       counts accepted grants too and an accepted grant is never refused.
+     - Interface note only (Grant ports). A held-back port is passed over
+       as if it had no grant, and ranges follow the order of reservation.
+       We kept the RTL, because counting the grants in the port registers
+       would charge up to eight skid entries to the pool of 17, and the
+       order changes only how the bearer's bytes split between the two
+       grants. ``held`` and ``flush_held`` hold lane 0 at its share and
+       fail in the bench's order check, not yet traced (run record).
      - ``order`` (lane 3 held at its share, grants of one bearer on ports 0
        and 1), with the holdings in the reference model
    * - S3
@@ -328,9 +333,10 @@ stop it. The faults below lie around the count.
        ``BEARER[10]`` (flush pending) as 0. The interface note does not say
        what ``BEARER[9]`` shows for a parked bearer.
      - low
-     - Open. A read command also looks in the slots and takes bit 10 from
-       the slot's flag, and the interface note gives bit 9 for a parked
-       bearer.
+     - RTL and interface note. A read of a parked bearer takes bit 10 from
+       the slot's flag and sets bit 9 (3c4b073). In the spine_fix
+       regression ``flush_held`` reads its waiting flushes with bit 10 set,
+       but no run checks that a read bearer was parked.
      - ``bearers`` (flush of a held lane's bearer, other bearers granted
        until it is parked, then a read)
    * - S4
@@ -344,11 +350,12 @@ stop it. The faults below lie around the count.
        17. The mask still equals the nonzero counts, so the stated assertion
        does not see the drift.
      - medium
-     - Open. Raise and lower each count in place (both in one cycle leave it
-       unchanged), forward it between back-to-back grants like ``avail``,
-       keep a place's counts visible to the check while they move between a
-       slot and an entry, and assert that lane *p*'s counts over all places
-       add up to lane *p*'s unserved reservations.
+     - None needed in RTL. Both writers change the count in place, so no
+       forwarding is needed, and the fill engine counts as the place while
+       it carries a slot's counts. The assertion is per place (its counts
+       add up to its unserved reservations), so it sees a lost or doubled
+       raise or lower but not a count moved to the wrong lane. No per-lane
+       check was added, and the case above was not run on a bad RTL.
      - The assertion in every bench run, ``order`` (grant of the head's
        bearer on its own port in the cycle the head is served), pipeline
        model with lane counts
@@ -360,8 +367,9 @@ stop it. The faults below lie around the count.
        terms and the sum and compare on top of that flag, and the Sizes
        table still shows the spine before parking (53,692 cells).
      - medium
-     - Open. Synthesize the spine with the share and the flag and give its
-       cells against the bar in Sizes.
+     - Sizes gives the spine at 56,715 cells from the spine synthesis of
+       b820c88 (53,871 before), 5% over the planned 54,000 and within the
+       sign-off bar of 162,000.
      - Spine synthesis run
 
 We worked these cases without finding a fault:

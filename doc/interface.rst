@@ -73,12 +73,24 @@ over all ports. Priority rotates: a pointer names the first port to be
 considered, the arbiter takes the first two ports with a pending grant
 counting upward from it (wrapping from 3 to 0), and the pointer then moves to
 the port after the last one taken. Two grants taken in one cycle are reserved
-in that order, also when they name the same bearer.
+in that order, also when they name the same bearer. The ranges of one bearer
+follow the order in which its grants are reserved.
 
 A port's ready is low while its lane's grant queue cannot take more
-reservations, while its lane is at its share of the bearer table, while the
-array is in reset or sweeping its context table, and for a cycle or more
-while the bearer table fills or evicts an entry.
+reservations, while the array is in reset or sweeping its context table, and
+for a cycle or more while the bearer table fills or evicts an entry. While
+its lane is at its share of the bearer table (below), a port keeps the
+grants it has accepted, up to two, and its ready falls when they fill its
+registers.
+
+The rotation passes over a port that the share holds back as if it had no
+grant, and the pointer moves only past the ports taken. A grant accepted on
+a held-back port is therefore reserved after grants of the same bearer that
+other ports accepted in the same cycle or later. For example, with the
+pointer at 0 and grants A on port 0 and B on port 1 for one bearer, B is
+reserved first and takes the bearer's first range if port 0 is held back.
+Every range still carries its own SN and segment offset, so only the split
+of the bearer's bytes between the two grants changes.
 
 A lane holds a bearer while the lane has an unserved reservation of it.
 Grants taken by the arbiter and not yet reserved count as holdings of new
@@ -361,7 +373,10 @@ operations:
   lanes have read the pieces already sent. The mark is then cleared. An SDU
   being received when the flush completes is queued normally.
 - Read copies the bearer's state into ``BEARER``, ``AVAIL``, ``SN_LOW`` and
-  ``SN_HIGH``.
+  ``SN_HIGH``. A bearer held in the bearer table reads with ``BEARER[9]``
+  at 1, also while its reservations are parked, and ``BEARER[10]`` shows
+  its flush mark in either case. A bearer that is not held reads with both
+  bits at 0.
 
 After a core reset every bearer has LCID 0, a 12-bit SN and an empty queue.
 

@@ -60,10 +60,11 @@ The spine units, in flow order:
   reservation number and an array-wide age stamp.
 - ``abt`` holds the 16 bearers in use with every field that changes. The
   context table is its backing store, filled on a miss and written back on
-  eviction. An entry with an SDU being received, a walk or a flush pending is
-  pinned. An entry held only by pending reservations is evicted when no
-  other victim exists, and its reservation counters are parked (see `Parked
-  bearers`_).
+  eviction. An entry with an SDU being received, a walk in progress or a
+  flush that can run is pinned. An entry held only by pending reservations,
+  also one whose flush waits for them, is evicted when no other victim
+  exists, and its reservation counters and flush flag are parked (see
+  `Parked bearers`_).
 - ``segmenter`` serves lane queue heads. A head is eligible when its lane has
   a free job entry and its reservation number is its bearer's next, and the
   oldest eligible head is served. It walks the bearer's SDUs from the cursor
@@ -112,7 +113,10 @@ RTL of both levels must keep them.
   current-block walk in progress, and grants for a bearer with a flush
   pending reserve nothing. A late walk result would otherwise overwrite the
   current block of the SDU after the flush. The waiting flush is a flag of
-  the bearer, not a pin, so its entry can be parked with the flag.
+  the bearer, not a pin, so its entry can be parked with the flag. Once no
+  reservation with data and no walk is left, the flush can run and pins its
+  entry until it completes. A flushing entry is therefore never evicted as
+  idle, because that would drop its flag.
 - A bearer table entry is pinned from the moment a request for it passes the
   lookup stage until its loop stage has written it back, and an ingress
   first beat is not taken while a fill or eviction runs. Otherwise an
@@ -151,14 +155,15 @@ command or the segmenter, takes them back.
   since the slots keep eight bits of each counter.
 - The slots are cleared by the core reset, with the entries.
 - A configure command is refused for a parked bearer, as for any bearer with
-  reservations pending. A read command shows the written-back row.
+  reservations pending. A read command shows the written-back row, with the
+  slot's flush flag and the held bit set (interface note, Configuration ring).
 
 Parking alone leaves two faults. With eighteen bearers held by a held lane,
 a grant or SDU of any other bearer finds no victim, and since a miss holds
 the arbiter, every grant port stops. And with every entry pinned by a flush
 that waits behind a parked bearer's head, the segmenter's fill for that
 bearer found no victim (pipeline model, flush deadlock). The second is fixed
-above, because a flush no longer pins. The first is fixed by a share per
+above, because a waiting flush no longer pins. The first is fixed by a share per
 lane.
 
 Lane share
@@ -167,7 +172,11 @@ Lane share
 Each place keeps a count per lane of the unserved reservations of its
 bearer (seven bits, up to 64). The loop stage raises lane *p*'s count when
 it reserves for port *p*, and the segmenter lowers it when it serves lane
-*p*'s head. Bit *p* of the place's lane mask is set while the count is
+*p*'s head. Both change the count in place, as they do the reservation
+counters, so a raise and a lower in one cycle leave it unchanged and
+back-to-back grants need no forwarding. While a fill carries a parked
+bearer's counts from its slot to an entry, the fill engine counts as the
+place. Bit *p* of the place's lane mask is set while the count is
 nonzero, and the holdings *H(p)* of lane *p* are the places whose mask has
 bit *p*. A flushing entry keeps the counts of every lane that holds its
 reservations, so it counts against each of them.
@@ -176,7 +185,8 @@ Every lane has a guaranteed share of *G* = 2 holdings, and the lanes borrow
 beyond it from a common pool. The arbiter takes a grant on port *p* only if
 afterwards *H(p)* stays at or below *G*, or the sum over the lanes of
 max(*G*, *H(p)*) stays at or below 17. Otherwise port *p* waits, and the
-arbiter serves the other ports and ingress. A served reservation only lowers
+arbiter serves the other ports and ingress. A grant already accepted into
+port *p*'s registers waits there, and the rotation passes over it. A served reservation only lowers
 a count, and a grant within the guarantee leaves the sum unchanged, so the
 sum is at most 17 in every cycle. We count places as follows.
 
@@ -307,6 +317,10 @@ The figures and their runs are in ``runs/``.
    * - spine, lanes and SRAMs as boxes
      - 53,692
      - 11,484
+     - 18,000
+   * - spine with the lane share and parked flush (b820c88)
+     - 56,715
+     - 12,131
      - 18,000
 
 Most of the spine's registers are tables that the plan fixes: the bearer

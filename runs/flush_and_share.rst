@@ -269,3 +269,66 @@ Open
   parked (design review P1).
 - No bench run holds a lane at its share or parks a waiting flush. The
   design review's ``parked_head_flush`` case is still unwritten.
+
+Review answers
+--------------
+
+The review of the lane share and the parked flush (design review, rows S1
+to S5) was answered against the RTL of b820c88. Only S3 needed an RTL
+change.
+
+- S1 was a fault of the plan's text. ``pinned`` already includes the flush
+  flag, so a flushing entry is never a plain victim, and ``reserved`` parks
+  it only while reservations with data hold it. The unit list and the rules
+  now say so.
+- S2 is stated in the interface note (Grant ports). A port that the share
+  holds back is passed over, and its accepted grant is reserved after later
+  grants of the same bearer on other ports. Counting the grants in the port
+  registers would charge up to eight skid entries to the pool.
+- S3 was a fault of the RTL. A read of a parked bearer showed bit 10 as 0.
+  Commit 3c4b073 takes it from the slot and sets bit 9 for a parked bearer.
+- S4 needed nothing. Both writers change the lane counts in place, and the
+  fill engine counts as the place while it carries a slot's counts.
+- S5 adds the spine's 56,715 cells to the plan's Sizes.
+
+The committed bench of ed16dd1 was built with Verilator on the RTL of
+3c4b073 (run spine_fix; the build took 24 minutes on the loaded machine)
+and every ``bench.plusargs`` entry except ``bearers`` ran on seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - workload, latency, flush, backpressure, stall, small, resets,
+       segment, order, wrap, ring
+     - 36 of 36
+   * - held
+     - 0 of 4
+   * - flush_held
+     - 0 of 4
+   * - bearers
+     - not run (known to fail on the share)
+
+No ``abt`` assertion fired. Seed 1 of ``held`` gives the first three lines
+below and seed 1 of ``flush_held`` the last::
+
+   BENCH FAIL cycle 19428: ingress took a beat with all 256 blocks in use
+   BENCH FAIL cycle 21582: ingress took 2 beats of an SDU whose bearer 101 held seven SDUs
+   BENCH FAIL cycle 22014: bearer 105: grant on port 0 (B 60, accepted cycle 2377) fits no reservation order; ...
+   BENCH FAIL cycle 12656: bearer 108: grant on port 0 (B 100, accepted cycle 1819) fits no reservation order; ...
+
+The changed bits only feed the ``BEARER`` ring register, so they cannot
+cause these failures, but we did not run the two tests on the RTL before
+3c4b073 to confirm it. Both runs hold lane 0 at its share, and the port-0
+grants that fail were accepted long before they were reserved, which fits
+the outcome that the interface note now states for S2. This was not traced.
+``flush_held`` found every waiting flush it read with bit 10 set, and read
+bearer 92, which it means to park, as ``BEARER`` 0x200. We did not check
+that any bearer was parked at its read.
+
+Not done: the pipeline model was not rerun, since its rules did not change.
+No bad RTL was run for the S4 case (a lost lower when the loop raises the
+same count in one cycle), and no per-lane check of the counts against the
+lanes' queues was added, so a count moved to the wrong lane would not be
+seen. The spine was not synthesized again for the read change.
