@@ -228,12 +228,14 @@ slack,electrical,routing,drc -j 4`` (run V1)::
    PASS  slack        39 of 39 items passed, 576 s
    FAIL  routing      6 of 7 items passed, 826 s
            fail pending/*: nothing fails under the pending row rlc_array:routing: remove the row
+   PASS  drc          3 of 3 items passed, 2152 s
+           note: the deck ran on 146 of the die's 729 windows; --seed draws others
 
 Every routing item on the layout passed, with no fault at a lane's edge.
 The one failure is the pending row that the lane edges needed, which must
-now go. The drc check had read 29 of its 146 windows when this record was
-written, and its result is not in it. The timing reports give the worst
-slack of each mode and corner.
+now go. The kit's deck ran on 146 of 729 windows, the rest of the die was
+not checked. The timing reports give the worst slack of each mode and
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +273,7 @@ Open
   spine grows again, the die stays at the goal and the utilization rises.
 - The lane was not rebuilt on 1bdcaba, and the top not on the lane of that
   commit.
-- The drc check of V1 had not finished, so the kit's deck on F7's GDS is
-  unchecked here.
+- The drc check of V1 covered 146 of the die's 729 windows.
 - The pending row ``rlc_array:routing`` must be removed.
 - IR drop was not run on the new die, nor LVS, nor any sign-off check
   beyond slack, electrical, routing and drc.
