@@ -253,6 +253,27 @@ only be a burst rate, served from the queues that were filled earlier in the
 slot. The 32 KB of payload hold the mixed workload's 24 KB with room for
 ingress to go on writing.
 
+Throughput
+----------
+
+A lane streams one beat a cycle once it has pieces and its bank sequence
+is offset from the other lanes'. The workload measures the rate only while
+all four lanes hold a grant, and each refill of a lane costs the whole
+latency from grant port to first beat. That latency is the largest loss.
+At 7a3007d it takes 4.4% of the slot workload's window, against 1.3% for
+bank refusals and under 0.7% for each other cause, and the rate is 0.927
+over seeds 1 to 8 (lowest seed 0.917). A reservation that finds its grant
+queue empty therefore goes straight to the head registers, and the aligner
+rotates the bank beat as it arrives, which took one cycle each off the
+latency. With 64-byte SDUs the segmenter, one piece a cycle for four lanes,
+is the limit (0.718).
+
+A loss monitor bound into the testbench (``tb/perf/loss.f``) charges every
+lost cycle of each lane to one cause and must agree with the testbench's
+own window and beat count (``runs/lane_throughput.rst``). A change meant to
+raise the rate is judged on its table summed over seeds, because single
+seeds move by several points when any timing changes.
+
 Latency budget
 --------------
 
@@ -271,7 +292,7 @@ cycles:
    * - reservation loop
      - 1
    * - grant queue bypass
-     - 2
+     - 1
    * - segmenter
      - 3
    * - piece into the lane
@@ -283,11 +304,11 @@ cycles:
    * - crossbar
      - 2
    * - align and header
-     - 2
+     - 1
    * - output register
      - 1
    * - total (limit 20)
-     - 16, or 18 with a miss
+     - 14, or 16 with a miss
 
 Sizes
 -----
@@ -314,6 +335,10 @@ The figures and their runs are in ``runs/``.
      - 14,399
      - 6,237
      - 24,000
+   * - lane, ``JOBS`` = 12, shorter grant latency (7a3007d)
+     - 14,185
+     - 6,100
+     - 24,000
    * - spine, lanes and SRAMs as boxes
      - 53,692
      - 11,484
@@ -328,15 +353,27 @@ table (about 2,700 flops), the link table (2,048), the retire table, the
 read-data holding registers of the macro wrappers (about 1,100) and the
 first crossbar stage (1,024).
 
-The lane's outline is sized for its scan netlist at 54% of the core, less
-the macros and keep-outs. It is 481 rows (129.9 um) high, so that two
-stacked lanes and a 12 um channel fill the core's height, and about 55 um
-wide. The die follows from two lanes a side: 278.4 um square, which leaves
-the spine 148.5 um of width. The SRAM arrangement alone needs 123 um (two
-bank groups of 44.4 um, the 20.3 um descriptor strip, gaps and edges), and
-the spine's cells then fill only about a third of the rest. A lane about
-120 um high and 55 um wide would bring the die near 260 um and the spine
-near 50%, and is the next floorplan step.
+Both levels are sized for 54% utilization, measured on the routed layout
+as standard-cell area (taps and fill aside) over the core less the SRAMs,
+the lanes and their 1.08 um halos.
+
+- The lane's routed cells come to 1.19 times its synthesized scan netlist.
+  With 961 um2 of halos, the outline is 125.28 um high (a multiple of
+  2.16 um) and, from the netlist of 7a3007d, 60.912 um wide (a multiple of
+  0.432 um), so that rows and the M3 to M5 tracks fit whole. The width
+  follows the netlist, and the lane of 50b2d60 was 61.776 um wide.
+- The routed spine comes to 1.197 times its synthesized netlist with scan
+  flops, as at RTL freeze (10,498 over 8,770 um2). On b820c88 the spine
+  synthesizes to 8,679 um2, so it needs 21,198 um2 of free core. With
+  17,643 um2 of SRAMs and 32,592 um2 of lanes, each with its halo, the core
+  is 267.3 um square and the die would be 72,609 um2, just over the
+  specification's goal of 72,500 um2. The die is therefore held at the
+  largest whole row under the goal, 269.19 um square (72,463 um2), and the
+  spine runs slightly above 54%.
+- Two stacked lanes with 6.21 um under each for its south-edge wires need
+  262.98 um of height, and two lanes, their side strips and halos, the
+  second crossbar stage and the SRAM row 255.40 um of width, both within
+  the die.
 
 Floorplan
 ---------
@@ -348,8 +385,11 @@ the spine and its output pins face its die edge. Channels between lanes and
 spine, and between stacked lanes, are at most 12 um.
 
 - North band of the spine: grant and ingress registers under their pins,
-  ``resv_arbiter``, ``abt``, ``segmenter``, ``link_table`` and the context
-  SRAM.
+  ``resv_arbiter``, ``abt``, ``segmenter`` and ``link_table``. The context
+  SRAM stands at the segmenter's end of the band, over the west group's
+  outer column and centred in the band's height, with its pins toward the
+  band. On the centre line it sat under the band's east-west wires, which
+  cross an SRAM only on M6.
 - The descriptor strip (20.3 x 166.6 um) on the spine's centre line below the
   north band, pins facing the segmenter's side.
 - Banks in two groups of four, west and east of the strip. Each group is two
@@ -361,6 +401,20 @@ spine, and between stacked lanes, are at most 12 um.
   clock root.
 - In a lane: the staging buffers and grant queue on the spine side, aligner
   and ``out_port`` toward the die edge.
+
+A 2.16 um strip of rows lies between the core's side and each lane for the
+buffers of the lane's outputs. Under each lane, 6.21 um (three M4 tracks
+for each of its 43 south-edge pins) are kept for the wires to those pins,
+and the rows under the south lanes carry a soft placement blockage.
+Stacked lanes are 10.27 um apart.
+
+The lane's core stands back from its outline by one row at the north and
+south edges and by four sites at the east and west edges, so its rails,
+strap ends, via pads and cells lie inside the outline. The lane's abstract
+obstructs M1 to M5 over the outline exactly, and the top's router, the
+top's sign-off and the hand-off read that one file. Top wires keep a
+track's pitch from each lane on M1 to M5 by an obstruction ring, open over
+the pins of each edge.
 
 Macros keep orientations N, FN, S and FS. Grant and ingress pins are on the
 north edge over the spine, lane outputs on the west (lanes 0 and 1) and east
