@@ -223,9 +223,10 @@ already had and the plan's text left out, so only their text changed.
        on. With eighteen, every entry and both slots belong to it, and the
        next miss of another bearer holds every grant port.
      - medium
-     - The plan now gives seventeen. Masking only the port whose grant
-       cannot get an entry was not done. Open.
-     - None at 17 to 19 bearers. Open.
+     - Fixed by the lane share (plan, Lane share): a lane's port waits once
+       the lane would pass its share, so a held lane stops at about ten
+       bearers and the others go on.
+     - ``held`` (lane 0 offered grants for 45 bearers), ``share`` model
    * - P4
      - The plan's text made a grant's fill of a parked bearer wait for a free
        slot, which no event would free.
@@ -245,10 +246,11 @@ already had and the plan's text left out, so only their text changed.
        the segmenter's fill for that bearer finds no victim and the table
        stops for good.
      - medium
-     - Open. Parking a waiting flush with its mark (one bit a slot) took the
-       top's synthesis to 54,443 cells, over its bar of 54,000. The plan
-       states the case.
-     - ``pipeline`` model run (deadlock at depth four). No bench run.
+     - Fixed. A waiting flush is a flag of the bearer, not a pin, and an
+       entry that only reservations hold parks with its flag. The old size
+       bar no longer applies.
+     - ``pipeline`` model runs pass, and ``flush_pins`` (the old rule) still
+       deadlocks. ``flush_held`` (fifteen flushes behind a held lane).
 
 Review of the lane share and the parked flush
 ---------------------------------------------
@@ -408,3 +410,68 @@ We worked these cases without finding a fault:
 
 We ran no model, bench or synthesis for this review, and did not estimate
 the check's timing beyond its place in the pipeline.
+
+Review of the revision at RTL freeze
+------------------------------------
+
+The plan's revision at RTL freeze (sizes, outline, isolation of a held
+lane) was reviewed on paper in the same way. The lane share and the parked
+flush were designed from these rows, and their own review follows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Lane 0 is held. Bearer X is granted on port 0 (reservation *n*) and
+       on port 1 (*n* + 1). Lane 1's head waits for *n*, which never leaves
+       lane 0, so lane 1 stops and port 1 fills. Isolation cannot hold for
+       a bearer that the held lane holds.
+     - high
+     - Isolation is claimed only for bearers that the held lane does not
+       hold. The wait behind a shared bearer is a stated outcome of the
+       interface note.
+     - ``held``: a shared bearer's grant on lane 1 waits and is served after
+       the release, while lanes without shared bearers keep taking grants.
+   * - V2
+     - A share checked only when a grant arrives: a bearer pinned by an SDU
+       in flight is granted on the held lane and becomes the held lane's
+       alone at the SDU's last beat. After eighteen such bearers every fill
+       finds no victim.
+     - high
+     - Each holding counts against every lane with an unserved reservation
+       of the bearer, through per-lane counts in each entry and slot, kept
+       whenever a holding changes.
+     - ``held`` (grants accepted while their SDU is still arriving),
+       ``share`` model, count assertions in ``abt``.
+   * - V3
+     - A held lane's unserved range keeps its bearer's descriptor slots and
+       blocks. At seven SDUs of one bearer, or with no free block,
+       ``sdu_tready`` falls for every bearer.
+     - high
+     - Stated outcomes of the interface note. The isolation claim covers
+       the bearer table only.
+     - ``held``: ingress stops with all 256 blocks in use, and behind a
+       bearer with seven SDUs after at most two beats of its eighth.
+   * - V4
+     - Fourteen flushes waiting behind a held lane at its share take
+       fourteen entries, and with both slots full no victim remains. The
+       share alone does not cure the flush deadlock.
+     - medium
+     - The flush deadlock is fixed at its cause (P6), and a flushing entry
+       counts against every lane that holds its reservations.
+     - ``pipeline`` model runs pass with the negative runs failing;
+       ``flush_held``.
+   * - V5
+     - The revision called the ``cells`` settings ceilings, but the sign-off
+       size bar is 1.5 times the setting.
+     - medium
+     - The settings are 29,000 and 108,000 and the bars 43,500 and 162,000
+       synthesized cells. The lane's locked setting still reads 48,000,
+       which is listed as a misstatement in ``signoff/pending``.
+     - Sign-off size check at both levels.
