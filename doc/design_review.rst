@@ -416,7 +416,8 @@ Review of the revision at RTL freeze
 
 The plan's revision at RTL freeze (sizes, outline, isolation of a held
 lane) was reviewed on paper in the same way. The lane share and the parked
-flush were designed from these rows, and their own review follows above.
+flush were designed from these rows, and their own review is the section
+above.
 
 .. list-table::
    :header-rows: 1
