@@ -256,7 +256,7 @@ doc/img/rlc_array_routed.png: $(TOP_FINAL)/rlc_array.def $(FLOW)/picture.tcl $(F
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) DEF=$(TOP_FINAL)/rlc_array.def IMAGE=$(TOP_BUILD)/routed_full.png \
 	  openroad -exit -no_init $(FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
-	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/routed_full.png $@ 900
+	python3 $(FLOW)/shrink_image.py $(TOP_BUILD)/routed_full.png $@ 640
 	@if [ $$(stat -c %s $@) -ge 300000 ]; then echo "picture: $@ is 300 KB or more"; rm -f $@; exit 1; fi
 top-picture-routed: doc/img/rlc_array_routed.png
 
