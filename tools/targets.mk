@@ -14,7 +14,7 @@ TOP_LEFS := $(CELL_LEFS) $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7
   build/lane_flow/views/rlc_lane.lef
 
 LANE_DEF ?= build/lane_flow/final/rlc_lane.def
-LANE_SIGNOFF ?= build/signoff/rlc_lane_final
+LANE_SIGNOFF ?= build/signoff/rlc_lane
 TOP_DEF ?= build/top_flow/final/rlc_array.def
 TOP_PLACED_DEF ?= build/top_flow/6_detail_place.def
 TOP_SIGNOFF ?= build/signoff/rlc_array
