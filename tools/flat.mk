@@ -11,7 +11,7 @@ export FLAT_THREADS ?= 2
 # The sign-off outputs where they exist, else the routed top with an extraction of its own. ASAP7 has one
 # set of extraction rules, so that one extraction serves both corners.
 TOP_SIGNOFF ?= build/signoff/rlc_array
-LANE_SIGNOFF ?= build/signoff/rlc_lane_final
+LANE_SIGNOFF ?= build/signoff/rlc_lane
 TOP_FINAL ?= build/top_flow/final
 ifneq ($(wildcard $(TOP_SIGNOFF)/layout/final.v),)
 FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v

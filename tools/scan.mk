@@ -16,7 +16,7 @@ SIM = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads 1 --build-threads $(S
 # LEVELS
 # The top's routed netlist once it exists, else a netlist written from the placed database, whose
 # chains are already stitched.
-SCAN_LANE_NETLIST ?= build/signoff/rlc_lane_final/layout/final.v
+SCAN_LANE_NETLIST ?= build/signoff/rlc_lane/layout/final.v
 SCAN_LANE_DEF ?= build/lane_flow/final/rlc_lane.def
 SCAN_TOP_FINAL := $(firstword $(wildcard build/top_flow/final/rlc_array.v))
 ifneq ($(SCAN_TOP_FINAL),)
