@@ -61,13 +61,10 @@ step top_layout make top-route
 collect
 
 # TOP
-# The project's checks read the routed layouts only, so they run beside the top's sign-off.
+# Checks that read only the routed layouts, the lane's sign-off or the RTL run beside the top's sign-off.
 background_step top_signoff signoff run signoff/rlc_array.toml -j "$TOP_THREADS" --record --out build/signoff/rlc_array
 
 # PROJECT CHECKS
-step targets make targets
-step flat_timing make flat-timing
-step flat_clocks make flat-clocks
 step scan_lane make scan-lane
 step scan_top make scan-top
 step reset_x make reset-x
@@ -76,6 +73,11 @@ step lane_equivalence make lane-equivalence
 step views make views-check
 step model make model
 collect
+
+# The IR split and flat timing read the top's sign-off outputs (drop maps, netlist and parasitics).
+step targets make targets
+step flat_timing make flat-timing
+step flat_clocks make flat-clocks
 
 echo "${#passed[@]} passed, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
