@@ -215,8 +215,8 @@ its bearer's queue ended the burst early and the windows were 40 to 260
 cycles long. The fixed start-up of about 18 cycles from the first grant to
 the first beat then held the figure near 0.80.
 
-Over seeds 1 to 16 (bench b0ecc8e, RTL 1bdcaba, Verilator, run in
-``build/bench2/sweep``):
+Over seeds 1 to 16 (bench b0ecc8e at commit e32ee37, RTL 3c4b073,
+Verilator):
 
 .. list-table::
    :header-rows: 1
@@ -226,30 +226,31 @@ Over seeds 1 to 16 (bench b0ecc8e, RTL 1bdcaba, Verilator, run in
      - Mean
      - Max
    * - ``lane_beats_per_cycle``
-     - 0.914
-     - 0.924
-     - 0.932
+     - 0.917
+     - 0.927
+     - 0.939
    * - ``first_burst_lane_beats_per_cycle``
-     - 0.897
-     - 0.925
-     - 0.946
+     - 0.899
+     - 0.927
+     - 0.948
    * - ``ingress_beats_per_cycle``
-     - 0.645
+     - 0.634
      - 0.689
-     - 0.737
+     - 0.739
    * - ``small_lane_beats_per_cycle``
-     - 0.714
-     - 0.721
-     - 0.730
+     - 0.710
+     - 0.719
+     - 0.732
    * - ``held_ingress_beats_per_cycle``
-     - 0.777
-     - 0.786
-     - 0.791
+     - 0.773
+     - 0.784
+     - 0.796
 
 The same figures on bench 6328d66 and RTL a7e6192, before the lane share,
 were 0.915, 0.924 and 0.930 for ``lane_beats_per_cycle``, 0.668 to 0.736
 for ingress and 0.719 to 0.735 for the small run, so the share costs the
-mixed workload nothing measurable.
+mixed workload nothing measurable. On RTL 1bdcaba, before the aligner
+change of 7a3007d, ``lane_beats_per_cycle`` was 0.914 to 0.932 (mean 0.924).
 
 The eight windows add up to 3,332 to 3,613 cycles. The single burst of the
 earlier workload gave 0.914 at seed 1 on the same RTL.
@@ -268,12 +269,12 @@ beats a window. Grants run from 64 to 600 bytes, at most 38 beats each, so
 300 beats are at least 8 grants. The limits are about an eighth of these
 rates, which leaves room for a lane share that makes a port wait while one
 of its bearers is served, while a port or ingress that stops for most of a
-window fails it. On RTL 1bdcaba with bench b0ecc8e, over seeds 1 to 16,
-the windows gave 19 to 52 grants and 49 to 565 beats a lane and 723 to 823
-ingress beats. Lane 3 is the slowest, at 49 beats in its worst window.
+window fails it. On RTL 3c4b073 with bench b0ecc8e, over seeds 1 to 16,
+the windows gave 20 to 52 grants and 64 to 573 beats a lane and 738 to 830
+ingress beats.
 
 The held lane's own port need not take all 92 grants, since the lane share
-makes it wait. On RTL 1bdcaba it took 35 at every seed, naming 11 bearers
+makes it wait. On RTL 1bdcaba and 3c4b073 it took 35 at every seed, naming 11 bearers
 besides the plug, with 57 left at port 0. Three of the four bearers
 102 to 105 were flushed. Bearer 105's only grant was one of the two kept
 in port 0, so it is left out (see `Flushes behind a held-back port`_).
@@ -297,8 +298,8 @@ fails if they take fewer than 50, or if port 0 takes a grant in this time.
 Lane 0 serves nothing while it is held, so its holdings cannot fall and its
 port must stay held back.
 
-On RTL 1bdcaba with bench b0ecc8e, port 0 took grants of 11 of bearers 17
-to 31 at every seed from 1 to 16 and left 4 waiting, and lanes 1 to 3 took
+On RTL 1bdcaba and 3c4b073 with bench b0ecc8e, port 0 took grants of 11 of
+bearers 17 to 31 at every seed from 1 to 16 and left 4 waiting, and lanes 1 to 3 took
 372 to 381 grants in the 4,000 cycles. Before the share, with the table's
 two parking slots, lane 0 took all fifteen and the other lanes took 366 to
 375.
@@ -433,7 +434,15 @@ accepted, and one that records it 100 cycles later, were each seen to fail
 Seeds
 -----
 
-Bench commit b0ecc8e was run on RTL commit 1bdcaba, the lane share and
+On the last commit, e32ee37 (RTL 3c4b073, with the aligner change of 7a3007d
+and the read of a parked bearer of 3c4b073), all 192 runs passed: every
+entry of the sign-off bench list at seeds 1 to 16, built from a clean copy
+of the commit with the usual C++ optimization and run four at a time with
+``+period_ns=1``. No run took more than 2.6 s. The backpressure failure
+below was not seen there, and its cause was not found, so it may be hidden
+rather than fixed.
+
+Before that, bench commit b0ecc8e was run on RTL commit 1bdcaba, the lane share and
 parked flush of b820c88 with the reservation landing of 1bdcaba. The bench
 was built from a clean copy of commit b0ecc8e with the usual C++
 optimization, and every entry of the sign-off bench list ran at seeds 1 to
@@ -585,7 +594,7 @@ with seed 1, bench 7e5c73e and RTL a7e6192. ``+bench_fault=NAME`` plants the fau
 bench. The held runs use ``+held_bearers=8``, and the flush_held runs
 ``+flush_count=4``, with which the flush_held run passes on this RTL (bearer
 92 stays resident). The last three rows were seen to fail with seed 1,
-bench b0ecc8e and RTL 1bdcaba, with no other plusarg.
+bench b0ecc8e and RTL 3c4b073 (commit e32ee37), with no other plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -860,12 +869,12 @@ The miss below is not a row of ``signoff/pending``.
      - Figure
      - Reason
    * - ``backpressure``
-     - fails at seed 5 on RTL 1bdcaba
-     - A grant's range does not start at its bearer's reserved end (see
-       `Seeds`_). Cause not found.
+     - failed at seed 5 on RTL 1bdcaba, passes on RTL 3c4b073
+     - A grant's range did not start at its bearer's reserved end (see
+       `Seeds`_). Cause not found, so kept as a miss until it is.
 
 The held and flush_held runs, which failed at every seed on RTL a7e6192,
-pass at seeds 1 to 16 on RTL 1bdcaba. The bearers run, which stopped at the
+pass at seeds 1 to 16 on RTL 1bdcaba and 3c4b073. The bearers run, which stopped at the
 watchdog on every seed once the share was in, passes with its first,
 third and last parts rewritten.
 
@@ -904,7 +913,7 @@ What is not checked
 - A configuration command that the spine runs twice in a row is not seen,
   because the second run repeats the first before the ring can report it.
 - The held run does not require the held lane's port to take all its 92
-  grants, because the lane share makes it wait. On RTL 1bdcaba it took 35.
+  grants, because the lane share makes it wait. On RTL 3c4b073 it took 35.
 - The fields of an output port while its valid is low are not checked,
   since the interface note leaves them free. The lane partition ports are
   seen only through the array's own ports.
