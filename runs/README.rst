@@ -213,6 +213,11 @@ Records
   queue and the hold buffer share.
 - ``lane_first_signoff.rst``: the first whole sign-off runs of the routed
   lane, their failing items and what was done about them.
+- ``lane_outline.rst``: O0 to O3, the lane at 54%, its abstract with every
+  shape inside the outline, and the synchronizer scan rule.
+- ``lane_throughput.rst``: the loss monitor, the lost cycles by cause and
+  the two cuts of the grant latency.
+- ``lane_equivalence.rst``: the equivalence proof of the placed lane.
 
 Top runs
 --------
@@ -461,3 +466,97 @@ both modes. The records are ``top_signoff.rst`` and ``flat_timing.rst``.
      - +28.0
      - +6.4
      - OPEN: routing (55 M4 spacing faults against the lane abstract); 28 passed
+
+Closure runs
+------------
+
+Layout runs at the 54% outlines. O0 to O3 are the lane's
+(``lane_outline.rst``) and F1 to F7 the top's (``top_outline.rst``); R8 and
+T16 are the final lane and top, built at the head of ``main`` on the RTL of
+3c4b073 with 4 and 8 threads, and rebuilt identically by ``make signoff``
+(M1). Figures are as in the first table; the top's overflow is the global
+route's, in gcell edges over the adjusted capacity that still had free
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold WNS, ps
+     - Overflow
+     - DRC count
+     - Cell area, um2
+     - Cells
+   * - O2
+     - e3a1018, RTL a7e6192
+     - lane, 61.776 x 125.28 um
+     - GDS
+     - +58.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 3,616
+     - 
+   * - F7
+     - 00fb3fe, RTL b820c88
+     - top, 269.19 um square
+     - GDS
+     - +23.1 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 9 edges
+     - 0
+     - 11,351
+     - 
+   * - R8
+     - 5ba0b12, RTL 3c4b073
+     - lane, 60.912 x 125.28 um
+     - GDS
+     - +60.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,553
+     - 17,455
+   * - T16
+     - 5ba0b12, RTL 3c4b073
+     - top, 269.19 um square
+     - GDS, ECO
+     - +10.2
+     - 0
+     - +5.8
+     - 5 edges
+     - 0
+     - 11,431
+     - 79,607
+
+Other runs of the closure, each with its record:
+
+- E0 to E2 (``lane_equivalence.rst``): the placed lane's equivalence proof
+  decides in 8 s once the reference's don't-care reads are taken as such,
+  and fails on a netlist with one cell changed.
+- X1 and X2 (``timing_exceptions.rst``): the endpoints that each timing
+  exception covers; the top's reset exceptions went from 5,180 endpoints to
+  9.
+- H1 (``handoff_views.rst``): the hand-off views of both levels and their
+  checks.
+- The bench on RTL 3c4b073 (bench e32ee37): every entry passes at seeds 1
+  to 16, 192 runs (``doc/verification.rst``). The flush deadlock and lane
+  share work is in ``flush_and_share.rst``, the throughput work in
+  ``lane_throughput.rst``.
+- U5: the sign-off's timing checks on T15 rebuilt at a332ec7, before the
+  closure changes: setup +28.0 ps, hold +6.4 ps, 13 exceptions covering
+  10,624 of 53,950 endpoints, which X1 then traced.
+- L1, L2 (lane O2) and V1 (top F7): partial sign-offs of the layout
+  checks, in the records above. L3 and V2 repeated them on R8 and T16:
+  every check run on R8 passed (IR 0.39% on VDD and 0.37% on VSS in O2's
+  run, DRC on 36 sampled windows); on T16 every check passed but IR, which
+  stopped on a bump feed point that the smaller die no longer had a strap
+  under. The feed points were generated again from T16 (0e6ff80).
