@@ -69,7 +69,7 @@ endef
 targets-bad:
 	@$(PYTHON) tests/cases/targets_cases.py $(CASES)
 	$(call must_fail,utilization,utilization --level lane --def $(CASES)/utilization_bad.def --lef $(CASES)/cells.lef \
-	  --config flow/rlc_lane/config.mk,^lane utilization: 75.9% .*: FAIL$$)
+	  --config flow/rlc_lane/config.mk,^lane utilization: 77.8% .*: FAIL$$)
 	$(call must_fail,channels_spine,channels --level top --def $(CASES)/channels_bad.def --lef $(CASES)/cells.lef,\
 	  ^top channel u_lane0 to spine: 15.00 um .*: FAIL$$)
 	$(call must_fail,channels_stacked,channels --level top --def $(CASES)/channels_bad.def --lef $(CASES)/cells.lef,\
