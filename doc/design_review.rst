@@ -473,6 +473,5 @@ above.
        size bar is 1.5 times the setting.
      - medium
      - The settings are 29,000 and 108,000 and the bars 43,500 and 162,000
-       synthesized cells. The lane's locked setting still reads 48,000,
-       which is listed as a misstatement in ``signoff/pending``.
+       synthesized cells.
      - Sign-off size check at both levels.
