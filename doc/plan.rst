@@ -451,6 +451,32 @@ split into copies, because the tree builder does not balance a gate's net
 given to it as a tree of its own. Each SRAM clock pin has a buffer of its
 own on the register tree, so that the pin's load slows no register.
 
+Measured flat across both levels on the final layouts (flat run F3, top
+T16 and lane R8, ``runs/flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Tap spread (five tree roots)
+     - 4.5 ps
+     - 6.8 ps
+     - 15 ps
+   * - Insertion delay, latest register
+     - 398.9 ps
+     - 232.6 ps
+     - 595 ps
+   * - Skew over all registers
+     - 60.3 ps
+     - 32.7 ps
+     - 100 ps
+
+The taps reach the lanes' tree roots 163 to 167 ps after the clock pin at
+SS, and the spine's root at 162 ps.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -459,8 +485,12 @@ between ``clk`` and ``ring_clk`` and none needs a lockup latch. The SDFH
 flop has only QN, and no link holds an inverter, so a chain of *L* flops
 returns its input *L* shifts later, inverted when *L* is odd. Each lane's
 chains reach the top's ports as chains 3\ *p* to 3\ *p* + 2 through buffers
-only. The longest chain, 3,778 flops, loads in 37.8 us at the 10 ns shift
-clock.
+only. Synchronizer stages stay plain flops at both levels (the four of the
+lane's two synchronizers and the spine's 84). A chain that runs through or
+ends on a first stage gives the crossing check a path into that stage in
+shift mode, which it cannot tell from a functional crossing, and the stages
+hold no logic for a test to cover. The longest chain, 3,994 flops, loads in
+39.9 us at the 10 ns shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -471,48 +501,45 @@ clock.
      - Flops per chain
      - Output
    * - lane
-     - 0, 1
+     - 0
      - ``clk``
-     - 3,086
+     - 3,016
      - as shifted in
+   * - lane
+     - 1
+     - ``clk``
+     - 3,017
+     - inverted
    * - lane
      - 2
      - ``ring_clk``
-     - 65
+     - 63
      - inverted
    * - top, lane *p*
-     - 3\ *p*, 3\ *p* + 1
-     - ``clk``
-     - 3,086
-     - as shifted in
-   * - top, lane *p*
-     - 3\ *p* + 2
-     - ``ring_clk``
-     - 65
-     - inverted
+     - 3\ *p*, 3\ *p* + 1, 3\ *p* + 2
+     - as in the lane
+     - as in the lane
+     - as in the lane
    * - top, spine
      - 12, 13
      - ``clk``
-     - 3,778
+     - 3,994
      - as shifted in
    * - top, spine
      - 14
      - ``clk``
-     - 3,777
-     - inverted
+     - 3,992
+     - as shifted in
    * - top, spine
      - 15
      - ``ring_clk``
      - 63
      - inverted
 
-The counts are those of the routed lane and of the routed top, 36,344 scan
-flops in all. The spine's counts follow its placement. The lane's two
-synchronizers are in its chains, but neither ends one, and the spine's 84
-synchronizer stages stay plain flops. Every clock gate's test enable must
-be on ``scan_en``, because a closed gate stops its flops from shifting. The
-lane's gates are, but the routed top ties all 701 of the spine's gates low,
-and its chains 12 to 14 do not shift.
+The counts are those of the placed lane R8 and the placed top T16, 36,427
+scan flops in all, and follow placement. Every clock gate's test enable
+must be on ``scan_en``, because a closed gate stops its flops from
+shifting.
 
 Port budgets
 ------------
