@@ -1,7 +1,7 @@
 Montbretia-RLC integration notes
 ================================
 
-``rlc_array`` is a hard macro of about 278 um square that holds the spine
+``rlc_array`` is a hard macro of 269.19 um square that holds the spine
 and four instances of the hardened lane ``rlc_lane``. It has one supply pair
 (``VDD``, ``VSS``), two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
 200 MHz, asynchronous) and two modes (``func`` and ``shift``). These notes
@@ -47,13 +47,9 @@ helper defines, so a flow that reads them must source that helper too.
 Where the figures come from
 ---------------------------
 
-Every figure below names its run. The layouts of both levels are being
-changed (a new lane outline with one abstract whose obstructions cover all
-drawn metal, and a new top floorplan), so every layout figure here (outlines,
-pin positions, clock arrivals and slews, slack, IR drop and power) will
-change with the final layouts and must be read again from the final runs.
-Budgets, limits, pin sides, orientations, layers and the reset and scan
-rules do not change.
+Every figure below names its run. The layout figures are those of the
+final lane R8 and the final top T16, both built at 5ba0b12 on the RTL of
+3c4b073.
 
 .. list-table::
    :header-rows: 1
@@ -61,27 +57,37 @@ rules do not change.
    * - Run
      - Commit
      - What it is
-   * - S4, S7
-     - 6f3797a, a7e6192
-     - Sign-off of the lane's route R7
+   * - R8
+     - 5ba0b12
+     - Final route of the lane
+   * - T16
+     - 5ba0b12
+     - Final route of the top
+   * - lane sign-off of R8
+     - 5ba0b12 (layout)
+     - The lane's sign-off (``make signoff``), for its IR drop and power
+   * - top sign-off of T16
+     - 0e6ff80
+     - Partial sign-off of T16 with the bump feed points regenerated for
+       the 269.19 um die, for its IR drop
+   * - F3
+     - ba06768
+     - Flat timing of T16 with four lanes of R8 (``runs/flat_timing.txt``),
+       the top with its own extraction and the lanes with their sign-off
+       parasitics
    * - U4
      - f97d912
-     - Sign-off of the top's route T15
-   * - F2
-     - aa0a26c (excerpt at 84fa15d)
-     - Flat timing of top T12 with four lanes of R7 (``runs/flat_timing.txt``)
+     - Sign-off of the earlier top route T15, for the array's power only
    * - H1
      - scripts of b15b322, RTL of a7e6192
-     - The hand-off views of layouts built with flow edits in progress
-       (runs/handoff_views.rst), and the clock pin figures read from them
-
-The final flat run does not exist yet.
+     - The hand-off views of layouts before the final ones
+       (runs/handoff_views.rst)
 
 Placing the array
 -----------------
 
-The outline is 278.37 um square (H1). Grant and ingress pins are on the
-north edge over the spine, the outputs of lanes 0 and 1 on the west edge and
+The outline is 269.19 um square, 72,463 um2 (T16). Grant and ingress pins
+are on the north edge over the spine, the outputs of lanes 0 and 1 on the west edge and
 of lanes 2 and 3 on the east edge, and ``clk``, ``rst_n``, the ring and the
 scan pins on the south edge, ``clk`` at its centre. Pins lie on M5 on the
 north and south edges and on M4 on the west and east edges.
@@ -109,28 +115,35 @@ least as dense over the array.
    * - Figure
      - Value
      - Run
-   * - IR drop in a lane, worst supply
-     - 0.36% (2.5 mV), limit 0.5%
-     - S4
-   * - IR drop at the top, worst supply
-     - 1.98% (13.8 mV), limit 2.5%
-     - U4
+   * - IR drop in a lane, ``VDD``
+     - 0.31% (2.16 mV), limit 0.5% (estimate)
+     - lane sign-off of R8
+   * - IR drop in a lane, ``VSS``
+     - 0.31% (2.16 mV), limit 0.5% (estimate)
+     - lane sign-off of R8
+   * - IR drop at the top, ``VDD``
+     - 1.71% (12.0 mV), limit 2.5% (estimate)
+     - top sign-off of T16
+   * - IR drop at the top, ``VSS``
+     - 1.55% (10.8 mV), limit 2.5% (estimate)
+     - top sign-off of T16
    * - lane power in the workload, TT
-     - 17.4 mW, about 25 mA at 0.7 V (estimate)
-     - S7
+     - 16.7 mW, about 24 mA at 0.7 V (estimate)
+     - lane sign-off of R8
    * - array power in the workload, TT, lanes included
      - 145.0 mW, about 207 mA at 0.7 V (estimate)
-     - U4
+     - U4, on T15
 
 The power figures and the drops that follow from them are estimates,
 because every SRAM has a typical view only and its power is a fixed figure
-(3 mW for each payload bank, 1.5 mW for every other macro). Of a lane's
-17.4 mW, 4.5 mW are its three SRAMs.
+(3 mW for each payload bank, 1.5 mW for every other macro). The array's
+power was not measured again on T16, and the top sign-off of T16 ran no
+power check of its own.
 
 Using the lane
 --------------
 
-The lane is 54.81 x 129.87 um (H1). In its own R0 frame the spine lies to
+The lane is 60.912 x 125.28 um (R8). In its own R0 frame the spine lies to
 the east.
 
 .. list-table::
@@ -158,11 +171,12 @@ between the lanes and the spine, and between stacked lanes, are at most
 
 The lane routes signals on M2 to M5. Its supply pins are M5 straps
 (0.12 um at a 1.35 um pitch), which the top meets from its M8 straps by
-via stacks. The top keeps its cells 1.08 um from a lane and its own M5
-straps 0.54 um back from it. Top wires stay off M1 to M5 over the lane,
-whose abstract obstructs them there, and the lane's rails and via pads that
-reach up to 0.017 um past its outline on M1 to M4 are obstructions of the
-top's router as well. Top signals cross the lanes on M6 and M7.
+via stacks. The lane's rails, strap ends, via pads and cells lie inside its
+outline, and its abstract obstructs M1 to M5 over the outline. The top keeps
+its cells 1.08 um from a lane and its own M5 straps 0.54 um back from it.
+An obstruction ring one track wide around each lane keeps top wires a
+track's pitch from it on M1 to M5, and the ring is open over the lane's
+pins. Top signals cross the lanes on M6 and M7.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -181,49 +195,61 @@ and every minimum delay is 0. In ``shift`` every data and scan port has
    * - Group
      - Ports
      - ``func`` budget, ps
-     - Met in the final flat run
+     - Met in the final flat run, setup SS / hold FF, ps
    * - ``resv_``
      - all, in
      - 550 in
-     - to be measured on the final run
+     - +199.1 / +50.2
    * - ``head_``
      - ``head_pop`` in, the rest out
      - 550 in, 550 out
-     - to be measured on the final run
+     - +134.6 / +28.9
    * - ``job_``
      - all, in
      - 550 in
-     - to be measured on the final run
+     - +206.9 / +60.3
    * - ``rd_req_``
      - ``rd_req_valid``, ``_block``, ``_beat`` out, ``rd_req_ready`` in
      - 750 out, 700 in
-     - to be measured on the final run
+     - +103.8 / +49.9
    * - ``rd_``
      - ``rd_valid`` in, ``rd_data`` in
      - 550 in, 450 in (``rd_data``)
-     - to be measured on the final run
+     - +150.2 / +73.0
    * - ``link_``
      - ``link_req_valid``, ``_block`` out, ``link_req_ready`` in,
        ``link_rsp_*`` in
      - 750 out, 700 in, 550 in (``link_rsp_*``)
-     - to be measured on the final run
+     - +105.1 / +50.1
    * - ``retire``
      - out
      - 550 out
-     - to be measured on the final run
+     - +513.4 / +45.8
    * - ``pdu_``
      - ``pdu_ready`` in, the rest out
      - 500 in, 450 out
-     - to be measured on the final run
+     - +90.2 / +15.0
    * - ``ring_``
      - ``ring_in``, ``ring_rst_n`` in, ``ring_out`` out, on ``ring_clk``
      - 2,500 in, 2,500 out
-     - to be measured on the final run
+     - +2,286.2 / +51.3, on ``ring_clk``
    * - ``scan_``
      - ``scan_in[1:0]``, ``scan_out[1:0]`` on ``clk``, ``scan_in[2]``,
        ``scan_out[2]`` on ``ring_clk``
      - 550 in and out (``clk``), 2,500 in and out (``ring_clk``)
-     - to be measured on the final run
+     - +105.6 / +13.6 in ``func``, +6,605.6 / +13.6 in ``shift``
+
+The figures are the worst over the four lanes, in ``func`` unless marked,
+of the paths through each group's lane pins. They come from flat run F3 on
+T16 and R8 (commit ba06768), with the top's own extraction and the lane's
+sign-off parasitics, and were read by ``flow/flat_port_groups.tcl``
+(commit ed728b2) on the same inputs. A figure is the slack of the whole path across the boundary,
+so it shows that the budgets hold together but not how the margin splits
+between the levels. Every group has timed paths in ``func``, ``scan_``
+included, because the ``func`` constraints give the scan ports budgets of
+their own. The worst path of ``rd_req_`` runs from one
+lane's request through the spine to another lane's clock gate, and no
+group's worst path starts or ends at an SRAM.
 
 ``rst_n`` has 500 ps in. The ``pdu_`` budgets are the top's 450 ps in and
 400 ps out with room for the wire to the die edge.
@@ -257,30 +283,37 @@ top's tap gives a sharper edge.
      - SS
      - FF
      - Run
-   * - arrival at a lane's ``clk`` pin, early to late
-     - 135.5 to 157.9 ps
-     - 109.2 to 128.0 ps
-     - H1
-   * - slew at a lane's ``clk`` pin
-     - 10.0 to 11.7 ps
-     - 6.8 to 8.0 ps
-     - H1
-   * - tap arrivals (lanes 0 to 3, spine), late
-     - 174.5, 175.0, 169.4, 170.3, 165.5 ps
+   * - tap spread, five tree roots (limit 15 ps)
+     - 4.5 ps
+     - 6.8 ps
+     - F3
+   * - lane tree roots after the ``clk`` pin, late
+     - 163.0 to 166.9 ps
      -
-     - F2
-   * - insertion delay inside the lane, from its ``clk`` pin
-     - 182 ps
+     - F3
+   * - spine tree root after the ``clk`` pin, late
+     - 162.4 ps
      -
-     - S4
-   * - register arrivals, lanes and spine
-     - 344.2 to 392.8 ps (limit 595)
+     - F3
+   * - latest register arrival (limit 595 ps)
+     - 398.9 ps
+     - 232.6 ps
+     - F3
+   * - skew over all registers (limit 100 ps)
+     - 60.3 ps
+     - 32.7 ps
+     - F3
+   * - register arrivals in the lanes
+     - 338.9 to 378.5 ps
      -
-     - F2
+     - F3
+
+The slew at a lane's ``clk`` pin and the early arrivals at SS were not
+measured on the final layouts.
 
 ``ring_clk`` has an ordinary tree from its pin on the south edge, which
-reaches the lanes' ``ring_clk`` pins 149.0 to 171.1 ps after the pin at SS
-with up to 15.1 ps of slew (H1). Its ports have 2.5 ns on each side, so its
+reaches the lanes' ``ring_clk`` pins. Its arrival there was not measured
+on the final layouts. Its ports have 2.5 ns on each side, so its
 skew matters only for hold.
 
 Resets
@@ -325,26 +358,35 @@ three chains, and lane *p*'s reach the array's ports as chains 3\ *p* to
      - Level
      - Clock
      - Flops per chain
-   * - 3\ *p*, 3\ *p* + 1
-     - lane *p* (its chains 0 and 1)
+   * - 3\ *p*
+     - lane *p* (its chain 0)
      - ``clk``
-     - 3,086
+     - 3,016
+   * - 3\ *p* + 1
+     - lane *p* (its chain 1)
+     - ``clk``
+     - 3,017
    * - 3\ *p* + 2
      - lane *p* (its chain 2)
      - ``ring_clk``
-     - 65
-   * - 12, 13, 14
+     - 63
+   * - 12, 13
      - spine
      - ``clk``
-     - 3,778, 3,778, 3,777
+     - 3,994
+   * - 14
+     - spine
+     - ``clk``
+     - 3,992
    * - 15
      - spine
      - ``ring_clk``
      - 63
 
-The counts are those of routes R7 and T12. The scan flop has only an
-inverted output, so a chain with an odd number of flops (every ``ring_clk``
-chain and spine chain 14) returns its input inverted.
+The counts are those of the placed lane R8 and the placed top T16, 36,427
+scan flops in all. The scan flop has only an inverted output, so a chain
+with an odd number of flops (each lane's chain 1 and every ``ring_clk``
+chain) returns its input inverted.
 
 The configuration ring passes the spine (hop 0) and then lanes 0, 1, 2 and 3
 (hop 4), one ``ring_clk`` cycle a node, so a word takes five cycles from
@@ -363,11 +405,11 @@ What the views leave out
   the timing views' arcs from it and the power and IR figures) is therefore
   an estimate.
 - Couplings are grounded in flat timing, so crosstalk is not timed.
-- The first flat run (F1) missed hold at the top's inputs ``pdu2_ready``
-  and ``pdu3_ready`` by 1.8 and 1.4 ps, and F2 on T12 met every mode and
-  corner (hold +4.3 ps). T15 buffers these ports and its sign-off U4 met
-  hold by 6.4 ps, but flat timing was not repeated on T15.
-- The top's sign-off U4 is open on routing. Its check finds 55 M4 spacing
-  faults against the lane's abstract at ``u_lane0``'s south edge, which the
-  router's own check and the kit's deck on the drawn shapes do not find.
-  The new lane abstract is meant to settle it.
+- Flat run F3 on T16 and R8 met every mode and corner, with setup
+  +14.3 ps at SS and hold +3.1 ps at FF. Its worst hold path runs from the
+  top's input ``sdu_tdata[106]`` into the spine, and the worst hold through
+  a lane pin is +13.6 ps (a scan input).
+- The top sign-off of T16 that gives its IR drop ran the IR check alone,
+  after the bump feed points were regenerated (0e6ff80). The other layout
+  checks passed on T16 in the partial sign-off V2 (``runs/README.rst``),
+  which stopped at IR on a feed point of the old die.
