@@ -47,7 +47,7 @@ define flat_warnings
 	  echo "flat: the constraints or parasitics do not match the netlist"; exit 1; fi
 endef
 
-.PHONY: FORCE flat-timing flat-clocks flat-bad flat-excerpt flat-placed-netlist
+.PHONY: FORCE flat-timing flat-clocks flat-port-groups flat-bad flat-excerpt flat-placed-netlist
 FORCE:
 
 # TOP EXTRACTION
@@ -75,6 +75,17 @@ $(FLAT_OUT)/clocks_%.rpt: FORCE $(FLAT_SPEF_NEEDS)
 	  grep -E '^(tap_spread|insertion|skew)|^flat: FAIL' $(@D)/clocks_$*.log; \
 	  if grep -q '^skew ' $@.new 2>/dev/null; then mv $@.new $@; fi; exit $$status
 	$(call flat_warnings,$(@D)/clocks_$*.log)
+
+# Worst slack through each port group of the lanes, for the integration notes.
+$(FLAT_OUT)/groups_%.rpt: FORCE $(FLAT_SPEF_NEEDS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call flat_env,$*,$@.new) $(PNR) -exit flow/flat_port_groups.tcl > $(@D)/groups_$*.log 2>&1 || { tail -5 $(@D)/groups_$*.log; exit 1; }
+	$(call flat_warnings,$(@D)/groups_$*.log)
+	@mv $@.new $@
+	@cat $@
+
+flat-port-groups: $(foreach run,$(FLAT_TIMING_RUNS),$(FLAT_OUT)/groups_$(run).rpt)
 
 flat-timing: $(foreach run,$(FLAT_TIMING_RUNS),$(FLAT_OUT)/timing_$(run).rpt)
 	$(MAKE) -f tools/flat.mk flat-excerpt
