@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 4
 
 .PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views views-check views-check-bad \
         targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
-        flat-timing flat-clocks flat-bad exceptions
+        flat-timing flat-clocks flat-port-groups flat-bad exceptions
 
 help:
 	@echo "make test        checks run by CI (function, lane placement, equivalence, early sign-off)"
@@ -56,7 +56,7 @@ targets targets-bad reset-x reset-x-broken reset-x-lane-netlist:
 scan-lane scan-top scan-bad:
 	$(MAKE) -f tools/scan.mk $@
 
-flat-timing flat-clocks flat-bad:
+flat-timing flat-clocks flat-port-groups flat-bad:
 	$(MAKE) -f tools/flat.mk $@
 
 # TIMING EXCEPTIONS
