@@ -1833,6 +1833,53 @@ module rlc_array_tb;
     push_grant(1, 40, 0, 4096, 0);
     wait_quiet(50);
 
+    // Configure against an empty reservation of the same bearer
+    // The grant moves by one cycle a try, so that the command's check falls before, during and
+    // after the reservation. A refused command must leave LCID and SN size as they were.
+    configure(44, 20, 1'b0, 1'b0);
+    begin
+      int tries;
+      int refusals;
+      int lcid;
+      bit sn18;
+      tries = 240;
+      refusals = 0;
+      for (int d = 0; d < tries; d++) begin
+        lcid = 21 + d % 2;
+        sn18 = d[0];
+        if (ring_commands)
+          ring_write(0, 2, (int'(sn18) << 6) | lcid);
+        @(posedge ring_clk);
+        fork
+          if (ring_commands)
+            run_command(1, 44, refused);
+          begin
+            wait_cycles(d);
+            push_grant(0, 44, 0, 100, 0);
+          end
+        join
+        if (!ring_commands)
+          continue;
+        read_bearer(44, breg, avail, sn);
+        if (refused) begin
+          refusals++;
+          if (breg[6:0] != {b_sn18[44], b_lcid[44]})
+            fail($sformatf("refused configure of bearer 44 at offset %0d changed it: BEARER %h, expected %h", d,
+                           breg, {b_sn18[44], b_lcid[44]}));
+        end else begin
+          if (breg[6:0] != {sn18, 6'(lcid)})
+            fail($sformatf("configure of bearer 44 at offset %0d not applied: BEARER %h", d, breg));
+          b_lcid[44] = 6'(lcid);
+          b_sn18[44] = sn18;
+          b_next_sn[44] = 0;
+        end
+      end
+      $display("configure against a reservation: %0d of %0d refused", refusals, tries);
+      if (ring_commands && (refusals == 0 || refusals == tries))
+        fail("the configure offsets never met the reservation, or never missed it");
+    end
+    wait_quiet(50);
+
     // Flush with pieces in flight and reservations pending in a held lane
     configure(41, 17, 1'b0, 1'b0);
     for (int k = 0; k < 6; k++)
