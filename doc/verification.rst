@@ -72,11 +72,15 @@ run one after the other in one simulation.
      - R2, R4, R8, second review cases 1 and 2
    * - ``+test=flush``
      - Configure refused on a bearer with an SDU queued and accepted once it
-       is empty. Flush of a bearer with six SDUs, with lane 2 held and 30
-       reservations of the bearer in it. Grants after the flush, BEARER and
-       AVAIL read back, configure refused while the flush is pending, then
-       accepted without a core reset. 48 KB of traffic afterwards shows that
-       the passed payload was freed.
+       is empty. Then 240 configures of an empty bearer, each with a grant
+       for it offered one cycle later than in the one before, so that the
+       check falls before, during and after the pending reservation. A refused
+       configure must leave LCID and SN size unchanged, and an accepted one
+       must apply them. Flush of a bearer with six SDUs, with lane 2 held
+       and 30 reservations of the bearer in it. Grants after the flush,
+       BEARER and AVAIL read back, configure refused while the flush is
+       pending, then accepted without a core reset. 48 KB of traffic
+       afterwards shows that the passed payload was freed.
      - R6, second review case 4
    * - ``+test=wrap``
      - Four bearers of 1500-byte SDUs move 72 KB (576 blocks) through the
@@ -788,10 +792,14 @@ any input, since no mutant slowed it. The ring forwarding check was seen to
 fail on mutant 21 of the first run (a lane forwarding commands with the
 wrong hops), and the full-buffer check on mutant 95.
 
-The third mutant run was the sign-off's mutant check of both levels, with
-the bench of commit a7e6192. At the top 26 of 30 were caught over all
-modules and 19 of 20 in control logic, and at the lane 27 of 30 and 18 of 20.
-Its survivors and what answers them:
+The fourth mutant run is the sign-off's mutant check on RTL 3c4b073 with
+bench b0ecc8e, at the lane in the final sign-off run of ``rlc_lane`` and at
+the top in the CI run ``ci_top_function`` on commit 0e6ff80. At the lane 26 of
+30 were caught over all modules (86.7%) and 18 of 20 in control logic
+(90%). At the top 25 of 30 were caught over all modules (83.3%), which fails
+the bar of 85%, and 19 of 20 in control logic (95%). One mutant of the
+lane's full draw and one of each top draw were proved equivalent and are not
+counted. The survivors of this draw and what answers them:
 
 .. list-table::
    :header-rows: 1
@@ -799,14 +807,37 @@ Its survivors and what answers them:
    * - Mutant
      - Change
      - Answer
-   * - top 1
-     - The bearer table's rotating victim search skips the entry 14 places
-       after its pointer
-     - Bearers run, last part. With one entry turning over behind the held
-       lanes, the idle entry reaches that place at one of the new bearers,
-       whose SDU then waits for ever (seeds 1 to 16 with one held lane; the
-       third new bearer at seed 1 with the four held lanes of bench
-       b0ecc8e).
+   * - lane 4, lane 96
+     - Reset of the byte enables (4) and of the last flag (96) of the output
+       port's slots lost
+     - Not caught. A slot is written by the beat that fills it before valid
+       shows it, so only ``pduN_be`` or ``pduN_last`` while valid is low can
+       change, and the interface note gives them only for an offered beat.
+   * - lane 22
+     - The read engine no longer takes the next block from a lookup that
+       lands in a cycle without a request
+     - Not caught. The same block is taken with the next request, so the
+       same beats are read. Only the following lookup starts a few cycles
+       later, and no rate figure moved.
+   * - lane 24
+     - Bit 3 of the block of the request register's next entry forced to 0
+       while the read engine is stopped
+     - Not caught. A stopped engine makes no request, so only
+       ``rd_req_block`` while ``rd_req_valid`` is low changes. The draw
+       names the ``state.busy`` branch, but in the mutated netlist the
+       changed select is the stage buffer's stop.
+   * - lane 27, top 4
+     - A reservation that finds the grant queue empty no longer goes
+       straight to the head registers (lane 0 for 27, lane 3 for 4)
+     - Not caught. Every reservation then passes the input register, in
+       the same order, one cycle later. A lone grant's first beat comes 16
+       cycles after acceptance instead of 15, inside the specification's 20.
+   * - lane 100
+     - The grant queue's second head register also loads when the first is
+       empty
+     - Not caught. That register is used only when the queue holds two
+       heads, and it is loaded before that every time, so only ``head_``
+       fields while ``head_valid`` is low can change.
    * - top 14
      - Lane 1's acknowledge synchronizer of the PDU_COUNT crossing keeps its
        first stage through a core reset
@@ -814,48 +845,47 @@ Its survivors and what answers them:
        earlier after a core reset. The handshake moves by a cycle and
        PDU_COUNT takes the same values, well inside its 16 ring cycles of
        age.
-   * - top 18, top 23
+   * - top 17, top 23
      - Read-data hold of lane 0's upper staging buffer half and of the
        context table always on
      - Not caught. The macro models keep their read data until the next
        read, so the held copy and the macro output are equal in every
        cycle.
+   * - top 28
+     - Bit 6 of lane 0's count of a parked bearer's reservations dropped
+       when the bearer is installed again
+     - Open. The bit is set only if the bearer had 64 unserved reservations
+       in lane 0 when it was parked. Lane 0's queue then holds only that
+       bearer's reservations, so the bearer stands at its head, which keeps
+       the entry from being parked. The exception is the two cycles after
+       lane 0 pops another bearer's reservation, when the 64th reservation
+       can only just be arriving. No test reaches those cycles, and the
+       argument is not a proof. If they are reached, the count wraps as the
+       reservations are served, and lane 0 counts as holding the bearer
+       until it is parked again.
    * - top 102
      - A configuration command starts again while it runs
-     - Not caught. The bearer table takes the repeat a cycle after the first
-       run ends, with the same operation, bearer and CONFIG, so it gives the
-       same result. The interface note allows a command to run twice after a
-       core reset for this reason. The ring side starts no new command
-       before the acknowledge has fallen, tens of cycles later.
-   * - lane 5, lane 96
-     - Reset of the byte enables (5) and of the last flag (96) of the
-       output port's slots lost
-     - Not caught. A slot is written by the beat that fills it before valid
-       shows it, so only ``pduN_be`` or ``pduN_last`` while valid is low can
-       change, and the interface note leaves them free then.
-   * - lane 23
-     - The read engine no longer takes the next block from a lookup that
-       lands in a cycle without a request
-     - Not caught. The same block is taken with the next request, so the
-       same beats are read. Only the following lookup, or the next piece's
-       lookahead, starts a few cycles later, and no rate figure moved.
-   * - lane 25
-     - Bit 3 of a new read request's block forced to 0 while the read
-       engine is stopped
-     - Not caught. A stopped engine makes no request, so only
-       ``rd_req_block`` while ``rd_req_valid`` is low changes, which the
-       interface note leaves free.
-   * - lane 100
-     - The grant queue's second head register also loads when the first is
-       empty
-     - Not caught. That register is used only when the queue holds two
-       heads, and it is loaded before that every time, so only ``head_``
-       fields while ``head_valid`` is low can change.
+     - Flush run, configure sweep. The repeat checks the bearer again two
+       cycles after the first run. When the reservation that made the first
+       run refuse is served in between, the repeat applies CONFIG while
+       STATUS reports the command refused (offset 86 of 240).
 
-Each of these was applied to a copy of the RTL, each behind a plusarg of its
-own, and the twelve runs were repeated at seed 1 with one mutant on. Top 1
-failed the bearers run at every seed from 1 to 16, and the others passed
-every run.
+Top mutants 102 and 28 and lane mutant 27 were applied to a copy of RTL
+3c4b073, each behind a plusarg of its own, and 27 in all four lanes at once.
+With bench e2bac1f the copy and the unmutated RTL were built and run with
+``+period_ns=1``. Mutant 102 failed the latency+flush entry at seeds 1 to 4.
+Mutant 27 passed it at seeds 1 to 4 with a grant latency of 16 cycles, and
+mutant 28 passed all twelve entries at seed 1. The unmutated RTL passed all
+twelve entries at seeds 1 to 4 (48 runs, at most 3.4 s each). The check that
+the sweep met the reservation at some offsets and missed it at others was
+not seen to fail. Five of the 240 offsets were refused at every seed.
+
+The new sweep answers only mutant 102, which is in the control draw. The
+five survivors of the top's full draw have no test, so the top's mutant
+check stays below its bar of 85% on this draw. The mutant check was not run
+again with bench e2bac1f. The answer given above for mutant 103 of the first
+run, that the repeat gives the same result, does not hold for a configure
+that the first run refuses.
 
 Misses
 ------
@@ -910,8 +940,9 @@ What is not checked
   (see `Flushes behind a held-back port`_).
 - The lower bound of the held lane's share (9 bearers behind the plug) was
   not seen to fail on a bad input.
-- A configuration command that the spine runs twice in a row is not seen,
-  because the second run repeats the first before the ring can report it.
+- A configuration command that the spine runs twice in a row is seen only
+  where the two runs give different outcomes, as in the flush run's
+  configure sweep. A repeated flush or read is not seen.
 - The held run does not require the held lane's port to take all its 92
   grants, because the lane share makes it wait. On RTL 3c4b073 it took 35.
 - The fields of an output port while its valid is low are not checked,
