@@ -159,6 +159,12 @@ Lane output ports
 Four ports, ``pdu0`` to ``pdu3``: lanes 0 and 1 on the west edge, lanes 2 and
 3 on the east edge.
 
+Without other traffic, a grant for a bearer that is held in the bearer table
+and has data available gives its first beat at most 15 cycles after the
+grant is accepted, counted from the edge that accepts the grant to the edge
+that takes the beat with ``pduN_ready`` high (plan, Latency budget). The
+specification's limit is 20 cycles.
+
 .. list-table::
    :header-rows: 1
 

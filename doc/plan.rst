@@ -310,6 +310,11 @@ cycles:
    * - total (limit 20)
      - 14, or 16 with a miss
 
+The output register's beat is taken at the edge after it is loaded, so the
+testbench, which counts from the edge that accepts the grant to the edge
+that takes the first beat, reads one cycle more (15). The interface note
+gives that figure as a bound.
+
 Sizes
 -----
 
