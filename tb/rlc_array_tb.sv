@@ -1576,6 +1576,8 @@ module rlc_array_tb;
       $display("lone grant on port %0d: %0d cycles", p, g_first_cycle[g] - g_cycle[g]);
     end
     $display("FIGURE grant_latency_cycles %0d", worst);
+    if (worst > 15)
+      fail($sformatf("lone grant latency %0d cycles, above the 15 that the interface gives", worst));
 
     // Lone grant across 32 blocks on each lane
     for (int p = 0; p < 4; p++) begin
