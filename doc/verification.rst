@@ -829,9 +829,10 @@ counted. The survivors of this draw and what answers them:
    * - lane 27, top 4
      - A reservation that finds the grant queue empty no longer goes
        straight to the head registers (lane 0 for 27, lane 3 for 4)
-     - Not caught. Every reservation then passes the input register, in
-       the same order, one cycle later. A lone grant's first beat comes 16
-       cycles after acceptance instead of 15, inside the specification's 20.
+     - Latency run. Every reservation then passes the input register, in
+       the same order, one cycle later, and a lone grant's first beat comes
+       16 cycles after acceptance. The interface note gives 15 cycles as
+       the bound, and the run fails above it (bench ef4eebb).
    * - lane 100
      - The grant queue's second head register also loads when the first is
        empty
@@ -881,8 +882,12 @@ the sweep met the reservation at some offsets and missed it at others was
 not seen to fail. Five of the 240 offsets were refused at every seed.
 
 The new sweep answers only mutant 102, which is in the control draw. The
-five survivors of the top's full draw have no test, so the top's mutant
-check stays below its bar of 85% on this draw. The mutant check was not run
+latency run's bound of 15 cycles (bench ef4eebb) answers lane 27 and top 4:
+with the direct path switched off by a plusarg in the same copy, the
+latency+flush entry failed at seeds 1 to 4 with 16 cycles, and the
+unmutated RTL passed all twelve entries at seed 1. That leaves the top's
+full draw with four survivors (14, 17, 23 and 28), 26 of 30 if the
+sign-off's draw repeats. The mutant check was not run
 again with bench e2bac1f. The answer given above for mutant 103 of the first
 run, that the repeat gives the same result, does not hold for a configure
 that the first run refuses.
