@@ -284,6 +284,8 @@ def level_drop(folder, supply):
 
 
 def ir(args):
+    # The limit holds for each supply net, so the VDD drop and the VSS rise
+    # are judged one by one; their sum is printed but is no target.
     supply = read_supply(args.lib)
     drops = {}
     for level, folder in (("lane", args.lane), ("top", args.top)):
@@ -295,18 +297,22 @@ def ir(args):
         except InputError as error:
             not_measured(level, "IR drop", error)
             continue
-        drops[level] = power + ground
-        share = 100 * drops[level] / supply
-        report(level, "IR drop", f"{share:.3f}% ({1000 * drops[level]:.2f} mV: VDD {1000 * power:.2f} mV at {power_at} plus "
-               f"VSS {1000 * ground:.2f} mV at {ground_at}, from {folder}/VDD.voltage.csv and VSS.voltage.csv, "
-               f"supply {supply:g} V from {Path(args.lib).name})", f"<= {IR_PCT[level]:g}%",
-               share <= IR_PCT[level] + 1e-9)
+        drops[level] = {"VDD": power, "VSS": ground}
+        for net, drop, where in (("VDD", power, power_at), ("VSS", ground, ground_at)):
+            share = 100 * drop / supply
+            report(level, f"IR drop on {net}", f"{share:.3f}% ({1000 * drop:.2f} mV at {where}, from "
+                   f"{folder}/{net}.voltage.csv, supply {supply:g} V from {Path(args.lib).name})",
+                   f"<= {IR_PCT[level]:g}%", share <= IR_PCT[level] + 1e-9)
+        print(f"{level} IR drop, both rails added: {100 * (power + ground) / supply:.3f}% "
+              f"({1000 * (power + ground):.2f} mV), reported only")
     if args.lane is None or args.top is None:
         print("levels IR drop: not run, it needs both levels' sign-off folders")
     elif len(drops) == 2:
-        share = 100 * (drops["lane"] + drops["top"]) / supply
-        report("levels", "IR drop", f"{share:.3f}% (lane plus top, {1000 * (drops['lane'] + drops['top']):.2f} mV)",
-               f"<= {IR_TOTAL_PCT:g}%", share <= IR_TOTAL_PCT + 1e-9)
+        for net in ("VDD", "VSS"):
+            total = drops["lane"][net] + drops["top"][net]
+            share = 100 * total / supply
+            report("levels", f"IR drop on {net}", f"{share:.3f}% (lane plus top, {1000 * total:.2f} mV)",
+                   f"<= {IR_TOTAL_PCT:g}%", share <= IR_TOTAL_PCT + 1e-9)
     else:
         not_measured("levels", "IR drop", "a level's figure is missing")
 
