@@ -30,8 +30,9 @@ $(MEASURE) utilization --level "$(1)" --def $(2) $(addprefix --lef ,$(3)) --conf
 $(MEASURE) slvt --level "$(1)" --def $(2) $(addprefix --lef ,$(3)) || status=1;
 endef
 
+# Sign-off writes the layout's blockages in another order, so the lines are compared sorted.
 define same_layout
-if cmp -s $(2) $(3)/layout/final.def; then ir="$$ir --$(1) $(3)/ir"; \
+if [ "$$(sort $(2) | md5sum)" = "$$(sort $(3)/layout/final.def 2>/dev/null | md5sum)" ]; then ir="$$ir --$(1) $(3)/ir"; \
   else echo "$(1) IR drop: not measured, $(3) does not hold a sign-off of $(2): FAIL"; status=1; fi;
 endef
 
@@ -79,11 +80,11 @@ targets-bad:
 	$(call must_fail,hold,hold --level lane --def $(CASES)/hold_bad.def --lef $(CASES)/cells.lef,\
 	  ^lane hold buffers: 20.00% .*: FAIL$$)
 	$(call must_fail,ir_lane,ir --lane $(CASES)/ir_lane_bad --top $(CASES)/ir_lane_good --lib $(CASES)/supply.lib,\
-	  ^lane IR drop: 0.586% .*: FAIL$$)
+	  ^lane IR drop on VDD: 0.571% .*: FAIL$$)
 	$(call must_fail,ir_top,ir --lane $(CASES)/ir_lane_good --top $(CASES)/ir_top_bad --lib $(CASES)/supply.lib,\
-	  ^top IR drop: 3.271% .*: FAIL$$)
+	  ^top IR drop on VDD: 3.071% .*: FAIL$$)
 	$(call must_fail,ir_levels,ir --lane $(CASES)/ir_lane_good --top $(CASES)/ir_top_bad --lib $(CASES)/supply.lib,\
-	  ^levels IR drop: 3.414% .*: FAIL$$)
+	  ^levels IR drop on VDD: 3.143% .*: FAIL$$)
 	$(call must_fail,ir_unreadable,ir --lane $(CASES)/ir_broken --lib $(CASES)/supply.lib,\
 	  ^lane IR drop: not measured.*line 3 cannot be read: FAIL$$)
 	$(call must_fail,missing_def,slvt --level lane --def $(CASES)/missing.def --lef $(CASES)/cells.lef,\
