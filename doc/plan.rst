@@ -456,8 +456,9 @@ split into copies, because the tree builder does not balance a gate's net
 given to it as a tree of its own. Each SRAM clock pin has a buffer of its
 own on the register tree, so that the pin's load slows no register.
 
-Measured flat across both levels on the final layouts (flat run F3, top
-T16 and lane R8, ``runs/flat_timing.txt``):
+Measured flat across both levels on the final layouts (flat run F4 of
+``make signoff`` M2, top T16 with its sign-off parasitics and lane R8,
+``runs/flat_timing.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -467,20 +468,20 @@ T16 and lane R8, ``runs/flat_timing.txt``):
      - FF
      - Limit
    * - Tap spread (five tree roots)
-     - 4.5 ps
-     - 6.8 ps
+     - 7.0 ps
+     - 8.5 ps
      - 15 ps
    * - Insertion delay, latest register
-     - 398.9 ps
-     - 232.6 ps
+     - 397.7 ps
+     - 232.5 ps
      - 595 ps
    * - Skew over all registers
-     - 60.3 ps
-     - 32.7 ps
+     - 59.8 ps
+     - 31.2 ps
      - 100 ps
 
-The taps reach the lanes' tree roots 163 to 167 ps after the clock pin at
-SS, and the spine's root at 162 ps.
+Run F3, with the top's own extraction, gave 4.5 ps of tap spread, 398.9 ps
+and 60.3 ps at SS.
 
 Scan chains
 ~~~~~~~~~~~

@@ -560,3 +560,62 @@ Other runs of the closure, each with its record:
   run, DRC on 36 sampled windows); on T16 every check passed but IR, which
   stopped on a bump feed point that the smaller die no longer had a strap
   under. The feed points were generated again from T16 (0e6ff80).
+
+Closure sign-off runs
+---------------------
+
+As in the sign-off table above; the record is ``closure_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Check
+     - Setup, ps
+     - Hold, ps
+     - Verdict
+   * - M1
+     - 5ba0b12
+     - both, ``make signoff``
+     - stopped after the lane's sign-off
+     - +61.0
+     - +4.5
+     - lane FAIL on lock only (lane limits not copied); stopped
+   * - S8
+     - 69ab7f6
+     - lane R8, in M2
+     - whole sign-off, with --record
+     - +61.0
+     - +4.5
+     - PASS
+   * - U6
+     - 5b94e50
+     - top T16, in M2
+     - whole sign-off, with --record
+     - +9.7
+     - +5.6
+     - OPEN: mutants 83.3% (pending row); 28 passed
+   * - F4
+     - 5b94e50
+     - top T16 with four lanes R8, in M2
+     - flat timing, sign-off parasitics of both levels
+     - +12.8
+     - +3.6
+     - every mode and corner met; tap spread 7.0 ps, skew 59.8 ps
+   * - M3
+     - 4ab3a94
+     - both
+     - lock, design, bench, coverage and mutants
+     - 
+     - 
+     - top mutants 86.7% and 100%, lane 90% and 90%; top FAIL only on the
+       stale pending row, removed in 4ab3a94
+   * - CI
+     - 4ab3a94
+     - both
+     - ``make test`` from a clean clone, empty HOME
+     - 
+     - 
+     - 13 passed, 0 failed, 11.6 minutes

@@ -1,45 +1,51 @@
 name,figure,value
-rlc_array,bench_grant_latency_cycles,17
-rlc_array,bench_ingress_beats_per_cycle,0.674
-rlc_array,bench_lane_beats_per_cycle,0.914
+rlc_array,bench_first_burst_lane_beats_per_cycle,0.924
+rlc_array,bench_first_burst_small_lane_beats_per_cycle,0.704
+rlc_array,bench_grant_latency_cycles,15
+rlc_array,bench_held_ingress_beats_per_cycle,0.773
+rlc_array,bench_ingress_beats_per_cycle,0.725
+rlc_array,bench_lane_beats_per_cycle,0.93
 rlc_array,bench_lone_stream_beats_per_cycle,1
-rlc_array,bench_resume_latency_cycles,17
-rlc_array,bench_resume_stream_beats_per_cycle,0.947
-rlc_array,bench_small_lane_beats_per_cycle,0.704
-rlc_array,bench_stall_ingress_beats_per_cycle,0.814
-rlc_array,bench_stall_other_lane_beats_per_cycle,0.266
-rlc_array,cell_area_um2,10497.5
-rlc_array,core_area_um2,76292
-rlc_array,die_area_um2,77489.9
-rlc_array,excepted_endpoints,10624
+rlc_array,bench_resume_latency_cycles,15
+rlc_array,bench_resume_stream_beats_per_cycle,0.944
+rlc_array,bench_small_lane_beats_per_cycle,0.719
+rlc_array,bench_stall_ingress_beats_per_cycle,0.811
+rlc_array,bench_stall_other_lane_beats_per_cycle,0.26
+rlc_array,cell_area_um2,11431.1
+rlc_array,core_area_um2,71016.9
+rlc_array,die_area_um2,72172.8
+rlc_array,excepted_endpoints,282
 rlc_array,exceptions,13
-rlc_array,hold_slack_ns,0.006433
+rlc_array,hold_slack_ns,0.00559
 rlc_array,max_delays_ns,11
 rlc_array,period_ns,1
-rlc_array,power_mw,145.031
-rlc_array,setup_slack_ns,0.027962
-rlc_array,synth_cells,53684
-rlc_array,timed_endpoints,53950
-rlc_array,wire_length_um,958734
-rlc_lane,bench_grant_latency_cycles,17
-rlc_lane,bench_ingress_beats_per_cycle,0.674
-rlc_lane,bench_lane_beats_per_cycle,0.914
+rlc_array,power_mw,143.52
+rlc_array,setup_slack_ns,0.009686
+rlc_array,synth_cells,60232
+rlc_array,timed_endpoints,56300
+rlc_array,wire_length_um,999684
+rlc_lane,bench_first_burst_lane_beats_per_cycle,0.924
+rlc_lane,bench_first_burst_small_lane_beats_per_cycle,0.704
+rlc_lane,bench_grant_latency_cycles,15
+rlc_lane,bench_held_ingress_beats_per_cycle,0.773
+rlc_lane,bench_ingress_beats_per_cycle,0.725
+rlc_lane,bench_lane_beats_per_cycle,0.93
 rlc_lane,bench_lone_stream_beats_per_cycle,1
-rlc_lane,bench_resume_latency_cycles,17
-rlc_lane,bench_resume_stream_beats_per_cycle,0.947
-rlc_lane,bench_small_lane_beats_per_cycle,0.704
-rlc_lane,bench_stall_ingress_beats_per_cycle,0.814
-rlc_lane,bench_stall_other_lane_beats_per_cycle,0.266
-rlc_lane,cell_area_um2,3638.34
-rlc_lane,core_area_um2,7118.17
-rlc_lane,die_area_um2,7118.17
+rlc_lane,bench_resume_latency_cycles,15
+rlc_lane,bench_resume_stream_beats_per_cycle,0.944
+rlc_lane,bench_small_lane_beats_per_cycle,0.719
+rlc_lane,bench_stall_ingress_beats_per_cycle,0.811
+rlc_lane,bench_stall_other_lane_beats_per_cycle,0.26
+rlc_lane,cell_area_um2,3553.41
+rlc_lane,core_area_um2,7544.28
+rlc_lane,die_area_um2,7631.06
 rlc_lane,excepted_endpoints,72
 rlc_lane,exceptions,14
-rlc_lane,hold_slack_ns,0.00428
+rlc_lane,hold_slack_ns,0.004467
 rlc_lane,max_delays_ns,1
 rlc_lane,period_ns,1
-rlc_lane,power_mw,17.4181
-rlc_lane,setup_slack_ns,0.069777
-rlc_lane,synth_cells,14396
-rlc_lane,timed_endpoints,27648
-rlc_lane,wire_length_um,93639
+rlc_lane,power_mw,16.6745
+rlc_lane,setup_slack_ns,0.060972
+rlc_lane,synth_cells,14182
+rlc_lane,timed_endpoints,27090
+rlc_lane,wire_length_um,94466.2
