@@ -612,6 +612,13 @@ As in the sign-off table above; the record is ``closure_signoff.rst``.
      - 
      - top mutants 86.7% and 100%, lane 90% and 90%; top FAIL only on the
        stale pending row, removed in 4ab3a94
+   * - S9
+     - 2d3edfe
+     - lane R8
+     - whole sign-off with --release, bench ef4eebb
+     - +61.0
+     - +4.5
+     - PASS, 28 passed, record compared with S8
    * - CI
      - 4ab3a94
      - both

@@ -76,4 +76,6 @@ Flat timing F4 read the sign-off parasitics of both levels: setup +12.8 ps
 (func, SS), hold +3.6 ps (FF, inside a lane), tap spread 7.0 ps at SS and
 8.5 ps at FF, insertion 397.7 ps, skew 59.8 ps.
 
-Not run: ``signoff run --release`` on either level.
+The lane's release run S9 (``signoff run signoff/rlc_lane.toml --release``
+at 2d3edfe, on R8 with bench ef4eebb) gave SIGNOFF PASS with 28 checks,
+its record compared with S8's. The top's release run was not made.

@@ -50,7 +50,8 @@ specification's estimates.
 ## Status
 
 The lane `rlc_lane` is signed off: sign-off S8 gave SIGNOFF PASS in
-`make signoff` M2 (commit 69ab7f6).
+`make signoff` M2 (commit 69ab7f6), and its release run S9 at the head's
+bench (2d3edfe) gave SIGNOFF PASS too.
 
 The top `rlc_array` is not signed off. In the same run, its sign-off U6 gave
 SIGNOFF OPEN: 28 checks passed, and mutants stood open at 83.3% of the full
@@ -82,7 +83,7 @@ Closed in this round:
 
 Open:
 - A whole sign-off of the top at the head, with the bench of ef4eebb.
-- `signoff run --release` on either level, and the release itself.
+- `signoff run --release` on the top, and release 1.0 itself.
 - Survivors with arguments but no test (`doc/verification.rst`): lane 4,
   22, 24, 96 and 100, top 14, 17 and 23, and top 28, whose argument is not a
   proof.
