@@ -99,8 +99,8 @@ These rules came out of the design review and the protocol models, and the
 RTL of both levels must keep them.
 
 - The ranges of one bearer are served in reservation order. The bearer table
-  numbers reservations per bearer (8 bits, enough because at most 256 can be
-  outstanding), and a head is served only when its number is next.
+  numbers reservations per bearer with nine bits, so that 256 outstanding
+  reservations are told from none, and a head is served only when its number is next.
 - A lane retires its pieces in the order they were sent, one a cycle at most.
   A piece with payload retires when its last beat has arrived, and a piece
   without payload when every earlier piece has retired. Each retirement also
@@ -270,7 +270,7 @@ is the limit (0.718).
 
 A loss monitor bound into the testbench (``tb/perf/loss.f``) charges every
 lost cycle of each lane to one cause and must agree with the testbench's
-own window and beat count (``runs/lane_throughput.rst``). A change meant to
+own window and beat count (run record, Lane throughput by cause of loss). A change meant to
 raise the rate is judged on its table summed over seeds, because single
 seeds move by several points when any timing changes.
 
@@ -368,17 +368,19 @@ the lanes and their 1.08 um halos.
   0.432 um), so that rows and the M3 to M5 tracks fit whole. The width
   follows the netlist, and the lane of 50b2d60 was 61.776 um wide.
 - The routed spine comes to 1.197 times its synthesized netlist with scan
-  flops, as at RTL freeze (10,498 over 8,770 um2). On b820c88 the spine
-  synthesizes to 8,679 um2, so it needs 21,198 um2 of free core. With
-  17,643 um2 of SRAMs and 32,592 um2 of lanes, each with its halo, the core
-  is 267.3 um square and the die would be 72,609 um2, just over the
-  specification's goal of 72,500 um2. The die is therefore held at the
-  largest whole row under the goal, 269.19 um square (72,463 um2), and the
-  spine runs slightly above 54%.
+  flops, as at RTL freeze (10,498 over 8,770 um2). On 3c4b073 the spine
+  synthesizes to 8,671 um2, 9,555 um2 with scan flops, so it is expected at
+  11,437 um2 routed and needs 21,180 um2 of free core. With 17,643 um2 of
+  SRAMs and 32,152 um2 of lanes, each with its halo, the core is 266.41 um
+  square by area. Rounded up to whole rows with its margins, the die is
+  268.65 um square (72,173 um2), under the specification's goal of
+  72,500 um2. The floorplan generator stops at the largest whole row under
+  the goal, 269.19 um, if the area ever asks for more. The floorplan
+  expects the spine at 53.9%, and it routed at 53.5% (T16).
 - Two stacked lanes with 6.21 um under each for its south-edge wires need
   262.98 um of height, and two lanes, their side strips and halos, the
-  second crossbar stage and the SRAM row 255.40 um of width, both within
-  the die.
+  second crossbar stage and the SRAM row 253.67 um of width, both within
+  the core.
 
 Floorplan
 ---------
@@ -411,7 +413,8 @@ A 2.16 um strip of rows lies between the core's side and each lane for the
 buffers of the lane's outputs. Under each lane, 6.21 um (three M4 tracks
 for each of its 43 south-edge pins) are kept for the wires to those pins,
 and the rows under the south lanes carry a soft placement blockage.
-Stacked lanes are 10.27 um apart.
+Stacked lanes are 9.72 um apart in the floorplan (9.74 um between the
+abstracts' edges in T16).
 
 The lane's core stands back from its outline by one row at the north and
 south edges and by four sites at the east and west edges, so its rails,
@@ -424,7 +427,7 @@ the pins of each edge.
 Macros keep orientations N, FN, S and FS. Grant and ingress pins are on the
 north edge over the spine, lane outputs on the west (lanes 0 and 1) and east
 (lanes 2 and 3) edges, ring and scan pins on the south edge. Lanes route
-signals on M1 to M5 with their supply straps on M5 as block pins. The top
+signals on M2 to M5 with their supply straps on M5 as block pins. The top
 routes signals up to M7, and M8 and M9 carry the top's grid.
 
 Clocking
@@ -457,8 +460,8 @@ given to it as a tree of its own. Each SRAM clock pin has a buffer of its
 own on the register tree, so that the pin's load slows no register.
 
 Measured flat across both levels on the final layouts (flat run F4 of
-``make signoff`` M2, top T16 with its sign-off parasitics and lane R8,
-``runs/flat_timing.txt``):
+``make signoff`` M2, top T16 with its sign-off parasitics and lane R8, run
+record Flat timing of the array):
 
 .. list-table::
    :header-rows: 1

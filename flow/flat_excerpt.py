@@ -8,7 +8,7 @@ import sys
 
 TIMING_RUNS = ["func_SS", "func_FF", "shift_SS", "shift_FF"]
 CLOCK_RUNS = ["func_SS", "func_FF"]
-LIMIT = 60
+LIMIT = 70
 SCRIPTS = ["flow/flat_load.tcl", "flow/flat_timing.tcl", "flow/clock_measure.tcl", "flow/flat_extract.tcl",
            "tools/flat.mk"]
 CLASSES = [
@@ -58,8 +58,12 @@ def timing_lines(run, path):
                 break
         else:
             sys.exit(f"{path}: unparsed line: {line}")
+    paths = [line.strip() for line in lines if re.match(r"^  worst_(setup|hold) ", line)]
+    if len(paths) != 2:
+        sys.exit(f"{path}: no worst setup and hold paths")
     check = "hold" if run.endswith("_FF") else "setup"
     out = [f"timing {run}: worst setup {worst['setup']}, worst hold {worst['hold']}; worst {check} by class"]
+    out += paths
     out += [line for line in title[1:]]
     for _, name in CLASSES:
         out.append(best[name][1] if name in best else f"{name}: no path")

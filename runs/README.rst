@@ -527,7 +527,7 @@ tracks.
      - 17,455
    * - T16
      - 5ba0b12, RTL 3c4b073
-     - top, 269.19 um square
+     - top, 268.65 um square
      - GDS, ECO
      - +10.2
      - 0
@@ -605,7 +605,7 @@ As in the sign-off table above; the record is ``closure_signoff.rst``.
      - +3.6
      - every mode and corner met; tap spread 7.0 ps, skew 59.8 ps
    * - M3
-     - 4ab3a94
+     - b25c3d6 (working tree)
      - both
      - lock, design, bench, coverage and mutants
      - 

@@ -54,7 +54,7 @@ The survivors were 4, 14, 17, 23 and 28. Survivor 4 turns off the grant
 queue's direct path and costs one cycle of latency. The interface note now
 gives the lone grant's latency as at most 15 cycles, the latency run fails
 above it (bench ef4eebb), and run M3 (lock, design, bench, coverage and
-mutants at 4ab3a94) caught 26 of 30 (86.7%) and 20 of 20 in control, with
+mutants on the working tree of b25c3d6) caught 26 of 30 (86.7%) and 20 of 20 in control, with
 coverage unchanged. M3 failed only on the pending row, which had nothing
 left to hold, and the row was removed. No whole run of the top was made
 after that.
@@ -73,7 +73,7 @@ lane rail, 1.710% and 1.548% at the top, and 2.018% and 1.857% for both
 levels added, each rail against 3%.
 
 Flat timing F4 read the sign-off parasitics of both levels: setup +12.8 ps
-(func, SS), hold +3.6 ps (FF, inside a lane), tap spread 7.0 ps at SS and
+(func, SS), hold +3.6 ps (FF, from the input sdu_tdata[106] into the spine), tap spread 7.0 ps at SS and
 8.5 ps at FF, insertion 397.7 ps, skew 59.8 ps.
 
 The lane's release run S9 (``signoff run signoff/rlc_lane.toml --release``

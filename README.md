@@ -15,7 +15,7 @@ queue in each lane.
 ![rlc_array routed](doc/img/rlc_array_routed.png)
 
 The routed top (run T16): four lanes two by two around the spine, the
-payload banks in two groups beside the descriptor strip, on a 269.19 um
+payload banks in two groups beside the descriptor strip, on a 268.65 um
 square die.
 
 ## Targets
@@ -29,22 +29,22 @@ specification's estimates.
 |---|---|---|---|
 | Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF) | U6 in M2, 5b94e50 |
 | Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S8 in M2, 69ab7f6 |
-| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, inside a lane) | F4 in M2, 5b94e50 |
+| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F4 in M2, 5b94e50 |
 | Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | bench e32ee37 on RTL 3c4b073 |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
 | Lone grant to first output beat | <= 20 cycles | 15 | same |
 | 64-byte SDUs only (reported) | about 0.6 | 0.710 to 0.732 | same |
 | Held lane: other ports and ingress go on | every window | passes at seeds 1 to 16; ingress 0.773 to 0.796 beat a cycle while lane 0 is held | same (`held`) |
 | Utilization, lanes and spine | 54% | lane 54.0%, spine 53.5% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` on R8 and T16 |
-| Die area | goal <= 72,500 um2 | 72,463 um2 (269.19 um square); sign-off's figure 72,173 um2 | T16, U6 |
+| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T16, U6 |
 | Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` on T16 |
 | SLVT share | <= 25% of cells | lane 4.4%, top 10.2% | same |
 | Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 7.0 ps, 397.7 ps, 59.8 ps (SS) | F4 |
 | Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.2% | `make targets` on R8 and T16 |
 | Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S8, U6 |
-| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes) | S8, U6 |
+| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S8, U6 |
 | Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` on R8 and T16 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 86.7%, 100% | M3 at 4ab3a94 (bench ef4eebb) |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 86.7%, 100% | M3 at b25c3d6 (bench ef4eebb) |
 | Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | M3 |
 
 ## Status
@@ -56,7 +56,7 @@ bench (2d3edfe) gave SIGNOFF PASS too.
 The top `rlc_array` is not signed off. In the same run, its sign-off U6 gave
 SIGNOFF OPEN: 28 checks passed, and mutants stood open at 83.3% of the full
 draw (25 of 30, limit 85%). The bench then gained a bound on the lone grant's
-latency, which the interface note now states, and run M3 (4ab3a94) caught
+latency, which the interface note now states, and run M3 (b25c3d6) caught
 26 of 30 (86.7%) and 20 of 20 in control. The pending row was removed, but no
 whole run of the top has been made at the head, so SIGNOFF PASS is not shown
 for the top. All other project checks of M2 passed: scan shift of every
@@ -84,12 +84,12 @@ Closed in this round:
 Open:
 - A whole sign-off of the top at the head, with the bench of ef4eebb.
 - `signoff run --release` on the top, and release 1.0 itself.
-- Survivors with arguments but no test (`doc/verification.rst`): lane 4,
+- Survivors with arguments but no test (verification note, Sign-off checks): lane 4,
   22, 24, 96 and 100, top 14, 17 and 23, and top 28, whose argument is not a
   proof.
 - The small-SDU rate (0.710 to 0.732) is below the mixed workload's, since
   the segmenter serves one piece a cycle for four lanes; the lane share
-  costs up to 2.7% there (`runs/flush_and_share.rst`).
+  costs up to 2.7% there (run record, Flush deadlock and the lane share).
 - Design review P1 (256 reservations of one bearer behind a held head) has
   no bench run.
 - Five gcell edges of the top's global route exceed their adjusted
@@ -146,6 +146,6 @@ of 3c4b073 and rebuilt identically by `make signoff` M2 (commit 69ab7f6,
 moved to 5b94e50 before the top's sign-off, `runs/closure_signoff.rst`).
 The lane's sign-off is S8 and the top's U6, both in M2. The bench, coverage
 and mutant figures at the head are from run M3 (bench ef4eebb), after M2.
-Flat timing F3 and the target and scan runs are on R8 and T16. The picture
+Flat timing F4 and the target and scan runs are on R8 and T16. The picture
 is of T16. The runs are listed in `runs/README.rst` with a record of each
 in `runs/`.
