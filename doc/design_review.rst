@@ -29,9 +29,8 @@ First review
        chain is freed on its own once its pieces have retired, from a
        32-entry retire table whose entries are checked independently.
      - ``stall`` (one output low for 10,000 cycles, a bearer never granted),
-       ``workload`` ingress rate, ``bearers`` (one lane held on sixteen
-       bearers, which still fails: the bearer table's fault in the plan),
-       protocol model
+       ``workload`` ingress rate, ``bearers`` (lane 0 held at its share
+       while lanes 1 to 3 take grants of 64 other bearers), protocol model
    * - R2
      - A zero-length piece (budget of 8 bytes or less, or a second same-cycle
        grant that finds nothing left) is never read, so its lane never
@@ -109,8 +108,8 @@ First review
      - SRAM clock pins about 40 ps ahead of the neighbouring register
        leaves, inputs registered beside each macro, one write-data register
        for all banks, lane-boundary hold repaired in the lane.
-     - hold-buffer share from the project's script after the first routed
-       pass (not run yet)
+     - hold-buffer share measured in ``make signoff`` M2 on layouts R8 and
+       T16 (lane 4.6%, top 4.2% of cell area)
    * - R11
      - The throughput window included ramp and tail, and the IR split of 1%
        in a lane and 2% at the top did not fit the bank power.
@@ -118,7 +117,8 @@ First review
      - Window is the cycles in which all four lanes hold work. IR split 0.5%
        in a lane and 2.5% at the top, bumps at most 50 um apart over the
        banks with several source points a bump.
-     - ``workload`` figures, static IR drop at both levels (not run yet)
+     - ``workload`` figures, static IR drop at both levels in sign-offs S8
+       and U6 (lane 0.31% on each rail, top 1.71% on VDD and 1.55% on VSS)
 
 Second review
 -------------
@@ -161,8 +161,8 @@ Second review
      - The bearer table keeps the cursor's current block, advanced in the
        background through a second link read port after each partial
        segment, and saved in the descriptor's spare bits on eviction.
-     - ``latency`` (lone grant 1,300 bytes into a 1,500-byte SDU, 17
-       cycles) and ``segment``
+     - ``segment`` (lone grant resuming 1,300 bytes into a 1,500-byte SDU,
+       15 cycles in M3 and S9, fails above 20)
    * - S4
      - A flush ignored a reservation still queued in a stalled lane, which
        later read freed blocks. A bearer held in the bearer table could never
@@ -325,9 +325,11 @@ stop it. The faults below lie around the count.
        would charge up to eight skid entries to the pool of 17, and the
        order changes only how the bearer's bytes split between the two
        grants. ``held`` and ``flush_held`` hold lane 0 at its share and
-       fail in the bench's order check, not yet traced (run record).
-     - ``order`` (lane 3 held at its share, grants of one bearer on ports 0
-       and 1), with the holdings in the reference model
+       pass at seeds 1 to 16 on RTL 3c4b073.
+     - None of its own. ``held`` and ``bearers`` hold port 0 back with
+       accepted grants, but of bearers that no other port is granted, and
+       the checker accepts either reservation order. The share model has no
+       reservation order between lanes. Open.
    * - S3
      - A read command of a parked bearer shows the written-back row, but
        the flush flag now lives only in the slot. A bearer whose flush waits
@@ -339,8 +341,9 @@ stop it. The faults below lie around the count.
        the slot's flag and sets bit 9 (3c4b073). In the spine_fix
        regression ``flush_held`` reads its waiting flushes with bit 10 set,
        but no run checks that a read bearer was parked.
-     - ``bearers`` (flush of a held lane's bearer, other bearers granted
-       until it is parked, then a read)
+     - None of its own. ``bearers`` and ``flush_held`` read bit 10 of
+       flushes that wait behind a held lane, but no run checks that the
+       bearer read was parked or checks bit 9. Open.
    * - S4
      - A lane count has two writers, the loop stage and the segmenter, and
        the plan gives no rule for both in one cycle. If the count is raised
@@ -358,9 +361,8 @@ stop it. The faults below lie around the count.
        add up to its unserved reservations), so it sees a lost or doubled
        raise or lower but not a count moved to the wrong lane. No per-lane
        check was added, and the case above was not run on a bad RTL.
-     - The assertion in every bench run, ``order`` (grant of the head's
-       bearer on its own port in the cycle the head is served), pipeline
-       model with lane counts
+     - The assertion in every bench run, and the pipeline model with lane
+       counts. No run sets up the case, and none is known to reach it.
    * - S5
      - The plan gives no size for the change. The text it replaces put the
        top's synthesis at 54,443 cells against its bar of 54,000 for the

@@ -34,9 +34,10 @@ run one after the other in one simulation.
    * - ``+test=latency``
      - A lone 2,000-byte grant on a queued 1500-byte SDU, once on each port,
        with nothing else in flight. Then a lone 4 KB grant on a 4,000-byte
-       SDU (32 blocks) on each port, which must stream at 0.9 beat a cycle or
-       more.
-     - Latency figure, lane rate
+       SDU (32 blocks) on each port. Last, on each port, a 125-byte grant
+       and 28 grants of 136 bytes on one 4,000-byte SDU, so that each of
+       the 28 starts in beat 7, the last beat of a block.
+     - Latency figure, lane rate, rate across block boundaries
    * - ``+test=backpressure``
      - Mixed traffic with every output ready drawn at random (60%, then 15%),
        ingress with gaps, grants from 9 B to 3,000 B.
@@ -110,8 +111,8 @@ run one after the other in one simulation.
        through the one entry left. Each SDU must be taken within 2,000
        cycles, and a grant for each of them on lanes 1 to 3 must then
        finish.
-     - R1, R6, R7 (descriptor and context rows), mutants 27 to 29 and 92
-       and 95 of the first mutant run, top mutant 1 of the third
+     - R1, R6, R7 (descriptor and context rows), mutants 27, 28 and 95 of
+       the first mutant run, top mutant 1 of the third
    * - ``+test=held``
      - Lane 0 is held and takes 24 grants of a plug bearer, four grants
        accepted while their own 600-byte SDU is still on the ingress port,
@@ -147,8 +148,8 @@ Figures
 
 The window for the throughput figures is the set of cycles in which every
 lane holds work. A lane holds work from the cycle its grant port accepts a
-grant until that grant's eog beat is taken. Only ``lone_stream_beats_per_cycle``
-and ``resume_latency_cycles`` fail their run on their value.
+grant until that grant's eog beat is taken. A run fails on a figure only
+where the table says so. The other figures are printed for the record.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,8 @@ and ``resume_latency_cycles`` fail their run on their value.
    * - ``lane_beats_per_cycle``
      - workload
      - Output beats taken in the windows of all eight slots over four times
-       their total length (limit 0.9)
+       their total length. The specification asks for 0.9, and the run
+       does not fail below it.
    * - ``first_burst_lane_beats_per_cycle``
      - workload
      - The same for the first slot alone, which stands for the earlier
@@ -174,7 +176,9 @@ and ``resume_latency_cycles`` fail their run on their value.
    * - ``grant_latency_cycles``
      - latency
      - Worst of the four ports, counted from the edge that accepts the grant to
-       the first edge at which the lane's valid is high (limit 20)
+       the first edge at which the lane's valid is high. The run fails above
+       15 cycles, the interface note's bound (the specification's limit is
+       20).
    * - ``small_lane_beats_per_cycle``
      - small
      - As ``lane_beats_per_cycle``, with 64-byte SDUs only. The first slot's
@@ -189,11 +193,16 @@ and ``resume_latency_cycles`` fail their run on their value.
        first beat offered to the eog beat. The run fails below 0.9, the
        lane rate of the plan, because a lone grant shares the banks with
        nothing.
+   * - ``resume_stream_beats_per_cycle``
+     - latency
+     - Worst of the four ports over the 28 grants that start in the last
+       beat of a block, beats over the cycles from the first beat of the
+       first of them to the last beat. The run fails below 0.9.
    * - ``resume_latency_cycles``
      - segment
-     - A lone grant that resumes 1,300 bytes into a 1500-byte SDU. This one
-       fails the run above 20 cycles, because the resume path must not walk
-       the block chain before its first read.
+     - A lone grant that resumes 1,300 bytes into a 1500-byte SDU, counted
+       as ``grant_latency_cycles``. The run fails above 20 cycles, because
+       the resume path must not walk the block chain before its first read.
 
 Workload slots
 --------------
@@ -219,8 +228,8 @@ its bearer's queue ended the burst early and the windows were 40 to 260
 cycles long. The fixed start-up of about 18 cycles from the first grant to
 the first beat then held the figure near 0.80.
 
-Over seeds 1 to 16 (bench b0ecc8e at commit e32ee37, RTL 3c4b073,
-Verilator):
+Over seeds 1 to 16 at commit e32ee37, whose bench was last changed in
+b0ecc8e and whose RTL is that of 3c4b073 (Verilator):
 
 .. list-table::
    :header-rows: 1
@@ -438,13 +447,16 @@ accepted, and one that records it 100 cycles later, were each seen to fail
 Seeds
 -----
 
-On the last commit, e32ee37 (RTL 3c4b073, with the aligner change of 7a3007d
-and the read of a parked bearer of 3c4b073), all 192 runs passed: every
-entry of the sign-off bench list at seeds 1 to 16, built from a clean copy
-of the commit with the usual C++ optimization and run four at a time with
-``+period_ns=1``. No run took more than 2.6 s. The backpressure failure
+At commit e32ee37 (bench b0ecc8e, RTL 3c4b073, with the aligner change of
+7a3007d and the read of a parked bearer of 3c4b073), all 192 runs passed:
+every entry of the sign-off bench list at seeds 1 to 16, built from a clean
+copy of the commit with the usual C++ optimization and run four at a time
+with ``+period_ns=1``. No run took more than 2.6 s. The backpressure failure
 below was not seen there, and its cause was not found, so it may be hidden
-rather than fixed.
+rather than fixed. The later bench commits e2bac1f and ef4eebb were not
+swept over sixteen seeds. They ran at seeds 1 to 4 and at seed 1 (see
+`Sign-off checks`_), and in the sign-off's own bench check at seed 1 in
+M3 and S9.
 
 Before that, bench commit b0ecc8e was run on RTL commit 1bdcaba, the lane share and
 parked flush of b820c88 with the reservation landing of 1bdcaba. The bench
@@ -655,9 +667,13 @@ flop sits behind the clock tree, so the delay is kept for every run.
 Running
 -------
 
-Verilator 5 builds the bench with ``--binary --timing`` from the repository
-root, with the RTL file list of the design and ``tb/rlc_array_tb.sv``. The
-simulator's own command and make rule are in ``tools/``. ``+trace=N`` prints
+The sign-off flow builds the bench with Verilator. The seed sweeps above
+were built with Verilator 5 and ``--binary --timing`` from the repository
+root, with the RTL file list of the design and ``tb/rlc_array_tb.sv``. The project's make rule builds the bench with the
+simulator instead, and its command is in ``tools/``. That rule runs one
+test per simulation at one seed, so it cannot take the two-run entries of
+the sign-off list, and its list of every run leaves out held and
+flush_held. It therefore runs twelve of the fourteen tests. ``+trace=N`` prints
 lane, port and ingress state every N cycles, ``+watchdog=N`` changes the
 watchdog (1,500,000 cycles), ``+cases=DIR`` reads the vectors from another
 folder, and ``+ring_debug`` prints every ring word of each access.
@@ -793,8 +809,9 @@ fail on mutant 21 of the first run (a lane forwarding commands with the
 wrong hops), and the full-buffer check on mutant 95.
 
 The fourth mutant run is the sign-off's mutant check on RTL 3c4b073 with
-bench b0ecc8e, at the lane in the final sign-off run of ``rlc_lane`` and at
-the top in the CI run ``ci_top_function`` on commit 0e6ff80. At the lane 26 of
+bench b0ecc8e, at the lane in sign-off S8 (``make signoff`` M2, commit
+69ab7f6) and at the top in the CI run ``ci_top_function`` on commit
+0e6ff80. At the lane 26 of
 30 were caught over all modules (86.7%) and 18 of 20 in control logic
 (90%). At the top 25 of 30 were caught over all modules (83.3%), which fails
 the bar of 85%, and 19 of 20 in control logic (95%). One mutant of the
@@ -885,12 +902,39 @@ The new sweep answers only mutant 102, which is in the control draw. The
 latency run's bound of 15 cycles (bench ef4eebb) answers lane 27 and top 4:
 with the direct path switched off by a plusarg in the same copy, the
 latency+flush entry failed at seeds 1 to 4 with 16 cycles, and the
-unmutated RTL passed all twelve entries at seed 1. That leaves the top's
-full draw with four survivors (14, 17, 23 and 28), 26 of 30 if the
-sign-off's draw repeats. The mutant check was not run
-again with bench e2bac1f. The answer given above for mutant 103 of the first
-run, that the repeat gives the same result, does not hold for a configure
-that the first run refuses.
+unmutated RTL passed all twelve entries at seed 1. The answer given above
+for mutant 103 of the first run, that the repeat gives the same result, does
+not hold for a configure that the first run refuses.
+
+Run M3 ran the sign-off's lock, design, bench, coverage and mutant checks
+at both levels on the working tree of commit b25c3d6, with bench ef4eebb.
+Every check passed except the top's mutant check, which failed only on the
+``signoff/pending`` row that had held its earlier score open. That row had
+nothing left to hold and was removed afterwards (4ab3a94).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all modules
+     - Mutants, control logic
+     - Lines
+     - Branches
+   * - top
+     - 26 of 30 (86.7%), survivors 14, 17, 23 and 28
+     - 20 of 20 (100%)
+     - 99.6%
+     - 99.1%
+   * - lane
+     - 27 of 30 (90%), survivors 4, 22 and 24
+     - 18 of 20 (90%), survivors 96 and 100
+     - 100%
+     - 99.6%
+
+The lane's release run S9 (commit 2d3edfe, bench ef4eebb) is its latest
+sign-off. It gave SIGNOFF PASS with 28 checks, and its mutant draw caught
+27 of 30, with the same survivors as M3. No whole sign-off of the top has
+been run with bench ef4eebb.
 
 Misses
 ------
@@ -948,6 +992,21 @@ What is not checked
 - A configuration command that the spine runs twice in a row is seen only
   where the two runs give different outcomes, as in the flush run's
   configure sweep. A repeated flush or read is not seen.
+- A held-back port passed over while another port's grant of the same
+  bearer is reserved first (case S2 of the design review's share review)
+  has no run of its own. The held and bearers runs hold port 0 back with
+  accepted grants in its registers, but no other port is then granted
+  those bearers, and the checker would accept either reservation order.
+- A grant of a bearer taken in the cycle in which the segmenter serves the
+  same lane's head of that bearer (case S4 of the share review) has no run
+  of its own. The bearer table's count assertions run in every bench run
+  and would see a lost or doubled count, but no run is known to reach the
+  case.
+- That a read of a parked bearer shows bit 9 and the slot's flush flag
+  (case S3 of the share review) is not checked. The bearers and flush_held
+  runs read bit 10 of waiting flushes, but neither checks that the bearer
+  read was parked, and flush_held prints bearer 92's BEARER word without
+  checking it.
 - The held run does not require the held lane's port to take all its 92
   grants, because the lane share makes it wait. On RTL 3c4b073 it took 35.
 - The fields of an output port while its valid is low are not checked,
