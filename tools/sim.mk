@@ -7,7 +7,7 @@ POPPY ?= poppy
 SEED ?= 1
 BENCH_DIR ?= build/bench
 BENCH_FILES := tb/rlc_array_tb.f
-BENCH_TESTS := workload latency backpressure stall small resets segment order flush wrap ring bearers
+BENCH_TESTS := workload latency backpressure stall small resets segment order flush wrap ring bearers held flush_held
 
 .PHONY: bench $(addprefix bench-,$(BENCH_TESTS))
 
