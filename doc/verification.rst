@@ -434,7 +434,7 @@ bench sees valid high for the grant's first beat, the checker tries every
 credit count from the SDUs whose tlast was accepted at edge A - 64 or earlier
 up to the SDUs whose tlast was accepted at edge V - 4 or earlier. It also
 never lets a grant see fewer SDUs than a grant of the same bearer reserved
-before it. The upper bound is loose: a lone grant is offered about 17 cycles
+before it. The upper bound is loose: a lone grant is offered about 15 cycles
 after its acceptance, while the reservation follows the acceptance by two or
 more cycles, so an SDU that completes in between may go either way. Under
 back-pressure V can be far later than the reservation, and the bound is then
@@ -672,8 +672,8 @@ were built with Verilator 5 and ``--binary --timing`` from the repository
 root, with the RTL file list of the design and ``tb/rlc_array_tb.sv``. The project's make rule builds the bench with the
 simulator instead, and its command is in ``tools/``. That rule runs one
 test per simulation at one seed, so it cannot take the two-run entries of
-the sign-off list, and its list of every run leaves out held and
-flush_held. It therefore runs twelve of the fourteen tests. ``+trace=N`` prints
+the sign-off list, and it runs each of the fourteen tests on its own. The
+held and flush_held runs passed in it at seed 1. ``+trace=N`` prints
 lane, port and ingress state every N cycles, ``+watchdog=N`` changes the
 watchdog (1,500,000 cycles), ``+cases=DIR`` reads the vectors from another
 folder, and ``+ring_debug`` prints every ring word of each access.
@@ -973,8 +973,9 @@ What is not checked
   after the pin rises, ready by 272).
 - PDU_COUNT is compared within a window of 17 ring cycles before the read
   to 8 after it.
-- The random start state applies only in Verilator. The simulator's own
-  option for it is used by the sign-off flow on netlists.
+- The random start state of the resets run is Verilator's
+  (``+verilator+rand+reset+2`` in the sign-off's list). The project's make
+  rule runs the resets test without it.
 - A grant's reservation is bounded only by its first output beat (see
   `Credit visibility`_), so a reservation that comes late against its
   acceptance goes unseen while the outputs are held.
