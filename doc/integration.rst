@@ -1,7 +1,7 @@
 Montbretia-RLC integration notes
 ================================
 
-``rlc_array`` is a hard macro of 269.19 um square that holds the spine
+``rlc_array`` is a hard macro of 268.65 um square that holds the spine
 and four instances of the hardened lane ``rlc_lane``. It has one supply pair
 (``VDD``, ``VSS``), two clocks (``clk`` at 1.0 GHz and ``ring_clk`` at
 200 MHz, asynchronous) and two modes (``func`` and ``shift``). These notes
@@ -15,7 +15,7 @@ Hand-off views
 ``make views`` writes every view under ``build/handoff/``, one folder a
 level, with ``manifest.csv`` naming the database, its checksum and the
 commit that each file came from. ``make views-check`` checks them against
-each other (runs/handoff_views.rst).
+each other (run record, Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +47,10 @@ helper defines, so a flow that reads them must source that helper too.
 Where the figures come from
 ---------------------------
 
-Every figure below names its run. The layout figures are those of the
-final lane R8 and the final top T16, both built at 5ba0b12 on the RTL of
-3c4b073.
+Every figure below names its run. The layouts are the final lane R8 and
+the final top T16, both on the RTL of 3c4b073. ``make signoff`` M4 rebuilt
+both from a clean checkout of 6817cd1 with the same DEF checksums, signed
+each off and ran the project's checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -58,35 +59,34 @@ final lane R8 and the final top T16, both built at 5ba0b12 on the RTL of
      - Commit
      - What it is
    * - R8
-     - 5ba0b12
+     - 5ba0b12, rebuilt in M4 at 6817cd1
      - Final route of the lane
    * - T16
-     - 5ba0b12
+     - 5ba0b12, rebuilt in M4 at 6817cd1
      - Final route of the top
-   * - lane sign-off of R8
-     - 5ba0b12 (layout)
-     - The lane's sign-off (``make signoff``), for its IR drop and power
-   * - top sign-off of T16
-     - 0e6ff80
-     - Partial sign-off of T16 with the bump feed points regenerated for
-       the 269.19 um die, for its IR drop
-   * - F3
-     - ba06768
-     - Flat timing of T16 with four lanes of R8 (``runs/flat_timing.txt``),
-       the top with its own extraction and the lanes with their sign-off
-       parasitics
-   * - U4
-     - f97d912
-     - Sign-off of the earlier top route T15, for the array's power only
-   * - H1
-     - scripts of b15b322, RTL of a7e6192
-     - The hand-off views of layouts before the final ones
-       (runs/handoff_views.rst)
+   * - S10
+     - 6817cd1, in M4
+     - Sign-off of R8, for the lane's IR drop and power
+   * - U7
+     - 6817cd1, in M4
+     - Sign-off of T16, for the top's IR drop and the array's power
+   * - F5
+     - 6817cd1, in M4
+     - Flat timing of T16 with four lanes of R8, both levels with their
+       sign-off parasitics, and the flat clock figures
+   * - G5
+     - scripts of 6817cd1, on the inputs of F5
+     - The worst slack through each lane port group (``make
+       flat-port-groups``)
+   * - views
+     - 6817cd1, in M4
+     - The hand-off views of R8 and T16 and their checks (``make
+       views-check``)
 
 Placing the array
 -----------------
 
-The outline is 269.19 um square, 72,463 um2 (T16). Grant and ingress pins
+The outline is 268.65 um square, 72,173 um2 (T16). Grant and ingress pins
 are on the north edge over the spine, the outputs of lanes 0 and 1 on the west edge and
 of lanes 2 and 3 on the east edge, and ``clk``, ``rst_n``, the ring and the
 scan pins on the south edge, ``clk`` at its centre. Pins lie on M5 on the
@@ -117,28 +117,27 @@ least as dense over the array.
      - Run
    * - IR drop in a lane, ``VDD``
      - 0.31% (2.16 mV), limit 0.5% (estimate)
-     - lane sign-off of R8
+     - S10
    * - IR drop in a lane, ``VSS``
      - 0.31% (2.16 mV), limit 0.5% (estimate)
-     - lane sign-off of R8
+     - S10
    * - IR drop at the top, ``VDD``
      - 1.71% (12.0 mV), limit 2.5% (estimate)
-     - top sign-off of T16
+     - U7
    * - IR drop at the top, ``VSS``
      - 1.55% (10.8 mV), limit 2.5% (estimate)
-     - top sign-off of T16
+     - U7
    * - lane power in the workload, TT
      - 16.7 mW, about 24 mA at 0.7 V (estimate)
-     - lane sign-off of R8
+     - S10
    * - array power in the workload, TT, lanes included
-     - 145.0 mW, about 207 mA at 0.7 V (estimate)
-     - U4, on T15
+     - 143.5 mW, about 205 mA at 0.7 V (estimate)
+     - U7
 
 The power figures and the drops that follow from them are estimates,
 because every SRAM has a typical view only and its power is a fixed figure
-(3 mW for each payload bank, 1.5 mW for every other macro). The array's
-power was not measured again on T16, and the top sign-off of T16 ran no
-power check of its own.
+(3 mW for each payload bank, 1.5 mW for every other macro). The top's
+sign-off counts each lane with the power of the lane's own run.
 
 Using the lane
 --------------
@@ -199,53 +198,52 @@ and every minimum delay is 0. In ``shift`` every data and scan port has
    * - ``resv_``
      - all, in
      - 550 in
-     - +199.1 / +50.2
+     - +215.8 / +47.1
    * - ``head_``
      - ``head_pop`` in, the rest out
      - 550 in, 550 out
-     - +134.6 / +28.9
+     - +145.3 / +29.5
    * - ``job_``
      - all, in
      - 550 in
-     - +206.9 / +60.3
+     - +224.0 / +57.1
    * - ``rd_req_``
      - ``rd_req_valid``, ``_block``, ``_beat`` out, ``rd_req_ready`` in
      - 750 out, 700 in
-     - +103.8 / +49.9
+     - +104.9 / +50.5
    * - ``rd_``
      - ``rd_valid`` in, ``rd_data`` in
      - 550 in, 450 in (``rd_data``)
-     - +150.2 / +73.0
+     - +153.2 / +71.7
    * - ``link_``
      - ``link_req_valid``, ``_block`` out, ``link_req_ready`` in,
        ``link_rsp_*`` in
      - 750 out, 700 in, 550 in (``link_rsp_*``)
-     - +105.1 / +50.1
+     - +104.5 / +49.9
    * - ``retire``
      - out
      - 550 out
-     - +513.4 / +45.8
+     - +517.1 / +45.2
    * - ``pdu_``
      - ``pdu_ready`` in, the rest out
      - 500 in, 450 out
-     - +90.2 / +15.0
+     - +91.5 / +14.5
    * - ``ring_``
      - ``ring_in``, ``ring_rst_n`` in, ``ring_out`` out, on ``ring_clk``
      - 2,500 in, 2,500 out
-     - +2,286.2 / +51.3, on ``ring_clk``
+     - +2,283.5 / +52.8, on ``ring_clk``
    * - ``scan_``
      - ``scan_in[1:0]``, ``scan_out[1:0]`` on ``clk``, ``scan_in[2]``,
        ``scan_out[2]`` on ``ring_clk``
      - 550 in and out (``clk``), 2,500 in and out (``ring_clk``)
-     - +105.6 / +13.6 in ``func``, +6,605.6 / +13.6 in ``shift``
+     - +106.2 / +11.7 in ``func``, +6,606.2 / +11.7 in ``shift``
 
 The figures are the worst over the four lanes, in ``func`` unless marked,
-of the paths through each group's lane pins. They come from flat run F3 on
-T16 and R8 (commit ba06768), with the top's own extraction and the lane's
-sign-off parasitics, and were read by ``flow/flat_port_groups.tcl``
-(commit ed728b2) on the same inputs. A figure is the slack of the whole path across the boundary,
-so it shows that the budgets hold together but not how the margin splits
-between the levels. Every group has timed paths in ``func``, ``scan_``
+of the paths through each group's lane pins. They come from run G5, which
+``flow/flat_port_groups.tcl`` made on the inputs of flat run F5 (T16 and
+R8 with the sign-off parasitics of both levels, in M4). A figure is the
+slack of the whole path across the boundary, so it shows that the budgets
+hold together but not how the margin splits between the levels. Every group has timed paths in ``func``, ``scan_``
 included, because the ``func`` constraints give the scan ports budgets of
 their own. The worst path of ``rd_req_`` runs from one
 lane's request through the spine to another lane's clock gate, and no
@@ -284,29 +282,29 @@ top's tap gives a sharper edge.
      - FF
      - Run
    * - tap spread, five tree roots (limit 15 ps)
-     - 4.5 ps
-     - 6.8 ps
-     - F3
+     - 7.0 ps
+     - 8.5 ps
+     - F5
    * - lane tree roots after the ``clk`` pin, late
-     - 163.0 to 166.9 ps
+     - 165.2 to 168.1 ps
      -
-     - F3
+     - F5
    * - spine tree root after the ``clk`` pin, late
-     - 162.4 ps
+     - 161.1 ps
      -
-     - F3
+     - F5
    * - latest register arrival (limit 595 ps)
-     - 398.9 ps
-     - 232.6 ps
-     - F3
+     - 397.7 ps
+     - 232.5 ps
+     - F5
    * - skew over all registers (limit 100 ps)
-     - 60.3 ps
-     - 32.7 ps
-     - F3
+     - 59.8 ps
+     - 31.2 ps
+     - F5
    * - register arrivals in the lanes
-     - 338.9 to 378.5 ps
+     - 341.2 to 379.8 ps
      -
-     - F3
+     - F5
 
 The slew at a lane's ``clk`` pin and the early arrivals at SS were not
 measured on the final layouts.
@@ -405,11 +403,7 @@ What the views leave out
   the timing views' arcs from it and the power and IR figures) is therefore
   an estimate.
 - Couplings are grounded in flat timing, so crosstalk is not timed.
-- Flat run F3 on T16 and R8 met every mode and corner, with setup
-  +14.3 ps at SS and hold +3.1 ps at FF. Its worst hold path runs from the
+- Flat run F5 on T16 and R8 met every mode and corner, with setup
+  +12.8 ps at SS and hold +3.6 ps at FF. Its worst hold path runs from the
   top's input ``sdu_tdata[106]`` into the spine, and the worst hold through
-  a lane pin is +13.6 ps (a scan input).
-- The top sign-off of T16 that gives its IR drop ran the IR check alone,
-  after the bump feed points were regenerated (0e6ff80). The other layout
-  checks passed on T16 in the partial sign-off V2 (``runs/README.rst``),
-  which stopped at IR on a feed point of the old die.
+  a lane pin is +11.7 ps (``scan_in[9]`` into lane 3).

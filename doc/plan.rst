@@ -459,9 +459,9 @@ split into copies, because the tree builder does not balance a gate's net
 given to it as a tree of its own. Each SRAM clock pin has a buffer of its
 own on the register tree, so that the pin's load slows no register.
 
-Measured flat across both levels on the final layouts (flat run F4 of
-``make signoff`` M2, top T16 with its sign-off parasitics and lane R8, run
-record Flat timing of the array):
+Measured flat across both levels on the final layouts (flat run F5 of
+``make signoff`` M4, top T16 and lane R8 with their sign-off parasitics;
+run F4 of M2 gave the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -931,10 +931,12 @@ nothing left to hold and was removed afterwards (4ab3a94).
      - 100%
      - 99.6%
 
-The lane's release run S9 (commit 2d3edfe, bench ef4eebb) is its latest
-sign-off. It gave SIGNOFF PASS with 28 checks, and its mutant draw caught
-27 of 30, with the same survivors as M3. No whole sign-off of the top has
-been run with bench ef4eebb.
+The lane's release run S9 (commit 2d3edfe, bench ef4eebb) gave SIGNOFF PASS
+with 28 checks, and its mutant draw caught 27 of 30, with the same survivors
+as M3. ``make signoff`` M4 (commit 6817cd1, bench ef4eebb) then ran the
+whole sign-off of both levels. The lane's S10 and the top's U7 gave SIGNOFF
+PASS, and their function checks repeated M3's figures and survivors to the
+last digit, as the draw comes from the RTL's text.
 
 Misses
 ------

@@ -626,3 +626,61 @@ As in the sign-off table above; the record is ``closure_signoff.rst``.
      - 
      - 
      - 13 passed, 0 failed, 11.6 minutes
+
+Release sign-off runs
+---------------------
+
+As in the sign-off table above; the record is ``release_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Check
+     - Setup, ps
+     - Hold, ps
+     - Verdict
+   * - M4
+     - 6817cd1
+     - both, ``make signoff`` from a clean worktree
+     - layouts, both sign-offs with --record, project checks
+     - 
+     - 
+     - 15 passed, 0 failed; R8 and T16 rebuilt with the same DEF checksums
+   * - S10
+     - 6817cd1
+     - lane R8, in M4
+     - whole sign-off, with --record
+     - +61.0
+     - +4.5
+     - PASS, 27 passed
+   * - U7
+     - 6817cd1
+     - top T16, in M4
+     - whole sign-off, with --record
+     - +9.7
+     - +5.6
+     - PASS, 29 passed; mutants 86.7% and 100%
+   * - F5
+     - 6817cd1
+     - top T16 with four lanes R8, in M4
+     - flat timing, sign-off parasitics of both levels
+     - +12.8
+     - +3.6
+     - every mode and corner met; tap spread 7.0 ps, skew 59.8 ps
+   * - G5
+     - 6817cd1 (scripts), on F5's inputs
+     - top T16 with four lanes R8
+     - worst slack through each lane port group
+     - +91.5
+     - +11.7
+     - every group met
+   * - S11
+     - 3d3dbcd
+     - lane R8, M4's layout
+     - whole sign-off with --release
+     - +61.0
+     - +4.5
+     - PASS, 28 passed, record compared with M4's

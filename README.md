@@ -27,48 +27,48 @@ specification's estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF) | U6 in M2, 5b94e50 |
-| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S8 in M2, 69ab7f6 |
-| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F4 in M2, 5b94e50 |
-| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | bench e32ee37 on RTL 3c4b073 |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF) | U7 in M4, 6817cd1 |
+| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S10 in M4, 6817cd1 |
+| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
+| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | bench b0ecc8e (commit e32ee37) on RTL 3c4b073 |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
-| Lone grant to first output beat | <= 20 cycles | 15 | same |
+| Lone grant to first output beat | <= 20 cycles | 15 | same, and the sign-off's bench check in U7 |
 | 64-byte SDUs only (reported) | about 0.6 | 0.710 to 0.732 | same |
 | Held lane: other ports and ingress go on | every window | passes at seeds 1 to 16; ingress 0.773 to 0.796 beat a cycle while lane 0 is held | same (`held`) |
-| Utilization, lanes and spine | 54% | lane 54.0%, spine 53.5% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` on R8 and T16 |
-| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T16, U6 |
-| Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` on T16 |
+| Utilization, lanes and spine | 54% | lane 54.0%, spine 53.5% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M4 |
+| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T16, U7 |
+| Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` in M4 |
 | SLVT share | <= 25% of cells | lane 4.4%, top 10.2% | same |
-| Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 7.0 ps, 397.7 ps, 59.8 ps (SS) | F4 |
-| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.2% | `make targets` on R8 and T16 |
-| Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S8, U6 |
-| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S8, U6 |
-| Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` on R8 and T16 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 86.7%, 100% | M3 at b25c3d6 (bench ef4eebb) |
-| Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | M3 |
+| Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 7.0 ps, 397.7 ps, 59.8 ps (SS) | F5 |
+| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.2% | `make targets` in M4 |
+| Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S10, U7 |
+| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S10, U7 |
+| Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M4 |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 86.7%, 100% | S10, U7 |
+| Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | S10, U7 |
 
 ## Status
 
-The lane `rlc_lane` is signed off: sign-off S8 gave SIGNOFF PASS in
-`make signoff` M2 (commit 69ab7f6), and its release run S9 at the head's
-bench (2d3edfe) gave SIGNOFF PASS too.
+Both levels are signed off. `make signoff` M4, from a clean worktree of
+commit 6817cd1 with an empty build folder, rebuilt the lane and the top to
+GDS and gave SIGNOFF PASS for `rlc_lane` (S10, 27 checks passed) and for
+`rlc_array` (U7, 29 checks passed), and every project check passed: the
+scan shift of every chain, the four-state reset check, the exception
+coverage, the lane's equivalence proof, the hand-off views and their
+checks, the protocol models, the target measurements, flat timing and the
+flat clock figures (15 steps, none failed). The commits after 6817cd1
+change documents, records, the flat timing excerpt's script and the
+simulator's make rule, none of which `make signoff` builds or reads.
 
-The top `rlc_array` is not signed off. In the same run, its sign-off U6 gave
-SIGNOFF OPEN: 28 checks passed, and mutants stood open at 83.3% of the full
-draw (25 of 30, limit 85%). The bench then gained a bound on the lone grant's
-latency, which the interface note now states, and run M3 (b25c3d6) caught
-26 of 30 (86.7%) and 20 of 20 in control. The pending row was removed, but no
-whole run of the top has been made at the head, so SIGNOFF PASS is not shown
-for the top. All other project checks of M2 passed: scan shift of every
-chain, the four-state reset check, exception coverage, the lane's
-equivalence proof, the views and their checks, the protocol models, flat
-timing and the flat clock figures. Its target measurements failed on two
-faults of the project's own script (an IR drop summed over both rails, and a
-byte comparison of the top's layout that sign-off rewrites in another
-order), fixed in a7a76b4 and 98f7034 and then run on M2's outputs, where
-every target passes. CI passes at 4ab3a94 (13 of 13, 11.6 minutes).
+Release 1.0 is not recorded yet. The lane's release run S11
+(`signoff run signoff/rlc_lane.toml --release` at 3d3dbcd, on M4's
+layouts) gave SIGNOFF PASS with 28 checks, its figures compared with M4's
+record. The top's release run has not finished.
 
-Closed in this round:
+CI passed at 4ab3a94 (13 of 13, 11.6 minutes) and runs again on every
+commit.
+
+Closed in the last round:
 - The flush deadlock of the pipeline model: a waiting flush parks with its
   flag; `make model` passes and its negative runs fail.
 - Isolation of a held lane: a share per lane of the bearer table's places
@@ -80,20 +80,24 @@ Closed in this round:
   outline with one abstract for router, sign-off and hand-off, one scan rule
   for synchronizers at both levels, and the top's reset exceptions narrowed
   from 5,180 endpoints to 9.
+- The top's mutant score, from 25 of 30 in U6 to 26 of 30 in U7, by a
+  bound on the lone grant's latency that the interface note states.
 
-Open:
-- A whole sign-off of the top at the head, with the bench of ef4eebb.
-- `signoff run --release` on the top, and release 1.0 itself.
-- Survivors with arguments but no test (verification note, Sign-off checks): lane 4,
-  22, 24, 96 and 100, top 14, 17 and 23, and top 28, whose argument is not a
-  proof.
+Open, none of them a sign-off item:
+- Mutant survivors with written arguments but no test (verification note,
+  Sign-off checks): lane 4, 22, 24, 96 and 100, top 14, 17 and 23, and
+  top 28, whose argument is not a proof.
+- Review cases with no run of their own (verification note, What is not
+  checked), among them design review P1 (256 reservations of one bearer
+  behind a held head) and the reservation order between two lanes under
+  the share.
 - The small-SDU rate (0.710 to 0.732) is below the mixed workload's, since
   the segmenter serves one piece a cycle for four lanes; the lane share
   costs up to 2.7% there (run record, Flush deadlock and the lane share).
-- Design review P1 (256 reservations of one bearer behind a held head) has
-  no bench run.
 - Five gcell edges of the top's global route exceed their adjusted
   capacity; detailed routing closes with no violation.
+- Every timing, power and IR figure that passes through an SRAM rests on
+  its typical-only view and is an estimate.
 
 ## Layout of the repository
 
@@ -142,10 +146,12 @@ rumur for the protocol models and Pillow for the layout pictures.
 ## Where the figures come from
 
 The lane's layout is route R8 and the top's is route T16, both on the RTL
-of 3c4b073 and rebuilt identically by `make signoff` M2 (commit 69ab7f6,
-moved to 5b94e50 before the top's sign-off, `runs/closure_signoff.rst`).
-The lane's sign-off is S8 and the top's U6, both in M2. The bench, coverage
-and mutant figures at the head are from run M3 (bench ef4eebb), after M2.
-Flat timing F4 and the target and scan runs are on R8 and T16. The picture
-is of T16. The runs are listed in `runs/README.rst` with a record of each
-in `runs/`.
+of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
+DEF checksums as the earlier M2, and its sign-offs S10 and U7, target
+measurements and flat timing F5 give the figures above. G5 is the worst
+slack through each lane port group on F5's inputs. The bench figures are
+from the seed sweep of bench b0ecc8e (commit e32ee37) on RTL 3c4b073; the
+later benches e2bac1f and ef4eebb only added a configure sweep and the
+latency bound, and pass at seeds 1 to 4. The picture is of T16. The runs
+are listed in `runs/README.rst`, and M4 and the release runs are recorded
+in `runs/release_signoff.rst`.
