@@ -453,10 +453,49 @@ every entry of the sign-off bench list at seeds 1 to 16, built from a clean
 copy of the commit with the usual C++ optimization and run four at a time
 with ``+period_ns=1``. No run took more than 2.6 s. The backpressure failure
 below was not seen there, and its cause was not found, so it may be hidden
-rather than fixed. The later bench commits e2bac1f and ef4eebb were not
-swept over sixteen seeds. They ran at seeds 1 to 4 and at seed 1 (see
-`Sign-off checks`_), and in the sign-off's own bench check at seed 1 in
-M3 and S9.
+rather than fixed.
+
+The final bench (ef4eebb, unchanged since) was swept by run W1 with
+``scripts/bench_sweep.sh`` at commit 3d3dbcd on RTL 3c4b073. The script
+builds the bench with Verilator and the sign-off's options, runs every
+entry of the sign-off list at seeds 1 to 16 four at a time, and passes only
+when all 192 runs end with BENCH PASS. All 192 passed, with the same
+figures as the sweep of e32ee37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Minimum
+     - Mean
+     - Maximum
+   * - ``lane_beats_per_cycle`` (workload, eight slots)
+     - 0.917
+     - 0.927
+     - 0.939
+   * - ``first_burst_lane_beats_per_cycle``
+     - 0.899
+     - 0.927
+     - 0.948
+   * - ``ingress_beats_per_cycle``
+     - 0.634
+     - 0.689
+     - 0.739
+   * - ``small_lane_beats_per_cycle``
+     - 0.710
+     - 0.719
+     - 0.732
+   * - ``held_ingress_beats_per_cycle``
+     - 0.773
+     - 0.784
+     - 0.796
+   * - ``grant_latency_cycles``, ``resume_latency_cycles``
+     - 15
+     - 15
+     - 15
+
+The same build with ``BENCH_EXTRA=+watchdog=100`` at seed 1, a watchdog
+that every run reaches, failed all twelve runs and the sweep with them.
 
 Before that, bench commit b0ecc8e was run on RTL commit 1bdcaba, the lane share and
 parked flush of b820c88 with the reservation landing of 1bdcaba. The bench

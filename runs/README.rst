@@ -684,3 +684,10 @@ As in the sign-off table above; the record is ``release_signoff.rst``.
      - +61.0
      - +4.5
      - PASS, 28 passed, record compared with M4's
+   * - W1
+     - 3d3dbcd, bench ef4eebb, RTL 3c4b073
+     - both, RTL
+     - every bench entry at seeds 1 to 16 (``scripts/bench_sweep.sh``)
+     - 
+     - 
+     - 192 of 192 passed; workload 0.917 to 0.939; bad input (watchdog) failed 12 of 12

@@ -103,7 +103,7 @@ the other.
 
 - S11, ``signoff run signoff/rlc_lane.toml --release -j 4``: SIGNOFF PASS,
   28 checks passed, the record check among them (27 of 27 figures as
-  recorded). 28 minutes.
+  recorded). 32 minutes.
 
 What M4 did not run
 -------------------

@@ -30,9 +30,9 @@ specification's estimates.
 | Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF) | U7 in M4, 6817cd1 |
 | Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S10 in M4, 6817cd1 |
 | Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
-| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | bench b0ecc8e (commit e32ee37) on RTL 3c4b073 |
+| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | sweep W1 at 3d3dbcd, bench ef4eebb on RTL 3c4b073 |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
-| Lone grant to first output beat | <= 20 cycles | 15 | same, and the sign-off's bench check in U7 |
+| Lone grant to first output beat | <= 20 cycles | 15 at every seed | same |
 | 64-byte SDUs only (reported) | about 0.6 | 0.710 to 0.732 | same |
 | Held lane: other ports and ingress go on | every window | passes at seeds 1 to 16; ingress 0.773 to 0.796 beat a cycle while lane 0 is held | same (`held`) |
 | Utilization, lanes and spine | 54% | lane 54.0%, spine 53.5% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M4 |
@@ -57,8 +57,10 @@ scan shift of every chain, the four-state reset check, the exception
 coverage, the lane's equivalence proof, the hand-off views and their
 checks, the protocol models, the target measurements, flat timing and the
 flat clock figures (15 steps, none failed). The commits after 6817cd1
-change documents, records, the flat timing excerpt's script and the
-simulator's make rule, none of which `make signoff` builds or reads.
+change documents and records, the script that writes the flat timing
+excerpt (which now also prints each run's worst paths, and was run again
+on F5's reports) and the simulator's make rule. None of them changes a
+layout, a sign-off input or a verdict.
 
 Release 1.0 is not recorded yet. The lane's release run S11
 (`signoff run signoff/rlc_lane.toml --release` at 3d3dbcd, on M4's
@@ -136,7 +138,9 @@ and flat timing with the flat clock figures (`make flat-timing
 flat-clocks`). `make views` writes the hand-off views of both levels (GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of both modes)
 under `build/handoff/`. `make lane-route` and `make top-route` take one
-level to GDS. `make help` lists the rest.
+level to GDS. `scripts/bench_sweep.sh OUT 1 16` builds the testbench with
+Verilator and runs every bench entry at seeds 1 to 16. `make help` lists
+the rest.
 
 The project needs the installed sign-off command `signoff`, whose verdict
 SIGNOFF PASS alone signs a level off, and the tools that `tools/README.rst`
@@ -150,8 +154,7 @@ of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
 DEF checksums as the earlier M2, and its sign-offs S10 and U7, target
 measurements and flat timing F5 give the figures above. G5 is the worst
 slack through each lane port group on F5's inputs. The bench figures are
-from the seed sweep of bench b0ecc8e (commit e32ee37) on RTL 3c4b073; the
-later benches e2bac1f and ef4eebb only added a configure sweep and the
-latency bound, and pass at seeds 1 to 4. The picture is of T16. The runs
+from the seed sweep W1 of the final bench (ef4eebb) on RTL 3c4b073, run at
+3d3dbcd by `scripts/bench_sweep.sh`. The picture is of T16. The runs
 are listed in `runs/README.rst`, and M4 and the release runs are recorded
 in `runs/release_signoff.rst`.
