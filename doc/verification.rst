@@ -456,7 +456,7 @@ below was not seen there, and its cause was not found, so it may be hidden
 rather than fixed.
 
 The final bench (ef4eebb, unchanged since) was swept by run W1 with
-``scripts/bench_sweep.sh`` at commit 3d3dbcd on RTL 3c4b073. The script
+``scripts/bench_sweep.sh`` of c14c2ae on RTL 3c4b073. The script
 builds the bench with Verilator and the sign-off's options, runs every
 entry of the sign-off list at seeds 1 to 16 four at a time, and passes only
 when all 192 runs end with BENCH PASS. All 192 passed, with the same

@@ -685,7 +685,7 @@ As in the sign-off table above; the record is ``release_signoff.rst``.
      - +4.5
      - PASS, 28 passed, record compared with M4's
    * - W1
-     - 3d3dbcd, bench ef4eebb, RTL 3c4b073
+     - c14c2ae (script), bench ef4eebb, RTL 3c4b073
      - both, RTL
      - every bench entry at seeds 1 to 16 (``scripts/bench_sweep.sh``)
      - 

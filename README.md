@@ -30,7 +30,7 @@ specification's estimates.
 | Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF) | U7 in M4, 6817cd1 |
 | Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S10 in M4, 6817cd1 |
 | Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
-| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | sweep W1 at 3d3dbcd, bench ef4eebb on RTL 3c4b073 |
+| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | sweep W1 (script of c14c2ae), bench ef4eebb on RTL 3c4b073 |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
 | Lone grant to first output beat | <= 20 cycles | 15 at every seed | same |
 | 64-byte SDUs only (reported) | about 0.6 | 0.710 to 0.732 | same |
@@ -154,7 +154,7 @@ of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
 DEF checksums as the earlier M2, and its sign-offs S10 and U7, target
 measurements and flat timing F5 give the figures above. G5 is the worst
 slack through each lane port group on F5's inputs. The bench figures are
-from the seed sweep W1 of the final bench (ef4eebb) on RTL 3c4b073, run at
-3d3dbcd by `scripts/bench_sweep.sh`. The picture is of T16. The runs
+from the seed sweep W1 of the final bench (ef4eebb) on RTL 3c4b073, run with
+`scripts/bench_sweep.sh` of c14c2ae. The picture is of T16. The runs
 are listed in `runs/README.rst`, and M4 and the release runs are recorded
 in `runs/release_signoff.rst`.
