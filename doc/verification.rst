@@ -706,9 +706,11 @@ flop sits behind the clock tree, so the delay is kept for every run.
 Running
 -------
 
-The sign-off flow builds the bench with Verilator. The seed sweeps above
-were built with Verilator 5 and ``--binary --timing`` from the repository
-root, with the RTL file list of the design and ``tb/rlc_array_tb.sv``. The project's make rule builds the bench with the
+The sign-off flow builds the bench with Verilator. ``scripts/bench_sweep.sh``
+builds it the same way, with the RTL file list and ``tb/rlc_array_tb.sv``
+from the repository root, and runs every entry of the sign-off list over a
+range of seeds. The earlier sweeps were built by hand with Verilator 5 and
+``--binary --timing``. The project's make rule builds the bench with the
 simulator instead, and its command is in ``tools/``. That rule runs one
 test per simulation at one seed, so it cannot take the two-run entries of
 the sign-off list, and it runs each of the fourteen tests on its own. The
