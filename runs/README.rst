@@ -684,6 +684,13 @@ As in the sign-off table above; the record is ``release_signoff.rst``.
      - +61.0
      - +4.5
      - PASS, 28 passed, record compared with M4's
+   * - U8
+     - 3d3dbcd
+     - top T16, M4's layout
+     - whole sign-off with --release
+     - +9.7
+     - +5.6
+     - PASS, 30 passed, record compared with M4's
    * - W1
      - c14c2ae (script), bench ef4eebb, RTL 3c4b073
      - both, RTL

@@ -104,6 +104,18 @@ the other.
 - S11, ``signoff run signoff/rlc_lane.toml --release -j 4``: SIGNOFF PASS,
   28 checks passed, the record check among them (27 of 27 figures as
   recorded). 32 minutes.
+- U8, ``signoff run signoff/rlc_array.toml --release -j 4``: SIGNOFF PASS,
+  30 checks passed, the record check among them (27 of 27 figures as
+  recorded). Its mutant draw and survivors repeated U7's. 76 minutes.
+
+.. code-block:: text
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rlc_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is the commit tagged ``v1.0``, which records these runs. Its
+design, bench, constraints, flow and sign-off configuration are those of
+6817cd1 and 3d3dbcd.
 
 What M4 did not run
 -------------------

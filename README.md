@@ -62,10 +62,12 @@ excerpt (which now also prints each run's worst paths, and was run again
 on F5's reports) and the simulator's make rule. None of them changes a
 layout, a sign-off input or a verdict.
 
-Release 1.0 is not recorded yet. The lane's release run S11
-(`signoff run signoff/rlc_lane.toml --release` at 3d3dbcd, on M4's
-layouts) gave SIGNOFF PASS with 28 checks, its figures compared with M4's
-record. The top's release run has not finished.
+Release 1.0 is the commit tagged `v1.0`. Its design, bench, constraints,
+flow and sign-off configuration are those of 6817cd1, where M4 ran. The
+release runs, `signoff run --release` on each level at 3d3dbcd on M4's
+layouts, gave SIGNOFF PASS for `rlc_lane` (S11, 28 checks) and for
+`rlc_array` (U8, 30 checks), each with its figures compared with M4's
+record and nothing open. `signoff/pending` is empty.
 
 CI passed at 4ab3a94 (13 of 13, 11.6 minutes) and runs again on every
 commit.
