@@ -59,8 +59,9 @@ checks, the protocol models, the target measurements, flat timing and the
 flat clock figures (15 steps, none failed). The commits after 6817cd1
 change documents and records, the script that writes the flat timing
 excerpt (which now also prints each run's worst paths, and was run again
-on F5's reports) and the simulator's make rule. None of them changes a
-layout, a sign-off input or a verdict.
+on F5's reports), the simulator's make rule and the new seed sweep script
+(`scripts/bench_sweep.sh`). None of them changes a layout, a sign-off
+input or a verdict.
 
 Release 1.0 is the commit tagged `v1.0`. Its design, bench, constraints,
 flow and sign-off configuration are those of 6817cd1, where M4 ran. The
