@@ -12,13 +12,8 @@ JOBS=${4:-4}
 mkdir -p "$OUT"
 
 # BUILD
-# The same options as the sign-off's bench build, with the usual C++ optimization.
 if [ ! -x "$OUT/obj/bench" ]; then
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-    --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j "$JOBS" \
-    --Mdir "$OUT/obj" --top-module rlc_array_tb -o bench -Itb -Irtl \
-    -f tb/rlc_array_tb.f > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; echo "SWEEP FAIL: build"; exit 1; }
+  scripts/bench_build.sh "$OUT/obj" . "$JOBS" || { echo "SWEEP FAIL: build"; exit 1; }
 fi
 
 # ENTRIES

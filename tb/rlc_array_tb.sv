@@ -2736,7 +2736,14 @@ module rlc_array_tb;
     check_all_sent();
   endtask
 
+  // RUNS IN THEIR OWN FILES
+  `include "rlc_array_tb_streams.svh"
+  `include "rlc_array_tb_share.svh"
+  `include "rlc_array_tb_survivors.svh"
+  `include "rlc_array_tb_miss.svh"
+
   task automatic run_test(input string name);
+    bit known;
     case (name)
       "workload": test_workload(0, "lane_beats_per_cycle");
       "small": test_workload(1, "small_lane_beats_per_cycle");
@@ -2752,7 +2759,18 @@ module rlc_array_tb;
       "flush_held": test_flush_held();
       "ring": test_ring();
       "resets": test_resets();
-      default: fail($sformatf("unknown test %s", name));
+      default: begin
+        known = 1'b0;
+        run_streams_test(name, known);
+        if (!known)
+          run_share_test(name, known);
+        if (!known)
+          run_survivors_test(name, known);
+        if (!known)
+          run_miss_test(name, known);
+        if (!known)
+          fail($sformatf("unknown test %s", name));
+      end
     endcase
   endtask
 

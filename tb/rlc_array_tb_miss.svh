@@ -1,0 +1,6 @@
+  task automatic run_miss_test(input string name, output bit known);
+    known = 1'b1;
+    case (name)
+      default: known = 1'b0;
+    endcase
+  endtask
