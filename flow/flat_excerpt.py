@@ -21,10 +21,16 @@ CLASSES = [
 
 
 def digest(path):
+    # A SPEF carries the date it was written, so that line is left out and a rebuild can be matched.
     hasher = hashlib.sha256()
     with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
+        if str(path).endswith(".spef"):
+            for line in stream:
+                if not line.startswith(b"*DATE"):
+                    hasher.update(line)
+        else:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                hasher.update(block)
     return hasher.hexdigest()[:16]
 
 
@@ -97,7 +103,7 @@ def main():
     out = [f"Flat timing excerpt, written by flow/flat_excerpt.py from the reports in {reports}/.",
            f"Commit {commit}, " + ("with local changes to " + ", ".join(line[3:] for line in changed.splitlines())
                                    if changed else "scripts and constraints as committed") + "."]
-    out.append("Inputs (sha256, first 16 digits):")
+    out.append("Inputs (sha256, first 16 digits; SPEF without its *DATE line):")
     for name in dict.fromkeys(args.inputs):
         if name == "none":
             out.append("  none              top parasitics: development run, top wires unloaded, clocks ideal")

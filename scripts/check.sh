@@ -54,6 +54,10 @@ background=()
 background_step lane_function signoff run signoff/rlc_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_lane_function
 background_step top_function signoff run signoff/rlc_array.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_function
 
+# PROTOCOL MODELS
+# The models and their negative runs, each a verifier that rumur writes in C.
+background_step protocol_models make model THREADS=3 WORK="$PWD/build/ci/murphi_work"
+
 # LANE THROUGH PLACEMENT
 step lane_place make lane-place
 step lane_floorplan_check make lane-check

@@ -63,10 +63,10 @@ on F5's reports), the simulator's make rule and the new seed sweep script
 (`scripts/bench_sweep.sh`). None of them changes a layout, a sign-off
 input or a verdict.
 
-Release 1.0 is the commit tagged `v1.0`. Its design, bench, constraints,
-flow and sign-off configuration are those of 6817cd1, where M4 ran. The
-release runs, `signoff run --release` on each level at 3d3dbcd on M4's
-layouts, gave SIGNOFF PASS for `rlc_lane` (S11, 28 checks) and for
+Release 1.0 is commit e9da252 (see Releases). Its design, bench,
+constraints, flow and sign-off configuration are those of 6817cd1, where M4
+ran. The release runs, `signoff run --release` on each level at 3d3dbcd on
+M4's layouts, gave SIGNOFF PASS for `rlc_lane` (S11, 28 checks) and for
 `rlc_array` (U8, 30 checks), each with its figures compared with M4's
 record and nothing open. `signoff/pending` is empty.
 
@@ -103,6 +103,15 @@ Open, none of them a sign-off item:
   capacity; detailed routing closes with no violation.
 - Every timing, power and IR figure that passes through an SRAM rests on
   its typical-only view and is an estimate.
+
+## Releases
+
+A release is named by its commit. A tag may point at it, but a clone of
+`main` need not carry tags.
+
+| Release | Commit | What changed | `make signoff` | Release runs |
+|---|---|---|---|---|
+| 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
 
 ## Layout of the repository
 
@@ -147,8 +156,16 @@ the rest.
 
 The project needs the installed sign-off command `signoff`, whose verdict
 SIGNOFF PASS alone signs a level off, and the tools that `tools/README.rst`
-lists with their versions, with OpenROAD-flow-scripts' ASAP7 platform,
-rumur for the protocol models and Pillow for the layout pictures.
+lists with their versions, with OpenROAD-flow-scripts' ASAP7 platform. The
+sign-off command, the synthesis, layout, simulation and equivalence tools,
+OpenROAD, Verilator and KLayout come with the machine. The rest installs as
+root with
+
+    apt-get update && apt-get install -y rumur
+    python3 -m pip install Pillow klayout
+
+and `bash tools/require.sh` names anything still missing. `.ci/run` does
+both before `make test`.
 
 ## Where the figures come from
 
