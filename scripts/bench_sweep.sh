@@ -19,6 +19,10 @@ fi
 # ENTRIES
 # Each entry of the sign-off list, with the random start seed set to the run's seed where the entry names one.
 python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$OUT/entries.txt"
+# Runs too long for the sign-off's time budget are listed in tb/sweep_entries.txt and run here only.
+if [ -f tb/sweep_entries.txt ]; then
+  grep -v '^#' tb/sweep_entries.txt | grep . >> "$OUT/entries.txt"
+fi
 count=$(grep -c . "$OUT/entries.txt")
 [ "$count" -gt 0 ] || { echo "SWEEP FAIL: no bench entries in design.json"; exit 1; }
 
@@ -28,7 +32,7 @@ run_one() {
   entry=$(sed -n "${index}p" "$OUT/entries.txt")
   args=${entry//+verilator+seed+7/+verilator+seed+$seed}
   name=$(echo "${entry%% *}" | sed 's/^+test=//')_$seed
-  timeout 120 "$OUT/obj/bench" +verilator+seed+"$seed" $args +seed="$seed" +period_ns=1 ${BENCH_EXTRA:-} \
+  timeout "${SWEEP_TIMEOUT:-600}" "$OUT/obj/bench" +verilator+seed+"$seed" $args +seed="$seed" +period_ns=1 ${BENCH_EXTRA:-} \
     > "$OUT/$name.log" 2>&1
   status=$?
   # Verilator's own report lines start with "- " and follow the bench's last line.
