@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram7_2048x39 macro with a plain overwrite.
+// Behavioural model of the fakeram7_2048x39 macro with a plain overwrite and read data only after a read.
 module fakeram7_2048x39 (
   output logic [39-1:0] rd_out,
   input  logic [11-1:0] addr_in,
@@ -9,6 +9,7 @@ module fakeram7_2048x39 (
 );
 
   logic [39-1:0] mem [2048];
+  logic [39-1:0] noise;
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
@@ -16,9 +17,17 @@ module fakeram7_2048x39 (
     end
   end
 
+  // A two-state simulator turns each X into one fixed value, so the X is mixed with a
+  // generator that steps every cycle, and rd_out never holds after an idle or write cycle.
+  always_ff @(posedge clk) begin
+    noise <= noise * 39'h2d4c957f2d + 39'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {39{1'bx}} ^ noise ^ (noise >> 19);
     end
   end
 

@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram_256x128 macro with a plain overwrite.
+// Behavioural model of the fakeram_256x128 macro with a plain overwrite and read data only after a read.
 module fakeram_256x128 (
   output logic [128-1:0] rd_out,
   input  logic [8-1:0] addr_in,
@@ -9,6 +9,7 @@ module fakeram_256x128 (
 );
 
   logic [128-1:0] mem [256];
+  logic [128-1:0] noise;
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
@@ -16,9 +17,17 @@ module fakeram_256x128 (
     end
   end
 
+  // A two-state simulator turns each X into one fixed value, so the X is mixed with a
+  // generator that steps every cycle, and rd_out never holds after an idle or write cycle.
+  always_ff @(posedge clk) begin
+    noise <= noise * 128'h2360ed051fc65da44385df649fccf645 + 128'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}} ^ noise ^ (noise >> 64);
     end
   end
 
