@@ -15,7 +15,7 @@ changed in either cone (Q5 and Q6). The proof is ``top-rtl-equivalence`` in
 
 Every run used ``build/top_flow/synth/rlc_array.v`` at sha256 3120e5ef,
 the netlist that U8 signed off, with the RTL tree 9ab9e20 and the bench and
-RTL of 95b02b8. The make rules are those of b52a951. Runs Q1 to Q6 used 4
+RTL of 95b02b8. The make rules are those of b52a951. Runs Q1 to Q8 used 4
 threads.
 
 Cause
@@ -45,15 +45,17 @@ removed), and none was moved.
 
 The sign-off's check pairs registers by name and sweeps each next-state
 function with SAT calls of 3,000 conflicts (``abc.log.cmd``). Two adder
-trees of different shape share no inner points beyond their inputs, and a
+trees of different shape share few inner points, and a
 SAT solver needs far more effort to equate them. The seven points are left
-in the check's remaining miter, ``abc.rest.aig`` (4,205 AND nodes). We read
-that file with ABC in our own build folder (run Q7). ``&sat`` at 10^6
-conflicts left 2,726 AND nodes after 162 s. ``iprove`` proved the whole
-miter unsatisfiable in 63 s after 1.16 million conflicts, so the seven
-points are equal under the check's own pairing, and only its effort limit
-left them open. Bits 0 and 5 to 13 of ``sdu_length`` did prove in the
-sweep. We did not find out why those went through.
+in the check's remaining miter, ``abc.rest.aig`` (12,125 outputs, 4,205 AND
+nodes). We read that file with ABC from our own build folder (run Q9),
+with every output ORed into one. A single SAT call (``dsat``) found it
+unsatisfiable in 47 s after 1.5 million conflicts. ``iprove`` swept it to
+constant 0 in 25 s, in its sixth round, which allows 160,000 conflicts for
+each call. The seven points are therefore equal under the check's own
+pairing, and only its effort limit left them open. Bits 0 and 5 to 13 of
+``sdu_length`` did prove in the sweep. We did not find out why those went
+through.
 
 Runs
 ----
@@ -66,7 +68,8 @@ not held, and an x of the RTL has to be matched whatever value it takes.
 The reference's findings list one x, a constant in ``rlc_array``. Glitches
 on clocks and resets and the crossings between ``clk`` and ``ring_clk`` are
 not judged. The checker's certificate of Q1 was checked by its own proof
-checker.
+checker. Q1 reads the synthesis stages as guides, which the checker does
+not take on trust, and Q7 shows that it decides without them too.
 
 .. list-table::
    :header-rows: 1
@@ -104,31 +107,42 @@ checker.
      - not equivalent, at ``grant1_ready``
      - 110 s
    * - Q7
-     - ABC on the sign-off's remaining miter, one thread
-     - ``&sat`` open after 162 s, ``iprove`` unsatisfiable
-     - 63 s
+     - as Q1, without the synthesis stages as guides
+     - equivalent, 0.47 GB
+     - 11.5 s
+   * - Q8
+     - as Q2, clock gates taken as enables, cloned gates allowed
+     - undecided, with 12,779 registers without partner
+     - 40 s
+   * - Q9
+     - ABC on the sign-off's remaining miter with its outputs ORed, one
+       thread
+     - unsatisfiable, by ``dsat`` and by ``iprove``
+     - 47 s and 25 s
 
 Q1 was run twice, before and after the commit of the make rules, with the
 same result (18.8 s the first time). Q5 and Q6 were also run twice, at 112
-and 114 s the first time.
+and 114 s the first time. Before we ORed the outputs for Q9, ``&sat`` with
+10^6 conflicts for each call still left 2,726 AND nodes after 162 s.
 
 What was proved
 ---------------
 
 Q1 proves that the synthesized top behaves like the RTL at every output
-and every macro pin, from any power-up state. ``sdu_length`` is
-written to the descriptor SRAM with every descriptor, and the ``fit`` registers decide
+and every macro pin, from any power-up state. ``sdu_length`` is written to
+the descriptor SRAM with every descriptor, and the ``fit`` registers decide
 the grant offers, so a wrong next state of one of the seven registers in
-any run would reach them, as Q5 and Q6 show. Q1 does not prove each
-register's next state on its own, as the sign-off's check does. The
-register-by-register jobs Q2 to Q4 did not decide. The checker found no
-partner for the 82 unread RTL registers that synthesis removed (48 bits of
-``u_grant_in`` pin data among them), for registers held as their
-complement and for the clock gates, and the one setting that lets unread
-registers go needs registers that are not paired. We went no further with
-that mode. Q7 covers the seven points register by
-register, with an open tool on the check's own miter, and is not part of
-the make rules.
+any run would reach them, as Q5 and Q6 show.
+
+Q1 does not prove each register's next state on its own, as the sign-off's
+check does. The register-by-register jobs Q2 to Q4 and Q8 did not decide.
+The checker found no partner for the 82 unread RTL registers that synthesis
+removed (48 bits of ``u_grant_in`` pin data among them), and named
+registers that may hold the complement and the clock gates as suspects.
+The one setting that lets unread registers go needs registers that are not
+paired, so we went no further with that mode. Q9 covers the seven points
+register by register, with an open tool on the check's own miter, and is
+not part of the make rules.
 
 The sign-off's equiv check of U8 proved the routed netlist equal to this
 netlist register by register (12,131 of 12,131 next states, with
@@ -162,7 +176,9 @@ undecided, timed-out or crashed run fails either rule. Outputs go to
 Not checked here
 ----------------
 
-- Each register's next state on its own, except the seven of Q7.
+- Each register's next state on its own with the equivalence checker.
+  The sign-off's rtl check proved 12,124 of them, and Q9 the other seven
+  with ABC.
 - Glitches on clocks and resets, and the crossings between the two clocks.
 - The lanes' and SRAMs' insides. The lane has its own proof
   (``lane_equivalence.rst``).
