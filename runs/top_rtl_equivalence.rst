@@ -37,8 +37,8 @@ removed), and none was moved.
   ``share_sum + k <= ABT_POOL`` (17), where ``share_sum`` adds the four
   lanes' ``expected`` counts, each raised to ``ABT_SHARE`` (2). Each
   ``expected`` is ``lane_held`` from the bearer table, itself a count of up
-  to 19 one-bit terms, plus four more grant bits. The three registers share
-  430 of their 434 cone cells, among them 81 full adders, and the compare
+  to 19 one-bit terms, plus four more grant bits. The three registers' cones
+  hold 434 to 444 cells and share 430, among them 81 full adders, and the compare
   with the constant is folded into the last stage of the tree. The D pin of
   ``fit_two_q`` is an AND3 fed by an XOR2 and a NOR2 over MAJ cells of the
   tree.
@@ -56,6 +56,13 @@ each call. The seven points are therefore equal under the check's own
 pairing, and only its effort limit left them open. Bits 0 and 5 to 13 of
 ``sdu_length`` did prove in the sweep. We did not find out why those went
 through.
+
+Q9 ran these two commands in ``build/top_eq/cone``, with ``abc.rest.aig``
+given by its full path in the release build's ``signoff/rlc_array/rtl``
+folder, which they only read::
+
+    yosys-abc -c '&r abc.rest.aig; &st; &put; orpos; dsat; print_status'
+    yosys-abc -c '&r abc.rest.aig; &st; &put; orpos; iprove; print_status'
 
 Runs
 ----
