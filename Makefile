@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 4
 
 .PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views views-check views-check-bad \
         targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
-        flat-timing flat-clocks flat-port-groups flat-bad exceptions
+        flat-timing flat-clocks flat-port-groups flat-bad exceptions top-rtl-equivalence top-rtl-equivalence-bad
 
 help:
 	@echo "make test        checks run by CI (function, lane placement, equivalence, early sign-off)"
@@ -19,6 +19,7 @@ help:
 	@echo "make targets     utilization, channels, SLVT share, hold buffers and IR split (targets-bad: bad inputs)"
 	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
+	@echo "make top-rtl-equivalence  the synthesized top against the RTL (top-rtl-equivalence-bad: bad inputs)"
 	@echo "make exceptions  endpoints that each timing exception covers, by level and mode, on the routed levels"
 	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
 
@@ -58,6 +59,11 @@ scan-lane scan-top scan-bad:
 
 flat-timing flat-clocks flat-port-groups flat-bad:
 	$(MAKE) -f tools/flat.mk $@
+
+# EQUIVALENCE OF THE TOP
+# The synthesized top against the RTL, at every output and macro pin (bad: two netlists with one cell changed).
+top-rtl-equivalence top-rtl-equivalence-bad:
+	$(MAKE) -f tools/top_equivalence.mk $@
 
 # TIMING EXCEPTIONS
 EXCEPTION_NETLIST_rlc_array := build/top_flow/final/rlc_array.v

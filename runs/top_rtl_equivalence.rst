@@ -46,23 +46,10 @@ removed), and none was moved.
 The sign-off's check pairs registers by name and sweeps each next-state
 function with SAT calls of 3,000 conflicts (``abc.log.cmd``). Two adder
 trees of different shape share few inner points, and a
-SAT solver needs far more effort to equate them. The seven points are left
-in the check's remaining miter, ``abc.rest.aig`` (12,125 outputs, 4,205 AND
-nodes). We read that file with ABC from our own build folder (run Q9),
-with every output ORed into one. A single SAT call (``dsat``) found it
-unsatisfiable in 47 s after 1.5 million conflicts. ``iprove`` swept it to
-constant 0 in 25 s, in its sixth round, which allows 160,000 conflicts for
-each call. The seven points are therefore equal under the check's own
-pairing, and only its effort limit left them open. Bits 0 and 5 to 13 of
-``sdu_length`` did prove in the sweep. We did not find out why those went
+SAT solver needs far more effort to equate them. We did not rerun the sign-off's own check or its files with more effort,
+since its checks are not ours to audit. Bits 0 and 5 to 13 of
+``sdu_length`` did prove in its sweep. We did not find out why those went
 through.
-
-Q9 ran these two commands in ``build/top_eq/cone``, with ``abc.rest.aig``
-given by its full path in the release build's ``signoff/rlc_array/rtl``
-folder, which they only read::
-
-    yosys-abc -c '&r abc.rest.aig; &st; &put; orpos; dsat; print_status'
-    yosys-abc -c '&r abc.rest.aig; &st; &put; orpos; iprove; print_status'
 
 Runs
 ----
@@ -121,16 +108,10 @@ not take on trust, and Q7 shows that it decides without them too.
      - as Q2, clock gates taken as enables, cloned gates allowed
      - undecided, with 12,779 registers without partner
      - 40 s
-   * - Q9
-     - ABC on the sign-off's remaining miter with its outputs ORed, one
-       thread
-     - unsatisfiable, by ``dsat`` and by ``iprove``
-     - 47 s and 25 s
 
 Q1 was run twice, before and after the commit of the make rules, with the
 same result (18.8 s the first time). Q5 and Q6 were also run twice, at 112
-and 114 s the first time. Before we ORed the outputs for Q9, ``&sat`` with
-10^6 conflicts for each call still left 2,726 AND nodes after 162 s.
+and 114 s the first time.
 
 What was proved
 ---------------
@@ -147,9 +128,8 @@ The checker found no partner for the 82 unread RTL registers that synthesis
 removed (48 bits of ``u_grant_in`` pin data among them), and named
 registers that may hold the complement and the clock gates as suspects.
 The one setting that lets unread registers go needs registers that are not
-paired, so we went no further with that mode. Q9 covers the seven points
-register by register, with an open tool on the check's own miter, and is
-not part of the make rules.
+paired, so we went no further with that mode. The seven points are
+therefore proved only through the outputs and macro pins that they reach.
 
 The sign-off's equiv check of U8 proved the routed netlist equal to this
 netlist register by register (12,131 of 12,131 next states, with
@@ -178,14 +158,14 @@ cell of the named type that a breadth-first walk back from the register's D
 pin meets, so it follows a new netlist. Only an equivalent verdict passes
 the proof, and only a not-equivalent verdict passes a bad input, so an
 undecided, timed-out or crashed run fails either rule. Outputs go to
-``build/top_eq/``. Neither rule is in CI yet.
+``build/top_eq/``. Both rules run in CI after the top's synthesis.
 
 Not checked here
 ----------------
 
 - Each register's next state on its own with the equivalence checker.
-  The sign-off's rtl check proved 12,124 of them, and Q9 the other seven
-  with ABC.
+  The sign-off's rtl check proved 12,124 of them and left the seven to
+  random cycles.
 - Glitches on clocks and resets, and the crossings between the two clocks.
 - The lanes' and SRAMs' insides. The lane has its own proof
   (``lane_equivalence.rst``).

@@ -69,6 +69,8 @@ step lane_early make lane-early
 # TOP
 step lane_views make lane-views
 step top_early make top-early
+step top_equivalence make top-rtl-equivalence
+step top_equivalence_bad_input make top-rtl-equivalence-bad
 
 # PROJECT CHECKS
 # The target measurements need the routed levels, which CI does not build, so

@@ -70,6 +70,7 @@ step scan_top make scan-top
 step reset_x make reset-x
 step exceptions make exceptions
 step lane_equivalence make lane-equivalence
+step top_equivalence make top-rtl-equivalence
 step views make views-check
 step model make model
 collect
