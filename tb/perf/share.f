@@ -1,0 +1,1 @@
+tb/perf/share_probe.sv
