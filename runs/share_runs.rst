@@ -13,7 +13,9 @@ RTL of 3c4b073, with the share file laid over it. The committed share file
 (817332a) differs from the one we ran only in one comment. We then built a
 clean export of 817332a itself, with the SRAM models of 0e8c7d5 and the same
 bench, and ran all five runs at seeds 1 to 8 again. Every result, message
-and cycle count was the same as below.
+and cycle count was the same as below. The four-state simulator's command of
+``tools/sim.mk`` ran each of the five at seed 1 on the same export, with the
+same outcome (four pass, ``share_s3`` fails at cycle 36014 as below).
 
 Runs
 ----
@@ -318,8 +320,8 @@ list before the fault is mended.
 Not run
 -------
 
-- The runs were not run in the four-state simulator, and the bad inputs
-  only on RTL 3c4b073.
+- The four-state simulator ran seed 1 only, and the bad inputs ran only on
+  RTL 3c4b073.
 - The case of the review for S2 itself (lanes holding 2, 1, 2 and 9 bearers
   and a borrowing grant of lane 3 in the same cycle) was not built. The run
   covers the note's rule for it with lane 0 held alone.
