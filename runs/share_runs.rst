@@ -123,10 +123,11 @@ Parked flush never loaded
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run then fails at every seed, after the release. Lane 1 never serves
-its grant of bearer 196, the flush of bearer 196 never ends, and lanes 0
-and 1 stop for good::
+its grant of bearer 196, the flush of bearer 196 never ends, and lane 1
+stops for good::
 
     BENCH FAIL cycle 36014: lanes 1111 did not finish after the release of the held lanes
+      lane 1: waiting grant for bearer 196, B 300, accepted cycle 2562, bearer has 1 SDUs sent, 205 bytes unreserved
     share_s3: bearer 196 reads BEARER 00000600 AVAIL 0 SN 0
 
 Bearer 196 has one SDU of 200 bytes and one grant of 300 bytes on port 1,
@@ -151,13 +152,15 @@ head::
 
 An entry is installed with its descriptor unloaded, the descriptor loader
 passes over an entry whose flush flag is set, and the segmenter serves a
-head with data only from a loaded entry. The parked head with a
-waiting flush is therefore never eligible. We read the RTL only to find
-this and changed nothing. The committed probe saw the read of the parked
-bearer in the same run (``SHARE PROBE: read of parked bearer 196 at cycle
-12960``), so the reads above did cover a parked bearer. The fault needs a flush that waits behind a held
-lane and a park of its bearer, which no other run combines, and it is left
-to the RTL's owner.
+head with data only from a loaded entry. The parked head with a waiting
+flush is therefore never eligible. We read the RTL only to find this and
+changed nothing. The fault needs a flush that waits behind a held lane and
+a park of its bearer, which no other run combines, and it is left to the
+RTL's owner.
+
+The committed probe saw the read of the parked bearer in the same run
+(``SHARE PROBE: read of parked bearer 196 at cycle 12960``), so the reads
+above did cover a parked bearer.
 
 S4, a raise and a lower of one count
 ------------------------------------
