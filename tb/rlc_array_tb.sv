@@ -300,7 +300,6 @@ module rlc_array_tb;
     int g;
     int fits;
     bit waiting;
-    bit may_lead;
     bit unchanged;
     bit seen_port [4];
     int last_length;
@@ -346,7 +345,6 @@ module rlc_array_tb;
         // Try the first open grant of every port
         fits = 0;
         waiting = 1'b0;
-        may_lead = 1'b0;
         for (int p = 0; p < 4; p++)
           seen_port[p] = 1'b0;
         for (int i = oldest; i < limit; i++) begin
@@ -359,13 +357,10 @@ module rlc_array_tb;
             continue;
           seen_port[g_port[item]] = 1'b1;
           g = item;
-          // An open grant of another port can have been reserved first with an empty range, and
-          // then the state without this grant taken must be kept as well.
+          // An open grant of another port can have been reserved first, and then the state
+          // without this grant taken must be kept as well.
           if (!g_done[g]) begin
             waiting = 1'b1;
-            if (g_budget[g] <= 8 || hy_flush[b][h]
-                || sdu_start(b, (hy_c[b][h] > g_nmust[g]) ? hy_c[b][h] : g_nmust[g]) <= hy_r[b][h])
-              may_lead = 1'b1;
             continue;
           end
           if (g_budget[g] <= 8 || hy_flush[b][h]) begin
@@ -392,7 +387,7 @@ module rlc_array_tb;
             end
           end
         end
-        if (fits == 0 ? waiting : may_lead)
+        if (waiting)
           add_state(b, hy_r[b][h], hy_c[b][h], hy_mask[b][h], hy_flush[b][h]);
         else if (fits == 0)
           dead_grant = bq[b][oldest];
@@ -1657,7 +1652,10 @@ module rlc_array_tb;
     ready_mode[1] = 2;
     for (int b = 40; b < 44; b++)
       push_grant(1, b, 1, 4096, 0);
+    // The generator's guess of each bearer's reserved end runs ahead where a range is shorter
+    // than its budget allows, so it is taken again from the checker once the bearer's grants end.
     gen_sdu_limit = 3;
+    gen_resync = 1'b1;
     start_generator(4'b1101, 0, 15, 256, 4096, 0, 1'b1);
     wait_cycles(300);
     start = cycle;
@@ -1676,6 +1674,7 @@ module rlc_array_tb;
     else if (last_ingress < cycle - 3000)
       fail($sformatf("ingress stopped at cycle %0d while one lane was held", last_ingress));
     gen_on = 1'b0;
+    gen_resync = 1'b0;
     ready_mode[1] = 0;
     wait_quiet(100);
     for (int b = 0; b < 256; b++)
