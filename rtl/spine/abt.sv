@@ -591,7 +591,7 @@ module abt
 
   for (genvar e = 0; e < E; e++) begin : g_load_need
     assign load_need[e] = valid_q[e] && !loaded_q[e] && (cursor_q[e] != tail_q[e])
-                       && !seg_refs[e] && !flush_q[e] && (walk_q[e] == 7'd0)
+                       && !seg_refs[e] && !(flush_q[e] && (pending_q[e] == 9'd0)) && (walk_q[e] == 7'd0)
                        && !(fill_state != F_IDLE && victim_q[e]);
   end
 
