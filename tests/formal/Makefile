@@ -1,0 +1,55 @@
+REPO := $(abspath ../..)
+OUT ?= $(REPO)/build/survivors/formal
+
+# PROOF TABLE
+# name, unit, harness, patch
+out_port_lane4 := out_port out_port survivor_lane4
+out_port_lane96 := out_port out_port survivor_lane96
+out_port_bad := out_port out_port survivor_bad_out_port
+grant_queue_lane100 := grant_queue grant_queue survivor_lane100
+grant_queue_bad := grant_queue grant_queue survivor_bad_grant_queue
+read_engine_lane24 := read_engine read_engine survivor_lane24
+read_engine_bad := read_engine read_engine survivor_bad_read_engine
+read_engine_link_lane22 := read_engine read_engine_link survivor_lane22
+read_engine_link_lane24 := read_engine read_engine_link survivor_lane24
+
+PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24
+BAD := out_port_bad grant_queue_bad read_engine_bad
+
+# Bounded searches with every lookup accepted at once: lane 22 is expected to fail (its reads move),
+# and lane 24, whose reads do not move, to pass to the same depth.
+SEARCHES := read_engine_link_lane22 read_engine_link_lane24
+
+.PHONY: all proofs bad searches $(PROOFS) $(BAD) $(SEARCHES)
+all: proofs bad searches
+searches: $(SEARCHES)
+proofs: $(PROOFS)
+bad: $(BAD)
+
+# The unit's own concurrent checks are dropped from both copies, since read_slang
+# takes no concurrent assertion. They hold no logic.
+define prepare
+	rm -rf $(OUT)/$(1) && mkdir -p $(OUT)/$(1)/patched/rtl/lane
+	grep -v '^ *assert property' $(REPO)/rtl/lane/$(word 1,$($(1))).sv > $(OUT)/$(1)/$(word 1,$($(1))).sv
+	cp $(REPO)/rtl/lane/$(word 1,$($(1))).sv $(OUT)/$(1)/patched/rtl/lane/
+	patch -d $(OUT)/$(1)/patched -p1 --quiet < $(REPO)/tests/faults/$(word 3,$($(1))).patch
+	grep -v '^ *assert property' $(OUT)/$(1)/patched/rtl/lane/$(word 1,$($(1))).sv \
+	  | sed 's/^module $(word 1,$($(1))) /module $(word 1,$($(1)))_mutant /' > $(OUT)/$(1)/$(word 1,$($(1)))_mutant.sv
+	cp $(word 2,$($(1)))_miter.sv $(word 2,$($(1))).sby $(OUT)/$(1)/
+	cp $(REPO)/rtl/rlc_pkg.sv $(REPO)/rtl/mem/mem_grant_queue.sv $(REPO)/rtl/mem/models/fakeram7_64x28.sv $(OUT)/$(1)/
+endef
+
+# A bad input is searched from reset to a greater depth, so that its difference is reached, and
+# without the strengthening, so that only a port can fail.
+BAD_DEPTH ?= 12
+out_port_bad: BAD_DEPTH = 4
+
+$(PROOFS) $(SEARCHES):
+	$(call prepare,$@)
+	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+
+$(BAD):
+	$(call prepare,$@)
+	sed -i -e 's/^mode .*/mode bmc/' -e 's/^depth .*/depth $(BAD_DEPTH)/' \
+	  -e 's/^read_slang /read_slang -D PORTS_ONLY /' $(OUT)/$@/$(word 2,$($@)).sby
+	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
