@@ -1102,6 +1102,9 @@ module rlc_array_tb;
       fail($sformatf("ring command took %0d cycles, expected 5", found - 1));
     if (rhist[(n + found) % 256] != 16'(command & 16'hC7FF | (((hops - 5) & 7) << 11)))
       fail($sformatf("ring command %h came back as %h", command, rhist[(n + found) % 256]));
+    // An unknown bit would read as 0 in an int, so it fails here
+    if ($isunknown(rhist[(n + found + 1) % 256]))
+      fail($sformatf("ring read of address %h returned %h", address, rhist[(n + found + 1) % 256]));
     rdata = rhist[(n + found + 1) % 256];
     if (write && rdata != slot)
       fail($sformatf("ring write data %h came back as %h", slot, rdata));
