@@ -210,10 +210,18 @@ and ``build/models/lane_coverage``) and passed.
      - 100% (570 of 570)
      - 99.57% (231 of 232)
 
+Gate-level runs
+---------------
+
+The sign-off's gate-level check was run at both levels on the same copy,
+with the netlists of the release layout (the same checksums as in U8), into
+``build/models/lane_gatesim`` and ``build/models/top_gatesim``. Every run
+passed on the synthesized and the final netlist, from three random starts
+and from all ones. The lane took 555 s and the top 872 s.
+
 Not run
 -------
 
-The gate-level runs were not run on the new models. The ring read check
-above is not in the bench. A first attempt at the sign-off runs on the
-working tree did not build the bench, because another bench include was
-being edited at the time, and it was not counted.
+The ring read check above is not in the bench. A first attempt at the
+sign-off runs on the working tree did not build the bench, because another
+bench include was being edited at the time, and it was not counted.
