@@ -222,6 +222,8 @@ and from all ones. The lane took 555 s and the top 872 s.
 Not run
 -------
 
-The ring read check above is not in the bench. A first attempt at the
+The bench has failed a ring read with an unknown bit since commit c19cb38.
+The runs of this record used bench 0e8c7d5, without that check, and were not
+repeated on it. A first attempt at the
 sign-off runs on the working tree did not build the bench, because another
 bench include was being edited at the time, and it was not counted.
