@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 4
 
 .PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views views-check views-check-bad \
         targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
-        flat-timing flat-clocks flat-port-groups flat-bad exceptions top-rtl-equivalence top-rtl-equivalence-bad
+        flat-timing flat-clocks flat-port-groups flat-bad exceptions top-rtl-equivalence top-rtl-equivalence-bad survivor-proofs
 
 help:
 	@echo "make test        checks run by CI (function, lane placement, equivalence, early sign-off)"
@@ -20,6 +20,7 @@ help:
 	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
 	@echo "make top-rtl-equivalence  the synthesized top against the RTL (top-rtl-equivalence-bad: bad inputs)"
+	@echo "make survivor-proofs  proofs that lane mutant survivors change no specified output, with bad inputs"
 	@echo "make exceptions  endpoints that each timing exception covers, by level and mode, on the routed levels"
 	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
 
@@ -64,6 +65,11 @@ flat-timing flat-clocks flat-port-groups flat-bad:
 # The synthesized top against the RTL, at every output and macro pin (bad: two netlists with one cell changed).
 top-rtl-equivalence top-rtl-equivalence-bad:
 	$(MAKE) -f tools/top_equivalence.mk $@
+
+# SURVIVOR PROOFS
+# Masked equivalence of lane units against their surviving mutants, and each harness on a bad input.
+survivor-proofs:
+	$(MAKE) -C tests/formal proofs bad
 
 # TIMING EXCEPTIONS
 EXCEPTION_NETLIST_rlc_array := build/top_flow/final/rlc_array.v

@@ -58,6 +58,9 @@ background_step top_function signoff run signoff/rlc_array.toml --only lock,desi
 # The models and their negative runs, each a verifier that rumur writes in C.
 background_step protocol_models make model THREADS=3 WORK="$PWD/build/ci/murphi_work"
 
+# SURVIVOR PROOFS
+background_step survivor_proofs make survivor-proofs
+
 # LANE THROUGH PLACEMENT
 step lane_place make lane-place
 step lane_floorplan_check make lane-check

@@ -44,12 +44,23 @@ endef
 BAD_DEPTH ?= 12
 out_port_bad: BAD_DEPTH = 4
 
-$(PROOFS) $(SEARCHES):
+# Only a proof that ends in PASS passes; a failure, an error, a time-out or an unknown ends the rule in error.
+$(PROOFS) read_engine_link_lane24:
 	$(call prepare,$@)
 	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	@grep -q 'DONE (PASS, rc=0)' $(OUT)/$@/sby.log || { echo "$@: not proved"; exit 1; }
+
+# The lane 22 search must find the moved read.
+read_engine_link_lane22:
+	$(call prepare,$@)
+	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
+	  || { echo "$@: the search found no moved read"; exit 1; }
 
 $(BAD):
 	$(call prepare,$@)
 	sed -i -e 's/^mode .*/mode bmc/' -e 's/^depth .*/depth $(BAD_DEPTH)/' \
 	  -e 's/^read_slang /read_slang -D PORTS_ONLY /' $(OUT)/$@/$(word 2,$($@)).sby
 	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
+	  || { echo "$@: the bad input was not caught"; exit 1; }
