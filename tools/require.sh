@@ -3,10 +3,10 @@
 status=0
 
 # COMMANDS
-# Sign-off, the team's four tools, OpenROAD and Verilator come with the machine; rumur is
-# Debian's package (apt-get install rumur).
-for command in signoff gatesyn laypnr eqcheck poppy openroad verilator klayout rumur cc make patch git \
-               timeout sha256sum md5sum python3; do
+# Sign-off, the team's four tools, OpenROAD, Verilator, Yosys, SymbiYosys and Yices come with
+# the machine; rumur is Debian's package (apt-get install rumur).
+for command in signoff gatesyn laypnr eqcheck poppy openroad verilator klayout rumur sby yosys yices-smt2 cc make \
+               patch git timeout sha256sum md5sum python3; do
   if ! command -v "$command" > /dev/null; then
     echo "$command is not installed on this machine"
     status=1
