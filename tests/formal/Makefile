@@ -12,9 +12,11 @@ read_engine_lane24 := read_engine read_engine survivor_lane24
 read_engine_bad := read_engine read_engine survivor_bad_read_engine
 read_engine_link_lane22 := read_engine read_engine_link survivor_lane22
 read_engine_link_lane24 := read_engine read_engine_link survivor_lane24
+stage_buf_top17 := stage_buf stage_buf survivor_top17
+stage_buf_bad := stage_buf stage_buf survivor_bad_stage
 
-PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24
-BAD := out_port_bad grant_queue_bad read_engine_bad
+PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17
+BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad
 
 # Bounded searches with every lookup accepted at once: lane 22 is expected to fail (its reads move),
 # and lane 24, whose reads do not move, to pass to the same depth.
@@ -39,10 +41,28 @@ define prepare
 	cp $(REPO)/rtl/rlc_pkg.sv $(REPO)/rtl/mem/mem_grant_queue.sv $(REPO)/rtl/mem/models/fakeram7_64x28.sv $(OUT)/$(1)/
 endef
 
+# The staging buffer keeps its lower wrapper, and only the upper one takes the patch.
+STAGE_RULES := stage_buf_top17 stage_buf_bad
+$(STAGE_RULES): prepare = $(call prepare_stage,$(1))
+
+define prepare_stage
+	rm -rf $(OUT)/$(1) && mkdir -p $(OUT)/$(1)/patched/rtl/mem
+	grep -v '^ *assert property' $(REPO)/rtl/lane/stage_buf.sv > $(OUT)/$(1)/stage_buf.sv
+	sed -e 's/^module stage_buf /module stage_buf_mutant /' -e 's/^  mem_stage u_stage_high /  mem_stage_mutant u_stage_high /' \
+	  $(OUT)/$(1)/stage_buf.sv > $(OUT)/$(1)/stage_buf_mutant.sv
+	grep -q '^  mem_stage_mutant u_stage_high ' $(OUT)/$(1)/stage_buf_mutant.sv
+	cp $(REPO)/rtl/mem/mem_stage.sv $(OUT)/$(1)/
+	cp $(REPO)/rtl/mem/mem_stage.sv $(OUT)/$(1)/patched/rtl/mem/
+	patch -d $(OUT)/$(1)/patched -p1 --quiet < $(REPO)/tests/faults/$(word 3,$($(1))).patch
+	sed 's/^module mem_stage /module mem_stage_mutant /' $(OUT)/$(1)/patched/rtl/mem/mem_stage.sv > $(OUT)/$(1)/mem_stage_mutant.sv
+	cp stage_buf_miter.sv stage_buf.sby fakeram7_128x64_free.sv $(OUT)/$(1)/
+endef
+
 # A bad input is searched from reset to a greater depth, so that its difference is reached, and
 # without the strengthening, so that only a port can fail.
 BAD_DEPTH ?= 12
 out_port_bad: BAD_DEPTH = 4
+stage_buf_bad: BAD_DEPTH = 8
 
 # Only a proof that ends in PASS passes; a failure, an error, a time-out or an unknown ends the rule in error.
 $(PROOFS) read_engine_link_lane24:
