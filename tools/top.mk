@@ -47,43 +47,54 @@ $(TOP_BUILD)/lane/rlc_lane.lef: $(TOP_BUILD)/lane/inputs.md5
 $(TOP_BUILD)/lane/rlc_lane.lib: $(TOP_BUILD)/lane/rlc_lane.lef
 
 # COMMITTED SOURCES
-# The layout is built from the RTL of the checked-out commit, copied here whenever that commit's rtl tree
-# changes, so that edits in progress in the working tree never reach a layout run.
+# The layout is built from the RTL of a commit, copied here whenever that commit's rtl tree changes, so
+# that edits in progress in the working tree never reach a layout run. Stages 1 to 10 keep release 1.0's
+# RTL, and the functional ECO stage carries the checked-out commit's changes into the routed layout.
+# $(1) is the folder, $(2) the commit.
+define committed_rtl
+$(shell tree=$$(git rev-parse $(2):rtl); if [ -z "$$tree" ]; then exit; fi; \
+  if [ "$$(cat $(1)/TREE 2>/dev/null)" != "$$tree" ]; then rm -rf $(1); mkdir -p $(1); \
+  git archive $(2) rtl | tar -x -C $(1) && echo $$tree > $(1)/TREE; fi; echo $(1)/rtl)
+endef
+LAYOUT_COMMIT ?= e9da252
 TOP_SOURCE := $(TOP_BUILD)/source
-RTL_TREE := $(shell git rev-parse HEAD:rtl)
-ifeq ($(RTL_TREE),)
+TOP_RTL := $(call committed_rtl,$(TOP_SOURCE),HEAD)
+LAYOUT_RTL := $(call committed_rtl,$(TOP_BUILD)/layout_source,$(LAYOUT_COMMIT))
+ifeq ($(and $(TOP_RTL),$(LAYOUT_RTL)),)
 $(error top: no committed rtl tree to build from)
 endif
-$(shell if [ "$$(cat $(TOP_SOURCE)/TREE 2>/dev/null)" != "$(RTL_TREE)" ]; then rm -rf $(TOP_SOURCE); mkdir -p $(TOP_SOURCE); \
-  git archive HEAD rtl | tar -x -C $(TOP_SOURCE) && echo $(RTL_TREE) > $(TOP_SOURCE)/TREE; fi)
-TOP_RTL := $(TOP_SOURCE)/rtl
 
 # SYNTHESIS
-RTL := $(TOP_RTL)/rlc_pkg.sv $(sort $(wildcard $(TOP_RTL)/lib/*.sv)) $(sort $(wildcard $(TOP_RTL)/mem/*.sv)) \
-       $(TOP_RTL)/rlc_lane.sv $(sort $(wildcard $(TOP_RTL)/spine/*.sv)) $(TOP_RTL)/rlc_array.sv
+# $(1) is the rtl folder, $(2) the output folder, $(3) the log's name.
+rtl_files = $(1)/rlc_pkg.sv $(sort $(wildcard $(1)/lib/*.sv)) $(sort $(wildcard $(1)/mem/*.sv)) \
+  $(1)/rlc_lane.sv $(sort $(wildcard $(1)/spine/*.sv)) $(1)/rlc_array.sv
 BOXES := rlc_lane fakeram_256x128 fakeram_256x64 fakeram7_2048x39
 # The RVT buffers are read for the port driver that the constraints name.
 DRIVER_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-$(TOP_BUILD)/synth/inputs.md5: $(RTL) tools/synth.tcl $(TOP_SDC) $(LANE_LIB) FORCE ; $(stamp)
-$(TOP_BUILD)/synth/rlc_array.v: $(TOP_BUILD)/synth/inputs.md5
-	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
-	printf '%s\n' $(RTL) > $(TOP_BUILD)/synth/files.f
-	SYNTH_TOP=rlc_array SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_SDC=$(TOP_SDC) SYNTH_FILES=$(TOP_BUILD)/synth/files.f \
+define synthesis
+$(2)/inputs.md5: $(call rtl_files,$(1)) tools/synth.tcl $(TOP_SDC) $(LANE_LIB) FORCE ; $$(stamp)
+$(2)/rlc_array.v: $(2)/inputs.md5
+	@mkdir -p $(2) $(TOP_BUILD)/logs
+	printf '%s\n' $(call rtl_files,$(1)) > $(2)/files.f
+	SYNTH_TOP=rlc_array SYNTH_OUT=$(2) SYNTH_SDC=$(TOP_SDC) SYNTH_FILES=$(2)/files.f \
 	SYNTH_BLACKBOX="$(BOXES)" SYNTH_EXTRA_LIBS="$(DRIVER_LIB) $(LANE_LIB)" SYNTH_THREADS=$(THREADS) \
-	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
-	@if grep -E '\[SDC-00[23]\]' $(TOP_BUILD)/logs/synth.log; then echo "synthesis: the constraints did not all apply"; exit 1; fi
-	@grep -E 'FLOW-04[0-2]' $(TOP_BUILD)/logs/synth.log
+	  $(SYNTH) tools/synth.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(3).log; exit 1; }
+	@if grep -E '\[SDC-00[23]\]' $(TOP_BUILD)/logs/$(3).log; then echo "synthesis: the constraints did not all apply"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(TOP_BUILD)/logs/$(3).log
+endef
+$(eval $(call synthesis,$(TOP_RTL),$(TOP_BUILD)/synth,synth))
+$(eval $(call synthesis,$(LAYOUT_RTL),$(TOP_BUILD)/layout_synth,layout_synth))
 top-synth: $(TOP_BUILD)/synth/rlc_array.v
 
 # FLOORPLAN PLAN
-export NETLIST ?= $(TOP_BUILD)/synth/rlc_array.v
+export NETLIST ?= $(TOP_BUILD)/layout_synth/rlc_array.v
 PLAN_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_2048x39.lef
 LIMITS := signoff/rlc_array.limits.toml
-$(TOP_BUILD)/plan.md5: $(NETLIST) $(TOP_RTL)/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) $(LIMITS) FORCE ; $(stamp)
+$(TOP_BUILD)/plan.md5: $(NETLIST) $(LAYOUT_RTL)/rlc_array.sv $(FLOW)/floorplan.py $(LANE_LEF) $(LIMITS) FORCE ; $(stamp)
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/plan.md5
 	@mkdir -p $(TOP_BUILD)/logs
-	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl $(TOP_RTL)/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) --lane-lef $(LANE_LEF) \
+	python3 $(FLOW)/floorplan.py --netlist $(NETLIST) --rtl $(LAYOUT_RTL)/rlc_array.sv $(addprefix --lef ,$(PLAN_LEFS)) --lane-lef $(LANE_LEF) \
 	  --limits $(LIMITS) --floorplan $@ --pins $(TOP_BUILD)/pins_plan.tcl > $(TOP_BUILD)/logs/plan.log 2>&1 \
 	  || { cat $(TOP_BUILD)/logs/plan.log; exit 1; }
 	@cat $(TOP_BUILD)/logs/plan.log
@@ -212,14 +223,23 @@ top-congestion: $(TOP_BUILD)/congestion.png
 $(eval $(call late_stage,9_route,$(TOP_BUILD)/8_grt.odb | top-grt))
 
 # ECO
-# Port buffers on the routed layout, with the touched nets routed again, into the final layout.
+# Port buffers on the routed layout, with the touched nets routed again.
 $(eval $(call late_stage,10_eco,$(TOP_BUILD)/9_route.odb))
-$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/10_eco.odb
+
+# FUNCTIONAL ECO
+# The checked-out RTL's changes to the next state of registers, carried into the routed layout of
+# release 1.0's RTL as new fan-in cones, give the final layout.
+export LAYOUT_NETLIST := $(NETLIST)
+export FIX_NETLIST := $(TOP_BUILD)/synth/rlc_array.v
+$(eval $(call late_stage,11_fix,$(TOP_BUILD)/10_eco.odb $(LAYOUT_NETLIST) $(FIX_NETLIST) flow/eco_cones.py))
+$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/11_fix.odb
 	@grep -h "violations\|^\[INFO DRT-" $(TOP_BUILD)/logs/9_route.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/9_route/route_drc.rpt ]; then echo "route: the router left violations"; exit 1; fi
 	@grep -h "^eco:\|violations" $(TOP_BUILD)/logs/10_eco.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/10_eco/route_drc.rpt ]; then echo "eco: the router left violations"; exit 1; fi
-	$(call hold_share,$(TOP_BUILD)/reports/10_eco/cells.rpt)
+	@grep -h "^eco_cones:\|^fix:\|violations" $(TOP_BUILD)/logs/11_fix.log | tail -6
+	@if [ -s $(TOP_BUILD)/reports/11_fix/route_drc.rpt ]; then echo "fix: the router left violations"; exit 1; fi
+	$(call hold_share,$(TOP_BUILD)/reports/11_fix/cells.rpt)
 
 # ROUTED TIMING
 # Extracted slack at both corners, a session for each mode.
