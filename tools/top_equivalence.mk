@@ -3,7 +3,8 @@
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # each job runs in the real folder of its run with the inputs one folder
 # below. The lanes and SRAMs are compared at their pins.
-.PHONY: top-rtl-equivalence top-rtl-equivalence-bad top-rtl-equivalence-fault
+.PHONY: top-rtl-equivalence top-rtl-equivalence-bad top-rtl-equivalence-fault top-routed-equivalence \
+  top-routed-equivalence-bad
 .DELETE_ON_ERROR:
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -34,13 +35,22 @@ $(TOP_EQ)/ref/ref.v: $(TOP_NETLIST) $(TOP_BUILD)/synth/files.f
 	  $(foreach box,$(TOP_BOXES),--blackbox $(box)) \
 	  --findings $(@D)/ref.findings -o $@ $$(cat $(TOP_BUILD)/synth/files.f) > $(@D)/ref.log 2>&1 || { tail $(@D)/ref.log; exit 1; }
 
+# The routed top's reference has no scan outputs.
+$(TOP_EQ)/ref_routed/ref.v: $(TOP_NETLIST) $(TOP_BUILD)/synth/files.f
+	@mkdir -p $(@D)
+	gatesyn ref --top rlc_array $(foreach lib,$(TOP_EQ_LIBS),--lib $(lib)) \
+	  $(foreach box,$(TOP_BOXES),--blackbox $(box)) --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $$(cat $(TOP_BUILD)/synth/files.f) > $(@D)/ref.log 2>&1 || { tail $(@D)/ref.log; exit 1; }
+
 # JOB FILE
-# $(1) is the run folder, $(2) the netlist.
+# $(1) is the run folder, $(2) the netlist. A third argument, routed, takes a routed netlist: its fill and
+# tap cells and scan outputs are dropped, and scan_en is held low.
 define top_eq_prepare
 	rm -rf $(1)/in && mkdir -p $(1)/in
-	cp $(TOP_EQ)/ref/ref.v $(TOP_EQ)/ref/ref.v.boxes $(1)/in/
+	cp $(TOP_EQ)/$(if $(3),ref_routed,ref)/ref.v $(TOP_EQ)/$(if $(3),ref_routed,ref)/ref.v.boxes $(1)/in/
 	cp -r $(TOP_BUILD)/synth/hints $(1)/in/hints
-	cp $(2) $(1)/in/net.v
+	$(if $(3),sed -E '/^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(2) > $(1)/in/routed.v && \
+	  $(PYTHON) flow/drop_ports.py $(1)/in/routed.v $(1)/in/net.v --top rlc_array --port scan_out && rm $(1)/in/routed.v,cp $(2) $(1)/in/net.v)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -52,6 +62,7 @@ define top_eq_prepare
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
+	  $(if $(3),echo "constants: {scan_en: 0}";) \
 	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET)"; \
@@ -128,3 +139,24 @@ top-rtl-equivalence-fault:
 	$(call top_eq_run,$(FAULT_RUN))
 	@status=$$(cat $(FAULT_RUN)/status); if [ "$$status" = 1 ]; then echo "eqcheck: failed on $(FAULT_RUN), as it must"; \
 	  else echo "eqcheck: exit $$status on $(FAULT_RUN), where 1 was due"; exit 1; fi
+
+# ROUTED TOP
+# The routed top against the checked-out RTL, so a functional ECO on the layout is proved as far as the
+# checker decides. The bad input is the routed layout before the ECO, which must fail the same job.
+TOP_ROUTED ?= $(TOP_BUILD)/final/rlc_array.v
+TOP_ROUTED_BAD ?= $(TOP_BUILD)/reports/11_fix/routed_before.v
+TOP_EQ_ROUTED := $(TOP_EQ)/routed
+
+$(TOP_EQ_ROUTED)/result.json: $(TOP_EQ)/ref_routed/ref.v $(TOP_ROUTED)
+	$(call top_eq_prepare,$(TOP_EQ_ROUTED),$(TOP_ROUTED),routed)
+	$(call top_eq_run,$(TOP_EQ_ROUTED))
+	@status=$$(cat $(TOP_EQ_ROUTED)/status); if [ "$$status" != 0 ]; then echo "eqcheck: exit $$status"; exit 1; fi
+	mv $(TOP_EQ_ROUTED)/result.json.new $@
+
+top-routed-equivalence: $(TOP_EQ_ROUTED)/result.json
+
+top-routed-equivalence-bad: $(TOP_EQ)/ref_routed/ref.v $(TOP_ROUTED_BAD)
+	$(call top_eq_prepare,$(TOP_EQ_BAD)/routed,$(TOP_ROUTED_BAD),routed)
+	$(call top_eq_run,$(TOP_EQ_BAD)/routed)
+	@status=$$(cat $(TOP_EQ_BAD)/routed/status); if [ "$$status" = 1 ]; then echo "eqcheck: failed on the layout before the ECO, as it must"; \
+	  else echo "eqcheck: exit $$status on the layout before the ECO, where 1 was due"; exit 1; fi
