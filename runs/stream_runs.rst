@@ -145,12 +145,14 @@ Bad inputs
 ----------
 
 Each run was seen to fail on a fault patched into a copy of the RTL with
-``scripts/fault_run.sh``. ``streams_flush_skips_arriving`` failed at seed 1 on
-the bench of 7cd47d8 (the same bench and RTL as c19cb38), and
-``streams_sn18_skip_zero`` at seed 1 on the bench of a58d6a6 with the RTL of
-4923b93. The seeds 1 and 2 of the table were run on the first version of
-e74435b's bench file, whose code differs only in that the two streaming loops
-go on after the checker has given up on the bearer, with the RTL of 0e8c7d5.
+``scripts/fault_run.sh``. Seeds 1 and 2 of the table were run on the first
+version of e74435b's bench file with the RTL of 0e8c7d5. Its code differs
+only in that the two streaming loops go on after the checker has given up on
+the bearer, so the budget fault's run ran into the watchdog. Seed 1 was run
+again for the 12-bit, budget and flush faults on the bench of 7cd47d8 (the
+same bench and RTL as c19cb38), with the same first failure (the budget
+fault's run now ends at cycle 8,998). ``streams_sn18_skip_zero`` was run at
+seed 1 on the bench of a58d6a6 with the RTL of 4923b93.
 
 .. list-table::
    :header-rows: 1
