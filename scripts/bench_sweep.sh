@@ -2,6 +2,7 @@
 # Runs every bench entry of design.json at seeds FIRST to LAST in a Verilator build of the testbench.
 # Usage: scripts/bench_sweep.sh OUT_DIR [FIRST LAST [JOBS]]
 # BENCH_EXTRA adds plusargs to every run, for example +watchdog=100 as a bad input that every run must fail.
+# SWEEP_LONG=0 leaves out the long runs of tb/sweep_entries.txt.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -19,8 +20,9 @@ fi
 # ENTRIES
 # Each entry of the sign-off list, with the random start seed set to the run's seed where the entry names one.
 python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$OUT/entries.txt"
-# Runs too long for the sign-off's time budget are listed in tb/sweep_entries.txt and run here only.
-if [ -f tb/sweep_entries.txt ]; then
+# Runs too long for the sign-off's time budget are listed in tb/sweep_entries.txt and run here only,
+# unless SWEEP_LONG=0.
+if [ -f tb/sweep_entries.txt ] && [ "${SWEEP_LONG:-1}" != 0 ]; then
   grep -v '^#' tb/sweep_entries.txt | grep . >> "$OUT/entries.txt"
 fi
 count=$(grep -c . "$OUT/entries.txt")
