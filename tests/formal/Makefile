@@ -13,16 +13,23 @@ read_engine_bad := read_engine read_engine survivor_bad_read_engine
 read_engine_link_lane22 := read_engine read_engine_link survivor_lane22
 read_engine_link_lane24 := read_engine read_engine_link survivor_lane24
 stage_buf_top17 := stage_buf stage_buf survivor_top17
-stage_buf_bad := stage_buf stage_buf survivor_bad_stage
+stage_buf_bad := stage_buf stage_buf survivor_top17_bad
+lane_regs_fresh_top14 := lane_regs FRESH survivor_top14
+lane_regs_fresh_bad := lane_regs FRESH survivor_top14_bad
+lane_regs_stable_top14 := lane_regs STABLE survivor_top14
+lane_regs_stable_bad := lane_regs STABLE survivor_top14_bad_held
+lane_regs_value_top14 := lane_regs VALUE survivor_top14
+lane_regs_value_bad := lane_regs VALUE survivor_top14_bad
 
-PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17
-BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad
+PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17 \
+  lane_regs_fresh_top14
+BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad lane_regs_fresh_bad
 
 # Bounded searches with every lookup accepted at once: lane 22 is expected to fail (its reads move),
 # and lane 24, whose reads do not move, to pass to the same depth.
 SEARCHES := read_engine_link_lane22 read_engine_link_lane24
 
-.PHONY: all proofs bad searches $(PROOFS) $(BAD) $(SEARCHES)
+.PHONY: all proofs bad searches $(PROOFS) $(BAD) $(SEARCHES) $(NODE_RULES)
 all: proofs bad searches
 searches: $(SEARCHES)
 proofs: $(PROOFS)
@@ -58,16 +65,38 @@ define prepare_stage
 	cp stage_buf_miter.sv stage_buf.sby fakeram7_128x64_free.sv $(OUT)/$(1)/
 endef
 
+# The lane node runs on both clocks, with the claim chosen by a define (second field) and the
+# patch applied to the node itself.
+NODE_RULES := lane_regs_fresh_top14 lane_regs_fresh_bad lane_regs_stable_top14 lane_regs_stable_bad \
+  lane_regs_value_top14 lane_regs_value_bad
+$(NODE_RULES): prepare = $(call prepare_node,$(1))
+
+define prepare_node
+	rm -rf $(OUT)/$(1) && mkdir -p $(OUT)/$(1)/patched/rtl/lane
+	cp $(REPO)/rtl/lane/lane_regs.sv $(OUT)/$(1)/patched/rtl/lane/
+	patch -d $(OUT)/$(1)/patched -p1 --quiet < $(REPO)/tests/faults/$(word 3,$($(1))).patch
+	grep -v '^ *assert property' $(OUT)/$(1)/patched/rtl/lane/lane_regs.sv > $(OUT)/$(1)/lane_regs.sv
+	cp $(REPO)/rtl/lib/sync_2ff.sv $(REPO)/rtl/lib/ring_stop.sv $(OUT)/$(1)/
+	cp lane_regs_age.sv lane_regs_clocks.v lane_regs_age.sby $(OUT)/$(1)/
+	sed -i 's/^read_slang /read_slang -D $(word 2,$($(1))) /' $(OUT)/$(1)/lane_regs_age.sby
+endef
+
+# The job file is named after the harness, and the lane node has one job file for all its claims.
+JOB = $(word 2,$($@)).sby
+$(NODE_RULES): JOB = lane_regs_age.sby
+
 # A bad input is searched from reset to a greater depth, so that its difference is reached, and
 # without the strengthening, so that only a port can fail.
 BAD_DEPTH ?= 12
 out_port_bad: BAD_DEPTH = 4
 stage_buf_bad: BAD_DEPTH = 8
+# Sixteen ring cycles take up to 192 steps after the first reset.
+lane_regs_fresh_bad lane_regs_stable_bad lane_regs_value_bad: BAD_DEPTH = 240
 
 # Only a proof that ends in PASS passes; a failure, an error, a time-out or an unknown ends the rule in error.
-$(PROOFS) read_engine_link_lane24:
+$(PROOFS) read_engine_link_lane24 lane_regs_stable_top14 lane_regs_value_top14:
 	$(call prepare,$@)
-	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (PASS, rc=0)' $(OUT)/$@/sby.log || { echo "$@: not proved"; exit 1; }
 
 # The lane 22 search must find the moved read.
@@ -77,10 +106,10 @@ read_engine_link_lane22:
 	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
 	  || { echo "$@: the search found no moved read"; exit 1; }
 
-$(BAD):
+$(BAD) lane_regs_stable_bad lane_regs_value_bad:
 	$(call prepare,$@)
-	sed -i -e 's/^mode .*/mode bmc/' -e 's/^depth .*/depth $(BAD_DEPTH)/' \
-	  -e 's/^read_slang /read_slang -D PORTS_ONLY /' $(OUT)/$@/$(word 2,$($@)).sby
-	cd $(OUT)/$@ && timeout 1800 sby -f $(word 2,$($@)).sby > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	sed -i -e '/^depth /d' -e 's/^mode .*/mode bmc\ndepth $(BAD_DEPTH)/' -e 's/^abc pdr/smtbmc yices/' \
+	  -e 's/^read_slang /read_slang -D PORTS_ONLY /' $(OUT)/$@/$(JOB)
+	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
 	  || { echo "$@: the bad input was not caught"; exit 1; }
