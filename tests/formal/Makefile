@@ -20,10 +20,15 @@ lane_regs_stable_top14 := lane_regs STABLE survivor_top14
 lane_regs_stable_bad := lane_regs STABLE survivor_top14_bad_held
 lane_regs_value_top14 := lane_regs VALUE survivor_top14
 lane_regs_value_bad := lane_regs VALUE survivor_top14_bad
+lane_regs_stable_rtl := lane_regs STABLE none
 
 PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17 \
   lane_regs_fresh_top14
 BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad lane_regs_fresh_bad
+
+# The held copy's stability on the lane node, which fails on the RTL as well as on top 14, and
+# the value half of PDU_COUNT's age bound, which PDR has not decided. Neither is in all.
+NODE_OPEN := lane_regs_stable_rtl lane_regs_stable_top14 lane_regs_value_top14
 
 # Bounded searches with every lookup accepted at once: lane 22 is expected to fail (its reads move),
 # and lane 24, whose reads do not move, to pass to the same depth.
@@ -68,18 +73,22 @@ endef
 # The lane node runs on both clocks, with the claim chosen by a define (second field) and the
 # patch applied to the node itself.
 NODE_RULES := lane_regs_fresh_top14 lane_regs_fresh_bad lane_regs_stable_top14 lane_regs_stable_bad \
-  lane_regs_value_top14 lane_regs_value_bad
+  lane_regs_value_top14 lane_regs_value_bad lane_regs_stable_rtl
 $(NODE_RULES): prepare = $(call prepare_node,$(1))
 
 define prepare_node
 	rm -rf $(OUT)/$(1) && mkdir -p $(OUT)/$(1)/patched/rtl/lane
 	cp $(REPO)/rtl/lane/lane_regs.sv $(OUT)/$(1)/patched/rtl/lane/
-	patch -d $(OUT)/$(1)/patched -p1 --quiet < $(REPO)/tests/faults/$(word 3,$($(1))).patch
+	$(if $(filter none,$(word 3,$($(1)))),,patch -d $(OUT)/$(1)/patched -p1 --quiet < $(REPO)/tests/faults/$(word 3,$($(1))).patch)
 	grep -v '^ *assert property' $(OUT)/$(1)/patched/rtl/lane/lane_regs.sv > $(OUT)/$(1)/lane_regs.sv
 	cp $(REPO)/rtl/lib/sync_2ff.sv $(REPO)/rtl/lib/ring_stop.sv $(OUT)/$(1)/
 	cp lane_regs_age.sv lane_regs_clocks.v lane_regs_age.sby $(OUT)/$(1)/
-	sed -i 's/^read_slang /read_slang -D $(word 2,$($(1))) /' $(OUT)/$(1)/lane_regs_age.sby
+	sed -i -e 's/^read_slang /read_slang -D $(word 2,$($(1))) /' \
+	  -e 's/^read_verilog -formal /read_verilog -formal $(NODE_CLOCKS) /' $(OUT)/$(1)/lane_regs_age.sby
 endef
+
+# NODE_CLOCKS=-DRING_FIXED holds the ring period at exactly 5 clk cycles.
+NODE_CLOCKS ?=
 
 # The job file is named after the harness, and the lane node has one job file for all its claims.
 JOB = $(word 2,$($@)).sby
@@ -94,7 +103,7 @@ stage_buf_bad: BAD_DEPTH = 8
 lane_regs_fresh_bad lane_regs_stable_bad lane_regs_value_bad: BAD_DEPTH = 240
 
 # Only a proof that ends in PASS passes; a failure, an error, a time-out or an unknown ends the rule in error.
-$(PROOFS) read_engine_link_lane24 lane_regs_stable_top14 lane_regs_value_top14:
+$(PROOFS) read_engine_link_lane24 lane_regs_stable_top14 lane_regs_value_top14 lane_regs_stable_rtl:
 	$(call prepare,$@)
 	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (PASS, rc=0)' $(OUT)/$@/sby.log || { echo "$@: not proved"; exit 1; }

@@ -33,22 +33,22 @@ module lane_regs_age (
   end
 
   // COMPLETIONS
-  // For the stability check no subPDU completes in the first 32 clk cycles after a core reset.
-  // The array guarantees far more, since its ports take nothing until the 256-cycle sweep ends.
+  // For the stability check no subPDU completes in the first 100 clk cycles after a core reset.
+  // The array guarantees more, since its ports take nothing until the 256-cycle sweep ends.
   logic completion;
 
 `ifdef STABLE
-  logic [5:0] quiet = 6'd0;
+  logic [6:0] quiet = 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet <= 6'd0;
-    end else if (quiet != 6'd32) begin
-      quiet <= quiet + 6'd1;
+      quiet <= 7'd0;
+    end else if (quiet != 7'd100) begin
+      quiet <= quiet + 7'd1;
     end
   end
 
-  assign completion = subpdu_done && (quiet == 6'd32);
+  assign completion = subpdu_done && (quiet == 7'd100);
 `else
   assign completion = subpdu_done;
 `endif
@@ -62,8 +62,9 @@ module lane_regs_age (
 
   // WINDOW
   // One window per trace opens at a free clk edge out of reset and counts the ring's rising edges
-  // as clk sees them, at most one clk cycle late. A core reset closes it for good, since the ring
-  // registers keep their values through a reset.
+  // as clk sees them, at most one clk cycle late. The claims are checked in the ring cycle after
+  // the 16th edge. A core reset closes the window for good, since the ring registers keep their
+  // values through a reset.
   logic        marked = 1'b0;
   logic        closed = 1'b0;
   logic        opening;
@@ -82,7 +83,7 @@ module lane_regs_age (
     if (marked && !rst_n) begin
       closed <= 1'b1;
     end
-    if (marked && ring_clk && !ring_seen && mark_age != 5'd16) begin
+    if (marked && ring_clk && !ring_seen && mark_age != 5'd17) begin
       mark_age <= mark_age + 5'd1;
     end
   end
@@ -141,7 +142,8 @@ module lane_regs_age (
 `endif
 
 `ifdef VALUE
-  // After 16 ring edges the ring side's count must be one that pdu_count held in the window.
+  // The ring side's count must be one that pdu_count held in the window. The check stops after
+  // this ring cycle, because pdu_count may wrap over a longer window.
   always_comb begin
     if (marked && !closed && mark_age == 5'd16) begin
       assert (16'(dut.count_ring - mark) <= 16'(dut.pdu_count - mark));
