@@ -16,9 +16,10 @@ Each run is one plusargs entry. The sign-off flow appends ``+period_ns=1``,
 which sets the ``clk`` period. ``ring_clk`` runs at 5.0 ns from a start offset
 of 1.37 ns, so its edges never line up with ``clk``. ``+seed=N`` changes the
 random stream (default 1). A run passes when its last line is ``BENCH PASS``.
-The sign-off flow takes twelve entries at most, so two entries hold two runs
-each, joined by ``+`` (``+test=latency+flush`` and ``+test=wrap+ring``), which
-run one after the other in one simulation.
+The sign-off flow takes twelve entries at most, so several entries hold two
+or more runs, joined by ``+`` (``+test=latency+flush``, for example), which
+run one after the other in one simulation. The runs of the second table
+below are joined onto the entries that the table names.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,66 @@ run one after the other in one simulation.
        6,000 cycles while lane 0 stays held. After lane 0's release every
        flush must have ended, and every byte is checked.
      - V4, flush deadlock of the pipeline model
+
+The runs below close the gaps that release 1.0 listed. Each was seen to
+fail on a fault patched into a copy of the RTL (``tests/faults/``, run with
+``scripts/fault_run.sh``), named in its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, entry
+     - What it does
+     - Covers, record
+   * - ``snwrap12``, on ``wrap+ring``
+     - Bearer 230 (12-bit SN) sends 4,093 one-beat SDUs, then five SDUs
+       across the wrap, cut so that one grant carries the last segment of
+       SN 4,095 and the first of SN 0, with a read command after each
+       grant. 64 SDUs follow.
+     - SN wrap, SN registers (``runs/stream_runs.rst``)
+   * - ``snwrap18``, seed sweep only
+     - The same across SN 262,143 to 0 (262,144 SDUs, 1.39 million
+       cycles, ``tb/sweep_entries.txt``)
+     - 18-bit SN wrap
+   * - ``longsdu``, on ``order``
+     - SDUs of 4,001 to 9,000 bytes that end on block and bank boundaries,
+       segmented over grants on all four lanes with budgets of 4,104 to
+       65,535 bytes, then random long SDUs and budgets
+     - Largest SDU and budget
+   * - ``flushin``, on ``segment``
+     - A flush while an SDU arrives, with and without the flush waiting for
+       a held lane, repeated flush commands (back to back, while one waits,
+       after one ends) and repeated read commands
+     - Flush rules, ``STATUS`` busy
+   * - ``padding_order``, on ``order``
+     - Nine rounds in which three ports take grants of one bearer around
+       an SDU's tlast, so that port 0's range falls in the next SDU's header
+       bytes and is reserved after port 1's open grant
+     - The backpressure miss of RTL 1bdcaba (``runs/backpressure_miss.rst``)
+   * - ``share_s2``, on ``bearers``
+     - A grant held back in port 0's registers while port 1's grant of the
+       same bearer is reserved first. Port 1 must take the bearer's first
+       range and port 0 must start where it ended.
+     - Share review S2 (``runs/share_runs.rst``)
+   * - ``share_s3``, on ``order``
+     - Sixteen bearers held in four held lanes are flushed and one is
+       parked by a new bearer. Each must read ``BEARER[9]`` and
+       ``BEARER[10]`` as the note gives, and every flush must end after
+       the release.
+     - Share review S3
+   * - ``share_s4``, on ``held``
+     - Lane 3 holds a bearer that port 0 streams, while held lane 0 is
+       offered fourteen more bearers and must take its full share. A probe
+       outside the sign-off bench counts the cycles that reach the case.
+     - Share review S4
+   * - ``share_p1``, on ``stall``
+     - 64 reservations of one bearer in each of the four held lanes (256),
+       twenty new bearers through the table, then every grant served
+     - Design review P1
+   * - ``share_flush``, on ``flush_held``
+     - A waiting flush in each of the sixteen bearer-table entries, each
+       read and granted while it waits
+     - Mutant 92 of the first mutant run
 
 Figures
 -------
@@ -389,6 +450,12 @@ the range ``[reserved end, reserved end + L)`` with L = min(*B* - 8, avail)
 exactly as the interface note describes, and compares the cut with the
 subPDUs seen (SDU, SO and length of each, and total bytes). The credit counts
 tried for a grant are bounded as described in `Credit visibility`_.
+
+While another port's grant of the bearer is still open, the state without
+the finished grant is kept as well, since the open grant may have been
+reserved first. Until bench 4207adb the checker kept it only where the
+open grant's range could be empty, which lost a legal order and gave the
+backpressure miss of RTL 1bdcaba (see `Misses`_).
 
 In most cases one cut fits and one state remains, so the check is the exact
 expected cut, not only consistency. More than one state is kept only where
@@ -982,23 +1049,44 @@ last digit, as the draw comes from the RTL's text.
 Misses
 ------
 
-The miss below is not a row of ``signoff/pending``.
+No run of the sign-off list or of the seed sweep fails on the RTL of
+4923b93 (see `Seeds`_ for the 64-seed sweep W3). The misses of release
+1.0 and those found since were each traced to a cause and fixed there.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Figure
-     - Reason
+     - Seen
+     - Cause and fix
    * - ``backpressure``
-     - failed at seed 5 on RTL 1bdcaba, passes on RTL 3c4b073
-     - A grant's range did not start at its bearer's reserved end (see
-       `Seeds`_). Cause not found, so kept as a miss until it is.
+     - seed 5 on RTL 1bdcaba, with no cause found in release 1.0
+     - The checker's. Three ports took grants of one bearer in the cycle
+       after an SDU's tlast, the arbiter reserved ports 1 and 2 before
+       port 0, and port 0's range fell in the next SDU's header bytes.
+       The checker placed port 0's empty grant first and dropped the true
+       order, since port 1's open range was not empty. Fixed in the
+       checker (4207adb); ``padding_order`` aims at the case on the final
+       RTL and failed there with the old checker at seeds 1 to 8
+       (``runs/backpressure_miss.rst``). Later RTL only moved the timing
+       that reached it.
+   * - ``stall``
+     - seeds 41, 48 and 52 of the 64-seed sweep W2 (RTL 3c4b073)
+     - The bench's stimulus. Its generator's guess of each bearer's
+       reserved end ran ahead of the reservations, so it offered no grant
+       while every block was in use, and ingress stopped legally. The
+       guess is now taken again from the checker (4207adb).
+   * - ``share_s3``
+     - seeds 1 to 8 on RTL 3c4b073 and release 1.0
+     - The RTL's. A parked bearer whose flush waited on a reservation with
+       data was installed again unloaded, and the descriptor loader passed
+       over every entry with a flush mark, so lane 1 stopped. Fixed in
+       ``abt`` (4923b93) and carried into the top's layout by the ECO
+       stage (``runs/top_fix_eco.rst``).
 
-The held and flush_held runs, which failed at every seed on RTL a7e6192,
-pass at seeds 1 to 16 on RTL 1bdcaba and 3c4b073. The bearers run, which stopped at the
-watchdog on every seed once the share was in, passes with its first,
-third and last parts rewritten.
+The fault ``model_stage_hold`` (the staging buffer's read-data hold always
+on) is caught by no run. A proof shows that it changes no output of the
+staging buffer (`Sign-off checks`_), so no run can catch it.
 
 What is not checked
 -------------------
@@ -1008,9 +1096,14 @@ What is not checked
   outputs. The order of bank accesses is free by the interface note.
 - Cross-port reservation order within one bearer is checked only as far as
   the outputs fix it. Where two orders give the same output, both are kept.
-- SN wrap at 2^12 and 2^18, SDUs of more than 4,000 bytes (only the latency
-  run goes above 1,500), and budgets above 4,096 bytes are not exercised.
-- An SDU still being received when a flush completes is not exercised.
+  ``share_s2`` checks the order that the note fixes for a held-back port
+  directly, with lane 0 held alone. The review's exact case (lanes holding
+  2, 1, 2 and 9 bearers, with lane 3 borrowing in the same cycle) was not
+  built.
+- The 18-bit SN wrap runs only in the seed sweep, since it takes 1.39
+  million cycles. The stream runs use one bearer at a time with the other
+  ports idle, and ``flushin`` flushes an arriving SDU only after its
+  fourth beat, with ingress paused.
 - The exact cycle at which ready rises after the sweep is checked only
   against the bounds of the interface note (no acceptance before 256 cycles
   after the pin rises, ready by 272).
@@ -1022,37 +1115,25 @@ What is not checked
 - A grant's reservation is bounded only by its first output beat (see
   `Credit visibility`_), so a reservation that comes late against its
   acceptance goes unseen while the outputs are held.
-- Which flushes are still pending while a lane is held depends on how many
-  pieces the lane has taken in. The bearers run reads the flush mark only
-  for bearers whose unserved reservations still carry bytes.
-- The sixteen flushes of the bearers run no longer wait at once, since one
-  lane holds eight bearers at most in each round. Mutant 92 (flush mark of
-  one entry cleared at once) stays open.
 - A flush of a bearer whose grant waits unreserved in a held-back port is
   not exercised, because the checker orders a flush mark by acceptance
   (see `Flushes behind a held-back port`_).
-- The lower bound of the held lane's share (9 bearers behind the plug) was
-  not seen to fail on a bad input.
-- A configuration command that the spine runs twice in a row is seen only
-  where the two runs give different outcomes, as in the flush run's
-  configure sweep. A repeated flush or read is not seen.
-- A held-back port passed over while another port's grant of the same
-  bearer is reserved first (case S2 of the design review's share review)
-  has no run of its own. The held and bearers runs hold port 0 back with
-  accepted grants in its registers, but no other port is then granted
-  those bearers, and the checker would accept either reservation order.
-- A grant of a bearer taken in the cycle in which the segmenter serves the
-  same lane's head of that bearer (case S4 of the share review) has no run
-  of its own. The bearer table's count assertions run in every bench run
-  and would see a lost or doubled count, but no run is known to reach the
-  case.
-- That a read of a parked bearer shows bit 9 and the slot's flush flag
-  (case S3 of the share review) is not checked. The bearers and flush_held
-  runs read bit 10 of waiting flushes, but neither checks that the bearer
-  read was parked, and flush_held prints bearer 92's BEARER word without
-  checking it.
+- ``share_p1`` takes its bearer out of the reservation history while it
+  runs, because the checker cannot follow the free order of 256 empty
+  grants on four ports. Every beat is still parsed.
+- A lane count lowered in the wrong lane (fault ``share_s4_wrong_lane``)
+  is caught only by the bearer table's own assertion. With assertions off,
+  ``share_s4`` passes.
 - The held run does not require the held lane's port to take all its 92
   grants, because the lane share makes it wait. On RTL 3c4b073 it took 35.
 - The fields of an output port while its valid is low are not checked,
   since the interface note leaves them free. The lane partition ports are
   seen only through the array's own ports.
+- The sign-off's RTL check of the top leaves 7 of 39,618 compare points
+  (``u_ingress.sdu_length[1]`` to ``[4]`` and ``u_resv_arbiter``'s
+  ``fit_two_q``, ``fit_three_q`` and ``fit_four_q``) to 20,000 random
+  cycles, because synthesis built their sums as whole adder trees. Our
+  own proof of the synthesized top against the RTL at every output and
+  macro pin (run Q1, ``make top-rtl-equivalence``,
+  ``runs/top_rtl_equivalence.rst``) covers them only through the outputs
+  that they reach, not register by register.

@@ -155,8 +155,15 @@ passes over an entry whose flush flag is set, and the segmenter serves a
 head with data only from a loaded entry. The parked head with a waiting
 flush is therefore never eligible. We read the RTL only to find this and
 changed nothing. The fault needs a flush that waits behind a held lane and
-a park of its bearer, which no other run combines, and it is left to the
-RTL's owner.
+a park of its bearer, which no other run combines.
+
+Commit 4923b93 fixes it in ``abt``: the loader now passes over a flushing
+entry only once its pending count is zero, when the flush itself can start,
+and the flush still waits for a load in flight. With that RTL, ``share_s3``
+passes at seeds 1 to 4 alone, and joined onto the ``order`` entry
+(``+test=order+padding_order+share_s3+longsdu``) at seeds 1 to 4 of the
+sweep at commit b82299c and in the 64-seed sweep W3. The top's layout takes
+the fix by the ECO stage of ``top_fix_eco.rst``.
 
 The committed probe saw the read of the parked bearer in the same run
 (``SHARE PROBE: read of parked bearer 196 at cycle 12960``), so the reads
