@@ -184,9 +184,24 @@ electrical (13 of 13) in about 9 minutes:
 The two setup figures that moved lie on grant ports, away from the loader.
 We did not trace which rerouted wire moved them.
 
-The IR check of the sign-off (``--only ir,size``) on T18 was still running
-when this record was written. T16's IR drop in U7 was 1.71% on VDD and
-1.55% on VSS.
+The sign-off's IR check ran on T18 too (U11, ``--only ir,size -j 4``, 17
+minutes) and passed. The drop is as in U7, the full sign-off of T16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop
+     - T16 (U7)
+     - T18 (U11)
+   * - VDD, at ``clkbuf_4_8__f_htree_spine_clk``
+     - 1.7096% (12 mV)
+     - 1.7109% (12 mV)
+   * - VSS, at ``u_lane3``
+     - 1.5483% (10.8 mV)
+     - 1.5486% (10.8 mV)
+
+The size check in U11 counts the synthesized netlist of 4923b93, with
+59,033 logic cells against the 1.0 netlist's 59,049.
 
 Equivalence
 -----------
