@@ -564,6 +564,57 @@ figures as the sweep of e32ee37:
 The same build with ``BENCH_EXTRA=+watchdog=100`` at seed 1, a watchdog
 that every run reaches, failed all twelve runs and the sweep with them.
 
+Run W2 swept the same twelve entries at seeds 1 to 64 on commit 6c58ef9
+(bench ef4eebb, RTL 3c4b073). 765 of the 768 runs passed. ``backpressure``
+passed at every seed, and ``stall`` failed at seeds 41, 48 and 52 on its
+own stimulus (see `Misses`_).
+
+Run W3 swept the final bench at seeds 1 to 64 on commit b82299c (bench and
+checker of 4207adb with the new runs joined onto the entries, RTL of
+4923b93, SRAM models of 0e8c7d5), with ``SWEEP_LONG=0``, three runs at a
+time. All 768 runs passed. The 18-bit SN wrap ran at seeds 1 to 4 on the
+same commit (and at seeds 1 to 8 in ``runs/stream_runs.rst``) and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (W3, 64 seeds)
+     - Minimum
+     - Mean
+     - Maximum
+   * - ``lane_beats_per_cycle`` (workload, eight slots)
+     - 0.914
+     - 0.926
+     - 0.939
+   * - ``first_burst_lane_beats_per_cycle``
+     - 0.893
+     - 0.926
+     - 0.948
+   * - ``ingress_beats_per_cycle``
+     - 0.634
+     - 0.697
+     - 0.739
+   * - ``small_lane_beats_per_cycle``
+     - 0.709
+     - 0.720
+     - 0.736
+   * - ``held_ingress_beats_per_cycle``
+     - 0.765
+     - 0.784
+     - 0.802
+   * - ``stall_other_lane_beats_per_cycle``
+     - 0.298
+     - 0.302
+     - 0.307
+   * - ``stall_ingress_beats_per_cycle``
+     - 0.808
+     - 0.816
+     - 0.822
+   * - ``grant_latency_cycles``, ``resume_latency_cycles``
+     - 15
+     - 15
+     - 15
+
 Before that, bench commit b0ecc8e was run on RTL commit 1bdcaba, the lane share and
 parked flush of b820c88 with the reservation landing of 1bdcaba. The bench
 was built from a clean copy of commit b0ecc8e with the usual C++
