@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 4
 
 .PHONY: help test function model lane-% top-% spine-synth top-early signoff-lane signoff-top signoff views views-check views-check-bad \
         targets targets-bad reset-x reset-x-broken reset-x-lane-netlist scan-lane scan-top scan-bad \
-        flat-timing flat-clocks flat-port-groups flat-bad exceptions top-rtl-equivalence top-rtl-equivalence-bad survivor-proofs
+        flat-timing flat-clocks flat-port-groups flat-bad exceptions top-rtl-equivalence top-rtl-equivalence-bad top-routed-equivalence top-routed-equivalence-bad survivor-proofs
 
 help:
 	@echo "make test        checks run by CI (function, lane placement, equivalence, early sign-off)"
@@ -20,6 +20,7 @@ help:
 	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
 	@echo "make top-rtl-equivalence  the synthesized top against the RTL (top-rtl-equivalence-bad: bad inputs)"
+	@echo "make top-routed-equivalence  the routed top against the RTL (top-routed-equivalence-bad: the layout before the ECO)"
 	@echo "make survivor-proofs  proofs that lane mutant survivors change no specified output, with bad inputs"
 	@echo "make exceptions  endpoints that each timing exception covers, by level and mode, on the routed levels"
 	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
@@ -62,8 +63,9 @@ flat-timing flat-clocks flat-port-groups flat-bad:
 	$(MAKE) -f tools/flat.mk $@
 
 # EQUIVALENCE OF THE TOP
-# The synthesized top against the RTL, at every output and macro pin (bad: two netlists with one cell changed).
-top-rtl-equivalence top-rtl-equivalence-bad:
+# The synthesized top against the RTL, at every output and macro pin (bad: two netlists with one cell changed),
+# and the routed top after the functional ECO against the RTL (bad: the routed layout before the ECO).
+top-rtl-equivalence top-rtl-equivalence-bad top-routed-equivalence top-routed-equivalence-bad:
 	$(MAKE) -f tools/top_equivalence.mk $@
 
 # SURVIVOR PROOFS

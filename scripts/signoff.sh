@@ -71,6 +71,7 @@ step reset_x make reset-x
 step exceptions make exceptions
 step lane_equivalence make lane-equivalence
 step top_equivalence make top-rtl-equivalence
+step top_routed_equivalence make top-routed-equivalence
 step views make views-check
 step model make model
 collect
