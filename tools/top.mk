@@ -232,7 +232,10 @@ $(eval $(call late_stage,10_eco,$(TOP_BUILD)/9_route.odb))
 export LAYOUT_NETLIST := $(NETLIST)
 export FIX_NETLIST := $(TOP_BUILD)/synth/rlc_array.v
 $(eval $(call late_stage,11_fix,$(TOP_BUILD)/10_eco.odb $(LAYOUT_NETLIST) $(FIX_NETLIST) flow/eco_cones.py))
+# The stage writes the final DEF after its database, so the checks of the routed stages keep a file of
+# their own, which top-route needs.
 $(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/11_fix.odb
+$(TOP_BUILD)/final/layout_checks.txt: $(TOP_BUILD)/11_fix.odb
 	@grep -h "violations\|^\[INFO DRT-" $(TOP_BUILD)/logs/9_route.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/9_route/route_drc.rpt ]; then echo "route: the router left violations"; exit 1; fi
 	@grep -h "^eco:\|violations" $(TOP_BUILD)/logs/10_eco.log | tail -3
@@ -240,6 +243,7 @@ $(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/11_fix.odb
 	@grep -h "^eco_cones:\|^fix:\|violations" $(TOP_BUILD)/logs/11_fix.log | tail -6
 	@if [ -s $(TOP_BUILD)/reports/11_fix/route_drc.rpt ]; then echo "fix: the router left violations"; exit 1; fi
 	$(call hold_share,$(TOP_BUILD)/reports/11_fix/cells.rpt)
+	@echo "routed stages 9_route, 10_eco and 11_fix: no router violation, hold buffers within limit" > $@
 
 # ROUTED TIMING
 # Extracted slack at both corners, a session for each mode.
@@ -264,7 +268,7 @@ $(TOP_FINAL)/rlc_array.gds: $(TOP_FINAL)/rlc_array.def $(LANE_GDS)
 	@if grep -iE 'warn.*via|error' $(TOP_FINAL)/gds.log; then echo "gds: the merge lost shapes"; rm -f $@; exit 1; fi
 	@ls -l $@
 
-top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
+top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/final/layout_checks.txt $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration follow the routed top's M9 straps.
