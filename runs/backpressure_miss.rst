@@ -268,13 +268,21 @@ nothing because its guess runs ahead of the reservations. With
 ``stall_other_lane_beats_per_cycle`` about 0.30. This points to the
 stimulus, not the RTL, and was checked at those three seeds only.
 
+Fixes
+-----
+
+Commit 4207adb takes the checker change (the untaken state is kept
+whenever another port's grant of the bearer is open) and sets
+``gen_resync`` in the stall run. ``padding_order`` joined the ``order``
+entry in 365934f. With both, and the RTL of 4923b93, the 64-seed sweep W3
+(commit b82299c, verification note, Seeds) passed all 768 runs, stall at
+seeds 41, 48 and 52 among them, with ``stall_other_lane_beats_per_cycle``
+0.298 to 0.307.
+
 Open
 ----
 
-- The checker change is in no committed bench, so ``padding_order`` fails
-  on the final RTL and stays a miss until it is. It should then join the
-  ``+test=order`` entry.
-- The stall seeds 41, 48 and 52 fail on the final RTL. The generator cause
-  above was seen at seed 41 only.
-- The checker change was swept at seeds 1 to 16 only. Seeds 17 to 64 and the
-  four-state simulator were not run with it.
+- The generator cause of the stall seeds was traced at seed 41 only; the
+  other two were seen to pass with the fix.
+- The four-state simulator did not run the changed checker on
+  ``padding_order``.
