@@ -217,3 +217,181 @@ Bench
 No run was added to ``tb/rlc_array_tb_survivors.svh``. None of the
 answered survivors needed one, and none was found for top 14 or top 28.
 The sign-off's bench time is unchanged.
+
+Top survivors 17, 14 and 28
+---------------------------
+
+A later round took the three top survivors that were still open. It ran on
+RTL 4923b93 with the harnesses of commits 4a6fa7c (top 17) and 7d4f120
+(top 14), through ``make -C tests/formal OUT=DIR TARGET`` into
+``build/top_survivors/formal``. Variant runs of the same files, some with
+the edits that the tables name, are in ``build/top_survivors/age``. The bad
+inputs are ``tests/faults/survivor_top*_bad*.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+     - Bad input
+     - Result
+     - Time
+   * - top 17
+     - Proof ``stage_buf_top17``, a masked equivalence of the staging
+       buffer with the mutated upper wrapper (``survivor_top17.patch``)
+     - ``survivor_top17_bad``: the wrapper's ``read_done`` held at 0. Fails
+       at step 7 on ``push_data`` under ``push_valid`` (24 s)
+     - PASS, k-induction at depth 3
+     - 48 s
+   * - top 14
+     - Proof ``lane_regs_fresh_top14`` of the lag half of the PDU_COUNT
+       bound, on the lane node with both clocks (``survivor_top14.patch``)
+     - ``survivor_top14_bad``: the request is never dropped. Fails at step
+       165 on the fresh copy (4 s)
+     - PASS, PDR, and the same on the unpatched node
+     - 6 s
+   * - top 14
+     - The value half, ``lane_regs_value_top14``
+     - ``survivor_top14_bad``. Fails at step 165 on the value (7 s)
+     - Undecided, see below
+     - 25 min, stopped
+   * - top 28
+     - Open
+     - None
+     - Not answered
+     - 
+
+Top 17
+~~~~~~
+
+``stage_buf_miter`` runs ``stage_buf`` against a copy whose upper
+``mem_stage`` carries the patch, with the same inputs and no rule on them.
+Each macro is replaced by a model that returns a free word after a read and
+free noise after any other cycle. The miter gives both copies the same read
+word and leaves the noise separate, so the proof holds for any macro
+contents. Both copies power up alike outside the macros and their wrappers.
+``push_valid`` and ``read_stop`` are compared in every cycle and the push
+fields while ``push_valid`` is high, since the output port loads them only
+then. The strengthening states that the control and framing registers match,
+that every ``read_done`` is high while ``read_stage2`` is, and that the macro
+outputs match then. The mutant therefore changes nothing that leaves the
+staging buffer, and nothing at the lane's ports.
+
+Top 14
+~~~~~~
+
+``lane_regs_age`` runs one lane node on two clocks. A formal step is half a
+``clk`` period, and ``ring_clk`` has a half period of 4 to 6 steps at any
+phase, or exactly 5 clk cycles per period with ``NODE_CLOCKS=-DRING_FIXED``.
+Core resets of at least 4 cycles come at any ``clk`` edge, and the ring is
+reset once at the start. A window opens at a free ``clk`` edge out of reset
+and counts ring edges as ``clk`` sees them, up to one cycle late. A core
+reset closes it, since the ring registers keep their values through one.
+Three claims are checked in the ring cycle after the 16th edge:
+
+- ``FRESH``: the ring side has loaded a held copy that the core side loaded
+  inside the window. This is the lag half of the PDU_COUNT row of the
+  interface note (Configuration ring). It proves for the mutant and for the unpatched node.
+- ``VALUE``: PDU_COUNT lies between the count at the window's start and the
+  count now, that is, it is a value that ``pdu_count`` held in the window.
+  PDR had not decided it after 25 minutes for either design, past frame 115
+  in both, and not after 15 minutes with the fixed ring period. An earlier form
+  of the check, which went on checking after the 16th edge, was false once
+  ``pdu_count`` wraps, and those runs are not counted.
+- ``STABLE``: whenever the ring side loads, the held copy has kept its value
+  over the last two ``clk`` edges. A change made by a core reset itself is
+  left out. This fails on the unpatched node, see below.
+
+With the lag proved, the value half rests on the RTL's own lines: the core
+side loads ``count_held`` from ``pdu_count``, and the ring side copies
+``count_held``. In the two-clock model, where a flop takes either the old or
+the new value, that gives a value held in the window. It does not hold in
+silicon when the copy changes as the ring side samples it, which is what
+``STABLE`` finds. Top 14 is therefore answered for the lag only.
+
+Finding on the PDU_COUNT crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STABLE`` fails on the unpatched node and on the mutant alike. The runs
+with 32 quiet cycles and the make target used PDR, and the other two were
+searches from reset to 330 steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Ring clock
+     - Quiet cycles after a reset
+     - Design
+     - Failing step
+   * - ``age/stable_orig``, ``age/stable_top14``, harness of a2b19dc
+     - 4 to 6 clk cycles
+     - 32
+     - node, mutant
+     - 125, 128
+   * - ``age/stable_orig_q100``, edited to 100 quiet cycles
+     - 4 to 6 clk cycles
+     - 100
+     - node
+     - 257
+   * - ``formal/lane_regs_stable_rtl`` (PDR, 128 s)
+     - 5 clk cycles
+     - 100
+     - node
+     - 271
+   * - ``age/stable_one_edge``, edited to ask for one stable edge only
+     - 4 to 6 clk cycles
+     - 100
+     - node
+     - 257
+
+The cause is a core reset that lands while a request is in flight. The core
+side drops ``request`` and clears its synchronizer, but the ring side is not
+reset and still answers the old request. After the release the core side
+raises a new request and takes the old acknowledge as the answer to it, and
+the ring side then sees the new request as a further one. The request logic
+amounts to ``request`` taking the inverse of ``acknowledge_core``, so the
+loop through both synchronizers is an inverting delay line, and it keeps the
+extra phase. In the run with the fixed period, the reset covers steps 55 to
+62 while ``request`` has been high since step 33, and the core side drops
+its new request at step 77 on the old acknowledge. More than 100 cycles
+later, when completions are allowed again, the ring side loads the copy two
+``clk`` cycles after the core side changed it. With the variable period it
+loads one cycle after, as in the last lines of ``age/stable_one_edge`` (a
+step is half a cycle)::
+
+   step 253  pdu_count=1 request=0 acknowledge_core=0 request_ring=1 acknowledge=0 count_held=0
+   step 255  pdu_count=1 request=1 acknowledge_core=0 request_ring=1 acknowledge=0 count_held=1
+   step 257  ring edge, the ring side loads count_held
+
+In normal operation the ring side loads only after the request has crossed
+its synchronizer, more than a ring cycle after the copy was written. In the
+shifted state nothing keeps the two loads apart. The model resolves a
+sample to the old or the new copy, so it cannot show a mixed value, and we
+did not search for the smallest gap. In silicon, where the two clocks drift,
+the ring flops could take a mix of two successive counts, a value that
+PDU_COUNT never held. The interface note (Clocks and resets) says that no
+handshake has to be cleared by a reset because each side restarts from its
+own idle state, but the ring side does not restart on a core reset. The
+mutant changes only when the old acknowledge is seen. The RTL was not
+changed for this finding.
+
+Top 28
+~~~~~~
+
+Not answered. No harness was written. A proof needs, for every entry of the
+bearer table, that a lane 0 count of 64 or more leaves the entry referenced
+by ``head_refs`` or ``seg_refs``. That rests on four units together: port
+0's claims in ``grant_in`` (at most ``GRANT_QUEUE``, 64), the pipeline of
+``resv_arbiter`` up to ``resv_lanes``, lane 0's grant queue and head
+register, and the segmenter's head match and ranges. A harness of
+``abt`` alone would have to assume exactly this, which leaves the whole
+claim as a gap. No bench run was added, because the earlier argument places
+the needed cycles out of reach, and a run that does not reach them answers
+nothing.
+
+Bench
+~~~~~
+
+No run was added to ``tb/rlc_array_tb_survivors.svh``, so the sign-off's
+bench time is unchanged.
