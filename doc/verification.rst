@@ -1097,12 +1097,79 @@ whole sign-off of both levels. The lane's S10 and the top's U7 gave SIGNOFF
 PASS, and their function checks repeated M3's figures and survivors to the
 last digit, as the draw comes from the RTL's text.
 
+Answers to the survivors of release 1.0
+---------------------------------------
+
+Each survivor of the release draw now has a proof, a run that catches it,
+or a stated reason why neither decides. The proofs are masked
+equivalences in ``tests/formal/`` (``make survivor-proofs``, also in
+``make test``): a lane unit against a copy with the mutant, compared in
+every cycle where the interface note fixes the output, by k-induction. Each
+harness fails on a bad input that changes a specified output. The team's
+equivalence checker has no key that masks an output by a condition, so the
+proofs run in SymbiYosys (``runs/survivor_answers.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+     - Bad input
+   * - lane 4, lane 96
+     - Proved: ``out_port_lane4``, ``out_port_lane96`` (depth 4). Valid
+       and every field while valid is high are equal.
+     - ``survivor_bad_out_port``, last set on an empty beat: fails at
+       step 2
+   * - lane 100
+     - Proved: ``grant_queue_lane100`` (depth 2), the same head while
+       ``head_valid`` is high
+     - ``survivor_bad_grant_queue``: fails at step 5
+   * - lane 24
+     - Proved: ``read_engine_lane24`` (depth 2), the same reads, lookups
+       and tokens, and the same block on every offered read
+     - ``survivor_bad_read_engine``: fails at step 3
+   * - lane 22
+     - Not caught, by a cycle count. A bounded search with lookups
+       answered at once finds that one read moves by one cycle when a
+       stall follows a lookup's answer and the next piece starts in beat 7
+       (step 11). No figure of the bench resolves one cycle on one lane:
+       the resume figure would need more than 13 such events, and its lone
+       grants have no stall to cause one.
+     - The same search with lane 24's mutant passes to depth 13
+   * - top 17
+     - Proved: ``stage_buf_top17`` (depth 3). The staging buffer with the
+       mutated wrapper pushes the same words for any macro contents, since
+       it uses the macro only while ``read_stage2``, which equals
+       ``read_done``, is high.
+     - ``read_done`` held at 0: fails at step 7
+   * - top 23
+     - Caught by ``workload`` and ``wrap+ring`` on the SRAM models of
+       0e8c7d5 (``runs/macro_models.rst``): an accepted configure takes its
+       result from the held row
+     - 
+   * - top 14
+     - Half proved: ``lane_regs_fresh_top14`` shows, with both clocks,
+       that the ring side takes a copy made within any window of 16 ring
+       cycles, for the mutant and the RTL. That PDU_COUNT is a value that
+       the count held in the window did not decide (PDR past frame 115
+       after 25 minutes).
+     - The request never dropped: fails at step 165
+   * - top 28
+     - Open. A proof needs port 0's claims, the reservation arbiter's
+       pipeline, lane 0's grant queue and the segmenter together, and no
+       run reaches the two cycles.
+     - 
+
+On the SRAM models of 0e8c7d5 the release draw gives top 27 of 30 (90%)
+and 20 of 20, lane 27 of 30 and 18 of 20, with the survivors above.
+
 Misses
 ------
 
 No run of the sign-off list or of the seed sweep fails on the RTL of
 4923b93 (see `Seeds`_ for the 64-seed sweep W3). The misses of release
-1.0 and those found since were each traced to a cause and fixed there.
+1.0 and those found since by runs were each traced to a cause and fixed
+there. One fault found by a proof is still open (below).
 
 .. list-table::
    :header-rows: 1
@@ -1134,6 +1201,20 @@ No run of the sign-off list or of the seed sweep fails on the RTL of
        over every entry with a flush mark, so lane 1 stopped. Fixed in
        ``abt`` (4923b93) and carried into the top's layout by the ECO
        stage (``runs/top_fix_eco.rst``).
+
+The stability check of the top 14 harness found one more fault, in the
+RTL of the lane node, which is not fixed yet. When a core reset lands
+while a PDU_COUNT request is in flight, the ring side, which keeps running,
+still acknowledges the old request. The core side's acknowledge
+synchronizer is cleared by the core reset, so after the release the core
+takes that acknowledge as the answer to a new request, and the phases of
+the handshake stay shifted. The ring side then loads ``count_held`` one or
+two ``clk`` cycles after the core side changed it (PDR, step 271 with a
+fixed 5:1 clock ratio, 128 s), where the crossing needs it held. In a
+device this can give a PDU_COUNT that mixes two counts after a core reset.
+The fix belongs in ``lane_regs``, so it changes the lane and needs a lane
+ECO as well (``runs/survivor_answers.rst``, Finding on the PDU_COUNT
+crossing).
 
 The fault ``model_stage_hold`` (the staging buffer's read-data hold always
 on) is caught by no run. A proof shows that it changes no output of the
