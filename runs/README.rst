@@ -698,3 +698,86 @@ As in the sign-off table above; the record is ``release_signoff.rst``.
      - 
      - 
      - 192 of 192 passed; workload 0.917 to 0.939; bad input (watchdog) failed 12 of 12
+
+Runs towards release 1.1
+------------------------
+
+Records: ``backpressure_miss.rst``, ``macro_models.rst``,
+``stream_runs.rst``, ``share_runs.rst``, ``survivor_answers.rst``,
+``top_rtl_equivalence.rst`` and ``top_fix_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level, layout
+     - Check
+     - Setup, ps
+     - Hold, ps
+     - Verdict
+   * - BM1 to BM5
+     - bench b0ecc8e on RTL 1bdcaba, then 6c58ef9
+     - RTL
+     - replay and trace of the backpressure miss, ``padding_order``, its
+       bad input
+     - 
+     - 
+     - the checker's fault, fixed in 4207adb
+   * - W2
+     - 6c58ef9 (bench ef4eebb, RTL 3c4b073)
+     - RTL
+     - every bench entry at seeds 1 to 64
+     - 
+     - 
+     - 765 of 768; ``stall`` failed at 41, 48 and 52 on its stimulus
+   * - W3
+     - b82299c (RTL 4923b93)
+     - RTL
+     - every bench entry at seeds 1 to 64, ``SWEEP_LONG=0``
+     - 
+     - 
+     - 768 of 768 passed; workload 0.914 to 0.939
+   * - Q1 to Q8
+     - b52a951 (rules), 1.0 netlist
+     - top, synthesized
+     - equivalence with the RTL at outputs and macro pins
+     - 
+     - 
+     - Q1 equivalent in 16 s; Q5 and Q6 (bad inputs) not equivalent
+   * - T17
+     - ee33750 (first version)
+     - top, T16 with the loader fix
+     - functional ECO stage
+     - -362.6
+     - +5.9
+     - setup missed on the new cones
+   * - T18
+     - ee33750
+     - top, T16 with the loader fix
+     - functional ECO stage, router's timer
+     - +10.2
+     - +5.8
+     - 276 cells added, 154 removed, 0 router violations
+   * - U9, U10
+     - 403d081
+     - top T18, T16
+     - sign-off slack and electrical
+     - +10.7, +9.7
+     - +5.6, +5.6
+     - both pass
+   * - U11
+     - 403d081
+     - top T18
+     - sign-off IR and size
+     - 
+     - 
+     - pass; 1.71% VDD, 1.55% VSS
+   * - Q10 to Q14
+     - 498a25f
+     - top, routed
+     - equivalence of the routed top with the RTL
+     - 
+     - 
+     - Q12 (T18 against 4923b93) equivalent in 22 s; Q13 (T16, bad input)
+       not equivalent
