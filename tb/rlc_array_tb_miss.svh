@@ -77,7 +77,7 @@
       $display("padding order, shift %0d: grants accepted %0d cycles after the tlast, next piece SO %0d len %0d",
                shift, g_cycle[late] - sd_cycle[b][sdu_index % MAXS], s_so[1][slot], s_len[1][slot]);
     end
-    $display("FIGURE padding_order_rounds %0d of %0d", reached, rounds);
+    $display("padding_order: %0d of %0d rounds reached the header bytes", reached, rounds);
     if (reached == 0)
       fail("no round left the header bytes of the new SDU to port 0's late grant");
     drain();
