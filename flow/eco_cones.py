@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 
 # NETLIST READING
-CELL = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
+CELL = re.compile(r'^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);', re.S | re.M)
 PIN = re.compile(r'\.(\w+)\((.*?)\)(?=\s*[,)]|\s*$)', re.S)
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;', re.M)
 
@@ -14,6 +14,15 @@ PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;'
 def plain(name):
     name = name.strip()
     return name[1:].strip() if name.startswith('\\') else name
+
+
+# Synthesis names a register after its RTL name and the kind of flop it inferred, so a register that
+# gains or loses a reset or an enable changes its name. Registers are matched without that suffix.
+KIND = re.compile(r'\$_[A-Z0-9]+_[A-Z0-9]+_$')
+
+
+def register(name):
+    return KIND.sub('', name)
 
 
 def read_lef(paths):
@@ -37,7 +46,7 @@ def read_lef(paths):
 
 
 class Netlist:
-    def __init__(self, path, directions):
+    def __init__(self, path, directions, gates=False):
         text = open(path).read()
         module = text[text.index('module '):]
         self.inputs, self.outputs = set(), set()
@@ -45,6 +54,7 @@ class Netlist:
             bits = [name] if high == '' else [f'{name}[{i}]' for i in range(int(low), int(high) + 1)]
             (self.inputs if kind == 'input' else self.outputs).update(bits)
         self.cells = {}
+        self.names = {}
         self.driver = {}
         self.loads = defaultdict(list)
         body = module[module.index(');') + 2:]
@@ -52,8 +62,16 @@ class Netlist:
             if master in ('module', 'input', 'output', 'wire', 'inout', 'assign'):
                 continue
             name = plain(name)
+            if is_gate(master) and '$' in name and not gates:
+                continue
             if master not in directions:
                 sys.exit(f'eco_cones: no view of {master} ({name})')
+            if sequential(master) and gates:
+                key = register(name)
+                if key in self.names:
+                    sys.exit(f'eco_cones: {self.names[key]} and {name} are one register without their kinds')
+                self.names[key] = name
+                name = key
             connections = {}
             for pin, net in PIN.findall(pins):
                 net = net.strip()
@@ -72,12 +90,58 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+        if gates:
+            self.name_gates()
+
+    def name_gates(self):
+        """Names each clock gate after the first register it clocks, through any clock buffers."""
+        renamed = {}
+        self.gate = {}
+        self.members = defaultdict(set)
+        for cell, (master, connections) in self.cells.items():
+            if not is_gate(master):
+                continue
+            registers = []
+            queue = [connections['GCLK']]
+            while queue:
+                for load, pin in self.loads.get(queue.pop(), []):
+                    load_master, load_connections = self.cells[load]
+                    if sequential(load_master):
+                        registers.append(load)
+                    else:
+                        queue += [net for p, net in load_connections.items() if self.driver.get(net) == (load, p)]
+            if registers:
+                renamed[cell] = 'gate of ' + min(registers)
+                for register_name in registers:
+                    self.gate[register_name] = renamed[cell]
+                    self.members[renamed[cell]].add(register_name)
+        for cell, key in renamed.items():
+            if key in self.names:
+                sys.exit(f'eco_cones: {self.names[key]} and {cell} clock the same register')
+            self.names[key] = cell
+            self.cells[key] = self.cells.pop(cell)
+        for net, (cell, pin) in list(self.driver.items()):
+            self.driver[net] = (self.names_back(renamed, cell), pin)
+        for net, loads in self.loads.items():
+            self.loads[net] = [(self.names_back(renamed, cell), pin) for cell, pin in loads]
+
+    @staticmethod
+    def names_back(renamed, cell):
+        return renamed.get(cell, cell)
+
     def pin_net(self, cell, pin):
         return self.cells[cell][1].get(pin)
+
+    def name(self, cell):
+        return self.names.get(cell, cell)
 
 
 def sequential(master):
     return re.match(r'(DFF|SDF|DHL|DLL|ICG)', master) is not None
+
+
+def is_gate(master):
+    return master.startswith('ICG')
 
 
 def boundary(master):
@@ -164,16 +228,56 @@ class Simulation:
         return memo[start]
 
 
-def sinks(netlist):
-    """Register and macro input pins and output ports, each with its net."""
+def sinks(netlist, gates=False):
+    """Register and macro input pins and output ports, each with its net. With clock gates, their
+    pins and the registers' clock pins are left out, since a register is judged by its next state."""
     found = {}
     for cell, (master, connections) in netlist.cells.items():
         if boundary(master):
+            if gates and is_gate(master):
+                continue
             for pin, net in connections.items():
+                if gates and pin.lower() in ('clk', 'ring_clk'):
+                    continue
                 if netlist.driver.get(net) != (cell, pin):
                     found[(cell, pin)] = net
     for port in netlist.outputs:
         found[('port', port)] = port
+    return found
+
+
+# CLOCK GATES
+# Synthesis may gate a register's clock in one netlist and hold its value through the data pin in the
+# other, so a register is judged by its next state, its data where its gate is open and its own value
+# where it is shut.
+def next_state(netlist, functions, values, simulation, cell, data):
+    gate = netlist.gate.get(cell)
+    if gate is None:
+        return data
+    connections = netlist.cells[gate][1]
+    enable = (simulation.run(netlist, functions, values, connections['ENA'])
+              | simulation.run(netlist, functions, values, connections['SE']))
+    master, own = netlist.cells[cell]
+    if 'QN' in own:
+        state = simulation.mask ^ simulation.run(netlist, functions, values, own['QN'])
+    else:
+        state = simulation.run(netlist, functions, values, own['Q'])
+    return (enable & data) | (simulation.mask & ~enable & state)
+
+
+def gated_changes(old, new, functions, old_values, new_values, simulation, cell):
+    """The data and gate pins to patch for a register whose next state changed."""
+    gate = new.gate.get(cell)
+    if old.gate.get(cell) != gate or (gate is not None and old.members[gate] != new.members[gate]):
+        sys.exit(f'eco_cones: the clock gating of {cell} changed, which this patch cannot carry')
+    found = []
+    if (simulation.run(old, functions, old_values, old.pin_net(cell, 'D'))
+            != simulation.run(new, functions, new_values, new.pin_net(cell, 'D'))):
+        found.append((cell, 'D'))
+    for pin in ('ENA', 'SE') if gate else ():
+        if (simulation.run(old, functions, old_values, old.pin_net(gate, pin))
+                != simulation.run(new, functions, new_values, new.pin_net(gate, pin))):
+            found.append((gate, pin))
     return found
 
 
@@ -210,7 +314,7 @@ class Patch:
         net = self.routed.pin_net(cell, pin)
         if net is None:
             net = self.new_net()
-            self.lines.append(f'connect {cell} {pin} {net}')
+            self.lines.append(f'connect {self.routed.name(cell)} {pin} {net}')
             self.routed.cells[cell][1][pin] = net
             self.routed.driver[net] = (cell, pin)
         return net
@@ -298,15 +402,19 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--patch', help='patch file to write')
     parser.add_argument('--prefix', default='eco_fix')
+    parser.add_argument('--loose-names', action='store_true',
+                        help='match registers without the kind of flop in their names, and clock gates by '
+                             'the first register they clock')
     args = parser.parse_args()
 
     directions = read_lef(args.lef)
     functions = read_functions(args.lib)
-    old = Netlist(args.old, directions)
-    new = Netlist(args.new, directions)
+    gates = args.loose_names
+    old = Netlist(args.old, directions, gates)
+    new = Netlist(args.new, directions, gates)
     simulation = Simulation(args.patterns, args.groups, args.seed)
     old_values, new_values = {}, {}
-    old_sinks, new_sinks = sinks(old), sinks(new)
+    old_sinks, new_sinks = sinks(old, gates), sinks(new, gates)
 
     # CHANGED SINKS
     if set(old_sinks) != set(new_sinks):
@@ -318,10 +426,20 @@ def main():
     for sink in sorted(new_sinks):
         before = simulation.run(old, functions, old_values, old_sinks[sink])
         after = simulation.run(new, functions, new_values, new_sinks[sink])
-        if before != after:
+        if gates and sink[1] == 'D' and sequential(new.cells[sink[0]][0]):
+            before = next_state(old, functions, old_values, simulation, sink[0], before)
+            after = next_state(new, functions, new_values, simulation, sink[0], after)
+            if before != after:
+                changed += gated_changes(old, new, functions, old_values, new_values, simulation, sink[0])
+        elif before != after:
             changed.append(sink)
+        if before != after:
             print(f'changed {sink[0]} {sink[1]} in {bin(before ^ after).count("1")} of {args.patterns} patterns')
+    changed = sorted(set(changed))
     print(f'eco_cones: {len(changed)} of {len(new_sinks)} sink pins differ in simulation')
+    clocks = [sink for sink in changed if sink[1].lower() in ('clk', 'ring_clk')]
+    if clocks:
+        sys.exit(f'eco_cones: the clocks of {len(clocks)} registers changed, which this patch cannot carry')
     if not args.routed:
         return
 
@@ -329,9 +447,14 @@ def main():
     # The routed netlist must give the old netlist's values at every data pin of a register or macro
     # and every output port that both have, or its nets cannot stand in for the new ones. Clock pins
     # pass the tree and scan outputs the chains, so neither is compared.
-    routed = Netlist(args.routed, directions)
+    routed = Netlist(args.routed, directions, gates)
     routed_values = {}
     routed_sinks = sinks(routed)
+    # Scan drives the gates' test enables in the layout, so only their enables are compared.
+    if gates:
+        for netlist, found in ((old, old_sinks), (routed, routed_sinks)):
+            for gate in netlist.members:
+                found[(gate, 'ENA')] = netlist.pin_net(gate, 'ENA')
     compared = [sink for sink in sorted(set(routed_sinks) & set(old_sinks))
                 if sink[1].lower() not in ('clk', 'ring_clk') and not sink[1].startswith('scan_out')]
     wrong = [sink for sink in compared
@@ -351,11 +474,11 @@ def main():
     for cell, pin in changed:
         if cell == 'port':
             sys.exit(f'eco_cones: output port {pin} changed, which this patch cannot carry')
-        net = patch.build(new_sinks[(cell, pin)])
+        net = patch.build(new_sinks.get((cell, pin)) or new.pin_net(cell, pin))
         old_net = routed.pin_net(cell, pin)
         if old_net == net:
             continue
-        patch.lines.append(f'connect {cell} {pin} {net}')
+        patch.lines.append(f'connect {routed.name(cell)} {pin} {net}')
         if old_net is not None:
             routed.loads[old_net].remove((cell, pin))
             old_nets.append(old_net)
@@ -370,6 +493,14 @@ def main():
     removed = sweep(routed, old_nets)
     patch.lines += [f'remove {cell}' for cell in removed]
     print(f'eco_cones: {len(patch.cells)} cells added, {len(removed)} removed, {len(patch.reused)} routed nets reused')
+
+    # REGISTER NAMES
+    # Registers take the new netlist's names, which sign-off and the equivalence hints look up.
+    renamed = sorted((routed.name(key), new.name(key)) for key in new.names
+                     if key in routed.names and routed.name(key) != new.name(key)
+                     and not is_gate(new.cells[key][0]))
+    patch.lines += [f'rename {old} {name}' for old, name in renamed]
+    print(f'eco_cones: {len(renamed)} registers renamed')
     with open(args.patch, 'w') as out:
         out.write('\n'.join(patch.lines) + '\n')
 
