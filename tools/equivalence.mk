@@ -56,8 +56,9 @@ define eq_run
 endef
 
 # PROOF
-$(EQ)/result.json: $(EQ)/ref/ref.v $(PLACE)/rlc_lane.odb
-	$(call eq_prepare,$(EQ),$(PLACE)/rlc_lane.v)
+# The final lane, after the functional ECO, against the checked-out RTL.
+$(EQ)/result.json: $(EQ)/ref/ref.v $(FINAL)/rlc_lane.odb
+	$(call eq_prepare,$(EQ),$(FINAL)/rlc_lane.v)
 	$(call eq_run,$(EQ))
 	@status=$$(cat $(EQ)/status); if [ "$$status" != 0 ]; then echo "eqcheck: exit $$status"; exit 1; fi
 	mv $(EQ)/result.json.new $@
@@ -65,12 +66,12 @@ $(EQ)/result.json: $(EQ)/ref/ref.v $(PLACE)/rlc_lane.odb
 lane-equivalence: $(EQ)/result.json
 
 # BAD INPUT
-# The first AND2 cell of the placed netlist becomes an OR2. Only exit 1
+# The first AND2 cell of the final netlist becomes an OR2. Only exit 1
 # (not equivalent) counts, so an undecided or broken run fails here too.
-lane-equivalence-bad: $(EQ)/ref/ref.v $(PLACE)/rlc_lane.odb
+lane-equivalence-bad: $(EQ)/ref/ref.v $(FINAL)/rlc_lane.odb
 	@mkdir -p $(EQ_BAD)
-	sed '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' $(PLACE)/rlc_lane.v > $(EQ_BAD)/rlc_lane.v
-	@if cmp -s $(PLACE)/rlc_lane.v $(EQ_BAD)/rlc_lane.v; then echo "eqcheck: no AND2 cell to change"; exit 1; fi
+	sed '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' $(FINAL)/rlc_lane.v > $(EQ_BAD)/rlc_lane.v
+	@if cmp -s $(FINAL)/rlc_lane.v $(EQ_BAD)/rlc_lane.v; then echo "eqcheck: no AND2 cell to change"; exit 1; fi
 	$(call eq_prepare,$(EQ_BAD),$(EQ_BAD)/rlc_lane.v)
 	$(call eq_run,$(EQ_BAD))
 	@status=$$(cat $(EQ_BAD)/status); if [ "$$status" = 1 ]; then echo "eqcheck: failed on the bad netlist, as it must"; \

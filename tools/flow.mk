@@ -25,7 +25,7 @@ PLACE := $(LANE_BUILD)/place
 EQ := $(LANE_BUILD)/eq
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE lane-abstract-check lane-abstract-check-bad lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
+.PHONY: FORCE lane-layout-views lane-views-same-pins lane-abstract-check lane-abstract-check-bad lane-cts lane-grt lane-route lane-check-bad lane-views lane-picture lane-picture-routed lane-synth lane-floorplan lane-place lane-check lane-equivalence lane-early lane-ci spine-synth
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs change, not their dates: the
@@ -43,6 +43,14 @@ define settle
 endef
 
 # SYNTHESIS
+# The checked-out RTL is synthesized for the ECO stage and for sign-off. The
+# layout up to the routed lane is built from release 1.0's RTL, copied from
+# git whenever that commit's rtl tree changes, so that it gives the released
+# layout again.
+LAYOUT_COMMIT ?= e9da252
+LAYOUT_SOURCE := $(LANE_BUILD)/layout_source
+LAYOUT_SYNTH := $(LANE_BUILD)/layout_synth
+
 $(SYNTH)/files.f: FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/file_list.py $(LANE_DESIGN) --root $(LANE_SOURCE) > $@.new
@@ -66,15 +74,36 @@ $(SYNTH)/rlc_lane.v: $(SYNTH)/inputs.sha
 
 lane-synth: $(SYNTH)/rlc_lane.v
 
+$(LAYOUT_SOURCE)/TREE: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(LAYOUT_COMMIT):rtl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else rm -rf $(LAYOUT_SOURCE)/rtl; \
+	  git archive $(LAYOUT_COMMIT) rtl | tar -x -C $(LAYOUT_SOURCE) && mv $@.new $@; fi
+
+$(LAYOUT_SYNTH)/files.f: $(LAYOUT_SOURCE)/TREE FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/file_list.py $(LANE_DESIGN) --root $(LAYOUT_SOURCE) > $@.new
+	$(call settle,$@)
+
+$(LAYOUT_SYNTH)/inputs.sha: $(LAYOUT_SYNTH)/files.f FORCE
+	$(call stamp,$@,tools/synth.tcl $(LANE_SDC) $(LANE_FLOW)/config.mk $$(cat $(LAYOUT_SYNTH)/files.f))
+
+$(LAYOUT_SYNTH)/rlc_lane.v: $(LAYOUT_SYNTH)/inputs.sha
+	SYNTH_TOP=rlc_lane SYNTH_FILES=$(LAYOUT_SYNTH)/files.f SYNTH_SDC=$(LANE_SDC) \
+	SYNTH_BLACKBOX="$(LANE_MACROS)" SYNTH_OUT=$(LAYOUT_SYNTH) SYNTH_THREADS=$(LANE_THREADS) \
+	  gatesyn tools/synth.tcl > $(LAYOUT_SYNTH)/synth.log 2>&1 || { tail -20 $(LAYOUT_SYNTH)/synth.log; exit 1; }
+	@if grep -E '\[SDC-00[23]\]' $(LAYOUT_SYNTH)/synth.log; then echo "synthesis: the constraints did not all apply"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(LAYOUT_SYNTH)/synth.log
+
 # FLOORPLAN
-$(FLOORPLAN)/inputs.sha: $(SYNTH)/rlc_lane.v FORCE
-	$(call stamp,$@,$(SYNTH)/rlc_lane.v $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.py \
+$(FLOORPLAN)/inputs.sha: $(LAYOUT_SYNTH)/rlc_lane.v FORCE
+	$(call stamp,$@,$(LAYOUT_SYNTH)/rlc_lane.v $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.py \
 	  $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/load.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/scan_swap.tcl)
 
 $(FLOORPLAN)/rlc_lane.odb: $(FLOORPLAN)/inputs.sha
-	$(PYTHON) $(LANE_FLOW)/floorplan.py --netlist $(SYNTH)/rlc_lane.v --config $(LANE_FLOW)/config.mk \
+	$(PYTHON) $(LANE_FLOW)/floorplan.py --netlist $(LAYOUT_SYNTH)/rlc_lane.v --config $(LANE_FLOW)/config.mk \
 	  $(foreach lef,$(LANE_LEFS),--lef $(lef)) --out $(FLOORPLAN)/outline.tcl
-	LANE_NETLIST=$(SYNTH)/rlc_lane.v LANE_SDC=$(LANE_SDC) LANE_FLOORPLAN_TCL=$(FLOORPLAN)/outline.tcl \
+	LANE_NETLIST=$(LAYOUT_SYNTH)/rlc_lane.v LANE_SDC=$(LANE_SDC) LANE_FLOORPLAN_TCL=$(FLOORPLAN)/outline.tcl \
 	LANE_STAGE_OUT=$(FLOORPLAN)/rlc_lane \
 	  laypnr -exit $(LANE_FLOW)/floorplan.tcl > $(FLOORPLAN)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN)/floorplan.log; exit 1; }
 	@$(call unmatched,$(FLOORPLAN)/floorplan.log)
@@ -137,16 +166,35 @@ $(GRT)/rlc_lane.odb: $(GRT)/inputs.sha
 lane-grt: $(GRT)/rlc_lane.odb
 	@$(call hold_share,$(GRT)/rlc_lane.hold_buffers.rpt)
 
-# DETAILED ROUTE, FILL AND GDS
-FINAL := $(LANE_BUILD)/final
-$(FINAL)/inputs.sha: $(GRT)/rlc_lane.odb lane-grt FORCE
+# DETAILED ROUTE AND FILL
+ROUTE := $(LANE_BUILD)/route
+$(ROUTE)/inputs.sha: $(GRT)/rlc_lane.odb lane-grt FORCE
 	$(call stamp,$@,$(GRT)/rlc_lane.def $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/load.tcl $(LANE_FLOW)/route.tcl $(LANE_FLOW)/hold_share.tcl)
 
+$(ROUTE)/rlc_lane.odb: $(ROUTE)/inputs.sha
+	LANE_CORNERS=slow,fast LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(GRT)/rlc_lane LANE_STAGE_OUT=$(ROUTE)/rlc_lane \
+	  laypnr -exit $(LANE_FLOW)/route.tcl > $(ROUTE)/route.log 2>&1 || { tail -20 $(ROUTE)/route.log; exit 1; }
+	@$(call unmatched,$(ROUTE)/route.log)
+	@grep -E '^(slow|fast) corner|^worst slack|^tns|^Design area|violations' $(ROUTE)/route.log | tail -12
+
+# FUNCTIONAL ECO
+# The checked-out RTL's changes to the next state of registers are carried
+# into the routed lane of release 1.0 as new fan-in cones, which gives the
+# final lane.
+FINAL := $(LANE_BUILD)/final
+$(FINAL)/inputs.sha: $(ROUTE)/rlc_lane.odb $(SYNTH)/rlc_lane.v $(LAYOUT_SYNTH)/rlc_lane.v FORCE
+	$(call stamp,$@,$(ROUTE)/rlc_lane.def $(LAYOUT_SYNTH)/rlc_lane.v $(SYNTH)/rlc_lane.v $(LANE_SDC) $(LANE_FLOW)/config.mk \
+	  $(LANE_FLOW)/load.tcl $(LANE_FLOW)/eco_fix.tcl flow/eco_cones.py $(LANE_FLOW)/hold_share.tcl)
+
 $(FINAL)/rlc_lane.odb: $(FINAL)/inputs.sha
-	LANE_CORNERS=slow,fast LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(GRT)/rlc_lane LANE_STAGE_OUT=$(FINAL)/rlc_lane \
-	  laypnr -exit $(LANE_FLOW)/route.tcl > $(FINAL)/route.log 2>&1 || { tail -20 $(FINAL)/route.log; exit 1; }
-	@$(call unmatched,$(FINAL)/route.log)
-	@grep -E '^(slow|fast) corner|^worst slack|^tns|^Design area|violations' $(FINAL)/route.log | tail -12
+	LANE_CORNERS=slow,fast LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(ROUTE)/rlc_lane LANE_STAGE_OUT=$(FINAL)/rlc_lane \
+	LAYOUT_NETLIST=$(LAYOUT_SYNTH)/rlc_lane.v FIX_NETLIST=$(SYNTH)/rlc_lane.v \
+	  laypnr -exit $(LANE_FLOW)/eco_fix.tcl > $(FINAL)/eco_fix.log 2>&1 || { tail -20 $(FINAL)/eco_fix.log; exit 1; }
+	@$(call unmatched,$(FINAL)/eco_fix.log)
+	@grep -E '^eco_cones:|^fix:|^(slow|fast) corner|^worst slack|^tns|^Design area' $(FINAL)/eco_fix.log | tail -16
+	@if [ -s $(FINAL)/rlc_lane.route_drc.rpt ]; then echo "fix: the router left violations"; exit 1; fi
+
+# GDS
 
 # KLayout merges the kit's cell layouts into the routed DEF. Its technology
 # file names the LEFs relative to the DEF's folder, so a copy with these
@@ -204,8 +252,27 @@ $(SPINE)/rlc_array.v: $(SPINE)/inputs.sha
 spine-synth: $(SPINE)/rlc_array.v
 
 # ABSTRACT
-# The views come from the routed lane where it has been built, else from
-# the placed one.
+# The views come from the final lane where it has been built, else from the
+# placed one. The routed lane of release 1.0 keeps views of its own, which
+# the top's layout stages read.
+LAYOUT_VIEWS := $(LANE_BUILD)/layout_views
+$(LAYOUT_VIEWS)/rlc_lane.lef: $(ROUTE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
+	@mkdir -p $(@D)
+	@for view in slow:SS fast:FF typical:TT; do \
+	  role=$${view%%:*}; corner=$${view##*:}; \
+	  LANE_SDC=$(LANE_SDC) LANE_STAGE_IN=$(ROUTE)/rlc_lane LANE_VIEW_ROUTED=1 \
+	  LANE_VIEWS=$(LAYOUT_VIEWS) LANE_VIEW_ROLE=$$role LANE_CORNER=$$corner \
+	    laypnr -exit $(LANE_FLOW)/views.tcl > $(LAYOUT_VIEWS)/views_$$role.log 2>&1 || { tail -20 $(LAYOUT_VIEWS)/views_$$role.log; exit 1; }; \
+	done
+
+lane-layout-views: $(LAYOUT_VIEWS)/rlc_lane.lef
+
+# The ECO keeps every pin, so the final lane's abstract must match the
+# released one line for line.
+lane-views-same-pins: $(VIEWS)/rlc_lane.lef $(LAYOUT_VIEWS)/rlc_lane.lef
+	@test "$(VIEW_ROUTED)" = 1 || { echo "views: the final lane's views are not built"; exit 1; }
+	@cmp $(VIEWS)/rlc_lane.lef $(LAYOUT_VIEWS)/rlc_lane.lef && echo "views: the final lane's LEF is the released one"
+
 VIEWS := $(LANE_BUILD)/views
 VIEW_STAGE := $(if $(wildcard $(FINAL)/rlc_lane.odb),$(FINAL),$(PLACE))
 VIEW_ROUTED := $(if $(wildcard $(FINAL)/rlc_lane.odb),1,0)

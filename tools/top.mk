@@ -15,8 +15,11 @@ SYNTH := gatesyn
 # LANE VIEWS
 # The routed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets. The
 # lane keeps every drawn shape inside its outline, so the router, the GDS merge and sign-off all read
-# its own abstract and layout.
-LANE_VIEWS ?= build/lane_flow/views
+# its own abstract and layout. The layout stages read the views of release 1.0's routed lane, which
+# their stamps hold, and the final reports read those of the lane after its functional ECO. Both have
+# the same LEF.
+LANE_FINAL_VIEWS ?= build/lane_flow/views
+LANE_VIEWS ?= $(firstword $(wildcard build/lane_flow/layout_views) $(LANE_FINAL_VIEWS))
 LANE_GDS ?= build/lane_flow/final/rlc_lane.gds
 ifneq ($(wildcard $(LANE_VIEWS)/rlc_lane.lef),)
 export LANE_LEF := $(LANE_VIEWS)/rlc_lane.lef
@@ -247,8 +250,9 @@ $(TOP_BUILD)/final/layout_checks.txt: $(TOP_BUILD)/11_fix.odb
 
 # ROUTED TIMING
 # Extracted slack at both corners, a session for each mode.
-$(TOP_BUILD)/reports/final_%/max_slow.rpt: $(TOP_BUILD)/final/rlc_array.def $(FLOW)/final_report.tcl constraints/rlc_array.%.sdc
-	MODE=$* $(PNR) -exit $(FLOW)/final_report.tcl > $(TOP_BUILD)/logs/final_$*.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/final_$*.log; exit 1)
+$(TOP_BUILD)/reports/final_%/max_slow.rpt: $(TOP_BUILD)/final/rlc_array.def $(FLOW)/final_report.tcl constraints/rlc_array.%.sdc \
+  $(LANE_FINAL_VIEWS)/rlc_lane_slow.lib $(LANE_FINAL_VIEWS)/rlc_lane_fast.lib
+	MODE=$* LANE_LIB=$(LANE_FINAL_VIEWS)/rlc_lane_slow.lib $(PNR) -exit $(FLOW)/final_report.tcl > $(TOP_BUILD)/logs/final_$*.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/final_$*.log; exit 1)
 	$(call unmatched,$(TOP_BUILD)/logs/final_$*.log)
 	@grep "^final" $(TOP_BUILD)/logs/final_$*.log
 
