@@ -27,35 +27,37 @@ module lane_regs (
   // CROSSING TO RING_CLK
   // Four-phase handshake. The held copy changes only while both request and
   // acknowledge are low, so the ring side samples it when it is stable.
+  // The core side takes no reset, because a request cut short by a core reset
+  // is still answered by the ring side and would leave two in flight. The ring
+  // side restarts as if it had just acknowledged, so after its own reset it
+  // waits for a new request and never loads a copy held from before.
   logic        request;
   logic        request_ring;
+  logic        request_ring_n;
   logic        acknowledge;
   logic        acknowledge_core;
   logic [15:0] count_held;
   logic [15:0] count_ring;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request <= 1'b0;
-      count_held <= '0;
-    end else if (!request && !acknowledge_core) begin
-      request <= 1'b1;
+    request <= !acknowledge_core;
+    if (!request && !acknowledge_core) begin
       count_held <= pdu_count;
-    end else if (request && acknowledge_core) begin
-      request <= 1'b0;
     end
   end
 
   sync_2ff u_sync_request (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .async_in (request),
-    .sync_out (request_ring)
+    .async_in (!request),
+    .sync_out (request_ring_n)
   );
+
+  assign request_ring = !request_ring_n;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 1'b1;
       count_ring <= '0;
     end else begin
       acknowledge <= request_ring;
@@ -67,7 +69,7 @@ module lane_regs (
 
   sync_2ff u_sync_acknowledge (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (acknowledge),
     .sync_out (acknowledge_core)
   );

@@ -14,21 +14,29 @@ read_engine_link_lane22 := read_engine read_engine_link survivor_lane22
 read_engine_link_lane24 := read_engine read_engine_link survivor_lane24
 stage_buf_top17 := stage_buf stage_buf survivor_top17
 stage_buf_bad := stage_buf stage_buf survivor_top17_bad
-lane_regs_fresh_top14 := lane_regs FRESH survivor_top14
-lane_regs_fresh_bad := lane_regs FRESH survivor_top14_bad
-lane_regs_stable_top14 := lane_regs STABLE survivor_top14
-lane_regs_stable_bad := lane_regs STABLE survivor_top14_bad_held
-lane_regs_value_top14 := lane_regs VALUE survivor_top14
-lane_regs_value_bad := lane_regs VALUE survivor_top14_bad
+lane_regs_fresh_top14 := lane_regs FRESH survivor_top14 release
+lane_regs_fresh_bad := lane_regs FRESH survivor_top14_bad release
+lane_regs_stable_top14 := lane_regs STABLE survivor_top14 release
+lane_regs_stable_bad := lane_regs STABLE survivor_top14_bad_held release
+lane_regs_value_top14 := lane_regs VALUE survivor_top14 release
+lane_regs_value_bad := lane_regs VALUE survivor_top14_bad release
+lane_regs_stable_release := lane_regs STABLE none release
 lane_regs_stable_rtl := lane_regs STABLE none
+lane_regs_stable_rtl_bad := lane_regs STABLE lane_fix_ack_reset
+lane_regs_fresh_rtl := lane_regs FRESH none
+lane_regs_fresh_rtl_bad := lane_regs FRESH lane_fix_sticky_ack
 
 PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17 \
-  lane_regs_fresh_top14
-BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad lane_regs_fresh_bad
+  lane_regs_fresh_top14 lane_regs_fresh_rtl lane_regs_stable_rtl
+BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad lane_regs_fresh_bad lane_regs_fresh_rtl_bad \
+  lane_regs_stable_rtl_bad lane_regs_stable_release
 
-# The held copy's stability on the lane node, which fails on the RTL as well as on top 14, and
-# the value half of PDU_COUNT's age bound, which PDR has not decided. Neither is in all.
-NODE_OPEN := lane_regs_stable_rtl lane_regs_stable_top14 lane_regs_value_top14
+# Top 14 and its bad inputs are judged on the lane node of release 1.0, where the mutant was made.
+RELEASE_COMMIT := e9da252
+
+# The held copy's stability on the release node, which fails there as well as on top 14, and the
+# value half of PDU_COUNT's age bound on top 14, which PDR has not decided. Neither is in all.
+NODE_OPEN := lane_regs_stable_top14 lane_regs_value_top14
 
 # Bounded searches with every lookup accepted at once: lane 22 is expected to fail (its reads move),
 # and lane 24, whose reads do not move, to pass to the same depth.
@@ -73,12 +81,14 @@ endef
 # The lane node runs on both clocks, with the claim chosen by a define (second field) and the
 # patch applied to the node itself.
 NODE_RULES := lane_regs_fresh_top14 lane_regs_fresh_bad lane_regs_stable_top14 lane_regs_stable_bad \
-  lane_regs_value_top14 lane_regs_value_bad lane_regs_stable_rtl
+  lane_regs_value_top14 lane_regs_value_bad lane_regs_stable_release lane_regs_stable_rtl lane_regs_stable_rtl_bad \
+  lane_regs_fresh_rtl lane_regs_fresh_rtl_bad
 $(NODE_RULES): prepare = $(call prepare_node,$(1))
 
 define prepare_node
 	rm -rf $(OUT)/$(1) && mkdir -p $(OUT)/$(1)/patched/rtl/lane
-	cp $(REPO)/rtl/lane/lane_regs.sv $(OUT)/$(1)/patched/rtl/lane/
+	$(if $(filter release,$(word 4,$($(1)))),git -C $(REPO) show $(RELEASE_COMMIT):rtl/lane/lane_regs.sv,cat $(REPO)/rtl/lane/lane_regs.sv) \
+	  > $(OUT)/$(1)/patched/rtl/lane/lane_regs.sv
 	$(if $(filter none,$(word 3,$($(1)))),,patch -d $(OUT)/$(1)/patched -p1 --quiet < $(REPO)/tests/faults/$(word 3,$($(1))).patch)
 	grep -v '^ *assert property' $(OUT)/$(1)/patched/rtl/lane/lane_regs.sv > $(OUT)/$(1)/lane_regs.sv
 	cp $(REPO)/rtl/lib/sync_2ff.sv $(REPO)/rtl/lib/ring_stop.sv $(OUT)/$(1)/
@@ -100,10 +110,10 @@ BAD_DEPTH ?= 12
 out_port_bad: BAD_DEPTH = 4
 stage_buf_bad: BAD_DEPTH = 8
 # Sixteen ring cycles take up to 192 steps after the first reset.
-lane_regs_fresh_bad lane_regs_stable_bad lane_regs_value_bad: BAD_DEPTH = 240
+lane_regs_fresh_bad lane_regs_fresh_rtl_bad lane_regs_stable_bad lane_regs_value_bad: BAD_DEPTH = 240
 
 # Only a proof that ends in PASS passes; a failure, an error, a time-out or an unknown ends the rule in error.
-$(PROOFS) read_engine_link_lane24 lane_regs_stable_top14 lane_regs_value_top14 lane_regs_stable_rtl:
+$(PROOFS) read_engine_link_lane24 lane_regs_stable_top14 lane_regs_value_top14:
 	$(call prepare,$@)
 	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (PASS, rc=0)' $(OUT)/$@/sby.log || { echo "$@: not proved"; exit 1; }
@@ -115,7 +125,15 @@ read_engine_link_lane22:
 	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
 	  || { echo "$@: the search found no moved read"; exit 1; }
 
-$(BAD) lane_regs_stable_bad lane_regs_value_bad:
+# A stability fault needs a core reset in mid-handshake and a long quiet time after it, out of a
+# bounded search's reach, so PDR runs on the full claim and must return a failing trace.
+lane_regs_stable_rtl_bad lane_regs_stable_release:
+	$(call prepare,$@)
+	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'failed assertion' $(OUT)/$@/sby.log \
+	  || { echo "$@: the bad input was not caught"; exit 1; }
+
+$(filter-out lane_regs_stable_rtl_bad lane_regs_stable_release,$(BAD)) lane_regs_stable_bad lane_regs_value_bad:
 	$(call prepare,$@)
 	sed -i -e '/^depth /d' -e 's/^mode .*/mode bmc\ndepth $(BAD_DEPTH)/' -e 's/^abc pdr/smtbmc yices/' \
 	  -e 's/^read_slang /read_slang -D PORTS_ONLY /' $(OUT)/$@/$(JOB)
