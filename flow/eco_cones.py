@@ -292,10 +292,13 @@ class Patch:
         self.prefix = prefix
         self.by_value = {}
         floor = simulation.patterns // 64
+        # An input port is taken only where no buffered copy of it exists, since every port must
+        # meet a buffer before any logic.
         for net, value in routed_values.items():
             ones = bin(value).count('1')
             if floor <= ones <= simulation.patterns - floor and net not in routed.outputs:
-                self.by_value.setdefault(value, net)
+                if self.by_value.get(value) in routed.inputs or value not in self.by_value:
+                    self.by_value[value] = net
         self.built = {}
         self.lines = []
         self.cells = []
