@@ -1167,9 +1167,10 @@ Misses
 ------
 
 No run of the sign-off list or of the seed sweep fails on the RTL of
-4923b93 (see `Seeds`_ for the 64-seed sweep W3). The misses of release
+4923b93 (see `Seeds`_ for the 64-seed sweep W3), and the lane fix of
+6287d28 passed every entry at seeds 1 to 4. The misses of release
 1.0 and those found since by runs were each traced to a cause and fixed
-there. One fault found by a proof is still open (below).
+there, and so was one fault found by a proof (below).
 
 .. list-table::
    :header-rows: 1
@@ -1203,18 +1204,18 @@ there. One fault found by a proof is still open (below).
        stage (``runs/top_fix_eco.rst``).
 
 The stability check of the top 14 harness found one more fault, in the
-RTL of the lane node, which is not fixed yet. When a core reset lands
-while a PDU_COUNT request is in flight, the ring side, which keeps running,
-still acknowledges the old request. The core side's acknowledge
-synchronizer is cleared by the core reset, so after the release the core
-takes that acknowledge as the answer to a new request, and the phases of
-the handshake stay shifted. The ring side then loads ``count_held`` one or
-two ``clk`` cycles after the core side changed it (PDR, step 271 with a
-fixed 5:1 clock ratio, 128 s), where the crossing needs it held. In a
-device this can give a PDU_COUNT that mixes two counts after a core reset.
-The fix belongs in ``lane_regs``, so it changes the lane and needs a lane
-ECO as well (``runs/survivor_answers.rst``, Finding on the PDU_COUNT
-crossing).
+RTL of the lane node. When a core reset landed while a PDU_COUNT request
+was in flight, the ring side, which keeps running, still acknowledged the
+old request. The core side's acknowledge synchronizer was cleared by the
+core reset, so after the release the core took that acknowledge as the
+answer to a new request, and the phases of the handshake stayed shifted.
+The ring side then loaded ``count_held`` one or two ``clk`` cycles after
+the core side changed it (PDR, step 271 with a fixed 5:1 clock ratio). In
+a device this could give a PDU_COUNT that mixes two counts. Since 6287d28
+the core side of the handshake takes no reset and the ring side restarts
+as if it had just acknowledged. The stability check is proved on the fixed
+node and fails on release 1.0's node, and the fix reaches the lane layout
+by its ECO stage (``runs/lane_fix_eco.rst``).
 
 The fault ``model_stage_hold`` (the staging buffer's read-data hold always
 on) is caught by no run. A proof shows that it changes no output of the
