@@ -86,7 +86,9 @@ foreach line [split [read $file] "\n"] {
       incr removed
     }
     rename {
+      # The database keeps the brackets of a register's name escaped, as the DEF shows them.
       lassign $words - name new_name
+      set new_name [string map [list "\[" "\\\[" "\]" "\\\]"] $new_name]
       set inst [$block findInst $name]
       if {$inst eq "NULL" || ![$inst rename $new_name]} {
         error "fix: $name cannot be renamed $new_name"
