@@ -78,7 +78,7 @@ The lane's stages up to the detailed route are now built from release
 1.0's RTL (``LAYOUT_COMMIT``, e9da252), and the checked-out RTL is
 synthesized for the ECO stage and for sign-off. At 4 threads the rebuild
 gave release 1.0's netlist and the DEF of every stage from the floorplan to
-R8 with the same checksums. The views of that routed lane are written apart
+R8 with the same checksums, and so did a run at 2 threads. The views of that routed lane are written apart
 (``layout_views``) and are byte for byte release 1.0's views, so the top's
 layout stages keep their stamps.
 
@@ -93,13 +93,16 @@ option the top's inputs of T18 give its patch byte for byte.
 
 The first ECO run wired ``ring_rst_n`` straight into a new AND2, and the
 sign-off's electrical check failed (``port_buffers``, 1 port). The patch
-now takes a buffered copy of an input port where one exists (274bf2b).
+now takes a buffered copy of an input port where one exists (274bf2b). The
+sign-off's IR run then stopped because its parasitics named
+``count_held[4]`` without the escaped brackets that the database keeps, so
+the stage escapes them in a new name (56f552c).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Final lane (274bf2b)
+     - Final lane (56f552c)
    * - sink pins that differ (of 6,553)
      - 27, the data pins of ``request``, ``acknowledge``, three synchronizer stages and the 16 bits of
        ``count_held``, and the enables of the six clock gates of ``count_held`` and ``count_ring``
@@ -155,10 +158,27 @@ stage's hold report:
      - 58%
 
 Only the ring side's setup margin moved. ``signoff run ... --only
-slack,electrical -j 4`` on a copy of ``signoff/rlc_lane.toml`` that names
-the final lane and the fixed netlist passed slack (36 of 36) and
-electrical (13 of 13), with 61.0 ps of setup and 4.5 ps of hold. It was not
-run on R8 for comparison. IR drop was not measured.
+slack,electrical`` ran on copies of ``signoff/rlc_lane.toml`` whose
+``[files]`` name each layout and its netlist. Both passed slack (36 of 36)
+and electrical (13 of 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, ps
+     - R8
+     - Final lane (56f552c)
+   * - setup
+     - +60.972
+     - +60.972
+   * - hold
+     - +4.467
+     - +4.463
+
+The sign-off's IR check (``--only ir -j 4``, 12 minutes) passed on the
+final lane with 0.309% (2.16 mV) on each rail, at the queue SRAM. R8 had
+0.308% on each rail in M2 (``closure_signoff.rst``). We did not run it on
+R8 again.
 
 The final lane's LEF is the same file as R8's. Its Liberty views differ in
 the timing tables and in area (4,316.625 to 4,316.946 um2). We did not
@@ -169,7 +189,8 @@ Equivalence
 
 ``make lane-equivalence`` now proves the final lane's netlist against the
 checked-out RTL, and CI routes the lane for it. In a clean worktree of
-274bf2b with an empty build folder, at 4 threads:
+56f552c with an empty build folder, at 2 threads (an earlier run of 274bf2b
+at 4 threads passed the same steps):
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +200,25 @@ checked-out RTL, and CI routes the lane for it. In a clean worktree of
      - Wall time
    * - ``lane-place``
      - pass
-     - 12 s
+     - 13 s
    * - ``lane-check``
      - pass
      - 1 s
    * - ``lane-equivalence``, route, ECO and proof
      - equivalent
-     - 118 s
+     - 108 s
    * - ``lane-equivalence-bad``, one AND2 of the final netlist made an OR2
      - not equivalent, as it must
-     - 34 s
+     - 30 s
    * - ``lane-early``
      - pass
-     - 68 s
+     - 119 s
    * - ``lane-views``
      - pass, views from the final lane
-     - 12 s
+     - 15 s
+
+That run gave R8's DEF and the same final DEF as the build in which the
+figures above were taken.
 
 The same job on R8's routed netlist (written by the ECO stage before its
 edits) against the fixed RTL, at 2 threads, ended not equivalent in 41 s,
@@ -204,7 +228,9 @@ netlist carries it.
 Not run
 -------
 
-The full sign-off of the final lane, its IR drop, and gate-level simulation
-were not run. The top was not built again. Its final reports, flat timing
+The full sign-off of the final lane was not run, so its crossings, rtl,
+equiv, frozen, structure, gate-level simulation, DRC and LVS checks were
+not judged. The crossings check matters here, since the request now
+enters its synchronizer inverted. The top was not built again. Its final reports, flat timing
 and hand-off were not run with the final lane's views, and the bench was not
 run on the routed lane.
