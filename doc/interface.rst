@@ -428,6 +428,14 @@ in flight is completed in the ``clk`` domain, and its result is not
 reported. The ring side starts a new command only after the ``clk`` side has
 dropped its acknowledge.
 
+The lane's PDU_COUNT copy crosses from ``clk`` to ``ring_clk`` by a
+four-phase handshake whose ``clk`` side takes no reset, so a core reset
+never cuts a request short. After its own reset the ring side acts as if it
+had just acknowledged a request and waits for a new one, so ``PDU_COUNT``
+is 0 until the first copy arrives. After a core reset it shows the last
+count copied before the reset until a copy of the restarted count arrives,
+within the 16 ``ring_clk`` cycles of the register's bound.
+
 Both together act as each alone.
 
 Outcomes where requests meet
