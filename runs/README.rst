@@ -781,3 +781,26 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - 
      - Q12 (T18 against 4923b93) equivalent in 22 s; Q13 (T16, bad input)
        not equivalent
+   * - S12
+     - b82299c
+     - lane R8 (build of an earlier session)
+     - whole sign-off on the new bench and SRAM models, no record
+     - +61.0
+     - +4.5
+     - FAIL on record only: ``stall_other_lane`` 0.301 against 0.26, moved by the stall fix
+   * - M5
+     - 89b9f4b
+     - both, ``make signoff`` from a clean worktree
+     - R8 and T16 rebuilt, top ECO T18, both sign-offs with --record, project checks
+     - 
+     - 
+     - lane SIGNOFF PASS (26 checks, lock not applicable outside the project's folder); top bench
+       error on padding_order's FIGURE line (fixed in d95b384); see the status in the README
+   * - Lane ECO
+     - 6287d28 to 56f552c
+     - lane, R8 with the PDU_COUNT fix
+     - functional ECO stage, sign-off slack and electrical, IR, equivalence
+     - +61.0
+     - +4.5
+     - 20 cells added, 9 removed, 0 router violations; final lane equivalent to the fixed RTL
+       (``lane_fix_eco.rst``)
