@@ -20,21 +20,23 @@ square die.
 
 ## Targets
 
-Figures are from the runs and commits named (`runs/README.rst`). Every
-timing figure rests on the SRAMs' typical-only views, so those paths are
+Figures are from the runs and commits named (`runs/README.rst`). The
+layout, timing and sign-off figures are release 1.0's, from `make signoff`
+M4; the bench figures and mutant scores are from the runs towards release
+1.1. Every timing figure rests on the SRAMs' typical-only views, so those paths are
 estimates, as are the IR figures, which take the SRAMs' power from the
 specification's estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF) | U7 in M4, 6817cd1 |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF); after the loader fix's ECO (T18) +10.7 ps and +5.6 ps | U7 in M4, 6817cd1; U9 (slack and electrical only), 403d081 |
 | Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S10 in M4, 6817cd1 |
 | Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
-| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.917 to 0.939 over seeds 1 to 16 (mean 0.927) | sweep W1 (script of c14c2ae), bench ef4eebb on RTL 3c4b073 |
+| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.914 to 0.939 over seeds 1 to 64 (mean 0.926) | sweep W3, commit b82299c (RTL 4923b93) |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
 | Lone grant to first output beat | <= 20 cycles | 15 at every seed | same |
-| 64-byte SDUs only (reported) | about 0.6 | 0.710 to 0.732 | same |
-| Held lane: other ports and ingress go on | every window | passes at seeds 1 to 16; ingress 0.773 to 0.796 beat a cycle while lane 0 is held | same (`held`) |
+| 64-byte SDUs only (reported) | about 0.6 | 0.709 to 0.736 | same |
+| Held lane: other ports and ingress go on | every window | passes at seeds 1 to 64; ingress 0.765 to 0.802 beat a cycle while lane 0 is held | same (`held`) |
 | Utilization, lanes and spine | 54% | lane 54.0%, spine 53.5% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M4 |
 | Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T16, U7 |
 | Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` in M4 |
@@ -44,61 +46,72 @@ specification's estimates.
 | Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S10, U7 |
 | Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S10, U7 |
 | Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M4 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 86.7%, 100% | S10, U7 |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 90% (27 of 30), 100% | function checks on the SRAM models of 0e8c7d5 (`runs/macro_models.rst`); 1.0 had top 86.7% (U7) |
 | Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | S10, U7 |
 
 ## Status
 
-Both levels are signed off. `make signoff` M4, from a clean worktree of
-commit 6817cd1 with an empty build folder, rebuilt the lane and the top to
-GDS and gave SIGNOFF PASS for `rlc_lane` (S10, 27 checks passed) and for
-`rlc_array` (U7, 29 checks passed), and every project check passed: the
-scan shift of every chain, the four-state reset check, the exception
-coverage, the lane's equivalence proof, the hand-off views and their
-checks, the protocol models, the target measurements, flat timing and the
-flat clock figures (15 steps, none failed). The commits after 6817cd1
-change documents and records, the script that writes the flat timing
-excerpt (which now also prints each run's worst paths, and was run again
-on F5's reports), the simulator's make rule and the new seed sweep script
-(`scripts/bench_sweep.sh`). None of them changes a layout, a sign-off
-input or a verdict.
+Release 1.0 (commit e9da252) is signed off: `make signoff` M4 gave
+SIGNOFF PASS for `rlc_lane` (S10) and `rlc_array` (U7) with every project
+check passing, and the release runs S11 and U8 passed.
 
-Release 1.0 is commit e9da252 (see Releases). Its design, bench,
-constraints, flow and sign-off configuration are those of 6817cd1, where M4
-ran. The release runs, `signoff run --release` on each level at 3d3dbcd on
-M4's layouts, gave SIGNOFF PASS for `rlc_lane` (S11, 28 checks) and for
-`rlc_array` (U8, 30 checks), each with its figures compared with M4's
-record and nothing open. `signoff/pending` is empty.
+Release 1.1 is in progress and not signed off. What has landed since 1.0:
 
-CI passed at 4ab3a94 (13 of 13, 11.6 minutes) and runs again on every
-commit.
+- The backpressure miss of RTL 1bdcaba has its cause: the bench's checker
+  dropped a legal reservation order. The checker is fixed, and
+  `padding_order` aims at the case on the final RTL. A 64-seed sweep (W3)
+  of the final bench passes all 768 runs.
+- The SRAM models give read data only in the cycle after a read, as the
+  macros promise. Top mutant 23 is now caught; the top scores 27 of 30.
+- New bench runs cover the SN wraps (the 18-bit wrap in the seed sweep
+  only), SDUs up to 9,000 bytes with budgets up to 65,535, flushes during
+  ingress, repeated flush and read commands, share review cases S2, S3 and
+  S4, design review P1, the held share's lower bound and mutant 92. Each was
+  seen to fail on a fault in a copy of the RTL (`tests/faults/`).
+- `share_s3` found a deadlock in the spine: a parked bearer with a waiting
+  flush was never loaded again. It is fixed in the RTL (4923b93) and
+  carried into the released top layout by a functional ECO stage
+  (`11_fix`, run T18: 276 cells added, 154 removed, no router violation).
+  The routed top proves equal to the fixed RTL, and its sign-off slack,
+  electrical and IR checks pass (U9, U11).
+- Lane survivors 4, 24, 96 and 100 and top survivor 17 are answered by
+  masked equivalence proofs (`make survivor-proofs`, in `make test`), and
+  lane 22 by a cycle count.
+- The top's synthesized netlist proves equal to the RTL at every output
+  and macro pin (`make top-rtl-equivalence`, in `make test`). The
+  sign-off's RTL check leaves 7 of 39,618 compare points
+  (`u_ingress.sdu_length[1]` to `[4]` and three `u_resv_arbiter` fit
+  registers) to random cycles, because synthesis built their sums as whole
+  adder trees; our proof covers them only through the outputs they reach.
+- The PDU_COUNT crossing of each lane could be loaded while it changed
+  after a core reset that landed mid-handshake (a proof's counterexample).
+  The core side of the handshake now takes no reset (6287d28), the
+  stability check is proved on the fixed node, and the fix reaches the
+  released lane layout by the lane's ECO stage (20 cells added, 9 removed,
+  `runs/lane_fix_eco.rst`). The final lane proves equal to the fixed RTL in
+  `make lane-equivalence`, which CI runs.
+- `tools/require.sh` checks every command, module and platform that the
+  build needs, CI installs rumur and Pillow, and `make test` now runs the
+  protocol models.
 
-Closed in the last round:
-- The flush deadlock of the pipeline model: a waiting flush parks with its
-  flag; `make model` passes and its negative runs fail.
-- Isolation of a held lane: a share per lane of the bearer table's places
-  (plan, Lane share). The `held` and `flush_held` runs pass at seeds 1 to 16.
-- Throughput with margin at every seed, over an eight-slot workload, with
-  the grant latency cut from 17 to 15 cycles.
-- The lane's equivalence proof decides in CI (8 s).
-- Both levels at 54% within the die-area goal, the lane's shapes inside its
-  outline with one abstract for router, sign-off and hand-off, one scan rule
-  for synchronizers at both levels, and the top's reset exceptions narrowed
-  from 5,180 endpoints to 9.
-- The top's mutant score, from 25 of 30 in U6 to 26 of 30 in U7, by a
-  bound on the lone grant's latency that the interface note states.
+Open:
 
-Open, none of them a sign-off item:
-- Mutant survivors with written arguments but no test (verification note,
-  Sign-off checks): lane 4, 22, 24, 96 and 100, top 14, 17 and 23, and
-  top 28, whose argument is not a proof.
-- Review cases with no run of their own (verification note, What is not
-  checked), among them design review P1 (256 reservations of one bearer
-  behind a held head) and the reservation order between two lanes under
-  the share.
-- The small-SDU rate (0.710 to 0.732) is below the mixed workload's, since
-  the segmenter serves one piece a cycle for four lanes; the lane share
-  costs up to 2.7% there (run record, Flush deadlock and the lane share).
+- Release 1.1 is not signed off. It needs `make signoff` on the final
+  commit, from a worktree inside the project's parent folder so that the
+  lock is compared, and then `signoff run --release` on each level.
+  `make signoff` M5 ran at 89b9f4b, before the lane fix: it rebuilt R8 and
+  T16 and applied the top's ECO from a clean worktree, and gave SIGNOFF
+  PASS for the lane (26 checks). The top's bench check stopped on a
+  malformed FIGURE line of `padding_order`, fixed in d95b384 (a bench check
+  of the top on that commit passed, 16 of 16); its other checks are in
+  `runs/README.rst`.
+- The final lane (PDU_COUNT fix by ECO) has passed only the sign-off's
+  slack, electrical and IR checks and its equivalence proof; the top has
+  not been rebuilt on its views, and flat timing and the hand-off views
+  were not run on it.
+- Top survivor 28 has no proof or run, and top survivor 14 is proved only
+  for the age half of PDU_COUNT's bound.
+- The small-SDU rate (0.709 to 0.736) is below the mixed workload's.
 - Five gcell edges of the top's global route exceed their adjusted
   capacity; detailed routing closes with no violation.
 - Every timing, power and IR figure that passes through an SRAM rests on
@@ -112,6 +125,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 | Release | Commit | What changed | `make signoff` | Release runs |
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
+| 1.1 | not yet released | Loader fix (top ECO T18) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs | not yet run on the final commit (M5 at 89b9f4b, before the lane fix) | not run |
 
 ## Layout of the repository
 
@@ -169,12 +183,15 @@ both before `make test`.
 
 ## Where the figures come from
 
-The lane's layout is route R8 and the top's is route T16, both on the RTL
-of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
+The figures of the targets table below the bench rows are release 1.0's.
+The checked-out commit's layouts are R8 and T16 with the ECO stages of the
+two fixes applied; their own figures are in `runs/lane_fix_eco.rst` and
+`runs/top_fix_eco.rst`. In release 1.0 the lane's layout is route R8 and
+the top's is route T16, both on the RTL of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
 DEF checksums as the earlier M2, and its sign-offs S10 and U7, target
 measurements and flat timing F5 give the figures above. G5 is the worst
 slack through each lane port group on F5's inputs. The bench figures are
-from the seed sweep W1 of the final bench (ef4eebb) on RTL 3c4b073, run with
-`scripts/bench_sweep.sh` of c14c2ae. The picture is of T16. The runs
+from the 64-seed sweep W3 (commit b82299c, RTL 4923b93), run with
+`scripts/bench_sweep.sh`. The picture is of T16. The runs
 are listed in `runs/README.rst`, and M4 and the release runs are recorded
 in `runs/release_signoff.rst`.
