@@ -147,18 +147,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the testbench and the mutants on the RTL of both levels, the lane
-through placement with its floorplan and scan check (and that check on a
-bad input), the equivalence proof of the placed lane against the RTL (and
-the same proof on a netlist with one cell changed), the early sign-off of
-both levels, the target measurements on their bad inputs and the
-four-state reset check, and ends with a line of passed and failed steps.
+It runs the testbench and the mutants on the RTL of both levels, the
+protocol models, the survivor proofs, the lane through placement with its
+floorplan check (and that check on a bad input), the lane through its ECO
+stage with the equivalence proof of the final lane against the RTL (and the
+same proof on a netlist with one cell changed), the early sign-off of both
+levels, the proof of the synthesized top against the RTL and its bad
+inputs, the target measurements on their bad inputs and the four-state
+reset check, and ends with a line of passed and failed steps.
 
 `make signoff` builds both levels from the checkout to GDS, runs the whole
 sign-off of each with `--record`, then the project's own checks: the scan
 shift of every chain (`make scan-lane scan-top`), the four-state reset
 check, the exception coverage (`make exceptions`), the lane's equivalence
 proof, the hand-off views and their checks (`make views-check`), the
+proofs of the synthesized and routed top against the RTL, the
 protocol models (`make model`), the target measurements (`make targets`)
 and flat timing with the flat clock figures (`make flat-timing
 flat-clocks`). `make views` writes the hand-off views of both levels (GDS,
