@@ -149,7 +149,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the testbench and the mutants on the RTL of both levels, the
 protocol models, the survivor proofs, the lane through placement with its
-floorplan check (and that check on a bad input), the lane through its ECO
+floorplan and scan check (and that check on a bad input), the lane through its ECO
 stage with the equivalence proof of the final lane against the RTL (and the
 same proof on a netlist with one cell changed), the early sign-off of both
 levels, the proof of the synthesized top against the RTL and its bad
