@@ -794,8 +794,10 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - R8 and T16 rebuilt, top ECO T18, both sign-offs with --record, project checks
      - 
      - 
-     - lane SIGNOFF PASS (26 checks, lock not applicable outside the project's folder); top bench
-       error on padding_order's FIGURE line (fixed in d95b384); see the status in the README
+     - lane SIGNOFF PASS (26 checks, lock not applicable outside the project's folder); top: 23
+       checks passed (equiv and rtl of the ECO'd T18 among them, gatesim 24 of 24), bench error on
+       padding_order's FIGURE line (fixed in d95b384), and the run was stopped during mutants,
+       with drc, antenna, frozen and record not reached
    * - Lane ECO
      - 6287d28 to 56f552c
      - lane, R8 with the PDU_COUNT fix

@@ -101,10 +101,11 @@ Open:
   lock is compared, and then `signoff run --release` on each level.
   `make signoff` M5 ran at 89b9f4b, before the lane fix: it rebuilt R8 and
   T16 and applied the top's ECO from a clean worktree, and gave SIGNOFF
-  PASS for the lane (26 checks). The top's bench check stopped on a
-  malformed FIGURE line of `padding_order`, fixed in d95b384 (a bench check
-  of the top on that commit passed, 16 of 16); its other checks are in
-  `runs/README.rst`.
+  PASS for the lane (26 checks). At the top 23 checks passed, equiv and
+  rtl of the ECO'd layout and gatesim among them; the bench check stopped
+  on a malformed FIGURE line of `padding_order`, fixed in d95b384 (a bench
+  check of the top on that commit passed, 16 of 16), and the run was
+  stopped during mutants to end the session, before drc and record.
 - The final lane (PDU_COUNT fix by ECO) has passed only the sign-off's
   slack, electrical and IR checks and its equivalence proof; the top has
   not been rebuilt on its views, and flat timing and the hand-off views
