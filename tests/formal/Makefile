@@ -26,6 +26,15 @@ lane_regs_stable_rtl_bad := lane_regs STABLE lane_fix_ack_reset
 lane_regs_fresh_rtl := lane_regs FRESH none
 lane_regs_fresh_rtl_bad := lane_regs FRESH lane_fix_sticky_ack
 
+# Top 28: a directed run of the whole array, once on the RTL with the first patch and once with the
+# second (name, RTL, patch of the reaching run, patch of the caught run).
+abt_park_top28 := checkout none survivor_top28
+abt_park_release := release none survivor_top28
+abt_park_bad_reach := checkout survivor_top28_bad_reach survivor_top28
+abt_park_bad_catch := checkout none survivor_top28_bad_catch
+PARK_RUNS := abt_park_top28 abt_park_release
+PARK_BAD := abt_park_bad_reach abt_park_bad_catch
+
 PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17 \
   lane_regs_fresh_top14 lane_regs_fresh_rtl lane_regs_stable_rtl
 BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad lane_regs_fresh_bad lane_regs_fresh_rtl_bad \
@@ -140,3 +149,39 @@ $(filter-out lane_regs_stable_rtl_bad lane_regs_stable_release,$(BAD)) lane_regs
 	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
 	  || { echo "$@: the bad input was not caught"; exit 1; }
+
+# TOP 28 RUNS
+# The run is built with the sign-off bench's Verilator options. The reaching run must park bearer 1
+# with 64 reservations in lane 0, fill it again and end with no check failing. The caught run must
+# stop on one of the bearer table's own checks. A bad input passes only where the verdict changes:
+# parking that skips such a count is not reached, and the same fault in lane 3 is not caught.
+.PHONY: top28 top28-bad $(PARK_RUNS) $(PARK_BAD)
+top28: $(PARK_RUNS)
+top28-bad: $(PARK_BAD)
+
+PARK_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 2
+
+define park_build
+	rm -rf $(OUT)/$(1)/$(2) && mkdir -p $(OUT)/$(1)/$(2)/tb
+	$(if $(filter release,$(word 1,$($(1)))),git -C $(REPO) archive $(RELEASE_COMMIT) rtl tb/rlc_array_tb.f | tar -x -C $(OUT)/$(1)/$(2),cp -r $(REPO)/rtl $(OUT)/$(1)/$(2)/ && cp $(REPO)/tb/rlc_array_tb.f $(OUT)/$(1)/$(2)/tb/)
+	$(if $(filter none,$(3)),,patch -d $(OUT)/$(1)/$(2) -p1 --quiet < $(REPO)/tests/faults/$(3).patch)
+	cd $(OUT)/$(1)/$(2) && grep -v '^tb/' tb/rlc_array_tb.f > files.f \
+	  && verilator $(PARK_OPTIONS) --Mdir obj --top-module abt_park_reach_tb -o reach -f files.f \
+	  $(CURDIR)/abt_park_reach_tb.sv > build.log 2>&1
+	cd $(OUT)/$(1)/$(2) && timeout 600 obj/reach +verilator+seed+1 +verilator+rand+reset+2 > run.log 2>&1; echo $$? > run.status
+endef
+
+$(PARK_RUNS) $(PARK_BAD):
+	$(call park_build,$@,reach,$(word 2,$($@)))
+	$(call park_build,$@,caught,$(word 3,$($@)))
+	@reached=no; caught=no; \
+	grep -q '^REACHED' $(OUT)/$@/reach/run.log && [ "$$(cat $(OUT)/$@/reach/run.status)" = 0 ] && reached=yes; \
+	grep -q 'Assertion failed in abt_park_reach_tb.dut.u_abt' $(OUT)/$@/caught/run.log \
+	  && [ "$$(cat $(OUT)/$@/caught/run.status)" != 0 ] && caught=yes; \
+	echo "$@: reached $$reached, caught $$caught"; \
+	case $@ in \
+	  abt_park_bad_reach) test $$reached = no ;; \
+	  abt_park_bad_catch) test $$reached = yes && test $$caught = no ;; \
+	  *) test $$reached = yes && test $$caught = yes ;; \
+	esac
