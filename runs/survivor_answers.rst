@@ -395,3 +395,106 @@ Bench
 
 No run was added to ``tb/rlc_array_tb_survivors.svh``, so the sign-off's
 bench time is unchanged.
+
+Top 28 (second round)
+---------------------
+
+Top 28 is answered by a run, since no proof can hold. The argument above
+assumed that a bearer with 64 reservations in lane 0 stands at the lane's
+head. It does not when the reservations arrive one a cycle. The grant
+queue's prefetch read waits for a cycle without a write, so with a write in
+every cycle its two head registers drain after two pops and stay empty while
+the macro fills. The segmenter's head register is then invalid, ``head_refs``
+is 0 for the bearer, and its entry is parkable with a lane 0 count of 64. A
+fill in those cycles parks it, and the fill that brings it back reads bit 6
+of ``fill_lanes``. Line 505 of release 1.0 opens the block that loads this
+register. The fix of 4923b93 left that block as it was, and the run was made
+on both versions.
+
+``tests/formal/abt_park_reach_tb.sv`` drives the whole array at its ports
+from reset and is built with the sign-off bench's Verilator options. It
+sends one single-beat SDU, makes no ring access and holds every grant until
+it is taken:
+
+- Lanes 1 to 3 never take a beat. Each uses up its job credits on bearers 6,
+  11 and 16 and keeps every later reservation, so eleven bearers are held
+  by those lanes.
+- Bearer 1 is installed first, in entry 0, and then gets 80 grants on port
+  0. Lane 0 takes every beat.
+- When port 0's claims reach 64, bearers 5, 10 and 14 are granted again and
+  bearer 40 misses. A one-beat SDU of bearer 41 has just taken the table's
+  free entry, so the miss finds every entry held and parks the first
+  parkable one, bearer 1.
+
+``make -C tests/formal top28`` builds the run twice. The RTL with the first
+patch must print the parking and the second fill and end with no check
+failing. The RTL with the second patch must stop on one of the bearer
+table's checks. ``top28-bad`` runs the same verdict on two bad inputs:
+``survivor_top28_bad_reach`` keeps an entry from parking while bit 6 of its
+lane 0 count is set, so the cycles must not be reached, and
+``survivor_top28_bad_catch`` drops bit 6 of lane 3, which this run never
+sets, so it must not be caught. We ran on commit 9bec231 (RTL of 6287d28)
+and on the RTL of release 1.0 (e9da252), one target at a time, into
+``build/top28/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+     - Bad input
+     - Result
+     - Time
+   * - top 28 (``survivor_top28.patch``), RTL of 6287d28
+     - Run ``abt_park_top28``
+     - ``abt_park_bad_reach``: not reached. ``abt_park_bad_catch``:
+       reached, not caught. Both as required.
+     - Reached and caught
+     - 39 s, bad inputs 40 s and 42 s
+   * - top 28, RTL of release 1.0
+     - Run ``abt_park_release``
+     - As above
+     - Reached and caught
+     - 39 s
+
+On both RTL versions the unpatched run prints::
+
+   cycle 660: bearer 1 parked, lane counts 64 0 0 0, head register valid 0
+   cycle 669: bearer 1 filled from its slot, lane 0 count 64
+   REACHED: bearer 1 parked with lane 0 count 64, filled again with 64
+
+The mutant fills bearer 1 again with a lane 0 count of 0 while next and
+served numbers still differ by 64. Two cycles later the bearer table's check
+that the lane counts add up to the outstanding reservations fails::
+
+   cycle 669: bearer 1 filled from its slot, lane 0 count 0
+   [671000] %Error: abt.sv:927: Assertion failed in abt_park_reach_tb.dut.u_abt: 'assert' failed.
+
+Both simulators name line 927, the line after that check. A scratch run with
+the bearer table's flags printed shows ``entry_counts_ok`` low for bearer
+1's new entry from cycle 670 and ``slot_counts_ok`` high throughout.
+
+The team's simulator, run by hand on the same files
+(``build/top28/sim_team``), gives the same parking and second fill one
+cycle later in its count. It exits 0 on the RTL and 1 on the mutant with the
+same check failing.
+
+What stays open:
+
+- The run catches the mutant only through the RTL's own check. In a scratch
+  copy of the stimulus with that check turned off, the grant ready, grant
+  accept, beat valid and end-of-grant ports were equal for 3,000 cycles.
+  The mutant's count is 0 where the original's is 64. It wraps to 127 at the
+  bearer's first serve and ends at 64 when none is left. Lane 0 therefore
+  holds bearer 1 with nothing outstanding, against the interface note's
+  share rule (a lane holds a bearer while it has an unserved reservation of
+  it). A port would show this only if ``grant0_ready`` fell because of the
+  extra holding. That needs lane 0 to hold two other bearers at the same
+  time and the share sum to stand at 16, and no run tried it.
+- We did not check whether the sign-off's mutant draw keeps the RTL's
+  concurrent checks. If it drops them, this run does not catch the mutant
+  there.
+- No entry was added to the bench. A bench entry would need the grants
+  above with the lanes' ready held as stated, about 3,300 cycles, and the
+  bearer table's checks left on, which the bench's Verilator build does by
+  default.
