@@ -25,6 +25,8 @@ lane_regs_stable_rtl := lane_regs STABLE none
 lane_regs_stable_rtl_bad := lane_regs STABLE lane_fix_ack_reset
 lane_regs_fresh_rtl := lane_regs FRESH none
 lane_regs_fresh_rtl_bad := lane_regs FRESH lane_fix_sticky_ack
+lane_regs_value_rtl := lane_regs VALUE none
+lane_regs_value_rtl_bad := lane_regs VALUE survivor_top14_bad_value
 
 # Top 28: a directed run of the whole array, once on the RTL with the first patch and once with the
 # second (name, RTL, patch of the reaching run, patch of the caught run).
@@ -36,16 +38,16 @@ PARK_RUNS := abt_park_top28 abt_park_release
 PARK_BAD := abt_park_bad_reach abt_park_bad_catch
 
 PROOFS := out_port_lane4 out_port_lane96 grant_queue_lane100 read_engine_lane24 stage_buf_top17 \
-  lane_regs_fresh_top14 lane_regs_fresh_rtl lane_regs_stable_rtl
+  lane_regs_fresh_top14 lane_regs_fresh_rtl lane_regs_stable_rtl lane_regs_value_top14 lane_regs_value_rtl
 BAD := out_port_bad grant_queue_bad read_engine_bad stage_buf_bad lane_regs_fresh_bad lane_regs_fresh_rtl_bad \
-  lane_regs_stable_rtl_bad lane_regs_stable_release
+  lane_regs_stable_rtl_bad lane_regs_stable_release lane_regs_value_bad lane_regs_value_rtl_bad
 
 # Top 14 and its bad inputs are judged on the lane node of release 1.0, where the mutant was made.
 RELEASE_COMMIT := e9da252
 
-# The held copy's stability on the release node, which fails there as well as on top 14, and the
-# value half of PDU_COUNT's age bound on top 14, which PDR has not decided. Neither is in all.
-NODE_OPEN := lane_regs_stable_top14 lane_regs_value_top14
+# The held copy's stability on the release node, which fails there as well as on top 14. It is not
+# in all.
+NODE_OPEN := lane_regs_stable_top14
 
 # Bounded searches with every lookup accepted at once: lane 22 is expected to fail (its reads move),
 # and lane 24, whose reads do not move, to pass to the same depth.
@@ -91,7 +93,7 @@ endef
 # patch applied to the node itself.
 NODE_RULES := lane_regs_fresh_top14 lane_regs_fresh_bad lane_regs_stable_top14 lane_regs_stable_bad \
   lane_regs_value_top14 lane_regs_value_bad lane_regs_stable_release lane_regs_stable_rtl lane_regs_stable_rtl_bad \
-  lane_regs_fresh_rtl lane_regs_fresh_rtl_bad
+  lane_regs_fresh_rtl lane_regs_fresh_rtl_bad lane_regs_value_rtl lane_regs_value_rtl_bad
 $(NODE_RULES): prepare = $(call prepare_node,$(1))
 
 define prepare_node
@@ -119,10 +121,10 @@ BAD_DEPTH ?= 12
 out_port_bad: BAD_DEPTH = 4
 stage_buf_bad: BAD_DEPTH = 8
 # Sixteen ring cycles take up to 192 steps after the first reset.
-lane_regs_fresh_bad lane_regs_fresh_rtl_bad lane_regs_stable_bad lane_regs_value_bad: BAD_DEPTH = 240
+lane_regs_fresh_bad lane_regs_fresh_rtl_bad lane_regs_stable_bad lane_regs_value_bad lane_regs_value_rtl_bad: BAD_DEPTH = 240
 
 # Only a proof that ends in PASS passes; a failure, an error, a time-out or an unknown ends the rule in error.
-$(PROOFS) read_engine_link_lane24 lane_regs_stable_top14 lane_regs_value_top14:
+$(filter-out lane_regs_value_top14 lane_regs_value_rtl,$(PROOFS)) read_engine_link_lane24 lane_regs_stable_top14:
 	$(call prepare,$@)
 	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (PASS, rc=0)' $(OUT)/$@/sby.log || { echo "$@: not proved"; exit 1; }
@@ -142,13 +144,23 @@ lane_regs_stable_rtl_bad lane_regs_stable_release:
 	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'failed assertion' $(OUT)/$@/sby.log \
 	  || { echo "$@: the bad input was not caught"; exit 1; }
 
-$(filter-out lane_regs_stable_rtl_bad lane_regs_stable_release,$(BAD)) lane_regs_stable_bad lane_regs_value_bad:
+$(filter-out lane_regs_stable_rtl_bad lane_regs_stable_release,$(BAD)) lane_regs_stable_bad:
 	$(call prepare,$@)
 	sed -i -e '/^depth /d' -e 's/^mode .*/mode bmc\ndepth $(BAD_DEPTH)/' -e 's/^abc pdr/smtbmc yices/' \
 	  -e 's/^read_slang /read_slang -D PORTS_ONLY /' $(OUT)/$@/$(JOB)
 	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
 	@grep -q 'DONE (FAIL, rc=2)' $(OUT)/$@/sby.log && grep -q 'Assert failed' $(OUT)/$@/sby.log \
 	  || { echo "$@: the bad input was not caught"; exit 1; }
+
+# PDR did not decide the value claims, so they are proved by k-induction with the harness's
+# strengthening. The induction fails at 100 steps and holds at 110, and 120 leaves a margin.
+VALUE_DEPTH ?= 120
+
+lane_regs_value_top14 lane_regs_value_rtl:
+	$(call prepare,$@)
+	sed -i -e 's/^mode prove/mode prove\ndepth $(VALUE_DEPTH)/' -e 's/^abc pdr/smtbmc yices/' $(OUT)/$@/$(JOB)
+	cd $(OUT)/$@ && timeout 1800 sby -f $(JOB) > sby.log 2>&1; tail -n 1 $(OUT)/$@/sby.log
+	@grep -q 'DONE (PASS, rc=0)' $(OUT)/$@/sby.log || { echo "$@: not proved"; exit 1; }
 
 # TOP 28 RUNS
 # The run is built with the sign-off bench's Verilator options. The reaching run must park bearer 1

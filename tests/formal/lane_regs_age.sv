@@ -149,6 +149,69 @@ module lane_regs_age (
       assert (16'(dut.count_ring - mark) <= 16'(dut.pdu_count - mark));
     end
   end
+
+`ifndef PORTS_ONLY
+  // VALUE STRENGTHENING
+  // Each copy loaded in the window lies behind pdu_count by no more than the mark does. The
+  // differences are taken modulo 2**16 and stay far below a wrap, because the window is bounded in
+  // clk cycles through its ring edges. The bounds of 4 and 8 clk cycles to a ring edge are looser
+  // than the clocks' 4 to 6, to leave room for the edge being seen up to a cycle late.
+  logic       held_window = 1'b0;   // count_held was loaded inside the window
+  logic       ring_window = 1'b0;   // count_ring was loaded from such a copy
+  logic [7:0] elapsed = 8'd0;       // clk edges since the window opened, counting that one
+  logic [3:0] since_edge = 4'd0;    // clk edges since the last counted ring edge
+  logic       counting;
+  logic       counted_edge;
+
+  assign counting = marked && !closed && mark_age != 5'd17;
+  assign counted_edge = marked && ring_clk && !ring_seen && mark_age != 5'd17;
+
+  always_ff @(posedge clk) begin
+    if ((marked || opening) && rst_n && !dut.request && !dut.acknowledge_core) begin
+      held_window <= 1'b1;
+    end
+    if (opening) begin
+      elapsed <= 8'd1;
+      since_edge <= 4'd0;
+    end else if (marked && mark_age != 5'd17) begin
+      elapsed <= elapsed + 8'd1;
+      since_edge <= counted_edge ? 4'd0 : since_edge + 4'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && dut.request_ring && !dut.acknowledge) begin
+      ring_window <= held_window;
+    end
+  end
+
+  always_comb begin
+    assert (mark_age <= 5'd17);
+    if (marked) begin
+      assert (ring_rst_n && ring_reset_length == 3'd4);
+    end else begin
+      assert (mark_age == 5'd0 && !held_window && !ring_window);
+    end
+    if (counting) begin
+      // window length
+      assert (since_edge <= 4'd7);
+      assert (elapsed <= 8'(8 * mark_age) + 8'(since_edge) + 8'd1);
+      assert (8'(4 * mark_age) <= elapsed + 8'd3);
+      assert (16'(dut.pdu_count - mark) <= 16'(elapsed));
+
+      // copies from the window
+      if (held_window) begin
+        assert (16'(dut.pdu_count - dut.count_held) <= 16'(dut.pdu_count - mark));
+      end
+      if (ring_window) begin
+        assert (16'(dut.pdu_count - dut.count_ring) <= 16'(dut.pdu_count - mark));
+      end
+      if (mark_age == 5'd16) begin
+        assert (ring_window);
+      end
+    end
+  end
+`endif
 `endif
 
 endmodule
