@@ -498,3 +498,117 @@ What stays open:
   above with the lanes' ready held as stated, about 3,300 cycles, and the
   bearer table's checks left on, which the bench's Verilator build does by
   default.
+
+Top 14, value half (second round)
+---------------------------------
+
+The value claim now proves for the mutant on release 1.0's node and for
+today's node, so both halves of the PDU_COUNT bound of the interface note
+(Configuration ring) hold for top 14 in the two-clock model. The runs used
+the harness and Makefile of 8a8a2db, the node of e9da252 with
+``survivor_top14.patch`` and today's node of 6287d28, through
+``make -C tests/formal OUT=build/top14v/final TARGET``. Variant runs are
+in ``build/top14v``.
+
+The strengthening sits in ``lane_regs_age.sv`` under ``VALUE`` and is left
+out of the bad inputs' searches. Two flags record that ``count_held`` was
+loaded inside the window and that ``count_ring`` was loaded from such a
+copy. Each flagged copy is asserted to lie behind ``pdu_count`` by no more
+than the mark does, with the differences taken modulo 2\ :sup:`16`, so a
+wrap of the count inside the window does no harm. A count of ``clk``
+cycles since the window opened bounds the count's distance from the mark,
+and it is held between 4 and 8 cycles for each ring edge, so the differences
+stay far from a wrap. The ring copy must also come from the window by the
+16th edge, which is ``FRESH`` in the same terms. No relation between the
+handshake's phases had to be written out, because the induction spans a
+whole handshake from any phase. It fails at 100 steps and holds at 110 on
+both nodes, and the targets run 120.
+
+PDR treats every assertion as an output of its own, so the strengthening
+did not help it. With the assertions of a first form of the strengthening
+joined into one output it was still open at frame 110 after 20 minutes, and
+we stopped it. The value targets
+therefore use k-induction (``smtbmc yices``), and both join ``proofs``. A
+k-induction run starts its base case and its induction at once, so each
+target takes two solver processes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Claim
+     - Engine
+     - Result
+     - Time
+   * - release 1.0 node with top 14 (``lane_regs_value_top14``)
+     - ``VALUE``
+     - k-induction, 120 steps
+     - PASS
+     - 98 s
+   * - today's node (``lane_regs_value_rtl``)
+     - ``VALUE``
+     - k-induction, 120 steps
+     - PASS
+     - 89 s
+   * - release 1.0 node unpatched (``v_release``)
+     - ``VALUE``
+     - k-induction, 120 steps
+     - PASS
+     - 117 s
+   * - release 1.0 node with top 14 (``v_or``)
+     - ``VALUE``, all assertions as one output
+     - PDR
+     - undecided at frame 110, stopped
+     - 20 min
+   * - release 1.0 node, request never dropped (``lane_regs_value_bad``)
+     - ``VALUE`` alone
+     - search from reset to 240 steps
+     - fails at step 165
+     - 6 s
+   * - today's node, ring copy one count ahead
+       (``lane_regs_value_rtl_bad``, ``survivor_top14_bad_value.patch``)
+     - ``VALUE`` alone
+     - search from reset to 240 steps
+     - fails at step 165
+     - 6 s
+   * - the same two bad inputs (``full_lane_regs_value_bad``,
+       ``full_lane_regs_value_rtl_bad``)
+     - ``VALUE`` with the strengthening
+     - k-induction, 120 steps
+     - not proved: the induction fails on the window flag, and the base case
+       fails at step 84 on the ring copy's distance
+     - 55 s, 14 s
+
+At step 165 the first bad input leaves PDU_COUNT at 0 with the mark at 4
+and the count at 48. The second reads 1 while the count has stayed at 0
+since the mark.
+
+The ``FRESH`` and ``STABLE`` targets were run again from the same commit
+and gave their verdicts as before. ``lane_regs_fresh_top14``,
+``lane_regs_fresh_rtl`` and ``lane_regs_stable_rtl`` prove in 9 s, 3 s
+and 3 s. ``lane_regs_fresh_bad`` and ``lane_regs_fresh_rtl_bad`` fail at
+step 165, ``lane_regs_stable_bad`` at step 214,
+``lane_regs_stable_rtl_bad`` at step 259 (138 s) and
+``lane_regs_stable_release`` at step 267 (112 s). PDR's failing steps
+differ from the earlier runs, as they did between those runs.
+
+What the proof covers and what stays open:
+
+- The model lets every flop take the value its input had before the step.
+  When ``count_held`` changes in the step of a ring edge, the ring side
+  loads the whole old copy, or the whole new one a step later. ``VALUE``
+  therefore shows that every whole copy is a count that ``pdu_count`` held.
+  It says nothing of a flop that samples a changing input, which in silicon
+  can go metastable or take the bits of two counts.
+- On release 1.0's node, with the mutant or without it, ``STABLE`` fails,
+  so such samples can happen there, and ``VALUE`` does not exclude a
+  PDU_COUNT that was never held. The finding on the PDU_COUNT crossing
+  stands for that node, and ``lane_regs_stable_top14`` stays outside
+  ``all``.
+- On today's node ``STABLE`` proves that the copy is steady over the two
+  ``clk`` edges before each load. That this is enough in silicon rests on
+  the crossing's timing, which no proof here covers.
+- The proofs hold for a ring period of 4 to 6 ``clk`` cycles, one ring reset
+  at the start and core resets that close the window. The claim is checked
+  in the ring cycle after the 16th edge only, and the ring's read path is
+  not driven (``ring_in`` is 0).
