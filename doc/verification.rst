@@ -1031,15 +1031,10 @@ counted. The survivors of this draw and what answers them:
    * - top 28
      - Bit 6 of lane 0's count of a parked bearer's reservations dropped
        when the bearer is installed again
-     - Open. The bit is set only if the bearer had 64 unserved reservations
-       in lane 0 when it was parked. Lane 0's queue then holds only that
-       bearer's reservations, so the bearer stands at its head, which keeps
-       the entry from being parked. The exception is the two cycles after
-       lane 0 pops another bearer's reservation, when the 64th reservation
-       can only just be arriving. No test reaches those cycles, and the
-       argument is not a proof. If they are reached, the count wraps as the
-       reservations are served, and lane 0 counts as holding the bearer
-       until it is parked again.
+     - Open at this draw. The argument then given, that a bearer with 64
+       unserved reservations in lane 0 stands at the lane's head and so
+       cannot be parked, is wrong: see `Answers to the survivors of release
+       1.0`_.
    * - top 102
      - A configuration command starts again while it runs
      - Flush run, configure sweep. The repeat checks the bearer again two
@@ -1148,18 +1143,27 @@ proofs run in SymbiYosys (``runs/survivor_answers.rst``).
        result from the held row
      - 
    * - top 14
-     - Half proved: ``lane_regs_fresh_top14`` shows, with both clocks,
-       that the ring side takes a copy made within any window of 16 ring
-       cycles, for the mutant and the RTL. That PDU_COUNT is a value that
-       the count held in the window did not decide (PDR past frame 115
-       after 25 minutes).
-     - The request never dropped: fails at step 165
+     - Proved in the two-clock model of one lane node: with the mutant on
+       release 1.0's node, the ring side holds within 16 ring cycles a copy
+       made in the window (``lane_regs_fresh_top14``) whose value
+       ``pdu_count`` held in the window (``lane_regs_value_top14``,
+       k-induction at 120 steps, 98 s). ``lane_regs_value_rtl`` proves the
+       same on today's node. A sample taken while the copy changes, which
+       the stability check finds on release 1.0's node, lies outside the
+       model.
+     - The request never dropped: fails at step 165. A ring copy one count
+       ahead on today's node: fails at step 165
    * - top 28
-     - Open. A proof needs port 0's claims, the reservation arbiter's
-       pipeline, lane 0's grant queue and the segmenter together, and no
-       run reaches the two cycles.
-     - 
-
+     - Caught by a directed run of the array (``abt_park_top28``, in
+       ``make survivor-proofs``). Lane 0's grant queue takes a write in
+       every cycle, so its prefetch never runs and its head registers stay
+       empty while 64 reservations of one bearer arrive. The bearer is then
+       parkable, a miss parks it, and the mutant installs it again with a
+       lane 0 count of 0. The bearer table's own count check fails two
+       cycles later. The same run catches it on release 1.0's RTL. With
+       that check off, no port differed in 3,000 cycles.
+     - Parking blocked while bit 6 is set: not reached. The same fault in
+       lane 3: reached, not caught
 On the SRAM models of 0e8c7d5 the release draw gives top 27 of 30 (90%)
 and 20 of 20, lane 27 of 30 and 18 of 20, with the survivors above.
 
@@ -1270,3 +1274,13 @@ What is not checked
   macro pin (run Q1, ``make top-rtl-equivalence``,
   ``runs/top_rtl_equivalence.rst``) covers them only through the outputs
   that they reach, not register by register.
+- The run that catches top 28 stands outside the bench, so the sign-off's
+  bench and mutant checks do not run it. It catches the mutant only
+  through the bearer table's own count check. The share rule that the
+  mutant breaks (lane 0 holding a bearer with nothing outstanding) would
+  show at ``grant0_ready`` only with lane 0 holding two more bearers and
+  the share sum at 16, and no run builds that case.
+- The PDU_COUNT proofs model each flop as taking a whole old or new value.
+  A sample of a changing copy, metastable or mixing two counts, is outside
+  them, and that the copy's two steady ``clk`` edges before each load
+  suffice in silicon rests on the crossing's timing.

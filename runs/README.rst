@@ -806,3 +806,19 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - +4.5
      - 20 cells added, 9 removed, 0 router violations; final lane equivalent to the fixed RTL
        (``lane_fix_eco.rst``)
+   * - P1
+     - 9bec231 (RTL 6287d28), and RTL e9da252
+     - top RTL, directed run
+     - top 28: ``abt_park_top28``, ``abt_park_release`` and two bad inputs
+     - 
+     - 
+     - reached and caught on both RTLs (bearer table's count check); bad inputs as required
+       (``survivor_answers.rst``)
+   * - P2
+     - 8a8a2db
+     - lane node, two clocks
+     - top 14, value half by k-induction at 120 steps, on the release node with the mutant and on
+       today's node, with bad inputs
+     - 
+     - 
+     - both proved (98 s, 89 s); bad inputs fail at step 165

@@ -76,7 +76,11 @@ Release 1.1 is in progress and not signed off. What has landed since 1.0:
   electrical and IR checks pass (U9, U11).
 - Lane survivors 4, 24, 96 and 100 and top survivor 17 are answered by
   masked equivalence proofs (`make survivor-proofs`, in `make test`), and
-  lane 22 by a cycle count.
+  lane 22 by a cycle count. Top survivor 14 is proved for both halves of
+  PDU_COUNT's age bound in a two-clock model of the lane node. Top
+  survivor 28 is caught by a directed run of the array that parks a
+  bearer with 64 reservations in lane 0, through the bearer table's own
+  count check; it also runs in `make survivor-proofs`.
 - The top's synthesized netlist proves equal to the RTL at every output
   and macro pin (`make top-rtl-equivalence`, in `make test`). The
   sign-off's RTL check leaves 7 of 39,618 compare points
@@ -110,8 +114,10 @@ Open:
   slack, electrical and IR checks and its equivalence proof; the top has
   not been rebuilt on its views, and flat timing and the hand-off views
   were not run on it.
-- Top survivor 28 has no proof or run, and top survivor 14 is proved only
-  for the age half of PDU_COUNT's bound.
+- The run that catches top survivor 28 is not part of the bench, so the
+  sign-off's mutant check does not run it, and it sees the mutant only
+  through an RTL assertion. The PDU_COUNT proofs leave out a sample of a
+  changing copy.
 - The small-SDU rate (0.709 to 0.736) is below the mixed workload's.
 - Five gcell edges of the top's global route exceed their adjusted
   capacity; detailed routing closes with no violation.
