@@ -34,18 +34,18 @@ rlc_lane,bench_lone_stream_beats_per_cycle,1
 rlc_lane,bench_resume_latency_cycles,15
 rlc_lane,bench_resume_stream_beats_per_cycle,0.944
 rlc_lane,bench_small_lane_beats_per_cycle,0.719
-rlc_lane,bench_stall_ingress_beats_per_cycle,0.811
-rlc_lane,bench_stall_other_lane_beats_per_cycle,0.26
-rlc_lane,cell_area_um2,3553.41
+rlc_lane,bench_stall_ingress_beats_per_cycle,0.815
+rlc_lane,bench_stall_other_lane_beats_per_cycle,0.301
+rlc_lane,cell_area_um2,3553.73
 rlc_lane,core_area_um2,7544.28
 rlc_lane,die_area_um2,7631.06
 rlc_lane,excepted_endpoints,72
 rlc_lane,exceptions,14
-rlc_lane,hold_slack_ns,0.004467
+rlc_lane,hold_slack_ns,0.004463
 rlc_lane,max_delays_ns,1
 rlc_lane,period_ns,1
-rlc_lane,power_mw,16.6745
+rlc_lane,power_mw,16.7808
 rlc_lane,setup_slack_ns,0.060972
-rlc_lane,synth_cells,14182
+rlc_lane,synth_cells,14226
 rlc_lane,timed_endpoints,27090
-rlc_lane,wire_length_um,94466.2
+rlc_lane,wire_length_um,94491
