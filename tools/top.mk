@@ -240,6 +240,7 @@ $(eval $(call late_stage,11_fix,$(TOP_BUILD)/10_eco.odb $(LAYOUT_NETLIST) $(FIX_
 # The stage writes the final DEF after its database, so the checks of the routed stages keep a file of
 # their own, which top-route needs.
 $(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/11_fix.odb
+	@test -f $@
 $(TOP_BUILD)/final/layout_checks.txt: $(TOP_BUILD)/11_fix.odb
 	@grep -h "violations\|^\[INFO DRT-" $(TOP_BUILD)/logs/9_route.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/9_route/route_drc.rpt ]; then echo "route: the router left violations"; exit 1; fi
