@@ -197,3 +197,61 @@ $(PARK_RUNS) $(PARK_BAD):
 	  abt_park_bad_catch) test $$reached = yes && test $$caught = no ;; \
 	  *) test $$reached = yes && test $$caught = yes ;; \
 	esac
+
+# TOP 15 RUNS
+# A directed run of the array in which a core reset comes as a read command completes, with the pin
+# falling DELAY cycles after the acknowledge and held low for HOLD cycles. A configure and a read of
+# bearer 2 follow (name, patch of the reference build, patch of the caught build, DELAY, HOLD). The
+# reference must pass with the request falling at the release, and the caught build must fail a
+# check. A bad input passes only where that verdict changes as its comment says.
+cfg_restart_top15 := none survivor_top15 1 8
+# the same stuck reset on the ring side, which a single ring reset at the start never exercises
+cfg_restart_bad_catch := none survivor_top15_bad_catch 1 8
+# the configure drops bit 0 of the LCID, so the reference must fail its check
+cfg_restart_bad_check := survivor_top15_bad_check survivor_top15 1 8
+# a pin that falls at the acknowledge, so the request falls before the release
+cfg_restart_bad_window := none survivor_top15 0 8
+RESTART_RUNS := cfg_restart_top15
+RESTART_BAD := cfg_restart_bad_catch cfg_restart_bad_check cfg_restart_bad_window
+
+# The unpatched RTL loses the configure when the request is still high at the release and falls
+# later. It is expected to fail and is not in top15.
+cfg_restart_rtl := none none 3 4
+RESTART_OPEN := cfg_restart_rtl
+
+.PHONY: top15 top15-bad $(RESTART_RUNS) $(RESTART_BAD) $(RESTART_OPEN)
+top15: $(RESTART_RUNS)
+top15-bad: $(RESTART_BAD)
+
+define restart_build
+	rm -rf $(OUT)/$(1)/$(2) && mkdir -p $(OUT)/$(1)/$(2)/tb
+	cp -r $(REPO)/rtl $(OUT)/$(1)/$(2)/ && cp $(REPO)/tb/rlc_array_tb.f $(OUT)/$(1)/$(2)/tb/
+	$(if $(filter none,$(3)),,patch -d $(OUT)/$(1)/$(2) -p1 --quiet < $(REPO)/tests/faults/$(3).patch)
+	cd $(OUT)/$(1)/$(2) && grep -v '^tb/' tb/rlc_array_tb.f > files.f \
+	  && verilator $(PARK_OPTIONS) --Mdir obj --top-module cfg_restart_tb -o restart -f files.f \
+	  $(CURDIR)/cfg_restart_tb.sv > build.log 2>&1
+	cd $(OUT)/$(1)/$(2) && timeout 300 obj/restart +verilator+seed+1 +verilator+rand+reset+2 \
+	  +delay=$(word 3,$($(1))) +hold=$(word 4,$($(1))) > run.log 2>&1; echo $$? > run.status
+endef
+
+$(RESTART_RUNS) $(RESTART_BAD):
+	$(call restart_build,$@,reference,$(word 1,$($@)))
+	$(call restart_build,$@,caught,$(word 2,$($@)))
+	@passed=no; window=no; caught=no; \
+	grep -q '^CHECKS PASSED' $(OUT)/$@/reference/run.log && [ "$$(cat $(OUT)/$@/reference/run.status)" = 0 ] && passed=yes; \
+	grep -q '^WINDOW' $(OUT)/$@/reference/run.log && grep -q '^WINDOW' $(OUT)/$@/caught/run.log && window=yes; \
+	grep -q 'CHECK FAILED' $(OUT)/$@/caught/run.log && [ "$$(cat $(OUT)/$@/caught/run.status)" != 0 ] && caught=yes; \
+	echo "$@: reference passed $$passed, window $$window, caught $$caught"; \
+	case $@ in \
+	  cfg_restart_bad_catch) test $$passed = yes && test $$window = yes && test $$caught = no ;; \
+	  cfg_restart_bad_check) test $$passed = no ;; \
+	  cfg_restart_bad_window) test $$passed = yes && test $$window = no ;; \
+	  *) test $$passed = yes && test $$window = yes && test $$caught = yes ;; \
+	esac
+
+$(RESTART_OPEN):
+	$(call restart_build,$@,reference,$(word 1,$($@)))
+	@failed=no; \
+	grep -q 'CHECK FAILED' $(OUT)/$@/reference/run.log && [ "$$(cat $(OUT)/$@/reference/run.status)" != 0 ] && failed=yes; \
+	echo "$@: the unpatched RTL failed its check: $$failed"; \
+	test $$failed = yes
