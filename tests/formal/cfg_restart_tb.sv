@@ -82,11 +82,11 @@ module cfg_restart_tb;
     cycle <= cycle + 1;
     reset_seen <= dut.core_rst_n;
     request_seen <= dut.u_cfg.request;
-    if (dut.core_rst_n && dut.cmd_start) begin
+    if (rst_n && dut.core_rst_n && dut.cmd_start) begin
       starts <= starts + 1;
       $display("cycle %0d: command started, operation %0d bearer %0d", cycle, dut.cmd_op, dut.cmd_bearer);
     end
-    if (dut.core_rst_n && dut.cmd_done) begin
+    if (rst_n && dut.core_rst_n && dut.cmd_done) begin
       $display("cycle %0d: command done", cycle);
     end
     // The request fell between the last clk edge in reset and the first one after it.
