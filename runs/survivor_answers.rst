@@ -612,3 +612,127 @@ What the proof covers and what stays open:
   at the start and core resets that close the window. The claim is checked
   in the ring cycle after the 16th edge only, and the ring's read path is
   not driven (``ring_in`` is 0).
+
+Top 15 of the release 1.1 draw
+-------------------------------
+
+Top 15 is caught by a directed run of the array. The mutant drops the reset
+of the first stage of ``u_cfg.u_request_sync``, so that stage keeps sampling
+the ring side's ``request`` through a core reset. When ``request`` is high
+at the last ``clk`` edge in reset and low at the first edge after it, the
+mutant still hands a high request to the core side and starts the old
+command again. The original has cleared its first stage and starts nothing.
+The ring side has meanwhile reported the old command complete, so software
+writes the next one. The core side takes that request as answered when the
+repeat of the old command ends. The ring side then reports the new command
+complete with the old command's results, and the new command is never
+carried out.
+
+``tests/formal/cfg_restart_tb.sv`` drives the array at its ports from reset,
+with ``clk`` at 1 ns and ``ring_clk`` at 5 ns (rising edges at 1.37 ns plus
+a multiple of 5 ns), and sees the registers only through the ring. It writes
+a read of bearer 1 to ``COMMAND`` and pulls the core reset pin low
+``delay`` cycles after the core side raises its acknowledge, for ``hold``
+cycles. It then polls ``STATUS`` until busy is low, writes ``CONFIG`` with
+LCID 9 and a configure of bearer 2, polls again and checks that the count of
+completed commands rose by one without a refusal. A read of bearer 2 must
+return LCID 9 and a 12-bit SN in ``BEARER``. The run follows the interface
+note's rules: the pin stays low for at least 4 cycles, and software writes
+``COMMAND`` only while ``STATUS`` shows it idle. It also records from the
+spine's signals whether ``request`` fell between the last edge in reset and
+the first edge after it (``WINDOW``), which is the only case where the two
+designs differ.
+
+``make -C tests/formal OUT=DIR top15`` builds the RTL and the RTL with
+``survivor_top15.patch`` with the sign-off bench's Verilator options and runs
+both with ``delay`` 1 and ``hold`` 8. The RTL must pass with the window seen,
+and the mutant must fail a check. ``top15-bad`` gives the same verdict on
+three bad inputs, each of which must change it as the table says. We ran both
+on commit 9fff081 (RTL of 6287d28), one target at a time, into
+``build/top15/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+     - Bad input
+     - Result
+     - Time
+   * - top 15 (``survivor_top15.patch``)
+     - Run ``cfg_restart_top15``
+     - ``cfg_restart_bad_catch``: the same stuck reset on the ring side's
+       acknowledge synchronizer, not caught. ``cfg_restart_bad_check``: a
+       configure that drops bit 0 of the LCID, so the RTL fails with LCID 8.
+       ``cfg_restart_bad_window``: the pin falls with the acknowledge, so no
+       window is seen. All three as required.
+     - Window seen, RTL passes, mutant caught
+     - 50 s, bad inputs 149 s together
+
+The two runs part at cycle 381::
+
+   RTL     cycle 379: core reset released, request 1 before the edge and 0 after it
+   RTL     cycle 452: command started, operation 1 bearer 2
+   RTL     BEARER after the read of bearer 2: 0109, commands started 3, window 1
+   mutant  cycle 379: core reset released, request 1 before the edge and 0 after it
+   mutant  cycle 381: command started, operation 3 bearer 1
+   mutant  BEARER after the read of bearer 2: 0100, commands started 3, window 1
+   mutant  CHECK FAILED: bearer 2 reads LCID 0 and SN size bit 0, configured as 9 and 0
+
+The team's simulator, run by hand on the same files (``build/top15/sim_team``),
+gives the same events and exits 0 on the RTL and 1 on the mutant. Its
+cycle count of the first release is one higher, and all later events match.
+
+Finding on the command handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL loses a command on its own when the core reset is short. We ran the
+two binaries of ``cfg_restart_top15`` by hand for ``delay`` 0 to 9 and
+``hold`` 4, 5, 6, 7, 8, 10, 12 and 16 (``build/top15/scan.log``). The
+outcome depends on when the pin rises, counted in cycles after the
+acknowledge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin rises after
+     - Cases
+     - RTL
+     - Mutant
+   * - 5 to 8 cycles, ``delay`` 1 or more
+     - 10
+     - fails
+     - fails
+   * - 9 cycles (the window), ``hold`` 4 to 8
+     - 5
+     - passes
+     - fails
+   * - any other
+     - 65
+     - passes
+     - passes
+
+In the first row the request is still high at the release. The core side
+repeats the old read, which the interface note (Resetting one domain)
+allows, but the ring side then drops the request on the acknowledge from
+before the reset, shows the command complete and accepts the configure. The
+configure is reported complete and not refused and is never carried out.
+``cfg_restart_rtl`` keeps this case (``delay`` 3, ``hold`` 4) as a target
+that must fail on the unpatched RTL, and it does (23 s). It is outside
+``top15``. The mutant moves no failing case to a pass. It adds the window
+to the four release cycles where the RTL already fails. The RTL was not
+changed for this finding.
+
+What stays open:
+
+- The run stands outside the bench, so the sign-off's mutant draw, which
+  runs the bench, still counts top 15 as a survivor. An entry in
+  ``tb/rlc_array_tb_survivors.svh`` would need this stimulus, about 850
+  cycles, with the ring clock's phase as here.
+- Only one ring phase and the 5 to 1 clock ratio were run, and no proof
+  covers other phases.
+- The check that the configure completes once without a refusal and the
+  check of ``ID`` were not seen failing on a bad input. The bad input that
+  fails the run fails it on ``BEARER``.
+- ``top15`` and ``top15-bad`` are not part of ``make survivor-proofs``.
+- The loss of a command after a short core reset is unfixed.
