@@ -209,10 +209,12 @@ cfg_restart_top15 := none survivor_top15 1 8
 cfg_restart_bad_catch := none survivor_top15_bad_catch 1 8
 # the configure drops bit 0 of the LCID, so the reference must fail its check
 cfg_restart_bad_check := survivor_top15_bad_check survivor_top15 1 8
+# a completed configure is not counted in STATUS, so the reference must fail its check
+cfg_restart_bad_count := survivor_top15_bad_count survivor_top15 1 8
 # a pin that falls at the acknowledge, so the request falls before the release
 cfg_restart_bad_window := none survivor_top15 0 8
 RESTART_RUNS := cfg_restart_top15
-RESTART_BAD := cfg_restart_bad_catch cfg_restart_bad_check cfg_restart_bad_window
+RESTART_BAD := cfg_restart_bad_catch cfg_restart_bad_check cfg_restart_bad_count cfg_restart_bad_window
 
 # The unpatched RTL loses the configure when the request is still high at the release and falls
 # later. It is expected to fail and is not in top15.
@@ -244,7 +246,7 @@ $(RESTART_RUNS) $(RESTART_BAD):
 	echo "$@: reference passed $$passed, window $$window, caught $$caught"; \
 	case $@ in \
 	  cfg_restart_bad_catch) test $$passed = yes && test $$window = yes && test $$caught = no ;; \
-	  cfg_restart_bad_check) test $$passed = no ;; \
+	  cfg_restart_bad_check | cfg_restart_bad_count) test $$passed = no ;; \
 	  cfg_restart_bad_window) test $$passed = yes && test $$window = no ;; \
 	  *) test $$passed = yes && test $$window = yes && test $$caught = yes ;; \
 	esac
