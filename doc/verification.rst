@@ -1167,6 +1167,15 @@ proofs run in SymbiYosys (``runs/survivor_answers.rst``).
 On the SRAM models of 0e8c7d5 the release draw gives top 27 of 30 (90%)
 and 20 of 20, lane 27 of 30 and 18 of 20, with the survivors above.
 
+The draw of release 1.1 (``make signoff`` M6, sign-offs S13 and U12,
+``runs/release_1_1.rst``) changed with the RTL. The lane catches 27 of 30
+and 18 of 20, with the same five surviving changes as above (its 97 and
+101 are 1.0's 96 and 100). The top catches 27 of 30 and 20 of 20. Its
+survivors are 16 (1.0's 17, answered by the proof above), 28 (the same
+change as 1.0's 28, caught by the directed run) and 15, new in this draw:
+the reset of the first stage of the configuration block's request
+synchronizer in the spine is lost. Top 15 has no proof or run yet.
+
 Misses
 ------
 

@@ -704,7 +704,7 @@ Runs towards release 1.1
 
 Records: ``backpressure_miss.rst``, ``macro_models.rst``,
 ``stream_runs.rst``, ``share_runs.rst``, ``survivor_answers.rst``,
-``top_rtl_equivalence.rst`` and ``top_fix_eco.rst``.
+``top_rtl_equivalence.rst``, ``top_fix_eco.rst`` and ``release_1_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -822,3 +822,39 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - 
      - 
      - both proved (98 s, 89 s); bad inputs fail at step 165
+   * - M6
+     - 218e010
+     - both, ``make signoff`` from a clean worktree in the project's parent folder
+     - R8 and the lane ECO, the top's stages and ECO, both sign-offs with --record, project checks
+     - 
+     - 
+     - 16 of 17 steps passed; the top's stages read the final lane's views and did not give T16
+       (flow fault, fixed in 812811c, e5bc986, b4f6dc8)
+   * - S13
+     - 218e010, in M6
+     - lane, R8 with the PDU_COUNT fix's ECO
+     - whole sign-off, --record
+     - +61.0
+     - +4.5
+     - SIGNOFF PASS, 27 checks; record in ac2f590
+   * - U12
+     - 218e010, in M6
+     - top, ECO on a layout that was not T16
+     - whole sign-off, --record (not committed)
+     - -41.7
+     - +2.6
+     - FAIL on slack only (118 endpoints, loader path); 28 checks passed
+   * - U13
+     - b4f6dc8, M6's worktree
+     - top, stages redone: T16 and T18 to the checksum
+     - slack and electrical only
+     - +10.7
+     - +5.6
+     - both passed
+   * - S14
+     - ac2f590, M6's worktree
+     - lane, as S13
+     - release run
+     - +61.0
+     - +4.5
+     - SIGNOFF PASS, 28 checks, record 27 of 27

@@ -113,7 +113,7 @@ the other.
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS rlc_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Release 1.0 is the commit tagged ``v1.0``, which records these runs. Its
+Release 1.0 is commit e9da252, which records these runs. Its
 design, bench, constraints, flow and sign-off configuration are those of
 6817cd1 and 3d3dbcd.
 

@@ -1,0 +1,124 @@
+Release 1.1 sign-off: make signoff M6 and the runs after it
+===========================================================
+
+M6 is one ``make signoff`` from a clean worktree of commit 218e010 inside
+the project's parent folder, with an empty build folder, ``THREADS=8`` and
+``SIGNOFF_THREADS=4``. It rebuilt the lane to R8, applied the lane's ECO
+stage, and signed the final lane off (S13). The top's layout and sign-off
+(U12) did not rebuild release 1.0's top, and U12 failed on setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - lane layout (R8 and the ECO stage), views and abstract check
+     - pass
+     - 142 s
+   * - top layout
+     - pass, but not T16 (see below)
+     - 736 s
+   * - lane sign-off S13, ``--record``
+     - SIGNOFF PASS, 27 passed, lock among them
+     - 3,647 s
+   * - scan shift of both levels, four-state reset check, exception
+       coverage, both equivalence proofs of the top, the lane's, views and
+       their checks, protocol models
+     - pass
+     - 424 s in all
+   * - top sign-off U12, ``--record``
+     - SIGNOFF FAIL on slack only, 28 passed
+     - 7,843 s
+   * - targets, flat timing, flat clock figures
+     - pass, on U12's layout
+     - 88 s
+
+Lane, S13
+---------
+
+.. code-block:: text
+
+   slack       setup/func/SS 0.060972 ns (at least 0), rd_req_ready to clockgate$_1/ENA
+   slack       hold/func/FF 0.004463 ns (at least 0), ring_in[10] to u_lane_regs.u_ring_stop.ring_out[10]$_SDFF_PP0_/D
+   ir          drop/VDD 0.30914 % (at most 0.5), 2.16 mV at u_grant_queue.u_queue.u_ram (53.377, 121.92)
+   size        cells 14222 cells (at most 43500), buffers and ties aside; 29000 planned
+   mutants     all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   mutants     control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   coverage    lines 100 % (at least 90), 565 of 565 covered
+   coverage    branches 99.565 % (at least 90), 229 of 230 covered; not rtl/lib/reset_sync.sv:23 (cond_then)
+   SIGNOFF PASS rlc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The PDU_COUNT fix changed the lane's RTL, so the draw changed too. Its
+survivors are the same five changes as release 1.0's: 4, 22 and 24 of the
+full draw, and 97 and 101 of the control draw, which are 1.0's 96 and
+100. The stall fix moved ``stall_other_lane`` from 0.26 to 0.301 beat a
+cycle. Commit ac2f590 records S13's figures.
+
+Top, U12, and its cause
+-----------------------
+
+.. code-block:: text
+
+   slack       setup/func/SS -0.041685 ns (at least 0), u_resv_arbiter.loop_entry[0][9]$_DFF_P_/QN to u_abt.load_state[0]$_SDFFE_PP0P_/D; 118 of 27395 endpoints miss, by 1.096 ns in all
+   slack       hold/func/FF 0.002572 ns (at least 0), sdu_tdata[57] to u_ingress.pin_beat[57]$_DFFE_PP_/D
+   mutants     all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   mutants     control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   SIGNOFF FAIL rlc_array (not signed off): 28 passed; failed: slack
+
+The top's stages 1 to 10 are meant to read the views of the lane as it was
+routed before its ECO, kept in ``build/lane_flow/layout_views``. The top's
+make include picks them only if that folder exists when make starts, and
+``make signoff`` never built it, so the stages read the final lane's views.
+Synthesis then gave another netlist (``layout_synth/rlc_array.v`` differed
+from M5's), ``10_eco.def`` was not T16's, and the loader fix's ECO on that
+layout added 393 cells where T18 has 276 and missed setup by 41.7 ps on the
+loader's path.
+
+Two fixes followed. ``make signoff`` now builds ``lane-layout-views`` with
+the lane's views (812811c), and the top's synthesis stops with a message
+if the lane is routed and those views are missing (e5bc986). The stop was
+seen on M6's worktree before the views were built. Redoing the top's
+layout in the same worktree then synthesized M5's netlist, and
+``10_eco.def`` and ``11_fix.def`` came out with the checksums of T16 and
+T18 (``bf8ddf4c...`` and ``0a760bb1...``; 276 cells added, 154 removed,
+801 nets rerouted, no router violation). That redo also showed that
+``top-route`` left the GDS of the earlier layout in place, because the
+final DEF's rule had no recipe and make kept its old date; the rule has
+one now (b4f6dc8), and the GDS was merged again.
+
+On the redone layout (commit b4f6dc8):
+
+- U13, ``signoff run signoff/rlc_array.toml --only slack,electrical``:
+  both passed, setup +10.719 ps (SS), hold +5.59 ps (FF), as U9.
+- ``make top-routed-equivalence``: equivalent; ``make scan-top``: 16
+  chains shift; ``make exceptions``: passed.
+
+The top's draw changed with the loader fix. It catches 27 of 30 over all
+modules and 20 of 20 in control logic. The survivors are 15 (reset of the
+configuration block's request synchronizer in the spine lost, new in this
+draw), 16 (release 1.0's 17, answered by the ``stage_buf_top17`` proof)
+and 28 (the same change as 1.0's 28, caught by the directed run outside
+the bench).
+
+Lane release run, S14
+---------------------
+
+S14 is ``signoff run signoff/rlc_lane.toml --release -j 6`` in M6's
+worktree, on S13's layout and build, started at commit ac2f590 (the worktree
+moved to b4f6dc8 while it ran, which changes only the top's make include).
+It gave SIGNOFF PASS with 28 checks passed in 37 minutes, the record
+check among them (27 of 27 figures within 2% of S13's), and repeated S13's
+slack, IR, mutant and coverage figures::
+
+   slack       setup/func/SS 0.060972 ns (at least 0), rd_req_ready to clockgate$_1/ENA
+   slack       hold/func/FF 0.004463 ns (at least 0), ring_in[10] to u_lane_regs.u_ring_stop.ring_out[10]$_SDFF_PP0_/D
+   mutants     all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rlc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Top sign-off U14
+----------------
+
+U14 is the top's whole sign-off with ``--record`` on the redone T18, in
+M6's worktree at b4f6dc8, ``-j 4``, run after S14.

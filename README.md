@@ -22,15 +22,15 @@ square die.
 
 Figures are from the runs and commits named (`runs/README.rst`). The
 layout, timing and sign-off figures are release 1.0's, from `make signoff`
-M4; the bench figures and mutant scores are from the runs towards release
-1.1. Every timing figure rests on the SRAMs' typical-only views, so those paths are
+M4, where a row names no run of release 1.1 (M6 and after); the bench
+figures and mutant scores are from the runs towards release 1.1. Every timing figure rests on the SRAMs' typical-only views, so those paths are
 estimates, as are the IR figures, which take the SRAMs' power from the
 specification's estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF); after the loader fix's ECO (T18) +10.7 ps and +5.6 ps | U7 in M4, 6817cd1; U9 (slack and electrical only), 403d081 |
-| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S10 in M4, 6817cd1 |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF); after the loader fix's ECO (T18) +10.7 ps and +5.6 ps | U7 in M4, 6817cd1; U9 (slack and electrical only), 403d081, and U13 on M6's redone T18, b4f6dc8 |
+| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF), with and without the PDU_COUNT fix's ECO | S10 in M4, 6817cd1; S13 in M6, 218e010 |
 | Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
 | Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.914 to 0.939 over seeds 1 to 64 (mean 0.926) | sweep W3, commit b82299c (RTL 4923b93) |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
@@ -46,7 +46,7 @@ specification's estimates.
 | Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S10, U7 |
 | Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S10, U7 |
 | Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M4 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 90% (27 of 30), 100% | function checks on the SRAM models of 0e8c7d5 (`runs/macro_models.rst`); 1.0 had top 86.7% (U7) |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 90% (27 of 30), 100% | release 1.1's draw in S13 and U12 (M6, 218e010); 1.0 had top 86.7% (U7) |
 | Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | S10, U7 |
 
 ## Status
@@ -98,22 +98,30 @@ Release 1.1 is in progress and not signed off. What has landed since 1.0:
   build needs, CI installs rumur and Pillow, and `make test` now runs the
   protocol models.
 
+Sign-off of release 1.1 so far (`runs/release_1_1.rst`):
+
+- `make signoff` M6 ran from a clean worktree of 218e010. The lane's
+  sign-off S13 gave SIGNOFF PASS (27 checks, the lock among them), and
+  its release run S14 (commit ac2f590, which records S13) gave SIGNOFF
+  PASS with 28 checks, the record among them.
+- M6 did not rebuild release 1.0's top. `make signoff` never built the
+  views of the lane as routed before its ECO, so the top's stages read
+  the final lane's views, synthesis gave another netlist, and the top's
+  sign-off U12 failed on setup (-41.7 ps, 118 endpoints on the loader's
+  path). `make signoff` now builds those views, the top's synthesis stops
+  without them, and the final DEF's rule makes the GDS follow it
+  (812811c, e5bc986, b4f6dc8). Redone in the same worktree, the top's
+  stages gave T16 and T18 to the checksum, and U13 (slack and electrical
+  only) passed with +10.7 ps setup and +5.6 ps hold.
+
 Open:
 
-- Release 1.1 is not signed off. It needs `make signoff` on the final
-  commit, from a worktree inside the project's parent folder so that the
-  lock is compared, and then `signoff run --release` on each level.
-  `make signoff` M5 ran at 89b9f4b, before the lane fix: it rebuilt R8 and
-  T16 and applied the top's ECO from a clean worktree, and gave SIGNOFF
-  PASS for the lane (26 checks). At the top 23 checks passed, equiv and
-  rtl of the ECO'd layout and gatesim among them; the bench check stopped
-  on a malformed FIGURE line of `padding_order`, fixed in d95b384 (a bench
-  check of the top on that commit passed, 16 of 16), and the run was
-  stopped during mutants to end the session, before drc and record.
-- The final lane (PDU_COUNT fix by ECO) has passed only the sign-off's
-  slack, electrical and IR checks and its equivalence proof; the top has
-  not been rebuilt on its views, and flat timing and the hand-off views
-  were not run on it.
+- Release 1.1 is not signed off. The top needs a whole sign-off on the
+  corrected flow from a clean checkout (`make signoff`) and its release
+  run.
+- Top survivor 15 of the release 1.1 draw (the reset of the first stage
+  of the configuration block's request synchronizer lost) has no proof or
+  run.
 - The run that catches top survivor 28 is not part of the bench, so the
   sign-off's mutant check does not run it, and it sees the mutant only
   through an RTL assertion. The PDU_COUNT proofs leave out a sample of a
@@ -132,7 +140,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 | Release | Commit | What changed | `make signoff` | Release runs |
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
-| 1.1 | not yet released | Loader fix (top ECO T18) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs | not yet run on the final commit (M5 at 89b9f4b, before the lane fix) | not run |
+| 1.1 | not yet released | Loader fix (top ECO T18) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs | M6 at 218e010: S13 (lane) SIGNOFF PASS; U12 (top) failed on a flow fault, since fixed | S14 (lane) at ac2f590, SIGNOFF PASS; top not run |
 
 ## Layout of the repository
 
@@ -193,7 +201,8 @@ both before `make test`.
 
 ## Where the figures come from
 
-The figures of the targets table below the bench rows are release 1.0's.
+The figures of the targets table below the bench rows are release 1.0's,
+except the mutant scores and where a row names a run of release 1.1.
 The checked-out commit's layouts are R8 and T16 with the ECO stages of the
 two fixes applied; their own figures are in `runs/lane_fix_eco.rst` and
 `runs/top_fix_eco.rst`. In release 1.0 the lane's layout is route R8 and
