@@ -647,8 +647,8 @@ designs differ.
 ``survivor_top15.patch`` with the sign-off bench's Verilator options and runs
 both with ``delay`` 1 and ``hold`` 8. The RTL must pass with the window seen,
 and the mutant must fail a check. ``top15-bad`` gives the same verdict on
-three bad inputs, each of which must change it as the table says. We ran both
-on commit 9fff081 (RTL of 6287d28), one target at a time, into
+four bad inputs, each of which must change it as the table says. We ran both
+on commit e3921c1 (RTL of 6287d28), one target at a time, into
 ``build/top15/final``.
 
 .. list-table::
@@ -664,10 +664,12 @@ on commit 9fff081 (RTL of 6287d28), one target at a time, into
      - ``cfg_restart_bad_catch``: the same stuck reset on the ring side's
        acknowledge synchronizer, not caught. ``cfg_restart_bad_check``: a
        configure that drops bit 0 of the LCID, so the RTL fails with LCID 8.
+       ``cfg_restart_bad_count``: a configure left out of ``STATUS``'s
+       count, so the RTL fails the completion check.
        ``cfg_restart_bad_window``: the pin falls with the acknowledge, so no
-       window is seen. All three as required.
+       window is seen. All four as required.
      - Window seen, RTL passes, mutant caught
-     - 50 s, bad inputs 149 s together
+     - 46 s, bad inputs 41 to 52 s each
 
 The two runs part at cycle 381::
 
@@ -718,7 +720,7 @@ allows, but the ring side then drops the request on the acknowledge from
 before the reset, shows the command complete and accepts the configure. The
 configure is reported complete and not refused and is never carried out.
 ``cfg_restart_rtl`` keeps this case (``delay`` 3, ``hold`` 4) as a target
-that must fail on the unpatched RTL, and it does (23 s). It is outside
+that must fail on the unpatched RTL, and it does (25 s). It is outside
 ``top15``. The mutant moves no failing case to a pass. It adds the window
 to the four release cycles where the RTL already fails. The RTL was not
 changed for this finding.
@@ -731,8 +733,7 @@ What stays open:
   cycles, with the ring clock's phase as here.
 - Only one ring phase and the 5 to 1 clock ratio were run, and no proof
   covers other phases.
-- The check that the configure completes once without a refusal and the
-  check of ``ID`` were not seen failing on a bad input. The bad input that
-  fails the run fails it on ``BEARER``.
+- The check of ``ID`` and the limit of 200 reads of a busy ``STATUS``,
+  which only guard the ring access, were not seen failing on a bad input.
 - ``top15`` and ``top15-bad`` are not part of ``make survivor-proofs``.
 - The loss of a command after a short core reset is unfixed.
