@@ -115,17 +115,20 @@ module cfg (
   // The command and CONFIG copy are held while the request is high, and
   // the results while the acknowledge is high, so only the two control
   // bits are synchronized.
+  // The request synchronizer and the acknowledge take no core reset. A core
+  // reset after a command completed would otherwise drop the acknowledge
+  // that the ring side has already taken, start the command again, and give
+  // its acknowledge to the ring side's next command, which is then lost.
 
   sync_2ff u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_core)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_core <= 1'b0;
       running <= 1'b0;
       cmd_start <= 1'b0;
     end else begin
@@ -135,10 +138,15 @@ module cfg (
       end
       if (running && cmd_done) begin
         running <= 1'b0;
-        ack_core <= 1'b1;
-      end else if (!request_core) begin
-        ack_core <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && cmd_done) begin
+      ack_core <= 1'b1;
+    end else if (!request_core) begin
+      ack_core <= 1'b0;
     end
   end
 
