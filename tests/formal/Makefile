@@ -216,18 +216,22 @@ cfg_restart_bad_window := none survivor_top15 0 8
 RESTART_RUNS := cfg_restart_top15
 RESTART_BAD := cfg_restart_bad_catch cfg_restart_bad_check cfg_restart_bad_count cfg_restart_bad_window
 
-# The unpatched RTL loses the configure when the request is still high at the release and falls
-# later. It is expected to fail and is not in top15.
+# The RTL of the draw lost the configure when the request was still high at the release and fell
+# later. This run checks the checkout's RTL at that point, and its bad input is the draw's RTL.
 cfg_restart_rtl := none none 3 4
-RESTART_OPEN := cfg_restart_rtl
+cfg_restart_rtl_bad := none none 3 4
 
-.PHONY: top15 top15-bad $(RESTART_RUNS) $(RESTART_BAD) $(RESTART_OPEN)
-top15: $(RESTART_RUNS)
-top15-bad: $(RESTART_BAD)
+.PHONY: top15 top15-bad $(RESTART_RUNS) $(RESTART_BAD) cfg_restart_rtl cfg_restart_rtl_bad
+top15: $(RESTART_RUNS) cfg_restart_rtl
+top15-bad: $(RESTART_BAD) cfg_restart_rtl_bad
+
+# Top 15 was drawn on the RTL of 218e010, before the configuration handshake's fix, so its runs and
+# bad inputs build that RTL, and the run of the RTL itself builds the checkout.
+DRAW_COMMIT := 218e010
 
 define restart_build
 	rm -rf $(OUT)/$(1)/$(2) && mkdir -p $(OUT)/$(1)/$(2)/tb
-	cp -r $(REPO)/rtl $(OUT)/$(1)/$(2)/ && cp $(REPO)/tb/rlc_array_tb.f $(OUT)/$(1)/$(2)/tb/
+	$(if $(filter draw,$(4)),git -C $(REPO) archive $(DRAW_COMMIT) rtl tb/rlc_array_tb.f | tar -x -C $(OUT)/$(1)/$(2),cp -r $(REPO)/rtl $(OUT)/$(1)/$(2)/ && cp $(REPO)/tb/rlc_array_tb.f $(OUT)/$(1)/$(2)/tb/)
 	$(if $(filter none,$(3)),,patch -d $(OUT)/$(1)/$(2) -p1 --quiet < $(REPO)/tests/faults/$(3).patch)
 	cd $(OUT)/$(1)/$(2) && grep -v '^tb/' tb/rlc_array_tb.f > files.f \
 	  && verilator $(PARK_OPTIONS) --Mdir obj --top-module cfg_restart_tb -o restart -f files.f \
@@ -237,8 +241,8 @@ define restart_build
 endef
 
 $(RESTART_RUNS) $(RESTART_BAD):
-	$(call restart_build,$@,reference,$(word 1,$($@)))
-	$(call restart_build,$@,caught,$(word 2,$($@)))
+	$(call restart_build,$@,reference,$(word 1,$($@)),draw)
+	$(call restart_build,$@,caught,$(word 2,$($@)),draw)
 	@passed=no; window=no; caught=no; \
 	grep -q '^CHECKS PASSED' $(OUT)/$@/reference/run.log && [ "$$(cat $(OUT)/$@/reference/run.status)" = 0 ] && passed=yes; \
 	grep -q '^WINDOW' $(OUT)/$@/reference/run.log && grep -q '^WINDOW' $(OUT)/$@/caught/run.log && window=yes; \
@@ -251,9 +255,9 @@ $(RESTART_RUNS) $(RESTART_BAD):
 	  *) test $$passed = yes && test $$window = yes && test $$caught = yes ;; \
 	esac
 
-$(RESTART_OPEN):
-	$(call restart_build,$@,reference,$(word 1,$($@)))
-	@failed=no; \
-	grep -q 'CHECK FAILED' $(OUT)/$@/reference/run.log && [ "$$(cat $(OUT)/$@/reference/run.status)" != 0 ] && failed=yes; \
-	echo "$@: the unpatched RTL failed its check: $$failed"; \
-	test $$failed = yes
+cfg_restart_rtl cfg_restart_rtl_bad:
+	$(call restart_build,$@,reference,$(word 1,$($@)),$(if $(filter %_bad,$@),draw))
+	@passed=no; \
+	grep -q '^CHECKS PASSED' $(OUT)/$@/reference/run.log && [ "$$(cat $(OUT)/$@/reference/run.status)" = 0 ] && passed=yes; \
+	echo "$@: the RTL passed its checks: $$passed"; \
+	case $@ in *_bad) test $$passed = no ;; *) test $$passed = yes ;; esac
