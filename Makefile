@@ -21,7 +21,7 @@ help:
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
 	@echo "make top-rtl-equivalence  the synthesized top against the RTL (top-rtl-equivalence-bad: bad inputs)"
 	@echo "make top-routed-equivalence  the routed top against the RTL (top-routed-equivalence-bad: the layout before the ECO)"
-	@echo "make survivor-proofs  survivor proofs and the top 28 run, with bad inputs"
+	@echo "make survivor-proofs  survivor proofs and the top 28 and 15 runs, with bad inputs"
 	@echo "make exceptions  endpoints that each timing exception covers, by level and mode, on the routed levels"
 	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
 
@@ -69,10 +69,10 @@ top-rtl-equivalence top-rtl-equivalence-bad top-routed-equivalence top-routed-eq
 	$(MAKE) -f tools/top_equivalence.mk $@
 
 # SURVIVOR PROOFS
-# Masked equivalence of units against their surviving mutants, the run that catches top 28, and each
-# harness on a bad input.
+# Masked equivalence of units against their surviving mutants, the runs that catch top 28 and 15, and
+# each harness on a bad input.
 survivor-proofs:
-	$(MAKE) -C tests/formal proofs bad top28 top28-bad
+	$(MAKE) -C tests/formal proofs bad top28 top28-bad top15 top15-bad
 
 # TIMING EXCEPTIONS
 EXCEPTION_NETLIST_rlc_array := build/top_flow/final/rlc_array.v
