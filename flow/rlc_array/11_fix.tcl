@@ -30,7 +30,7 @@ set patch $reports/patch.txt
 exec >@stdout 2>@stderr python3 [file dirname [info script]]/../eco_cones.py \
   --old $::env(LAYOUT_NETLIST) --new $::env(FIX_NETLIST) --routed $reports/routed_before.v \
   {*}[concat {*}[lmap lef $lefs {list --lef $lef}]] {*}[concat {*}[lmap lib $libs {list --lib $lib}]] \
-  --patch $patch
+  --patch $patch --loose-names
 
 # EDITS
 remove_fillers
@@ -43,6 +43,7 @@ global_route -start_incremental
 
 set added {}
 set removed 0
+set renamed {}
 set touched [dict create]
 set file [open $patch]
 foreach line [split [read $file] "\n"] {
@@ -69,6 +70,19 @@ foreach line [split [read $file] "\n"] {
       }
       $iterm connect [$block findNet $net]
       dict set touched $net 1
+    }
+    rename {
+      # The database keeps the brackets of a register's name escaped, as the DEF shows them.
+      lassign $words - name new_name
+      set new_name [string map [list "\[" "\\\[" "\]" "\\\]"] $new_name]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![$inst rename $new_name]} {
+        error "fix: $name cannot be renamed $new_name"
+      }
+      set type [[$inst getMaster] getName]
+      dict unset original $name
+      dict set original $new_name $type
+      lappend renamed $new_name
     }
     remove {
       set inst [$block findInst [lindex $words 1]]
@@ -196,7 +210,7 @@ foreach inst [$block getInsts] {
 if {$changed > 0} {
   error "fix: repair changed $changed cells outside the new cones"
 }
-puts "fix: [llength $added] new cells after repair"
+puts "fix: [llength $added] new cells after repair, [llength $renamed] registers renamed"
 detailed_placement
 foreach object $held {
   $object setDoNotTouch 0
