@@ -421,6 +421,9 @@ assertion of ``rst_n`` until the sweep ends, at most 272 cycles after the pin
 rises, and a configuration command waits for it too. Ring registers keep
 their values. A command that was in flight when the core reset came is
 carried out after the sweep, possibly twice, which gives the same result.
+The command handshake keeps its state through a core reset, so a command
+that had completed is not carried out again, and the next command always
+gets an acknowledge of its own.
 
 Ring reset alone. Ring registers and nodes return to their reset state, and
 ``ring_out`` is idle during the reset. Traffic on ``clk`` goes on. A command

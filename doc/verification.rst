@@ -1174,14 +1174,26 @@ and 18 of 20, with the same five surviving changes as above (its 97 and
 survivors are 16 (1.0's 17, answered by the proof above), 28 (the same
 change as 1.0's 28, caught by the directed run) and 15, new in this draw:
 the reset of the first stage of the configuration block's request
-synchronizer in the spine is lost. Top 15 has no proof or run yet.
+synchronizer in the spine is lost. Top 15 is caught by a directed run
+of the array (``cfg_restart_top15``, in ``make survivor-proofs``): a core
+reset released just as the ring side drops a completed read's request
+makes the mutant start that read again, and the configure written next is
+reported complete and never carried out, so a read of the bearer shows
+LCID 0 where 9 was written. Its bad inputs are the same reset fault on the
+ring side's acknowledge synchronizer (not caught), a configure that drops
+LCID bit 0 and one left out of STATUS's count (the reference fails), and
+a reset that leaves no window (none seen). The run is outside the bench,
+so the sign-off's draw still counts top 15 as a survivor. The same run
+found that the RTL of the draw loses that configure itself when the core
+reset ends one to four cycles earlier (see `Misses`_).
 
 Misses
 ------
 
 No run of the sign-off list or of the seed sweep fails on the RTL of
-4923b93 (see `Seeds`_ for the 64-seed sweep W3), and the lane fix of
-6287d28 passed every entry at seeds 1 to 4. The misses of release
+4923b93 (see `Seeds`_ for the 64-seed sweep W3), the lane fix of 6287d28
+passed every entry at seeds 1 to 4, and the configuration handshake fix of
+0f72132 every entry at seeds 1 and 2 (``SWEEP_LONG=0``). The misses of release
 1.0 and those found since by runs were each traced to a cause and fixed
 there, and so was one fault found by a proof (below).
 
@@ -1215,6 +1227,18 @@ there, and so was one fault found by a proof (below).
        over every entry with a flush mark, so lane 1 stopped. Fixed in
        ``abt`` (4923b93) and carried into the top's layout by the ECO
        stage (``runs/top_fix_eco.rst``).
+   * - ``cfg_restart_rtl``
+     - RTL of 218e010, 10 of 80 reset delays and lengths at seed 1
+     - The RTL's. A core reset of 4 to 7 cycles that landed just after a
+       configuration command completed cleared the acknowledge that the
+       ring side had already taken. The core started the finished command
+       again while it still saw the request, and the repeat's acknowledge
+       answered the ring side's next command, which was reported complete
+       and never carried out. Since 0f72132 the request synchronizer and
+       the acknowledge of the command handshake take no core reset. The run
+       passes on the fix in all 80 cases at seeds 1 to 3, fails on the RTL
+       of 218e010 (``cfg_restart_rtl_bad``), and the fix reaches the top's
+       layout through the fix stage (``runs/cfg_fix_eco.rst``).
 
 The stability check of the top 14 harness found one more fault, in the
 RTL of the lane node. When a core reset landed while a PDU_COUNT request
@@ -1283,8 +1307,11 @@ What is not checked
   macro pin (run Q1, ``make top-rtl-equivalence``,
   ``runs/top_rtl_equivalence.rst``) covers them only through the outputs
   that they reach, not register by register.
-- The run that catches top 28 stands outside the bench, so the sign-off's
-  bench and mutant checks do not run it. It catches the mutant only
+- The runs that catch top 28 and top 15 stand outside the bench, so the
+  sign-off's bench and mutant checks do not run them. The top 15 run
+  covers one ring clock phase at the 5:1 clock ratio, and its ring access
+  guards (the ID check and the limit of 200 busy STATUS reads) were not
+  seen to fail. The run that catches top 28 sees the mutant only
   through the bearer table's own count check. The share rule that the
   mutant breaks (lane 0 holding a bearer with nothing outstanding) would
   show at ``grant0_ready`` only with lane 0 holding two more bearers and

@@ -858,3 +858,26 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - +61.0
      - +4.5
      - SIGNOFF PASS, 28 checks, record 27 of 27
+   * - U14
+     - b4f6dc8, M6's worktree
+     - top, redone T18
+     - whole sign-off, --record
+     - 
+     - 
+     - stopped after 29 minutes (7 checks passed) when T19 replaced T18; nothing recorded
+   * - T19
+     - 3a109e1
+     - top, fix stage from T16 with the loader and handshake fixes
+     - route, fix stage
+     - +1.7 (flow)
+     - +5.9 (flow)
+     - 410 cells added, 156 removed, 1,133 nets rerouted, 0 router violations; equivalent to the
+       RTL (``cfg_fix_eco.rst``)
+   * - U15
+     - 3a109e1
+     - top T19
+     - slack and electrical only
+     - +10.8
+     - +5.6
+     - both passed
+

@@ -122,3 +122,22 @@ Top sign-off U14
 
 U14 is the top's whole sign-off with ``--record`` on the redone T18, in
 M6's worktree at b4f6dc8, ``-j 4``, run after S14.
+U14 passed lock, design, placement, structure, grid, lvs and crossings
+and was then stopped, 29 minutes in, because the configuration handshake
+fix (``runs/cfg_fix_eco.rst``) replaced T18 with T19. Its figures were not
+recorded.
+
+T19
+---
+
+T19 is the top's fix stage rebuilt from T16 with the loader fix and the
+configuration handshake fix, in a worktree of 3a109e1 with a copy of M6's
+build. On it:
+
+- U15, ``signoff run signoff/rlc_array.toml --only slack,electrical -j 3``:
+  both passed, setup +10.787 ps (SS), hold +5.59 ps (FF).
+- ``make top-routed-equivalence``: equivalent to the RTL of 3a109e1.
+  ``make scan-top``: 16 chains shift. ``make reset-x``: pass.
+
+The whole top sign-off, ``make signoff`` from a clean checkout of the
+final commit, and the release runs are still to be run.

@@ -29,7 +29,7 @@ specification's estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF); after the loader fix's ECO (T18) +10.7 ps and +5.6 ps | U7 in M4, 6817cd1; U9 (slack and electrical only), 403d081, and U13 on M6's redone T18, b4f6dc8 |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF); after the loader fix (T18) +10.7 ps and +5.6 ps; with both fixes (T19) +10.8 ps and +5.6 ps | U7 in M4, 6817cd1; U9 and U13 (slack and electrical only) on T18; U15 (the same) on T19, 3a109e1 |
 | Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF), with and without the PDU_COUNT fix's ECO | S10 in M4, 6817cd1; S13 in M6, 218e010 |
 | Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
 | Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.914 to 0.939 over seeds 1 to 64 (mean 0.926) | sweep W3, commit b82299c (RTL 4923b93) |
@@ -94,6 +94,15 @@ Release 1.1 is in progress and not signed off. What has landed since 1.0:
   released lane layout by the lane's ECO stage (20 cells added, 9 removed,
   `runs/lane_fix_eco.rst`). The final lane proves equal to the fixed RTL in
   `make lane-equivalence`, which CI runs.
+- The run that answers top survivor 15 found that the spine's
+  configuration handshake lost a command after a short core reset that
+  landed just after the previous command completed. Its request
+  synchronizer and acknowledge now take no core reset (0f72132), and the
+  fix reaches the top by the same fix stage, rebuilt from T16 with both
+  fixes (T19: 410 cells added, 156 removed, no router violation,
+  `runs/cfg_fix_eco.rst`). T19 proves equal to the RTL, and its sign-off
+  slack and electrical checks pass with +10.8 ps setup and +5.6 ps hold
+  (U15).
 - `tools/require.sh` checks every command, module and platform that the
   build needs, CI installs rumur and Pillow, and `make test` now runs the
   protocol models.
@@ -116,12 +125,14 @@ Sign-off of release 1.1 so far (`runs/release_1_1.rst`):
 
 Open:
 
-- Release 1.1 is not signed off. The top needs a whole sign-off on the
-  corrected flow from a clean checkout (`make signoff`) and its release
-  run.
-- Top survivor 15 of the release 1.1 draw (the reset of the first stage
-  of the configuration block's request synchronizer lost) has no proof or
-  run.
+- Release 1.1 is not signed off. It needs `make signoff` from a clean
+  checkout of the final commit, which now builds T19, and the release runs
+  of both levels. The lane's layout and sign-off inputs have not changed
+  since S13 and S14; the top has had only its slack, electrical, IR and
+  equivalence checks on T19. The whole top sign-off U14 on T18 was stopped
+  once the handshake fix superseded T18.
+- Top survivor 15 is caught by a directed run outside the bench, as top 28
+  is, so the sign-off's mutant draw still counts both.
 - The run that catches top survivor 28 is not part of the bench, so the
   sign-off's mutant check does not run it, and it sees the mutant only
   through an RTL assertion. The PDU_COUNT proofs leave out a sample of a
@@ -140,7 +151,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 | Release | Commit | What changed | `make signoff` | Release runs |
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
-| 1.1 | not yet released | Loader fix (top ECO T18) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs | M6 at 218e010: S13 (lane) SIGNOFF PASS; U12 (top) failed on a flow fault, since fixed | S14 (lane) at ac2f590, SIGNOFF PASS; top not run |
+| 1.1 | not yet released | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs | M6 at 218e010: S13 (lane) SIGNOFF PASS; U12 (top) failed on a flow fault, since fixed; not yet run on T19 | S14 (lane) at ac2f590, SIGNOFF PASS; top not run |
 
 ## Layout of the repository
 
@@ -203,9 +214,11 @@ both before `make test`.
 
 The figures of the targets table below the bench rows are release 1.0's,
 except the mutant scores and where a row names a run of release 1.1.
-The checked-out commit's layouts are R8 and T16 with the ECO stages of the
-two fixes applied; their own figures are in `runs/lane_fix_eco.rst` and
-`runs/top_fix_eco.rst`. In release 1.0 the lane's layout is route R8 and
+The checked-out commit's layouts are R8 with the lane's ECO stage and T16
+with the top's fix stage, which carries the loader and handshake fixes
+(T19); their own figures are in `runs/lane_fix_eco.rst`,
+`runs/top_fix_eco.rst` and `runs/cfg_fix_eco.rst`, and release 1.1's
+sign-off runs so far in `runs/release_1_1.rst`. In release 1.0 the lane's layout is route R8 and
 the top's is route T16, both on the RTL of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
 DEF checksums as the earlier M2, and its sign-offs S10 and U7, target
 measurements and flat timing F5 give the figures above. G5 is the worst
