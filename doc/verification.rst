@@ -1306,7 +1306,9 @@ What is not checked
   own proof of the synthesized top against the RTL at every output and
   macro pin (run Q1, ``make top-rtl-equivalence``,
   ``runs/top_rtl_equivalence.rst``) covers them only through the outputs
-  that they reach, not register by register.
+  that they reach, not register by register. On T19 (``--only
+  ir,equiv,rtl``, commit 3a109e1) the check left 16 points,
+  ``u_ingress.sdu_length[1]`` to ``[13]`` and the same three.
 - The runs that catch top 28 and top 15 stand outside the bench, so the
   sign-off's bench and mutant checks do not run them. The top 15 run
   covers one ring clock phase at the 5:1 clock ratio, and its ring access

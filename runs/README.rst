@@ -880,4 +880,11 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - +10.8
      - +5.6
      - both passed
+   * - U16
+     - 3a109e1
+     - top T19
+     - IR, equivalence and RTL checks only
+     - 
+     - 
+     - passed; IR 1.71% VDD, 1.56% VSS; RTL check left 16 compare points to random cycles
 

@@ -84,7 +84,10 @@ there, ``THREADS=8``.
      - +1.7 ps, +5.9 ps
    * - sign-off setup at SS, hold at FF
      - +10.7 ps, +5.6 ps (U13)
-     - see U15 below
+     - +10.8 ps, +5.6 ps (U15)
+   * - sign-off IR drop, VDD and VSS
+     - 1.71%, 1.55% (U11)
+     - 1.71%, 1.56% (U16)
 
 The sink pins that differ are the loader fix's and the three registers of
 the handshake. Two of the renamed registers, the ring side's acknowledge
@@ -94,5 +97,11 @@ simulation of the cones shows unchanged, and only their names change.
 ``make top-routed-equivalence`` proves the routed T19 equivalent to the
 RTL of 3a109e1. ``make scan-top`` shifts all 16 chains.
 
-Not run on T19: the whole sign-off, IR, flat timing, the hand-off views
-and the lane's part, which the fix does not touch.
+U15 is ``signoff run signoff/rlc_array.toml --only slack,electrical``
+and U16 ``--only ir,equiv,rtl`` on T19, both passed. U16's RTL check left
+16 of 39,618 compare points to random cycles (``u_ingress.sdu_length[1]``
+to ``[13]`` and the three ``u_resv_arbiter`` fit registers), where U7 left
+7.
+
+Not run on T19: the whole sign-off, flat timing, the hand-off views and
+the lane's part, which the fix does not touch.

@@ -136,6 +136,8 @@ build. On it:
 
 - U15, ``signoff run signoff/rlc_array.toml --only slack,electrical -j 3``:
   both passed, setup +10.787 ps (SS), hold +5.59 ps (FF).
+- U16, ``--only ir,equiv,rtl -j 3``: passed, IR 1.71% on VDD and 1.56%
+  on VSS; the RTL check left 16 compare points to random cycles.
 - ``make top-routed-equivalence``: equivalent to the RTL of 3a109e1.
   ``make scan-top``: 16 chains shift. ``make reset-x``: pass.
 

@@ -87,6 +87,9 @@ Release 1.1 is in progress and not signed off. What has landed since 1.0:
   (`u_ingress.sdu_length[1]` to `[4]` and three `u_resv_arbiter` fit
   registers) to random cycles, because synthesis built their sums as whole
   adder trees; our proof covers them only through the outputs they reach.
+  On T19 the same check left 16 (`u_ingress.sdu_length[1]` to `[13]` and
+  the same three), and `make top-routed-equivalence` proves T19 equal to
+  the RTL.
 - The PDU_COUNT crossing of each lane could be loaded while it changed
   after a core reset that landed mid-handshake (a proof's counterexample).
   The core side of the handshake now takes no reset (6287d28), the
