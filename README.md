@@ -134,11 +134,10 @@ Open:
   since S13 and S14; the top has had only its slack, electrical, IR and
   equivalence checks on T19. The whole top sign-off U14 on T18 was stopped
   once the handshake fix superseded T18.
-- Top survivor 15 is caught by a directed run outside the bench, as top 28
-  is, so the sign-off's mutant draw still counts both.
-- The run that catches top survivor 28 is not part of the bench, so the
-  sign-off's mutant check does not run it, and it sees the mutant only
-  through an RTL assertion. The PDU_COUNT proofs leave out a sample of a
+- The runs that catch top survivors 15 and 28 are not part of the bench,
+  so the sign-off's mutant check does not run them and still counts both
+  as survivors. The top 28 run sees its mutant only through an RTL
+  assertion. The PDU_COUNT proofs leave out a sample of a
   changing copy.
 - The small-SDU rate (0.709 to 0.736) is below the mixed workload's.
 - Five gcell edges of the top's global route exceed their adjusted
