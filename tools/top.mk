@@ -77,8 +77,8 @@ DRIVER_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nl
 define synthesis
 $(2)/inputs.md5: $(call rtl_files,$(1)) tools/synth.tcl $(TOP_SDC) $(LANE_LIB) FORCE ; $$(stamp)
 $(2)/rlc_array.v: $(2)/inputs.md5
-	@test ! -f build/lane_flow/route/rlc_lane.odb -o "$(LANE_VIEWS)" = build/lane_flow/layout_views \
-	  || { echo "top: the lane is routed but its layout views are missing; run make lane-layout-views first"; exit 1; }
+	$(if $(findstring layout_synth,$(2)),@test ! -f build/lane_flow/route/rlc_lane.odb -o "$(LANE_VIEWS)" = build/lane_flow/layout_views \
+	  || { echo "top: the lane is routed but its layout views are missing; run make lane-layout-views first"; exit 1; })
 	@mkdir -p $(2) $(TOP_BUILD)/logs
 	printf '%s\n' $(call rtl_files,$(1)) > $(2)/files.f
 	SYNTH_TOP=rlc_array SYNTH_OUT=$(2) SYNTH_SDC=$(TOP_SDC) SYNTH_FILES=$(2)/files.f \
