@@ -1187,6 +1187,12 @@ so the sign-off's draw still counts top 15 as a survivor. The same run
 found that the RTL of the draw loses that configure itself when the core
 reset ends one to four cycles earlier (see `Misses`_).
 
+The handshake fix of 0f72132 changed the top's draw again. In a local CI
+run of commit 6ecb1ec (``--only lock,design,bench,mutants``) the top
+catches 28 of 30 over all modules (93.3%) and 20 of 20 in control logic.
+Its survivors are 15, the staging buffer's read-data hold (1.0's 17,
+answered by the proof above), and 28 (the same change as 1.0's 28).
+
 Misses
 ------
 

@@ -46,7 +46,7 @@ specification's estimates.
 | Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S10, U7 |
 | Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S10, U7 |
 | Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M4 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 90% (27 of 30), 100% | release 1.1's draw in S13 and U12 (M6, 218e010); 1.0 had top 86.7% (U7) |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 93.3% (28 of 30), 100% | lane: S13 (M6, 218e010); top: function checks of a local CI run of 6ecb1ec, after the handshake fix (U12 had 90%); 1.0 had top 86.7% (U7) |
 | Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | S10, U7 |
 
 ## Status
