@@ -143,3 +143,16 @@ build. On it:
 
 The whole top sign-off, ``make signoff`` from a clean checkout of the
 final commit, and the release runs are still to be run.
+
+Local CI run
+------------
+
+``.ci/run`` from a clean clone of 6ecb1ec with an empty HOME ran 14 steps
+to a pass and failed 3 (``top_early`` and both top equivalence steps) in
+36 minutes: the stop added to the top's synthesis for a routed lane
+without layout views also stopped CI, which routes the lane for its
+equivalence proof. The stop now guards only the layout synthesis
+(d211524), and the three steps passed when run again in the same clone
+with that change. The survivor proofs, with the top 28 and top 15 runs,
+took 2,116 s, the longest step. The top's function checks caught 28 of 30
+mutants and 20 of 20 in control logic.
