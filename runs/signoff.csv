@@ -9,9 +9,9 @@ rlc_array,bench_lone_stream_beats_per_cycle,1
 rlc_array,bench_resume_latency_cycles,15
 rlc_array,bench_resume_stream_beats_per_cycle,0.944
 rlc_array,bench_small_lane_beats_per_cycle,0.719
-rlc_array,bench_stall_ingress_beats_per_cycle,0.811
-rlc_array,bench_stall_other_lane_beats_per_cycle,0.26
-rlc_array,cell_area_um2,11431.1
+rlc_array,bench_stall_ingress_beats_per_cycle,0.815
+rlc_array,bench_stall_other_lane_beats_per_cycle,0.301
+rlc_array,cell_area_um2,11454.2
 rlc_array,core_area_um2,71016.9
 rlc_array,die_area_um2,72172.8
 rlc_array,excepted_endpoints,282
@@ -19,11 +19,11 @@ rlc_array,exceptions,13
 rlc_array,hold_slack_ns,0.00559
 rlc_array,max_delays_ns,11
 rlc_array,period_ns,1
-rlc_array,power_mw,143.52
-rlc_array,setup_slack_ns,0.009686
-rlc_array,synth_cells,60232
+rlc_array,power_mw,145.03
+rlc_array,setup_slack_ns,0.010787
+rlc_array,synth_cells,59594
 rlc_array,timed_endpoints,56300
-rlc_array,wire_length_um,999684
+rlc_array,wire_length_um,1.00913e+06
 rlc_lane,bench_first_burst_lane_beats_per_cycle,0.924
 rlc_lane,bench_first_burst_small_lane_beats_per_cycle,0.704
 rlc_lane,bench_grant_latency_cycles,15
