@@ -575,6 +575,14 @@ checker of 4207adb with the new runs joined onto the entries, RTL of
 time. All 768 runs passed. The 18-bit SN wrap ran at seeds 1 to 4 on the
 same commit (and at seeds 1 to 8 in ``runs/stream_runs.rst``) and passed.
 
+Run W4 swept the bench of commit d96cab3 (the RTL of release 1.1, with
+the PDU_COUNT and configuration handshake fixes) at seeds 1 to 64 the same
+way, with ``SWEEP_LONG=0``, six runs at a time. All 768 runs passed, with
+the figures of W3 to the last digit for the mixed workload, first burst,
+ingress and small-SDU rates and the latencies. In the same build the
+18-bit SN wrap (``snwrap18``) ran at seeds 1 to 4 and passed, each in
+about 1,386,000 cycles and two minutes.
+
 .. list-table::
    :header-rows: 1
 
@@ -1164,6 +1172,7 @@ proofs run in SymbiYosys (``runs/survivor_answers.rst``).
        that check off, no port differed in 3,000 cycles.
      - Parking blocked while bit 6 is set: not reached. The same fault in
        lane 3: reached, not caught
+
 On the SRAM models of 0e8c7d5 the release draw gives top 27 of 30 (90%)
 and 20 of 20, lane 27 of 30 and 18 of 20, with the survivors above.
 
@@ -1192,16 +1201,26 @@ run of commit 6ecb1ec (``--only lock,design,bench,mutants``) the top
 catches 28 of 30 over all modules (93.3%) and 20 of 20 in control logic.
 Its survivors are 15, the staging buffer's read-data hold (1.0's 17,
 answered by the proof above), and 28 (the same change as 1.0's 28).
+The top's sign-off U17 in ``make signoff`` M7 (commit e4f95e4, layout
+T19) gives the same draw: 28 of 30 and 20 of 20, with survivors 15 and 28.
+The lane's sign-off S15 in M7 gives S13's draw.
 
 Misses
 ------
 
-No run of the sign-off list or of the seed sweep fails on the RTL of
-4923b93 (see `Seeds`_ for the 64-seed sweep W3), the lane fix of 6287d28
-passed every entry at seeds 1 to 4, and the configuration handshake fix of
-0f72132 every entry at seeds 1 and 2 (``SWEEP_LONG=0``). The misses of release
-1.0 and those found since by runs were each traced to a cause and fixed
-there, and so was one fault found by a proof (below).
+No miss is open. No run of the sign-off list or of the seed sweep fails on
+the RTL of 4923b93 (see `Seeds`_ for the 64-seed sweep W3), the lane fix of
+6287d28 passed every entry at seeds 1 to 4, and the configuration
+handshake fix of 0f72132 every entry at seeds 1 and 2 (``SWEEP_LONG=0``);
+the bench of the release commit passed in both sign-offs of ``make
+signoff`` M7 and in both release runs, and the 64-seed sweep W4 of that
+commit's bench and RTL passed all 768 runs (see `Seeds`_).
+
+Fixed misses
+------------
+
+The misses of release 1.0 and those found since by runs were each traced
+to a cause and fixed there, and so was one fault found by a proof (below).
 
 .. list-table::
    :header-rows: 1
@@ -1313,8 +1332,10 @@ What is not checked
   macro pin (run Q1, ``make top-rtl-equivalence``,
   ``runs/top_rtl_equivalence.rst``) covers them only through the outputs
   that they reach, not register by register. On T19 (``--only
-  ir,equiv,rtl``, commit 3a109e1) the check left 16 points,
-  ``u_ingress.sdu_length[1]`` to ``[13]`` and the same three.
+  ir,equiv,rtl``, commit 3a109e1) and in the top's sign-off U17 of
+  ``make signoff`` M7 (commit e4f95e4) the check left 16 points,
+  ``u_ingress.sdu_length[1]`` to ``[13]`` and the same three; in U17 its
+  64 random runs of 20,000 cycles found no difference.
 - The runs that catch top 28 and top 15 stand outside the bench, so the
   sign-off's bench and mutant checks do not run them. The top 15 run
   covers one ring clock phase at the 5:1 clock ratio, and its ring access

@@ -888,3 +888,54 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - 
      - passed; IR 1.71% VDD, 1.56% VSS; RTL check left 16 compare points to random cycles
 
+   * - M7
+     - e4f95e4
+     - both, ``make signoff`` from a clean worktree in the project's parent folder
+     - R8 and the lane ECO, T16 and the fix stage (T19), both sign-offs with --record, project
+       checks
+     - 
+     - 
+     - 17 of 17 steps passed; T16 and T19 to their DEF checksums; record in d96cab3
+       (``release_1_1.rst``)
+   * - S15
+     - e4f95e4, in M7
+     - lane, R8 with the PDU_COUNT fix's ECO
+     - whole sign-off, --record
+     - +61.0
+     - +4.5
+     - SIGNOFF PASS, 27 checks; figures as S13
+   * - U17
+     - e4f95e4, in M7
+     - top T19
+     - whole sign-off, --record
+     - +10.8
+     - +5.6
+     - SIGNOFF PASS, 29 checks; IR 1.71% VDD, 1.56% VSS; mutants 28 of 30, 20 of 20
+   * - F8
+     - e4f95e4, in M7
+     - flat, T19 with the final lanes
+     - flat timing and flat clock figures
+     - +12.7
+     - +4.3
+     - passed (``flat_timing.txt``); tap spread 7.0 ps, insertion 397.7 ps, skew 59.8 ps (SS)
+   * - U18
+     - d96cab3, M7's worktree
+     - top, as U17
+     - release run
+     - +10.8
+     - +5.6
+     - SIGNOFF PASS, 30 checks, record 27 of 27, levels and goals passed
+   * - W4
+     - d96cab3 (RTL 0f72132)
+     - RTL
+     - every bench entry at seeds 1 to 64, ``SWEEP_LONG=0``; ``snwrap18`` at seeds 1 to 4
+     - 
+     - 
+     - 768 of 768 passed, workload 0.914 to 0.939 (as W3); ``snwrap18`` 4 of 4 passed
+   * - S16
+     - d96cab3, M7's worktree
+     - lane, as S15
+     - release run
+     - +61.0
+     - +4.5
+     - SIGNOFF PASS, 28 checks, record 27 of 27

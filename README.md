@@ -14,53 +14,62 @@ queue in each lane.
 
 ![rlc_array routed](doc/img/rlc_array_routed.png)
 
-The routed top (run T16): four lanes two by two around the spine, the
+The routed top (T19, built by `make signoff` M7 at commit e4f95e4): four lanes two by two around the spine, the
 payload banks in two groups beside the descriptor strip, on a 268.65 um
 square die.
 
 ## Targets
 
 Figures are from the runs and commits named (`runs/README.rst`). The
-layout, timing and sign-off figures are release 1.0's, from `make signoff`
-M4, where a row names no run of release 1.1 (M6 and after); the bench
-figures and mutant scores are from the runs towards release 1.1. Every timing figure rests on the SRAMs' typical-only views, so those paths are
+layout, timing and sign-off figures are release 1.1's, from `make signoff`
+M7 (commit e4f95e4: lane S15, top U17, flat timing F8); the bench figures
+are from the 64-seed sweep W4 of the release's bench and RTL. Every timing figure rests on the SRAMs' typical-only views, so those paths are
 estimates, as are the IR figures, which take the SRAMs' power from the
 specification's estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +9.7 ps setup (SS), +5.6 ps hold (FF); after the loader fix (T18) +10.7 ps and +5.6 ps; with both fixes (T19) +10.8 ps and +5.6 ps | U7 in M4, 6817cd1; U9 and U13 (slack and electrical only) on T18; U15 (the same) on T19, 3a109e1 |
-| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF), with and without the PDU_COUNT fix's ECO | S10 in M4, 6817cd1; S13 in M6, 218e010 |
-| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.8 ps setup (func, SS), +3.6 ps hold (FF, input `sdu_tdata[106]` into the spine) | F5 in M4, 6817cd1 |
-| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.914 to 0.939 over seeds 1 to 64 (mean 0.926) | sweep W3, commit b82299c (RTL 4923b93) |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +10.8 ps setup (SS), +5.6 ps hold (FF) on T19; release 1.0 (T16) had +9.7 ps and +5.6 ps | U17 in M7, e4f95e4; 1.0: U7 in M4, 6817cd1 |
+| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF), with and without the PDU_COUNT fix's ECO | S15 in M7, e4f95e4; 1.0: S10 in M4, 6817cd1 |
+| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.7 ps setup (func, SS), +4.3 ps hold (FF, input `sdu_tdata[106]` into the spine); 1.0 had +12.8 and +3.6 ps | F8 in M7, e4f95e4 (`runs/flat_timing.txt`) |
+| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.914 to 0.939 over seeds 1 to 64 (mean 0.926) | sweep W4, commit d96cab3 (RTL 0f72132); W3 on RTL 4923b93 gave the same |
 | Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
 | Lone grant to first output beat | <= 20 cycles | 15 at every seed | same |
 | 64-byte SDUs only (reported) | about 0.6 | 0.709 to 0.736 | same |
 | Held lane: other ports and ingress go on | every window | passes at seeds 1 to 64; ingress 0.765 to 0.802 beat a cycle while lane 0 is held | same (`held`) |
-| Utilization, lanes and spine | 54% | lane 54.0%, spine 53.5% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M4 |
-| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T16, U7 |
-| Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` in M4 |
+| Utilization, lanes and spine | 54% | lane 54.0%, spine 53.6% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M7 |
+| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T19, U17 |
+| Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` in M7 |
 | SLVT share | <= 25% of cells | lane 4.4%, top 10.2% | same |
-| Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 7.0 ps, 397.7 ps, 59.8 ps (SS) | F5 |
-| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.2% | `make targets` in M4 |
-| Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.55% on VSS | S10, U7 |
-| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,178, top 59,049 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,182 and 60,232 count them too) | S10, U7 |
-| Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M4 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 93.3% (28 of 30), 100% | lane: S13 (M6, 218e010); top: function checks of a local CI run of 6ecb1ec, after the handshake fix (U12 had 90%); 1.0 had top 86.7% (U7) |
-| Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.6%, 99.1% | S10, U7 |
+| Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 7.0 ps, 397.7 ps, 59.8 ps (SS) | F8 |
+| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.2% | `make targets` in M7 |
+| Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.56% on VSS | S15, U17 |
+| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,222, top 58,731 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,226 and 59,594 count them too) | S15, U17 |
+| Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M7 |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 93.3% (28 of 30), 100% | S15, U17; 1.0 had top 86.7% (U7) |
+| Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.7%, 99.2% | S15, U17 |
 
 ## Status
+
+Release 1.1 is signed off. `make signoff` M7, from a clean worktree of
+commit e4f95e4 with an empty build folder, passed all 17 steps: SIGNOFF
+PASS for `rlc_lane` (S15, 27 checks) and `rlc_array` (U17, 29 checks) on
+the ECO'd layouts (the lane's R8 with its ECO stage, the top's T19), and
+every project check. The release runs at commit d96cab3, which records M7's
+figures, gave SIGNOFF PASS for the top (U18) and the lane (S16)
+(`runs/release_1_1.rst`).
 
 Release 1.0 (commit e9da252) is signed off: `make signoff` M4 gave
 SIGNOFF PASS for `rlc_lane` (S10) and `rlc_array` (U7) with every project
 check passing, and the release runs S11 and U8 passed.
 
-Release 1.1 is in progress and not signed off. What has landed since 1.0:
+What changed from 1.0 to 1.1:
 
 - The backpressure miss of RTL 1bdcaba has its cause: the bench's checker
   dropped a legal reservation order. The checker is fixed, and
-  `padding_order` aims at the case on the final RTL. A 64-seed sweep (W3)
-  of the final bench passes all 768 runs.
+  `padding_order` aims at the case on the final RTL. 64-seed sweeps of
+  the bench pass all 768 runs on RTL 4923b93 (W3) and on the release's
+  RTL (W4).
 - The SRAM models give read data only in the cycle after a read, as the
   macros promise. Top mutant 23 is now caught; the top scores 27 of 30.
 - New bench runs cover the SN wraps (the 18-bit wrap in the seed sweep
@@ -110,30 +119,12 @@ Release 1.1 is in progress and not signed off. What has landed since 1.0:
   build needs, CI installs rumur and Pillow, and `make test` now runs the
   protocol models.
 
-Sign-off of release 1.1 so far (`runs/release_1_1.rst`):
-
-- `make signoff` M6 ran from a clean worktree of 218e010. The lane's
-  sign-off S13 gave SIGNOFF PASS (27 checks, the lock among them), and
-  its release run S14 (commit ac2f590, which records S13) gave SIGNOFF
-  PASS with 28 checks, the record among them.
-- M6 did not rebuild release 1.0's top. `make signoff` never built the
-  views of the lane as routed before its ECO, so the top's stages read
-  the final lane's views, synthesis gave another netlist, and the top's
-  sign-off U12 failed on setup (-41.7 ps, 118 endpoints on the loader's
-  path). `make signoff` now builds those views, the top's synthesis stops
-  without them, and the final DEF's rule makes the GDS follow it
-  (812811c, e5bc986, b4f6dc8). Redone in the same worktree, the top's
-  stages gave T16 and T18 to the checksum, and U13 (slack and electrical
-  only) passed with +10.7 ps setup and +5.6 ps hold.
-
 Open:
 
-- Release 1.1 is not signed off. It needs `make signoff` from a clean
-  checkout of the final commit, which now builds T19, and the release runs
-  of both levels. The lane's layout and sign-off inputs have not changed
-  since S13 and S14; the top has had only its slack, electrical, IR and
-  equivalence checks on T19. The whole top sign-off U14 on T18 was stopped
-  once the handshake fix superseded T18.
+- The sign-off's RTL check of the top leaves 16 of 39,618 compare points
+  on T19 (`u_ingress.sdu_length[1]` to `[13]` and three `u_resv_arbiter`
+  fit registers) to 20,000 random cycles; `make top-routed-equivalence`
+  proves T19 equal to the RTL at every output and macro pin.
 - The runs that catch top survivors 15 and 28 are not part of the bench,
   so the sign-off's mutant check does not run them and still counts both
   as survivors. The top 28 run sees its mutant only through an RTL
@@ -153,7 +144,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 | Release | Commit | What changed | `make signoff` | Release runs |
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
-| 1.1 | not yet released | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs | M6 at 218e010: S13 (lane) SIGNOFF PASS; U12 (top) failed on a flow fault, since fixed; not yet run on T19 | S14 (lane) at ac2f590, SIGNOFF PASS; top not run |
+| 1.1 | the commit that records U18 and S16 (see `git log -- runs/release_1_1.rst`) | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
 
 ## Layout of the repository
 
@@ -214,18 +205,17 @@ both before `make test`.
 
 ## Where the figures come from
 
-The figures of the targets table below the bench rows are release 1.0's,
-except the mutant scores and where a row names a run of release 1.1.
-The checked-out commit's layouts are R8 with the lane's ECO stage and T16
-with the top's fix stage, which carries the loader and handshake fixes
-(T19); their own figures are in `runs/lane_fix_eco.rst`,
-`runs/top_fix_eco.rst` and `runs/cfg_fix_eco.rst`, and release 1.1's
-sign-off runs so far in `runs/release_1_1.rst`. In release 1.0 the lane's layout is route R8 and
-the top's is route T16, both on the RTL of 3c4b073. `make signoff` M4 (commit 6817cd1) rebuilt both with the same
-DEF checksums as the earlier M2, and its sign-offs S10 and U7, target
-measurements and flat timing F5 give the figures above. G5 is the worst
-slack through each lane port group on F5's inputs. The bench figures are
-from the 64-seed sweep W3 (commit b82299c, RTL 4923b93), run with
-`scripts/bench_sweep.sh`. The picture is of T16. The runs
-are listed in `runs/README.rst`, and M4 and the release runs are recorded
-in `runs/release_signoff.rst`.
+The checked-out commit's layouts are release 1.0's route R8 with the
+lane's ECO stage (the PDU_COUNT fix) and release 1.0's route T16 with the
+top's fix stage, which carries the loader and handshake fixes (T19). Their
+own figures are in `runs/lane_fix_eco.rst`, `runs/top_fix_eco.rst` and
+`runs/cfg_fix_eco.rst`. `make signoff` M7 (commit e4f95e4, a clean
+worktree with an empty build folder) rebuilt R8 and T16 to their DEF
+checksums, applied both stages (T19 to its checksum), and its sign-offs
+S15 and U17, target measurements and flat timing F8 give the layout,
+timing and sign-off figures above. The bench figures are from the 64-seed
+sweep W4 (commit d96cab3, the release's RTL), run with
+`scripts/bench_sweep.sh`.
+The picture is of T19 from M7. Release 1.0's figures (M4, S10, U7, F5)
+are in `runs/release_signoff.rst`, release 1.1's in
+`runs/release_1_1.rst`, and every run is listed in `runs/README.rst`.
