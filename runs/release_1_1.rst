@@ -299,5 +299,5 @@ and repeated S15's figures::
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS rlc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Release 1.1 is the commit that records M7, U18 and S16. The sweep W4 of
+Release 1.1 is commit ea68d96, which records M7, U18 and S16. The sweep W4 of
 the same bench and RTL (``runs/README.rst``) passed 768 of 768 runs.

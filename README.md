@@ -51,7 +51,7 @@ specification's estimates.
 
 ## Status
 
-Release 1.1 is signed off. `make signoff` M7, from a clean worktree of
+Release 1.1 (commit ea68d96) is signed off. `make signoff` M7, from a clean worktree of
 commit e4f95e4 with an empty build folder, passed all 17 steps: SIGNOFF
 PASS for `rlc_lane` (S15, 27 checks) and `rlc_array` (U17, 29 checks) on
 the ECO'd layouts (the lane's R8 with its ECO stage, the top's T19), and
@@ -144,7 +144,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 | Release | Commit | What changed | `make signoff` | Release runs |
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
-| 1.1 | the commit that records U18 and S16 (see `git log -- runs/release_1_1.rst`) | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
+| 1.1 | ea68d96 | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
 
 ## Layout of the repository
 
