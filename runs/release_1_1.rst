@@ -301,3 +301,11 @@ and repeated S15's figures::
 
 Release 1.1 is commit ea68d96, which records M7, U18 and S16. The sweep W4 of
 the same bench and RTL (``runs/README.rst``) passed 768 of 768 runs.
+
+Local CI run of the release
+---------------------------
+
+``.ci/run`` from a clean clone of 92eed88 (release 1.1 with its name in
+the README) and an empty HOME passed all 17 steps in about 24 minutes;
+the survivor proofs took 1,327 s, the longest step. The top's function
+checks and the lane's passed.
