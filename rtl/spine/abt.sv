@@ -334,6 +334,23 @@ module abt
   logic [E-1:0] victim_q;
   logic         victim_desc;     // the victim's cursor lies inside its SDU
 
+  // Fills of the arbiter, ingress and commands take turns after the
+  // segmenter's, so that misses of the grant ports cannot hold back an SDU's
+  // first beat or a command for good.
+  typedef enum logic [1:0] {SOURCE_ARB, SOURCE_ING, SOURCE_CMD} fill_source_t;
+
+  fill_source_t last_source;      // source of the last fill other than the segmenter's
+  fill_source_t take_source;
+
+  always_comb begin
+    take_source = SOURCE_ARB;
+    case (last_source)
+      SOURCE_ARB: take_source = ing_fill_req ? SOURCE_ING : (cfg_engine_req ? SOURCE_CMD : SOURCE_ARB);
+      SOURCE_ING: take_source = cfg_engine_req ? SOURCE_CMD : (arb_fill_req ? SOURCE_ARB : SOURCE_ING);
+      default:    take_source = arb_fill_req ? SOURCE_ARB : (ing_fill_req ? SOURCE_ING : SOURCE_CMD);
+    endcase
+  end
+
   always_comb begin
     take_job = JOB_FILL;
     take_bearer = arb_fill_bearer;
@@ -342,9 +359,9 @@ module abt
     // slot that it empties, while another fill may wait for a free slot.
     if (seg_fill_req) begin
       take_bearer = seg_fill_bearer;
-    end else if (arb_fill_req) begin
+    end else if (take_source == SOURCE_ARB) begin
       take_bearer = arb_fill_bearer;
-    end else if (ing_fill_req) begin
+    end else if (take_source == SOURCE_ING) begin
       take_bearer = ing_fill_bearer;
     end else begin
       take_bearer = cmd_bearer_q;
@@ -382,6 +399,14 @@ module abt
         end
         default: fill_state <= F_IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_source <= SOURCE_CMD;
+    end else if (fill_take && !seg_fill_req) begin
+      last_source <= take_source;
     end
   end
 
@@ -675,7 +700,8 @@ module abt
         hit_flush = flush_q[e];
         hit_avail = avail_q[e];
         hit_sn = sn_q[e];
-        hit_idle = !pinned[e] && !seg_refs[e];
+        // A first beat taken in this cycle opens its SDU under the old setting
+        hit_idle = !pinned[e] && !seg_refs[e] && !ing_refs[e];
       end
     end
   end
@@ -686,7 +712,7 @@ module abt
 
   logic cmd_engine_taken;
 
-  assign cmd_engine_taken = fill_take && !arb_fill_req && !ing_fill_req && !seg_fill_req;
+  assign cmd_engine_taken = fill_take && !seg_fill_req && (take_source == SOURCE_CMD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

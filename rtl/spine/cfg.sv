@@ -48,14 +48,19 @@ module cfg (
   logic        request_core;
   logic        ack_core;
   logic        running;
+  logic        core_busy;         // the core side runs a command or holds its acknowledge
+  logic        core_busy_meta;
+  logic        core_busy_ring;
   logic        result_refused;
   logic [10:0] result_state;
   logic [15:0] result_avail;
   logic [17:0] result_sn;
 
-  // Busy lasts until the core side has dropped its acknowledge, also
-  // after a ring reset, so a new command never meets an old acknowledge.
-  assign busy = request || ack_ring;
+  // Busy lasts until the core side has finished its command and dropped its
+  // acknowledge, also after a ring reset, so that a new command never meets
+  // the acknowledge of an old one. The copy of the core side's state comes
+  // out of reset busy, until the synchronizer holds a sample of it.
+  assign busy = request || ack_ring || core_busy_ring;
 
   sync_2ff u_ack_sync (
     .clk      (ring_clk),
@@ -63,6 +68,16 @@ module cfg (
     .async_in (ack_core),
     .sync_out (ack_ring)
   );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      core_busy_meta <= 1'b1;
+      core_busy_ring <= 1'b1;
+    end else begin
+      core_busy_meta <= core_busy;
+      core_busy_ring <= core_busy_meta;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -148,6 +163,10 @@ module cfg (
     end else if (!request_core) begin
       ack_core <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    core_busy <= running || ack_core;
   end
 
   always_ff @(posedge clk) begin
