@@ -138,11 +138,14 @@ or with gaps, and a change of ``tuser`` within an SDU are protocol errors
 whose outcome is not specified.
 
 ``sdu_tready`` is low while the array is in reset or sweeping its context
-table, while no payload block is free, while the bearer of the SDU's first
-beat already holds seven SDUs, while a flush of that bearer reads its slots,
-and for some cycles while the bearer table fills or evicts an entry or the
-previous SDU's descriptor is still being written. Between beats of one SDU it can be low for
-other cycles too, for example while the payload banks are busy.
+table, while no payload block is free, while a flush of the bearer of the
+SDU's first beat reads its slots, and for some cycles while the bearer table
+fills or evicts an entry or the previous SDU's descriptor is still being
+written. Between beats of one SDU it can be low for other cycles too, for
+example while the payload banks are busy. The array takes up to two beats of
+an SDU whose bearer already holds seven, then holds ``sdu_tready`` low for
+every bearer until a slot of that bearer frees, so the DMA must not start an
+SDU for a bearer that already holds seven.
 
 An SDU becomes available to grants once its last beat is written to the
 payload banks, which is some cycles after ``tlast`` is accepted. A grant is
@@ -318,6 +321,10 @@ an address that the node does not have returns zero, and a write to it is
 ignored. Software must not start a command in the word that follows a
 command.
 
+Bits that a register does not list read 0 and are ignored on write. Ring
+registers reset to 0, except ``STATUS[0]`` (busy), which reads 1 after a ring
+reset until the ``clk`` side has finished any command in flight.
+
 Spine registers (hop 0):
 
 .. list-table::
@@ -358,7 +365,8 @@ Spine registers (hop 0):
    * - 0x006
      - ``SN_LOW``
      - R
-     - after a read command: the cursor SDU's SN, bits [15:0]
+     - after a read command: the cursor SDU's SN, bits [15:0]; for an empty
+       bearer, the SN that its next SDU will get
    * - 0x007
      - ``SN_HIGH``
      - R
@@ -371,13 +379,17 @@ operations:
 - Configure sets the bearer's LCID and SN size from ``CONFIG``. It is done
   only if the bearer is empty (no queued SDU), has no pending reservation,
   no SDU being received and no flush pending. Otherwise nothing changes and
-  the command is refused. A configure resets the bearer's next SN to 0.
+  the command is refused. A configure resets the bearer's next SN to 0. A
+  reservation is pending until the spine has cut it into pieces. Pieces
+  already sent to a lane keep their header.
 - Flush marks the bearer for flushing. From then on every grant for it
   reserves nothing. Once its pending reservations have all been served, the
   cursor moves to the end of the queue, ``avail`` becomes 0, the SN advances
   by the number of SDUs passed, and those SDUs' blocks are freed when the
   lanes have read the pieces already sent. The mark is then cleared. An SDU
-  being received when the flush completes is queued normally.
+  being received when the flush completes is queued normally. The command
+  completes once the mark is set, and ``BEARER[10]`` shows the mark until
+  the flush has run.
 - Read copies the bearer's state into ``BEARER``, ``AVAIL``, ``SN_LOW`` and
   ``SN_HIGH``. A bearer held in the bearer table reads with ``BEARER[9]``
   at 1, also while its reservations are parked, and ``BEARER[10]`` shows
@@ -406,30 +418,36 @@ Lane registers (hops 1 to 4):
    * - 0x002
      - ``PDU_COUNT``
      - R
-     - subPDUs completed on the lane's output modulo 2^16, at most 16
-       ``ring_clk`` cycles old
+     - subPDUs completed on the lane's output modulo 2^16, a count that the
+       lane held at most 16 ``ring_clk`` cycles before the edge at which its
+       node puts the value into the read's data word
 
 Resetting one domain
 --------------------
 
 Core reset alone. Everything on ``clk`` returns to its reset state: bearer
 configuration and queues, payload blocks, grant queues, the lanes' pieces and
-outputs. The output ports drop valid during the reset. After the release,
+outputs. The output ports drop valid during the reset. A partly received SDU
+is dropped, so the DMA starts again on an SDU boundary. A grant offered
+during the reset may be withdrawn. After the release,
 the spine writes all 256 rows of the context table to their reset state,
 which takes 256 cycles. ``grantN_ready`` and ``sdu_tready`` stay low from the
 assertion of ``rst_n`` until the sweep ends, at most 272 cycles after the pin
 rises, and a configuration command waits for it too. Ring registers keep
-their values. A command that was in flight when the core reset came is
-carried out after the sweep, possibly twice, which gives the same result.
-The command handshake keeps its state through a core reset, so a command
-that had completed is not carried out again, and the next command always
-gets an acknowledge of its own.
+their values. A command is in flight until the ``clk`` side has carried it
+out. A command that was in flight when the core reset came is carried out
+after the sweep, possibly twice, which gives the same result. A command
+carried out before the reset is not repeated, and the reset clears its
+effect with the rest, so software configures its bearers again after a core
+reset. The command handshake keeps its state through a core reset, so the
+next command always gets an acknowledge of its own.
 
 Ring reset alone. Ring registers and nodes return to their reset state, and
 ``ring_out`` is idle during the reset. Traffic on ``clk`` goes on. A command
 in flight is completed in the ``clk`` domain, and its result is not
-reported. The ring side starts a new command only after the ``clk`` side has
-dropped its acknowledge.
+reported. ``STATUS`` shows busy from the reset until the ``clk`` side has
+finished that command and dropped its acknowledge, so a new command starts
+only then.
 
 The lane's PDU_COUNT copy crosses from ``clk`` to ``ring_clk`` by a
 four-phase handshake whose ``clk`` side takes no reset, so a core reset
@@ -480,9 +498,11 @@ Outcomes where requests meet
        hold, except in three cases. A lane whose queue head is a later
        reservation of a bearer that the held lane holds waits with it,
        because the ranges of one bearer are served in order.
-       ``sdu_tready`` falls for every bearer when one bearer holds seven SDUs
-       or no payload block is free, so the DMA must not start an SDU for a
-       bearer that already holds seven. Ingress waits when the held lane's
+       Ingress takes up to two beats of an SDU whose bearer already holds
+       seven, then holds ``sdu_tready`` low for every bearer until a slot
+       of that bearer frees, so the DMA must not start an SDU for a bearer
+       that already holds seven. ``sdu_tready`` is also low for every
+       bearer while no payload block is free. Ingress waits when the held lane's
        unserved ranges keep every free block allocated.
 
 Lane partition ports

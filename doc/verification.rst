@@ -272,14 +272,16 @@ Ingress brings 16 bytes a cycle against the 64 that the lanes take, so the
 lanes' rate can only be a burst rate out of queues filled earlier in the
 slot. Each of the eight slots therefore has two phases.
 
-#. Refill. SDUs of 64, 576 and 1500 bytes go round-robin to bearers 0 to 31
-   until their unreserved bytes reach 24 KB, with at most six SDUs a bearer
-   and at most 240 of the 256 blocks in use. A partly sent SDU keeps all its
+#. Refill. SDUs of 64, 576 and 1500 bytes, sizes drawn at random from the
+   three, go round-robin to bearers 0 to 31 until their unreserved bytes
+   reach 24 KB, with at most six SDUs a bearer and at most 240 of the 256
+   blocks in use. A partly sent SDU keeps all its
    blocks, and without the block limit ingress could wait for grants that
    come only later. The bench waits until every SDU is written.
 #. Burst. Each port gets grants of random budgets from 64 B to 4 KB, each for
    a random bearer that still has unreserved bytes, until its ranges cover a
-   quarter of the queued bytes. All grants are offered at once. Meanwhile
+   quarter of the queued bytes. A port's last budget is cut to the rest of
+   its quarter, 64 B at least. All grants are offered at once. Meanwhile
    ingress writes SDUs for the next slot, at most four open a bearer. The
    slot ends when every lane is idle.
 
