@@ -79,6 +79,19 @@ step top_equivalence_bad_input make top-rtl-equivalence-bad
 # The target measurements need the routed levels, which CI does not build, so
 # only their failure on bad inputs runs here. The reset check runs on the RTL.
 step targets_bad_input make targets-bad
+
+# The lane is signed off in the top's testbench, so both run the same entries.
+bench_lists_bad() {
+  python3 -c "import json, sys; design = json.load(open('designs/rlc_lane.json')); \
+design['bench']['plusargs'] = design['bench']['plusargs'][:-1]; json.dump(design, sys.stdout)" > "$LOGS/bench_lists_bad.json"
+  if python3 scripts/bench_lists.py design.json "$LOGS/bench_lists_bad.json"; then
+    echo "bench lists: passed a lane list with one entry dropped"
+    return 1
+  fi
+  echo "bench lists: failed on a lane list with one entry dropped, as it must"
+}
+step bench_lists python3 scripts/bench_lists.py design.json designs/rlc_lane.json
+step bench_lists_bad_input bench_lists_bad
 step reset_x make reset-x
 step reset_x_bad_input make reset-x-broken
 
