@@ -253,8 +253,8 @@ spine-synth: $(SPINE)/rlc_array.v
 
 # ABSTRACT
 # The views come from the final lane where it has been built, else from the
-# placed one. The routed lane of release 1.0 keeps views of its own, which
-# the top's layout stages read.
+# placed one. The routed lane of release 1.0 keeps views of its own, whose
+# abstract the final lane's must equal.
 LAYOUT_VIEWS := $(LANE_BUILD)/layout_views
 $(LAYOUT_VIEWS)/rlc_lane.lef: $(ROUTE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
 	@mkdir -p $(@D)

@@ -15,11 +15,9 @@ SYNTH := gatesyn
 # LANE VIEWS
 # The routed lane's abstract once it exists, else a stand-in made from the lane's ports and budgets. The
 # lane keeps every drawn shape inside its outline, so the router, the GDS merge and sign-off all read
-# its own abstract and layout. The layout stages read the views of release 1.0's routed lane, which
-# their stamps hold, and the final reports read those of the lane after its functional ECO. Both have
-# the same LEF.
+# its own abstract and layout. The layout stages and the final reports read the views of the final lane.
 LANE_FINAL_VIEWS ?= build/lane_flow/views
-LANE_VIEWS ?= $(firstword $(wildcard build/lane_flow/layout_views) $(LANE_FINAL_VIEWS))
+LANE_VIEWS ?= $(LANE_FINAL_VIEWS)
 LANE_GDS ?= build/lane_flow/final/rlc_lane.gds
 ifneq ($(wildcard $(LANE_VIEWS)/rlc_lane.lef),)
 export LANE_LEF := $(LANE_VIEWS)/rlc_lane.lef
@@ -51,15 +49,15 @@ $(TOP_BUILD)/lane/rlc_lane.lib: $(TOP_BUILD)/lane/rlc_lane.lef
 
 # COMMITTED SOURCES
 # The layout is built from the RTL of a commit, copied here whenever that commit's rtl tree changes, so
-# that edits in progress in the working tree never reach a layout run. Stages 1 to 10 keep release 1.0's
-# RTL, and the functional ECO stage carries the checked-out commit's changes into the routed layout.
+# that edits in progress in the working tree never reach a layout run. The layout and the equivalence
+# netlist come from the checked-out commit's RTL, in two synthesis runs of their own.
 # $(1) is the folder, $(2) the commit.
 define committed_rtl
 $(shell tree=$$(git rev-parse $(2):rtl); if [ -z "$$tree" ]; then exit; fi; \
   if [ "$$(cat $(1)/TREE 2>/dev/null)" != "$$tree" ]; then rm -rf $(1); mkdir -p $(1); \
   git archive $(2) rtl | tar -x -C $(1) && echo $$tree > $(1)/TREE; fi; echo $(1)/rtl)
 endef
-LAYOUT_COMMIT ?= e9da252
+LAYOUT_COMMIT ?= HEAD
 TOP_SOURCE := $(TOP_BUILD)/source
 TOP_RTL := $(call committed_rtl,$(TOP_SOURCE),HEAD)
 LAYOUT_RTL := $(call committed_rtl,$(TOP_BUILD)/layout_source,$(LAYOUT_COMMIT))
@@ -77,8 +75,6 @@ DRIVER_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nl
 define synthesis
 $(2)/inputs.md5: $(call rtl_files,$(1)) tools/synth.tcl $(TOP_SDC) $(LANE_LIB) FORCE ; $$(stamp)
 $(2)/rlc_array.v: $(2)/inputs.md5
-	$(if $(findstring layout_synth,$(2)),@test ! -f build/lane_flow/route/rlc_lane.odb -o "$(LANE_VIEWS)" = build/lane_flow/layout_views \
-	  || { echo "top: the lane is routed but its layout views are missing; run make lane-layout-views first"; exit 1; })
 	@mkdir -p $(2) $(TOP_BUILD)/logs
 	printf '%s\n' $(call rtl_files,$(1)) > $(2)/files.f
 	SYNTH_TOP=rlc_array SYNTH_OUT=$(2) SYNTH_SDC=$(TOP_SDC) SYNTH_FILES=$(2)/files.f \
@@ -228,28 +224,20 @@ top-congestion: $(TOP_BUILD)/congestion.png
 $(eval $(call late_stage,9_route,$(TOP_BUILD)/8_grt.odb | top-grt))
 
 # ECO
-# Port buffers on the routed layout, with the touched nets routed again.
+# Port buffers on the routed layout, with the touched nets routed again. This stage gives the final
+# layout. The functional ECO stage of release 1.1 ($(FLOW)/11_fix.tcl) is no longer built.
 $(eval $(call late_stage,10_eco,$(TOP_BUILD)/9_route.odb))
-
-# FUNCTIONAL ECO
-# The checked-out RTL's changes to the next state of registers, carried into the routed layout of
-# release 1.0's RTL as new fan-in cones, give the final layout.
-export LAYOUT_NETLIST := $(NETLIST)
-export FIX_NETLIST := $(TOP_BUILD)/synth/rlc_array.v
-$(eval $(call late_stage,11_fix,$(TOP_BUILD)/10_eco.odb $(LAYOUT_NETLIST) $(FIX_NETLIST) flow/eco_cones.py))
 # The stage writes the final DEF after its database, so the checks of the routed stages keep a file of
 # their own, which top-route needs.
-$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/11_fix.odb
+$(TOP_BUILD)/final/rlc_array.def: $(TOP_BUILD)/10_eco.odb
 	@test -f $@
-$(TOP_BUILD)/final/layout_checks.txt: $(TOP_BUILD)/11_fix.odb
+$(TOP_BUILD)/final/layout_checks.txt: $(TOP_BUILD)/10_eco.odb
 	@grep -h "violations\|^\[INFO DRT-" $(TOP_BUILD)/logs/9_route.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/9_route/route_drc.rpt ]; then echo "route: the router left violations"; exit 1; fi
 	@grep -h "^eco:\|violations" $(TOP_BUILD)/logs/10_eco.log | tail -3
 	@if [ -s $(TOP_BUILD)/reports/10_eco/route_drc.rpt ]; then echo "eco: the router left violations"; exit 1; fi
-	@grep -h "^eco_cones:\|^fix:\|violations" $(TOP_BUILD)/logs/11_fix.log | tail -6
-	@if [ -s $(TOP_BUILD)/reports/11_fix/route_drc.rpt ]; then echo "fix: the router left violations"; exit 1; fi
-	$(call hold_share,$(TOP_BUILD)/reports/11_fix/cells.rpt)
-	@echo "routed stages 9_route, 10_eco and 11_fix: no router violation, hold buffers within limit" > $@
+	$(call hold_share,$(TOP_BUILD)/reports/10_eco/cells.rpt)
+	@echo "routed stages 9_route and 10_eco: no router violation, hold buffers within limit" > $@
 
 # ROUTED TIMING
 # Extracted slack at both corners, a session for each mode.

@@ -141,11 +141,17 @@ top-rtl-equivalence-fault:
 	  else echo "eqcheck: exit $$status on $(FAULT_RUN), where 1 was due"; exit 1; fi
 
 # ROUTED TOP
-# The routed top against the checked-out RTL, so a functional ECO on the layout is proved as far as the
-# checker decides. The bad input is the routed layout before the ECO, which must fail the same job.
+# The routed top against the checked-out RTL, so every change made on the layout is proved as far as the
+# checker decides. The bad input is the routed netlist with one gate changed in the cone of a register,
+# the first of the bad inputs above, which must fail the same job.
 TOP_ROUTED ?= $(TOP_BUILD)/final/rlc_array.v
-TOP_ROUTED_BAD ?= $(TOP_BUILD)/reports/11_fix/routed_before.v
+TOP_ROUTED_BAD ?= $(TOP_EQ_BAD)/routed_fault/rlc_array.v
+TOP_ROUTED_FAULT ?= $(word 1,$(TOP_EQ_FAULTS))
 TOP_EQ_ROUTED := $(TOP_EQ)/routed
+
+$(TOP_EQ_BAD)/routed_fault/rlc_array.v: $(TOP_ROUTED)
+	@mkdir -p $(@D)
+	set -- $$(echo "$(TOP_ROUTED_FAULT)" | tr : ' '); $(PYTHON) -c "$$top_eq_mutate" $(TOP_ROUTED) $@.new $$2 $$3 $$4 && mv $@.new $@
 
 $(TOP_EQ_ROUTED)/result.json: $(TOP_EQ)/ref_routed/ref.v $(TOP_ROUTED)
 	$(call top_eq_prepare,$(TOP_EQ_ROUTED),$(TOP_ROUTED),routed)
@@ -158,5 +164,5 @@ top-routed-equivalence: $(TOP_EQ_ROUTED)/result.json
 top-routed-equivalence-bad: $(TOP_EQ)/ref_routed/ref.v $(TOP_ROUTED_BAD)
 	$(call top_eq_prepare,$(TOP_EQ_BAD)/routed,$(TOP_ROUTED_BAD),routed)
 	$(call top_eq_run,$(TOP_EQ_BAD)/routed)
-	@status=$$(cat $(TOP_EQ_BAD)/routed/status); if [ "$$status" = 1 ]; then echo "eqcheck: failed on the layout before the ECO, as it must"; \
-	  else echo "eqcheck: exit $$status on the layout before the ECO, where 1 was due"; exit 1; fi
+	@status=$$(cat $(TOP_EQ_BAD)/routed/status); if [ "$$status" = 1 ]; then echo "eqcheck: failed on the changed routed netlist, as it must"; \
+	  else echo "eqcheck: exit $$status on the changed routed netlist, where 1 was due"; exit 1; fi
