@@ -20,7 +20,7 @@ help:
 	@echo "make reset-x     four-state reset check of the RTL (reset-x-broken: a broken copy)"
 	@echo "make scan-lane   scan chain table and shift run of the lane (also scan-top, scan-bad)"
 	@echo "make top-rtl-equivalence  the synthesized top against the RTL (top-rtl-equivalence-bad: bad inputs)"
-	@echo "make top-routed-equivalence  the routed top against the RTL (top-routed-equivalence-bad: the layout before the ECO)"
+	@echo "make top-routed-equivalence  the routed top against the RTL (top-routed-equivalence-bad: one gate changed)"
 	@echo "make survivor-proofs  survivor proofs and the top 28 and 15 runs, with bad inputs"
 	@echo "make exceptions  endpoints that each timing exception covers, by level and mode, on the routed levels"
 	@echo "make flat-timing flat timing of both levels at SS and FF in both modes (flat-clocks: taps and skew)"
@@ -64,7 +64,7 @@ flat-timing flat-clocks flat-port-groups flat-bad:
 
 # EQUIVALENCE OF THE TOP
 # The synthesized top against the RTL, at every output and macro pin (bad: two netlists with one cell changed),
-# and the routed top after the functional ECO against the RTL (bad: the routed layout before the ECO).
+# and the routed top against the RTL (bad: the routed netlist with one gate changed).
 top-rtl-equivalence top-rtl-equivalence-bad top-routed-equivalence top-routed-equivalence-bad:
 	$(MAKE) -f tools/top_equivalence.mk $@
 

@@ -53,9 +53,9 @@ collect() {
 # The views are read from the stage that exists when make starts, so they
 # come in a call of their own after routing.
 step lane_layout make lane-route
-# The top's layout stages read the views of the lane as routed before its
-# functional ECO.
-step lane_views make lane-views lane-layout-views lane-abstract-check
+# The final lane's abstract must be that of the lane as routed before its
+# functional ECO, whose pins the top was planned with.
+step lane_views make lane-views lane-views-same-pins lane-abstract-check
 
 # The top's layout needs only the lane's views, so it runs beside the lane's sign-off.
 background_step lane_signoff signoff run signoff/rlc_lane.toml -j "$LANE_THREADS" --record --out build/signoff/rlc_lane

@@ -9,9 +9,9 @@ set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PORTS WITHOUT A BUFFER
 # Repairs after placement can turn a port's buffer into a gate (grant2_valid and grant3_valid in T14), and
-# a port that reaches only lane pins keeps its net up to here. Sign-off counts a lane pin as logic, and
-# the path from such a port to the lane is the shortest of the hold budget, so each of these ports gets
-# a buffer on the routed layout.
+# a port that reaches only lane pins keeps its net up to here. Sign-off counts a lane pin and the reset pin
+# of a flop (ring_rst_n into its synchronizer in T20) as logic, and the path from such a port to the lane is
+# the shortest of the hold budget, so each of these ports gets a buffer on the routed layout.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -25,7 +25,7 @@ foreach bterm [$block getBTerms] {
   if {[$net getSigType] ne "SIGNAL" || $name in $clock_ports || [$bterm getIoType] ne "INPUT"} continue
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![regexp {^(BUF|INV|HB|DFF|SDF|ICG)} [$master getName]]} {
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB|DFFH|DFFL|SDF|ICG)} [$master getName]]} {
       lappend bare $name
       break
     }

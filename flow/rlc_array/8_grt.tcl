@@ -106,7 +106,12 @@ if {$antennas > 0} {
 estimate_parasitics -global_routing
 report_corners
 global_route -start_incremental
+# scan_en is a constant in the functional mode, which hides the slew of its tree from design repair, so
+# its case is lifted for the repair. With it in place, net214 of T20 kept a BUFx2 for 24 loads over
+# 170 um and missed the slew limit at sign-off.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-read_stage 11_fix
+read_stage 10_eco
 
 # EXTRACTION
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
