@@ -2743,6 +2743,7 @@ module rlc_array_tb;
   `include "rlc_array_tb_share.svh"
   `include "rlc_array_tb_survivors.svh"
   `include "rlc_array_tb_miss.svh"
+  `include "rlc_array_tb_races.svh"
 
   task automatic run_test(input string name);
     bit known;
@@ -2770,6 +2771,8 @@ module rlc_array_tb;
           run_survivors_test(name, known);
         if (!known)
           run_miss_test(name, known);
+        if (!known)
+          run_races_test(name, known);
         if (!known)
           fail($sformatf("unknown test %s", name));
       end
