@@ -15,7 +15,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency+flush", "+test=backpressure", "+test=stall+share_p1", "+test=small", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=segment+flushin", "+test=order+padding_order+share_s3+longsdu", "+test=wrap+ring+snwrap12", "+test=bearers+share_s2", "+test=held+share_s4", "+test=flush_held+share_flush"]
+    "plusargs": ["+test=workload", "+test=latency+flush", "+test=backpressure", "+test=stall+share_p1+fill_turns", "+test=small", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=segment+flushin+conf_first_beat", "+test=order+padding_order+share_s3+longsdu", "+test=wrap+ring+snwrap12+ring_reset_command", "+test=bearers+share_s2", "+test=held+share_s4", "+test=flush_held+share_flush"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rlc_model.py",
