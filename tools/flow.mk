@@ -267,13 +267,13 @@ $(LAYOUT_VIEWS)/rlc_lane.lef: $(ROUTE)/rlc_lane.odb $(LANE_FLOW)/views.tcl
 
 lane-layout-views: $(LAYOUT_VIEWS)/rlc_lane.lef
 
+VIEWS := $(LANE_BUILD)/views
+
 # The ECO keeps every pin, so the final lane's abstract must match the
 # released one line for line.
 lane-views-same-pins: $(VIEWS)/rlc_lane.lef $(LAYOUT_VIEWS)/rlc_lane.lef
 	@test "$(VIEW_ROUTED)" = 1 || { echo "views: the final lane's views are not built"; exit 1; }
 	@cmp $(VIEWS)/rlc_lane.lef $(LAYOUT_VIEWS)/rlc_lane.lef && echo "views: the final lane's LEF is the released one"
-
-VIEWS := $(LANE_BUILD)/views
 VIEW_STAGE := $(if $(wildcard $(FINAL)/rlc_lane.odb),$(FINAL),$(PLACE))
 VIEW_ROUTED := $(if $(wildcard $(FINAL)/rlc_lane.odb),1,0)
 # The stage is chosen when make starts, and a stamp of it makes views taken
