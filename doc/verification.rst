@@ -144,9 +144,10 @@ below are joined onto the entries that the table names.
        flush must have ended, and every byte is checked.
      - V4, flush deadlock of the pipeline model
 
-The runs below close the gaps that release 1.0 listed. Each was seen to
-fail on a fault patched into a copy of the RTL (``tests/faults/``, run with
-``scripts/fault_run.sh``), named in its record.
+The runs below close the gaps that release 1.0 listed, and the last three
+aim at the three spine faults of release 1.1 (`Fixed misses`_). Each was
+seen to fail on a fault patched into a copy of the RTL (``tests/faults/``,
+run with ``scripts/fault_run.sh``), named in its record.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +204,30 @@ fail on a fault patched into a copy of the RTL (``tests/faults/``, run with
      - A waiting flush in each of the sixteen bearer-table entries, each
        read and granted while it waits
      - Mutant 92 of the first mutant run
+   * - ``conf_first_beat``, on ``segment``
+     - CONFIG of LCID 47 with an 18-bit SN, then 71 configures, each of a
+       bearer untouched since the core reset, with a 58-byte SDU of that
+       bearer offered 0 to 70 cycles after the COMMAND data word. STATUS
+       must count each configure once, and a grant of 65,535 bytes 64
+       cycles after the tlast must carry the SDU whole behind the header
+       of the setting that STATUS reports (refused or done).
+     - Configure against a first beat (``runs/release_1_2.rst``)
+   * - ``fill_turns``, on ``stall``
+     - Every grant port is kept busy with grants for 64 bearers outside
+       the bearer table. Meanwhile every offered SDU beat of 40 other
+       bearers must be taken within 200 cycles, a one-beat SDU's grant
+       accepted 64 cycles after its tlast must carry it (six bearers), and
+       read, flush and configure commands on bearers outside the table
+       must be seen done within 150 ring cycles, the bench's own three ring
+       accesses of 15 ring cycles each included.
+     - Fill-engine turns
+   * - ``ring_reset_command``, on ``wrap+ring``
+     - A ring reset 0 to 100 cycles (steps of 5) into a read that waits for
+       the context sweep, and 0 to 25 cycles into a flush that waits for
+       the fill engine behind missing grants. Right after the ring reset a
+       configure of an untouched bearer must be done, read back with its
+       LCID, and counted once in STATUS.
+     - Ring reset against a running command
 
 Figures
 -------
@@ -1267,6 +1292,37 @@ to a cause and fixed there, and so was one fault found by a proof (below).
        of 218e010 (``cfg_restart_rtl_bad``), and the fix reaches the top's
        layout through the fix stage (``runs/cfg_fix_eco.rst``).
 
+   * - ``conf_first_beat``
+     - directed runs at the array's ports on the RTL of 91bbfa9, in 2 of
+       140 first-beat steps
+     - The RTL's. A configure's lookup found its bearer idle in the cycle
+       in which ingress took the SDU's first beat, so the SDU was credited
+       with the old header size and cut with the new one, and its last
+       byte stayed queued. The lookup now also counts an SDU's first beat
+       that waits in ingress as a use of the entry (7ab186c), so the
+       configure is refused. The run fails on the RTL of 91bbfa9
+       (``races_hit_idle_first_beat``, 4 of 4 seeds) at the report's step.
+   * - ``fill_turns``
+     - directed runs at the array's ports on the RTL of 91bbfa9
+     - The RTL's. The fill engine served the segmenter, then the arbiter,
+       then ingress, then commands, with no bound, so grants that kept
+       missing the bearer table starved the fills of SDUs and commands for
+       thousands of cycles. The arbiter's, ingress's and the command's
+       fills now take turns behind the segmenter's (7ab186c). The run
+       fails on the fixed priority (``races_fill_fixed_priority``, 4 of 4
+       seeds) in all three parts: beats waited 841 to 1,997 cycles, 4 of 6
+       grants came out empty and a flush took up to 930 ring cycles.
+   * - ``ring_reset_command``
+     - directed runs at the array's ports on the RTL of 91bbfa9
+     - The RTL's. A ring reset cleared the ring side's request and
+       acknowledge synchronizer while the ``clk`` side still ran a
+       command, so STATUS showed not busy, and the old command's
+       acknowledge answered the next one, which never ran. STATUS busy now
+       also holds a synchronized copy of the ``clk`` side's running or
+       acknowledging state, which comes out of a ring reset busy (7ab186c).
+       The run fails on the RTL of 91bbfa9 (``races_ring_reset_busy``, 4
+       of 4 seeds) at ring resets 0 to 40 cycles into the old read.
+
 The stability check of the top 14 harness found one more fault, in the
 RTL of the lane node. When a core reset landed while a PDU_COUNT request
 was in flight, the ring side, which keeps running, still acknowledged the
@@ -1351,3 +1407,19 @@ What is not checked
   A sample of a changing copy, metastable or mixing two counts, is outside
   them, and that the copy's two steady ``clk`` edges before each load
   suffice in silicon rests on the crossing's timing.
+- ``conf_first_beat`` has no random input, and the two clocks keep one
+  phase, so every seed gives the same run and the race falls on one step
+  (offset 4). It checks an SDU's credit only through the bytes of its
+  grant: a refused configure whose SDU is cut with a 5-byte header but
+  credited with 64 bytes would leave one byte of credit that no check
+  reads.
+- The fill-engine part of ``ring_reset_command`` catches the ring-reset
+  fault only together with the fill-engine fault
+  (``races_fill_and_ring_reset``). With the mended fill engine the old
+  command ends before a new COMMAND can be written after the ring reset,
+  and no input at the ports was found that keeps a command in the engine
+  longer. The sweep part catches the ring-reset fault alone, for ring
+  resets 0 to 40 cycles into the old read.
+- ``fill_turns`` does not see a miss of the bearer table directly, since
+  none shows at the ports. It relies on a grant pool of four times the
+  table, and it times commands by polling STATUS, to 15 ring cycles.
