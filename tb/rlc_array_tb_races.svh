@@ -29,7 +29,12 @@
     end
   endtask
 
+  // Empty reservations of the miss range may be served in any order across the lanes, which the
+  // reservation history cannot follow. Every beat is still parsed, and with no SDU of these
+  // bearers sent since the core reset a grant can only give its empty beat.
   task automatic start_misses(input int ports);
+    for (int b = MISS_LOW; b <= MISS_HIGH; b++)
+      b_lost[b] = 1'b1;
     miss_ports = ports;
     miss_on = 1'b1;
     fork
@@ -40,6 +45,10 @@
   task automatic stop_misses();
     miss_on = 1'b0;
     wait_quiet(100);
+    if (!lanes_idle(4'hF))
+      return;
+    for (int b = MISS_LOW; b <= MISS_HIGH; b++)
+      b_lost[b] = 1'b0;
   endtask
 
   // CONFIGURE AGAINST A FIRST BEAT
