@@ -263,7 +263,8 @@ $(TOP_FINAL)/rlc_array.gds: $(TOP_FINAL)/rlc_array.def $(LANE_GDS)
 	@if grep -iE 'warn.*via|error' $(TOP_FINAL)/gds.log; then echo "gds: the merge lost shapes"; rm -f $@; exit 1; fi
 	@ls -l $@
 
-top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/final/layout_checks.txt $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
+# The sign-off's synthesized netlist comes with the routed top, since no stage reads it any more.
+top-route: $(TOP_FINAL)/rlc_array.gds $(TOP_BUILD)/synth/rlc_array.v $(TOP_BUILD)/final/layout_checks.txt $(TOP_BUILD)/reports/final_func/max_slow.rpt $(TOP_BUILD)/reports/final_shift/max_slow.rpt
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration follow the routed top's M9 straps.
