@@ -65,7 +65,7 @@ flat-timing flat-clocks flat-port-groups flat-bad:
 # EQUIVALENCE OF THE TOP
 # The synthesized top against the RTL, at every output and macro pin (bad: two netlists with one cell changed),
 # and the routed top against the RTL (bad: the routed netlist with one gate changed).
-top-rtl-equivalence top-rtl-equivalence-bad top-routed-equivalence top-routed-equivalence-bad:
+top-rtl-equivalence top-rtl-equivalence-bad top-routed-equivalence top-routed-equivalence-bad: top-synth
 	$(MAKE) -f tools/top_equivalence.mk $@
 
 # SURVIVOR PROOFS
