@@ -650,6 +650,57 @@ about 1,386,000 cycles and two minutes.
      - 15
      - 15
 
+Run W6 swept the bench of commit 824b5bb (the spine mends of 7ab186c and
+the three race runs joined onto their entries) at seeds 1 to 64 the same
+way. 767 of 768 passed, and ``stall+share_p1+fill_turns`` failed at seed 47
+on the checker's history limit for the bearers whose grants miss the table
+(`Fixed misses`_). Run W8 swept the bench of commit 3fc5b75, which takes
+those bearers out of the history while their grants run, at seeds 1 to 64,
+six runs at a time. All 768 runs passed. The fill-engine turns raise the
+ingress rate. The other figures stay within W3's range, and the mixed
+workload meets 0.9 at every seed. In the same build the 18-bit SN wrap
+(``snwrap18``) ran at seeds 1 to 4 and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (W8, 64 seeds)
+     - Minimum
+     - Mean
+     - Maximum
+   * - ``lane_beats_per_cycle`` (workload, eight slots)
+     - 0.912
+     - 0.926
+     - 0.935
+   * - ``first_burst_lane_beats_per_cycle``
+     - 0.892
+     - 0.926
+     - 0.948
+   * - ``ingress_beats_per_cycle``
+     - 0.696
+     - 0.729
+     - 0.755
+   * - ``small_lane_beats_per_cycle``
+     - 0.703
+     - 0.714
+     - 0.725
+   * - ``held_ingress_beats_per_cycle``
+     - 0.765
+     - 0.783
+     - 0.802
+   * - ``stall_other_lane_beats_per_cycle``
+     - 0.298
+     - 0.302
+     - 0.307
+   * - ``stall_ingress_beats_per_cycle``
+     - 0.808
+     - 0.816
+     - 0.822
+   * - ``grant_latency_cycles``, ``resume_latency_cycles``
+     - 15
+     - 15
+     - 15
+
 Before that, bench commit b0ecc8e was run on RTL commit 1bdcaba, the lane share and
 parked flush of b820c88 with the reservation landing of 1bdcaba. The bench
 was built from a clean copy of commit b0ecc8e with the usual C++
@@ -1230,18 +1281,16 @@ Its survivors are 15, the staging buffer's read-data hold (1.0's 17,
 answered by the proof above), and 28 (the same change as 1.0's 28).
 The top's sign-off U17 in ``make signoff`` M7 (commit e4f95e4, layout
 T19) gives the same draw: 28 of 30 and 20 of 20, with survivors 15 and 28.
-The lane's sign-off S15 in M7 gives S13's draw.
+The lane's sign-off S15 in M7 gives S13's draw. The top's sign-off U22 in ``make
+signoff`` M8 (layout T21, the spine mends and the race runs) gives the same
+draw and survivors, and the lane's S17, on the top's bench entries, S15's.
 
 Misses
 ------
 
-No miss is open. No run of the sign-off list or of the seed sweep fails on
-the RTL of 4923b93 (see `Seeds`_ for the 64-seed sweep W3), the lane fix of
-6287d28 passed every entry at seeds 1 to 4, and the configuration
-handshake fix of 0f72132 every entry at seeds 1 and 2 (``SWEEP_LONG=0``);
-the bench of the release commit passed in both sign-offs of ``make
-signoff`` M7 and in both release runs, and the 64-seed sweep W4 of that
-commit's bench and RTL passed all 768 runs (see `Seeds`_).
+No miss is open. Every run of the sign-off list passed at seeds 1 to 64 on
+the bench and RTL of 3fc5b75 (W8, see `Seeds`_), and the bench of that
+commit passed in both sign-offs of ``make signoff`` M8 (``runs/release_1_2.rst``).
 
 Fixed misses
 ------------
@@ -1322,6 +1371,16 @@ to a cause and fixed there, and so was one fault found by a proof (below).
        acknowledging state, which comes out of a ring reset busy (7ab186c).
        The run fails on the RTL of 91bbfa9 (``races_ring_reset_busy``, 4
        of 4 seeds) at ring resets 0 to 40 cycles into the old read.
+
+   * - ``fill_turns``, on ``stall+share_p1``
+     - seed 47 of the 64-seed sweep W6 (commit 824b5bb)
+     - The checker's. Four ports' empty reservations of one of the 64
+       bearers whose grants miss the table can be served in any order, and
+       the reservation history ran out of room following them. Those
+       bearers leave the history while their grants run (3fc5b75), as
+       ``share_p1``'s bearer does. Every beat is still parsed, and the
+       fault runs of ``fill_turns`` and ``ring_reset_command`` are caught
+       as before.
 
 The stability check of the top 14 harness found one more fault, in the
 RTL of the lane node. When a core reset landed while a PDU_COUNT request

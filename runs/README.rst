@@ -939,3 +939,114 @@ Records: ``backpressure_miss.rst``, ``macro_models.rst``,
      - +61.0
      - +4.5
      - SIGNOFF PASS, 28 checks, record 27 of 27
+
+Runs towards release 1.2
+------------------------
+
+Record: ``release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level, layout
+     - Check
+     - Setup, ps
+     - Hold, ps
+     - Verdict
+   * - W5
+     - 7ab186c (the mends, release 1.1's bench)
+     - RTL
+     - every bench entry at seeds 1 and 2, ``SWEEP_LONG=0``
+     - 
+     - 
+     - 24 of 24 passed; workload 0.928 and 0.933, grant latency 15
+   * - T20
+     - 7ab186c, layout flow of 2cabc73
+     - top, new layout of the mended RTL
+     - route, stage 10
+     - +6.0 (flow)
+     - +6.1 (flow)
+     - 0 router violations; 7 gcell edges over capacity at global route
+   * - U19
+     - 7ab186c
+     - top T20
+     - slack and electrical only
+     - +6.9
+     - +5.7
+     - electrical failed: 25 SE pins over the slew limit, ``ring_rst_n``
+       without a buffer
+   * - T21
+     - c2cdb82
+     - top, T20 redone from global route
+     - route, stage 10
+     - +6.0 (flow)
+     - +6.1 (flow)
+     - 0 router violations; DEF ``59797472...``
+   * - U20
+     - c2cdb82
+     - top T21
+     - slack and electrical only
+     - +6.9
+     - +5.8
+     - both passed
+   * - U21
+     - c2cdb82, crossing entry of 565c559
+     - top T21
+     - static logic, layout and timing groups, power and IR
+     - 
+     - 
+     - 18 groups passed, antenna not applicable; RTL check left 8 compare
+       points to random cycles
+   * - W6
+     - 824b5bb
+     - RTL
+     - every bench entry at seeds 1 to 64, ``SWEEP_LONG=0``
+     - 
+     - 
+     - 767 of 768; ``stall+share_p1+fill_turns`` failed at seed 47 on the
+       checker's history limit (fixed in 3fc5b75)
+   * - W7
+     - 3fc5b75
+     - RTL
+     - the three entries with the race runs at seeds 1 to 64
+     - 
+     - 
+     - 192 of 192 passed
+   * - W8
+     - 3fc5b75
+     - RTL
+     - every bench entry at seeds 1 to 64, ``SWEEP_LONG=0``; ``snwrap18`` at seeds 1 to 4
+     - 
+     - 
+     - 768 of 768 passed, workload 0.912 to 0.935; ``snwrap18`` 4 of 4 passed
+   * - M8
+     - 3fc5b75, top steps again at 9337f93
+     - both, ``make signoff`` from a clean worktree in the project's parent folder
+     - R8 and the lane ECO, T21, both sign-offs with --record, project checks
+     - 
+     - 
+     - every step passed, the top's after the synthesized top was built again
+       (349d884); T21 and R8 to their DEF checksums
+   * - S17
+     - 3fc5b75, in M8
+     - lane, R8 with the PDU_COUNT fix's ECO, top's bench entries
+     - whole sign-off, --record
+     - +61.0
+     - +4.5
+     - SIGNOFF PASS, 27 checks; mutants 27 of 30, 18 of 20 as S15
+   * - U22
+     - 9337f93, in M8
+     - top T21
+     - whole sign-off, --record
+     - +6.9
+     - +5.8
+     - SIGNOFF PASS, 29 checks; IR 1.76% VDD, 1.62% VSS; mutants 28 of 30, 20 of 20
+   * - F9
+     - 9337f93, in M8
+     - flat, T21 with the final lanes
+     - flat timing and flat clock figures
+     - +11.7
+     - +5.0
+     - passed (``flat_timing.txt``); tap spread 11.5 ps, insertion 382.0 ps, skew 42.0 ps (SS)

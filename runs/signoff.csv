@@ -1,39 +1,39 @@
 name,figure,value
 rlc_array,bench_first_burst_lane_beats_per_cycle,0.924
-rlc_array,bench_first_burst_small_lane_beats_per_cycle,0.704
+rlc_array,bench_first_burst_small_lane_beats_per_cycle,0.699
 rlc_array,bench_grant_latency_cycles,15
 rlc_array,bench_held_ingress_beats_per_cycle,0.773
-rlc_array,bench_ingress_beats_per_cycle,0.725
-rlc_array,bench_lane_beats_per_cycle,0.93
+rlc_array,bench_ingress_beats_per_cycle,0.732
+rlc_array,bench_lane_beats_per_cycle,0.933
 rlc_array,bench_lone_stream_beats_per_cycle,1
 rlc_array,bench_resume_latency_cycles,15
 rlc_array,bench_resume_stream_beats_per_cycle,0.944
-rlc_array,bench_small_lane_beats_per_cycle,0.719
+rlc_array,bench_small_lane_beats_per_cycle,0.711
 rlc_array,bench_stall_ingress_beats_per_cycle,0.815
 rlc_array,bench_stall_other_lane_beats_per_cycle,0.301
-rlc_array,cell_area_um2,11454.2
+rlc_array,cell_area_um2,11360.3
 rlc_array,core_area_um2,71016.9
 rlc_array,die_area_um2,72172.8
-rlc_array,excepted_endpoints,282
+rlc_array,excepted_endpoints,286
 rlc_array,exceptions,13
-rlc_array,hold_slack_ns,0.00559
+rlc_array,hold_slack_ns,0.005782
 rlc_array,max_delays_ns,11
 rlc_array,period_ns,1
-rlc_array,power_mw,145.03
-rlc_array,setup_slack_ns,0.010787
-rlc_array,synth_cells,59594
-rlc_array,timed_endpoints,56300
-rlc_array,wire_length_um,1.00913e+06
+rlc_array,power_mw,145.002
+rlc_array,setup_slack_ns,0.006918
+rlc_array,synth_cells,60401
+rlc_array,timed_endpoints,56312
+rlc_array,wire_length_um,950962
 rlc_lane,bench_first_burst_lane_beats_per_cycle,0.924
-rlc_lane,bench_first_burst_small_lane_beats_per_cycle,0.704
+rlc_lane,bench_first_burst_small_lane_beats_per_cycle,0.699
 rlc_lane,bench_grant_latency_cycles,15
 rlc_lane,bench_held_ingress_beats_per_cycle,0.773
-rlc_lane,bench_ingress_beats_per_cycle,0.725
-rlc_lane,bench_lane_beats_per_cycle,0.93
+rlc_lane,bench_ingress_beats_per_cycle,0.732
+rlc_lane,bench_lane_beats_per_cycle,0.933
 rlc_lane,bench_lone_stream_beats_per_cycle,1
 rlc_lane,bench_resume_latency_cycles,15
 rlc_lane,bench_resume_stream_beats_per_cycle,0.944
-rlc_lane,bench_small_lane_beats_per_cycle,0.719
+rlc_lane,bench_small_lane_beats_per_cycle,0.711
 rlc_lane,bench_stall_ingress_beats_per_cycle,0.815
 rlc_lane,bench_stall_other_lane_beats_per_cycle,0.301
 rlc_lane,cell_area_um2,3553.73
@@ -44,7 +44,7 @@ rlc_lane,exceptions,14
 rlc_lane,hold_slack_ns,0.004463
 rlc_lane,max_delays_ns,1
 rlc_lane,period_ns,1
-rlc_lane,power_mw,16.7808
+rlc_lane,power_mw,16.7647
 rlc_lane,setup_slack_ns,0.060972
 rlc_lane,synth_cells,14226
 rlc_lane,timed_endpoints,27090

@@ -14,127 +14,99 @@ queue in each lane.
 
 ![rlc_array routed](doc/img/rlc_array_routed.png)
 
-The routed top (T19, built by `make signoff` M7 at commit e4f95e4): four lanes two by two around the spine, the
-payload banks in two groups beside the descriptor strip, on a 268.65 um
-square die.
+The routed top (T21, built by `make signoff` M8 at commit 3fc5b75): four lanes two by two around the
+spine, the payload banks in two groups beside the descriptor strip, on a
+268.65 um square die.
 
 ## Targets
 
 Figures are from the runs and commits named (`runs/README.rst`). The
-layout, timing and sign-off figures are release 1.1's, from `make signoff`
-M7 (commit e4f95e4: lane S15, top U17, flat timing F8); the bench figures
-are from the 64-seed sweep W4 of the release's bench and RTL. Every timing figure rests on the SRAMs' typical-only views, so those paths are
+layout, timing and sign-off figures are release 1.2's, from `make signoff`
+M8 (lane S17 at commit 3fc5b75, top U22 and flat timing F9 at 9337f93); the bench figures
+are from the 64-seed sweep W8 of the release's bench and RTL. Every timing
+figure rests on the SRAMs' typical-only views, so those paths are
 estimates, as are the IR figures, which take the SRAMs' power from the
 specification's estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +10.8 ps setup (SS), +5.6 ps hold (FF) on T19; release 1.0 (T16) had +9.7 ps and +5.6 ps | U17 in M7, e4f95e4; 1.0: U7 in M4, 6817cd1 |
-| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF), with and without the PDU_COUNT fix's ECO | S15 in M7, e4f95e4; 1.0: S10 in M4, 6817cd1 |
-| Flat timing across both levels, extracted, func and shift | slack >= 0 | +12.7 ps setup (func, SS), +4.3 ps hold (FF, input `sdu_tdata[106]` into the spine); 1.0 had +12.8 and +3.6 ps | F8 in M7, e4f95e4 (`runs/flat_timing.txt`) |
-| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.914 to 0.939 over seeds 1 to 64 (mean 0.926) | sweep W4, commit d96cab3 (RTL 0f72132); W3 on RTL 4923b93 gave the same |
-| Ingress rate in the same windows | > 0 | 0.634 to 0.739 | same |
+| Top clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +6.9 ps setup (SS), +5.8 ps hold (FF) on T21; release 1.1 (T19) had +10.8 ps and +5.6 ps | U22 in M8, 9337f93; 1.1: U17 in M7, e4f95e4 |
+| Lane clock, routed, sign-off setup and hold, both modes, SS/TT/FF | 1.0 GHz, slack >= 0 | +61.0 ps setup (SS), +4.5 ps hold (FF) | S17 in M8, 3fc5b75 |
+| Flat timing across both levels, extracted, func and shift | slack >= 0 | +11.7 ps setup (func, SS), +5.0 ps hold (FF, inside lane 0); 1.1 had +12.7 and +4.3 ps | F9 in M8, 9337f93 (`runs/flat_timing.txt`) |
+| Mixed-workload rate, eight slots | >= 0.9 beat a lane a cycle at every seed | 0.912 to 0.935 over seeds 1 to 64 (mean 0.926) | sweep W8, commit 3fc5b75 |
+| Ingress rate in the same windows | > 0 | 0.696 to 0.755 | same |
 | Lone grant to first output beat | <= 20 cycles | 15 at every seed | same |
-| 64-byte SDUs only (reported) | about 0.6 | 0.709 to 0.736 | same |
+| 64-byte SDUs only (reported) | about 0.6 | 0.703 to 0.725 | same |
 | Held lane: other ports and ingress go on | every window | passes at seeds 1 to 64; ingress 0.765 to 0.802 beat a cycle while lane 0 is held | same (`held`) |
-| Utilization, lanes and spine | 54% | lane 54.0%, spine 53.6% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M7 |
-| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T19, U17 |
-| Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` in M7 |
-| SLVT share | <= 25% of cells | lane 4.4%, top 10.2% | same |
-| Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 7.0 ps, 397.7 ps, 59.8 ps (SS) | F8 |
-| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.2% | `make targets` in M7 |
-| Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.71% on VDD, 1.56% on VSS | S15, U17 |
-| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,222, top 58,731 (buffers and ties aside, lanes as boxes; the recorded `synth_cells` of 14,226 and 59,594 count them too) | S15, U17 |
-| Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M7 |
-| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 93.3% (28 of 30), 100% | S15, U17; 1.0 had top 86.7% (U7) |
-| Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.7%, 99.2% | S15, U17 |
+| Utilization, lanes and spine | 54% | lane 54.0%, spine 53.2% (routed, cells over the core less SRAMs, lanes and keep-outs) | `make targets` in M8 |
+| Die area | goal <= 72,500 um2 | 72,173 um2 (268.65 um square) | T21, U22 |
+| Channels between partitions | <= 12 um | 1.09 to 1.11 um lane to spine, 9.74 um between stacked lanes | `make targets` in M8 |
+| SLVT share | <= 25% of cells | lane 4.4%, top 12.1% | same |
+| Tap spread, insertion delay, skew, flat | 15 ps, 595 ps, 100 ps | 11.5 ps, 382.0 ps, 42.0 ps (SS) | F9 |
+| Hold buffers | < 8% of cell area in a lane, < 10% at the top | lane 4.6%, top 4.5% | `make targets` in M8 |
+| Static IR drop, each rail | 0.5% in a lane, 2.5% at the top | lane 0.31% on VDD and on VSS; top 1.76% on VDD, 1.62% on VSS | S17, U22 |
+| Synthesized size | 43,500 (lane) and 162,000 (top) | lane 14,222, top 59,229 (buffers and ties aside, lanes as boxes) | S17, U22 |
+| Scan chains shift in the netlists | every chain | lane 3 of 3, top 16 of 16 | `make scan-lane scan-top` in M8 |
+| Mutants caught | 85% of all, 70% in control | lane 90%, 90%; top 93.3% (28 of 30), 100% | S17, U22 |
+| Coverage | 90% of lines and branches | lane 100%, 99.6%; top 99.7%, 99.3% | S17, U22 |
 
 ## Status
 
-Release 1.1 (commit ea68d96) is signed off. `make signoff` M7, from a clean worktree of
-commit e4f95e4 with an empty build folder, passed all 17 steps: SIGNOFF
-PASS for `rlc_lane` (S15, 27 checks) and `rlc_array` (U17, 29 checks) on
-the ECO'd layouts (the lane's R8 with its ECO stage, the top's T19), and
-every project check. The release runs at commit d96cab3, which records M7's
-figures, gave SIGNOFF PASS for the top (U18) and the lane (S16)
-(`runs/release_1_1.rst`).
+Release 1.2 is signed off. `make signoff` M8, from a clean
+worktree of commit 3fc5b75 with an empty build folder, rebuilt both
+layouts to their DEF checksums and gave SIGNOFF PASS for `rlc_lane` (S17,
+27 checks). Its top equivalence steps failed at once, since nothing built
+the synthesized top any more, and so would the top's sign-off, which was
+stopped. With that fixed (349d884), the top's steps of the script ran
+again at 9337f93 in the same build and all passed: SIGNOFF PASS for
+`rlc_array` (U22, 29 checks) and every project check. The lane is release
+1.1's (route R8 with its ECO stage), and its sign-off now runs the same
+bench entries as the top's. The top is a new layout of the checked-out
+RTL (T21) (`runs/release_1_2.rst`).
 
-Release 1.0 (commit e9da252) is signed off: `make signoff` M4 gave
-SIGNOFF PASS for `rlc_lane` (S10) and `rlc_array` (U7) with every project
-check passing, and the release runs S11 and U8 passed.
+What changed from 1.1 to 1.2:
 
-What changed from 1.0 to 1.1:
-
-- The backpressure miss of RTL 1bdcaba has its cause: the bench's checker
-  dropped a legal reservation order. The checker is fixed, and
-  `padding_order` aims at the case on the final RTL. 64-seed sweeps of
-  the bench pass all 768 runs on RTL 4923b93 (W3) and on the release's
-  RTL (W4).
-- The SRAM models give read data only in the cycle after a read, as the
-  macros promise. Top mutant 23 is now caught; the top scores 27 of 30.
-- New bench runs cover the SN wraps (the 18-bit wrap in the seed sweep
-  only), SDUs up to 9,000 bytes with budgets up to 65,535, flushes during
-  ingress, repeated flush and read commands, share review cases S2, S3 and
-  S4, design review P1, the held share's lower bound and mutant 92. Each was
-  seen to fail on a fault in a copy of the RTL (`tests/faults/`).
-- `share_s3` found a deadlock in the spine: a parked bearer with a waiting
-  flush was never loaded again. It is fixed in the RTL (4923b93) and
-  carried into the released top layout by a functional ECO stage
-  (`11_fix`, run T18: 276 cells added, 154 removed, no router violation).
-  The routed top proves equal to the fixed RTL, and its sign-off slack,
-  electrical and IR checks pass (U9, U11).
-- Lane survivors 4, 24, 96 and 100 and top survivor 17 are answered by
-  masked equivalence proofs (`make survivor-proofs`, in `make test`), and
-  lane 22 by a cycle count. Top survivor 14 is proved for both halves of
-  PDU_COUNT's age bound in a two-clock model of the lane node. Top
-  survivor 28 is caught by a directed run of the array that parks a
-  bearer with 64 reservations in lane 0, through the bearer table's own
-  count check; it also runs in `make survivor-proofs`.
-- The top's synthesized netlist proves equal to the RTL at every output
-  and macro pin (`make top-rtl-equivalence`, in `make test`). The
-  sign-off's RTL check leaves 7 of 39,618 compare points
-  (`u_ingress.sdu_length[1]` to `[4]` and three `u_resv_arbiter` fit
-  registers) to random cycles, because synthesis built their sums as whole
-  adder trees; our proof covers them only through the outputs they reach.
-  On T19 the same check left 16 (`u_ingress.sdu_length[1]` to `[13]` and
-  the same three), and `make top-routed-equivalence` proves T19 equal to
-  the RTL.
-- The PDU_COUNT crossing of each lane could be loaded while it changed
-  after a core reset that landed mid-handshake (a proof's counterexample).
-  The core side of the handshake now takes no reset (6287d28), the
-  stability check is proved on the fixed node, and the fix reaches the
-  released lane layout by the lane's ECO stage (20 cells added, 9 removed,
-  `runs/lane_fix_eco.rst`). The final lane proves equal to the fixed RTL in
-  `make lane-equivalence`, which CI runs.
-- The run that answers top survivor 15 found that the spine's
-  configuration handshake lost a command after a short core reset that
-  landed just after the previous command completed. Its request
-  synchronizer and acknowledge now take no core reset (0f72132), and the
-  fix reaches the top by the same fix stage, rebuilt from T16 with both
-  fixes (T19: 410 cells added, 156 removed, no router violation,
-  `runs/cfg_fix_eco.rst`). T19 proves equal to the RTL, and its sign-off
-  slack and electrical checks pass with +10.8 ps setup and +5.6 ps hold
-  (U15).
-- `tools/require.sh` checks every command, module and platform that the
-  build needs, CI installs rumur and Pillow, and `make test` now runs the
-  protocol models.
+- Three spine faults are mended (7ab186c), each with a bench run that
+  fails on release 1.1's RTL (`tests/faults/races_*`) and passes on the
+  mend. A configure whose lookup met an SDU's first beat in the same cycle
+  is now refused, so the SDU is credited and cut with one header size
+  (`conf_first_beat`). The bearer table's fill engine gives the arbiter's,
+  ingress's and the commands' fills turns behind the segmenter's, so
+  grants that miss the table no longer starve SDUs and commands
+  (`fill_turns`). STATUS stays busy after a ring reset until the `clk`
+  side has finished its command, so the next command is never answered by
+  the old one's acknowledge (`ring_reset_command`).
+- Two mends add registers, which the functional ECO stage's cone patch
+  cannot carry, so the top is laid out anew from the checked-out RTL
+  (T21): design repair at global route now sees the scan enable's nets,
+  and the final stage buffers a port that meets a flop's reset pin. The
+  ECO stage `flow/rlc_array/11_fix.tcl`, which gave release 1.1's T19, is
+  no longer built; it runs at commit ea68d96.
+- The lane's sign-off runs the top's bench entries, which release 1.1's
+  lane list lacked nine of (long SDUs, padding order, flush during
+  ingress, SN wrap, share runs); `make test` checks that both lists agree.
+- The interface note states the register reset values, the PDU_COUNT age
+  reference, the flush and configure completion rules, the core reset's
+  effect on commands, SDUs and grants, and the eighth-SDU ready rule as
+  the design has them.
 
 Open:
 
-- The sign-off's RTL check of the top leaves 16 of 39,618 compare points
-  on T19 (`u_ingress.sdu_length[1]` to `[13]` and three `u_resv_arbiter`
-  fit registers) to 20,000 random cycles; `make top-routed-equivalence`
-  proves T19 equal to the RTL at every output and macro pin.
-- The runs that catch top survivors 15 and 28 are not part of the bench,
-  so the sign-off's mutant check does not run them and still counts both
-  as survivors. The top 28 run sees its mutant only through an RTL
-  assertion. The PDU_COUNT proofs leave out a sample of a
-  changing copy.
-- The small-SDU rate (0.709 to 0.736) is below the mixed workload's.
-- Five gcell edges of the top's global route exceed their adjusted
+- The sign-off's RTL check of the top leaves 8 of 39,633 compare points
+  on T21 (`u_ingress.sdu_length[0]` to `[2]` and 5 more) to 20,000 random
+  cycles; `make top-routed-equivalence` proves T21 equal to the RTL at
+  every output and macro pin.
+- The runs that catch top survivors 15 and 28 are not part of the bench, so the sign-off's mutant check still counts both as survivors (U22); the top 28 run sees its mutant only through an RTL assertion. The PDU_COUNT proofs leave out a sample of a changing copy.
+- `conf_first_beat` has no random input, so every seed gives one run, and
+  it checks an SDU's credit only through its grant's bytes. The
+  fill-engine half of `ring_reset_command` catches the ring-reset fault
+  only together with the fill-engine fault.
+- The small-SDU rate (0.703 to 0.725) is below the mixed workload's.
+- Seven gcell edges of the top's global route exceed their adjusted
   capacity; detailed routing closes with no violation.
 - Every timing, power and IR figure that passes through an SRAM rests on
   its typical-only view and is an estimate.
+- No separate release run (`--release`) was made for 1.2; its sign-offs are those of `make signoff` M8, run with `--record`.
 
 ## Releases
 
@@ -144,7 +116,8 @@ A release is named by its commit. A tag may point at it, but a clone of
 | Release | Commit | What changed | `make signoff` | Release runs |
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
-| 1.1 | ea68d96 | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
+| 1.1 | ea68d96 | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 (`runs/release_1_1.rst`) | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
+| 1.2 | the commit that records M8 | Three spine faults mended, the top laid out anew from the RTL (T21), the lane signed off on the top's bench entries; design, bench and sign-off inputs of 9337f93 (`runs/release_1_2.rst`) | M8 at 3fc5b75 (lane S17) and 9337f93 (top U22), SIGNOFF PASS | not run |
 
 ## Layout of the repository
 
@@ -173,7 +146,9 @@ stage with the equivalence proof of the final lane against the RTL (and the
 same proof on a netlist with one cell changed), the early sign-off of both
 levels, the proof of the synthesized top against the RTL and its bad
 inputs, the target measurements on their bad inputs and the four-state
-reset check, and ends with a line of passed and failed steps.
+reset check, the check that both levels' sign-offs run the same bench
+entries (and its bad input), and ends with a line of passed and failed
+steps.
 
 `make signoff` builds both levels from the checkout to GDS, runs the whole
 sign-off of each with `--record`, then the project's own checks: the scan
@@ -205,17 +180,16 @@ both before `make test`.
 
 ## Where the figures come from
 
-The checked-out commit's layouts are release 1.0's route R8 with the
-lane's ECO stage (the PDU_COUNT fix) and release 1.0's route T16 with the
-top's fix stage, which carries the loader and handshake fixes (T19). Their
-own figures are in `runs/lane_fix_eco.rst`, `runs/top_fix_eco.rst` and
-`runs/cfg_fix_eco.rst`. `make signoff` M7 (commit e4f95e4, a clean
-worktree with an empty build folder) rebuilt R8 and T16 to their DEF
-checksums, applied both stages (T19 to its checksum), and its sign-offs
-S15 and U17, target measurements and flat timing F8 give the layout,
-timing and sign-off figures above. The bench figures are from the 64-seed
-sweep W4 (commit d96cab3, the release's RTL), run with
-`scripts/bench_sweep.sh`.
-The picture is of T19 from M7. Release 1.0's figures (M4, S10, U7, F5)
-are in `runs/release_signoff.rst`, release 1.1's in
-`runs/release_1_1.rst`, and every run is listed in `runs/README.rst`.
+The checked-out commit's layouts are release 1.0's route R8 of the lane
+with its ECO stage (the PDU_COUNT fix, `runs/lane_fix_eco.rst`) and route
+T21 of the top, laid out from the checked-out RTL
+(`runs/release_1_2.rst`). `make signoff` M8 (commit 3fc5b75, a clean
+worktree with an empty build folder, with its top steps run again at
+9337f93) rebuilt both to their DEF checksums, and its sign-offs S17 and
+U22, target measurements and flat timing F9 give the layout, timing and
+sign-off figures above. The bench figures are
+from the 64-seed sweep W8 (commit 3fc5b75, the release's bench and RTL),
+run with `scripts/bench_sweep.sh`. The picture is of T21. Release 1.0's
+figures (M4, S10, U7, F5) are in `runs/release_signoff.rst`, release
+1.1's in `runs/release_1_1.rst`, release 1.2's in `runs/release_1_2.rst`,
+and every run is listed in `runs/README.rst`.
