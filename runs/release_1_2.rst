@@ -1,5 +1,5 @@
-Release 1.2: three spine faults, a new top layout and make signoff M8
-=====================================================================
+Release 1.2 (commit 55739d7): three spine faults, a new top layout and make signoff M8
+======================================================================================
 
 Directed runs at the array's ports on the RTL of 91bbfa9 (release 1.1)
 broke the interface note in three cases, all in the spine. Each cause was

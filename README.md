@@ -52,7 +52,7 @@ specification's estimates.
 
 ## Status
 
-Release 1.2 is signed off. `make signoff` M8, from a clean
+Release 1.2 (commit 55739d7) is signed off. `make signoff` M8, from a clean
 worktree of commit 3fc5b75 with an empty build folder, rebuilt both
 layouts to their DEF checksums and gave SIGNOFF PASS for `rlc_lane` (S17,
 27 checks). Its top equivalence steps failed at once, since nothing built
@@ -117,7 +117,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 |---|---|---|---|---|
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
 | 1.1 | ea68d96 | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 (`runs/release_1_1.rst`) | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
-| 1.2 | the commit that records M8 | Three spine faults mended, the top laid out anew from the RTL (T21), the lane signed off on the top's bench entries; design, bench and sign-off inputs of 9337f93 (`runs/release_1_2.rst`) | M8 at 3fc5b75 (lane S17) and 9337f93 (top U22), SIGNOFF PASS | not run |
+| 1.2 | 55739d7 | Three spine faults mended, the top laid out anew from the RTL (T21), the lane signed off on the top's bench entries; design, bench and sign-off inputs of 9337f93 (`runs/release_1_2.rst`) | M8 at 3fc5b75 (lane S17) and 9337f93 (top U22), SIGNOFF PASS | not run |
 
 ## Layout of the repository
 
