@@ -273,5 +273,6 @@ and a skew of 42.0 ps at SS, within 15, 595 and 100 ps.
 What was not run
 ----------------
 
-No ``--release`` run was made for 1.2. The local CI run (``.ci/run`` from
-a clean clone) was not repeated for this release.
+No ``--release`` run was made for 1.2. ``.ci/run`` from a clean clone of
+0073b9f with an empty HOME passed 19 of 19 steps in 36 minutes, the bench
+lists check and its bad input among them.
