@@ -289,8 +289,9 @@ padding included.
 
 ``avail`` is credited by *n* + H when an SDU's last beat has been written.
 The array holds 256 payload blocks of 128 bytes; an SDU takes ceil(*n* / 128)
-of them, and they are freed once every byte of the SDU has been read by the
-lanes that carry it, or once a flush has passed the SDU.
+of them, and they are freed once each lane that got a piece of the SDU has
+read every piece sent to it before the cursor passed the SDU, or once a flush
+has passed the SDU.
 
 Configuration ring
 ------------------
@@ -502,8 +503,10 @@ Outcomes where requests meet
        seven, then holds ``sdu_tready`` low for every bearer until a slot
        of that bearer frees, so the DMA must not start an SDU for a bearer
        that already holds seven. ``sdu_tready`` is also low for every
-       bearer while no payload block is free. Ingress waits when the held lane's
-       unserved ranges keep every free block allocated.
+       bearer while no payload block is free. Ingress waits when every block
+       belongs to an SDU that the held lane keeps by the freeing rule of
+       `Header accounting and segmentation`_, which includes SDUs whose
+       pieces in that lane have already been read.
 
 Lane partition ports
 --------------------
