@@ -49,7 +49,7 @@ module cfg (
   logic        ack_core;
   logic        running;
   logic        core_busy;         // the core side runs a command or holds its acknowledge
-  logic        core_busy_meta;
+  logic        core_idle_ring;
   logic        core_busy_ring;
   logic        result_refused;
   logic [10:0] result_state;
@@ -69,15 +69,15 @@ module cfg (
     .sync_out (ack_ring)
   );
 
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      core_busy_meta <= 1'b1;
-      core_busy_ring <= 1'b1;
-    end else begin
-      core_busy_meta <= core_busy;
-      core_busy_ring <= core_busy_meta;
-    end
-  end
+  // The inverted level is synchronized, which gives the copy its reset value.
+  sync_2ff u_busy_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (!core_busy),
+    .sync_out (core_idle_ring)
+  );
+
+  assign core_busy_ring = !core_idle_ring;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
