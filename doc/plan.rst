@@ -494,8 +494,10 @@ between ``clk`` and ``ring_clk`` and none needs a lockup latch. The SDFH
 flop has only QN, and no link holds an inverter, so a chain of *L* flops
 returns its input *L* shifts later, inverted when *L* is odd. Each lane's
 chains reach the top's ports as chains 3\ *p* to 3\ *p* + 2 through buffers
-only. Synchronizer stages stay plain flops at both levels (the four of the
-lane's two synchronizers and the spine's 84). A chain that runs through or
+only. Synchronizer stages stay plain flops at both levels: the four of the
+lane's two synchronizers, and the spine's 86 (the six stages of its three
+synchronizers, 63 registers that sample held crossing data and 17 that
+load from those). A chain that runs through or
 ends on a first stage gives the crossing check a path into that stage in
 shift mode, which it cannot tell from a functional crossing, and the stages
 hold no logic for a test to cover. The longest chain, 3,994 flops, loads in
