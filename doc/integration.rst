@@ -371,20 +371,20 @@ three chains, and lane *p*'s reach the array's ports as chains 3\ *p* to
    * - 12, 13
      - spine
      - ``clk``
-     - 3,994
+     - 3,995
    * - 14
      - spine
      - ``clk``
-     - 3,992
+     - 3,993
    * - 15
      - spine
      - ``ring_clk``
      - 63
 
-The counts are those of the placed lane R8 and the placed top T16, 36,427
+The counts are those of the routed lane R8 and the routed top T22, 36,430
 scan flops in all. The scan flop has only an inverted output, so a chain
-with an odd number of flops (each lane's chain 1 and every ``ring_clk``
-chain) returns its input inverted.
+with an odd number of flops (each lane's chain 1, the spine's chains and
+every ``ring_clk`` chain) returns its input inverted.
 
 The configuration ring passes the spine (hop 0) and then lanes 0, 1, 2 and 3
 (hop 4), one ``ring_clk`` cycle a node, so a word takes five cycles from

@@ -500,8 +500,8 @@ synchronizers, 63 registers that sample held crossing data and 17 that
 load from those). A chain that runs through or
 ends on a first stage gives the crossing check a path into that stage in
 shift mode, which it cannot tell from a functional crossing, and the stages
-hold no logic for a test to cover. The longest chain, 3,994 flops, loads in
-39.9 us at the 10 ns shift clock.
+hold no logic for a test to cover. The longest chains, 3,995 flops, load in
+39.95 us at the 10 ns shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -534,20 +534,20 @@ hold no logic for a test to cover. The longest chain, 3,994 flops, loads in
    * - top, spine
      - 12, 13
      - ``clk``
-     - 3,994
-     - as shifted in
+     - 3,995
+     - inverted
    * - top, spine
      - 14
      - ``clk``
-     - 3,992
-     - as shifted in
+     - 3,993
+     - inverted
    * - top, spine
      - 15
      - ``ring_clk``
      - 63
      - inverted
 
-The counts are those of the placed lane R8 and the placed top T16, 36,427
+The counts are those of the routed lane R8 and the routed top T22, 36,430
 scan flops in all, and follow placement. Every clock gate's test enable
 must be on ``scan_en``, because a closed gate stops its flops from
 shifting.
