@@ -659,12 +659,15 @@ those bearers out of the history while their grants run, at seeds 1 to 64,
 six runs at a time. All 768 runs passed. The fill-engine turns raise the
 ingress rate. The other figures stay within W3's range, and the mixed
 workload meets 0.9 at every seed. In the same build the 18-bit SN wrap
-(``snwrap18``) ran at seeds 1 to 4 and passed.
+(``snwrap18``) ran at seeds 1 to 4 and passed. Run W10 swept the bench and
+RTL of 0818f92 (the busy copy's synchronizer behind its wrapper) at seeds
+1 to 64, eight runs at a time: all 768 runs passed, with every figure of
+the table equal to W8's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (W8, 64 seeds)
+   * - Figure (W8 and W10, 64 seeds)
      - Minimum
      - Mean
      - Maximum
@@ -1284,13 +1287,15 @@ T19) gives the same draw: 28 of 30 and 20 of 20, with survivors 15 and 28.
 The lane's sign-off S15 in M7 gives S13's draw. The top's sign-off U22 in ``make
 signoff`` M8 (layout T21, the spine mends and the race runs) gives the same
 draw and survivors, and the lane's S17, on the top's bench entries, S15's.
+So do the top's U23 and the lane's S18 in ``make signoff`` M9 (layout
+T22, the busy copy's synchronizer behind its wrapper).
 
 Misses
 ------
 
 No miss is open. Every run of the sign-off list passed at seeds 1 to 64 on
-the bench and RTL of 3fc5b75 (W8, see `Seeds`_), and the bench of that
-commit passed in both sign-offs of ``make signoff`` M8 (``runs/release_1_2.rst``).
+the bench and RTL of 0818f92 (W10, see `Seeds`_), and that bench passed in
+both sign-offs of ``make signoff`` M9 (``runs/release_1_3.rst``).
 
 Fixed misses
 ------------

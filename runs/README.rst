@@ -1050,3 +1050,69 @@ Record: ``release_1_2.rst``.
      - +11.7
      - +5.0
      - passed (``flat_timing.txt``); tap spread 11.5 ps, insertion 382.0 ps, skew 42.0 ps (SS)
+
+Runs towards release 1.3
+------------------------
+
+Record: ``release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level, layout
+     - Check
+     - Setup, ps
+     - Hold, ps
+     - Verdict
+   * - W9
+     - 0818f92
+     - RTL
+     - every bench entry at seeds 1 and 2, ``SWEEP_LONG=0``
+     - 
+     - 
+     - 24 of 24 passed
+   * - T22
+     - 0818f92, in M9
+     - top, new layout of the RTL with the busy synchronizer behind its wrapper
+     - route, stage 10
+     - +14.7 (flow)
+     - +6.7 (flow)
+     - 0 router violations; 9 gcell edges over capacity at global route; DEF
+       ``14e85051...``
+   * - M9
+     - 0818f92
+     - both, ``make signoff`` in the project's build folder
+     - the lane's steps found up to date, T22, both sign-offs with --record, project checks
+     - 
+     - 
+     - 17 of 17 steps passed in 151 minutes
+   * - S18
+     - 0818f92, in M9
+     - lane, R8 with the PDU_COUNT fix's ECO
+     - whole sign-off, --record
+     - +61.0
+     - +4.5
+     - SIGNOFF PASS, 27 checks; every figure as S17
+   * - U23
+     - 0818f92, in M9
+     - top T22
+     - whole sign-off, --record
+     - +33.7
+     - +5.4
+     - SIGNOFF PASS, 29 checks; IR 1.73% VDD, 1.56% VSS; mutants 28 of 30, 20 of 20
+   * - F10
+     - 0818f92, in M9
+     - flat, T22 with the final lanes
+     - flat timing and flat clock figures
+     - +46.3
+     - +4.4
+     - passed (``flat_timing.txt``); tap spread 10.6 ps, insertion 400.7 ps, skew 60.7 ps (SS)
+   * - W10
+     - 9eed15e (RTL and bench of 0818f92)
+     - RTL
+     - every bench entry at seeds 1 to 64, ``SWEEP_LONG=0``
+     - 
+     - 
+     - 768 of 768 passed, workload 0.912 to 0.935, as W8

@@ -11,19 +11,19 @@ rlc_array,bench_resume_stream_beats_per_cycle,0.944
 rlc_array,bench_small_lane_beats_per_cycle,0.711
 rlc_array,bench_stall_ingress_beats_per_cycle,0.815
 rlc_array,bench_stall_other_lane_beats_per_cycle,0.301
-rlc_array,cell_area_um2,11360.3
+rlc_array,cell_area_um2,11287.4
 rlc_array,core_area_um2,71016.9
 rlc_array,die_area_um2,72172.8
 rlc_array,excepted_endpoints,286
 rlc_array,exceptions,13
-rlc_array,hold_slack_ns,0.005782
+rlc_array,hold_slack_ns,0.0054
 rlc_array,max_delays_ns,11
 rlc_array,period_ns,1
-rlc_array,power_mw,145.002
-rlc_array,setup_slack_ns,0.006918
-rlc_array,synth_cells,60401
-rlc_array,timed_endpoints,56312
-rlc_array,wire_length_um,950962
+rlc_array,power_mw,144.409
+rlc_array,setup_slack_ns,0.033715
+rlc_array,synth_cells,60594
+rlc_array,timed_endpoints,56316
+rlc_array,wire_length_um,979156
 rlc_lane,bench_first_burst_lane_beats_per_cycle,0.924
 rlc_lane,bench_first_burst_small_lane_beats_per_cycle,0.699
 rlc_lane,bench_grant_latency_cycles,15
