@@ -1,5 +1,5 @@
-Release 1.3: the busy copy's synchronizer behind its wrapper, top layout T22 and make signoff M9
-=================================================================================================
+Release 1.3 (commit 1f38d50): the busy copy's synchronizer behind its wrapper, top layout T22 and make signoff M9
+===================================================================================================================
 
 Release 1.2's mend of the ring reset against a running command gave the
 ring side a copy of the ``clk`` side's busy state through two flops written

@@ -52,7 +52,7 @@ specification's estimates.
 
 ## Status
 
-Release 1.3 (the commit that records `make signoff` M9) is signed off.
+Release 1.3 (commit 1f38d50) is signed off.
 M9, at commit 0818f92 in the project's build folder, found the lane's
 layout up to date, laid the top out anew from the checked-out RTL (T22),
 gave SIGNOFF PASS for `rlc_lane` (S18, 27 checks) and `rlc_array` (U23,
@@ -103,7 +103,7 @@ A release is named by its commit. A tag may point at it, but a clone of
 | 1.0 | e9da252 | First release: both levels signed off; design, bench and sign-off inputs of 6817cd1 | M4 at 6817cd1: S10 (lane) and U7 (top), SIGNOFF PASS | S11 (lane) and U8 (top) at 3d3dbcd, SIGNOFF PASS |
 | 1.1 | ea68d96 | Loader fix and configuration handshake fix (top fix stage, T19) and PDU_COUNT crossing fix (lane ECO) on 1.0's layouts; new bench runs, SRAM models and survivor proofs; design, bench and sign-off inputs of e4f95e4 (`runs/release_1_1.rst`) | M7 at e4f95e4: S15 (lane) and U17 (top), SIGNOFF PASS | U18 (top) and S16 (lane) at d96cab3, SIGNOFF PASS |
 | 1.2 | 55739d7 | Three spine faults mended, the top laid out anew from the RTL (T21), the lane signed off on the top's bench entries; design, bench and sign-off inputs of 9337f93 (`runs/release_1_2.rst`) | M8 at 3fc5b75 (lane S17) and 9337f93 (top U22), SIGNOFF PASS | not run |
-| 1.3 | the commit that records M9 | The busy copy's synchronizer behind its wrapper, the top laid out anew from the RTL (T22), the interface note's freeing rule; design, bench and sign-off inputs of 0818f92 (`runs/release_1_3.rst`) | M9 at 0818f92: S18 (lane) and U23 (top), SIGNOFF PASS | not run |
+| 1.3 | 1f38d50 | The busy copy's synchronizer behind its wrapper, the top laid out anew from the RTL (T22), the interface note's freeing rule; design, bench and sign-off inputs of 0818f92 (`runs/release_1_3.rst`) | M9 at 0818f92: S18 (lane) and U23 (top), SIGNOFF PASS | not run |
 
 ## Layout of the repository
 
