@@ -173,5 +173,8 @@ of 10.6 ps, insertion of 400.7 ps and a skew of 60.7 ps at SS, within 15,
 What was not run
 ----------------
 
-No ``--release`` run was made for 1.3. ``.ci/run`` from a clean clone of
-9eed15e with an empty HOME passed 19 of 19 steps in 32 minutes.
+No ``--release`` run was made for 1.3. ``.ci/run`` from a clean clone with
+an empty HOME passed 19 of 19 steps at 9eed15e (32 minutes, beside the
+top's sign-off) and again at 715c0bf, which names the release (52
+minutes; the survivor proofs' step, which runs beside the others, took
+3,114 s).
